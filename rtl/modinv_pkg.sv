@@ -1,0 +1,40 @@
+// Tifton-MODINV package
+
+package modinv_pkg;
+
+  // limb width of the multiply-add unit, 24 to 48 in steps of 8
+  localparam int LIMB_BITS = 32;
+  localparam int LIMBS = (386 + LIMB_BITS - 1) / LIMB_BITS;
+
+  // modulus and operands
+  localparam int MOD_BITS = 384;
+  localparam int MOD_WORDS = MOD_BITS / 32;
+  localparam int OPERAND_WORDS = MOD_BITS / 64;
+
+  // ring flits
+  localparam int FLIT_DATA_BITS = 64;
+  localparam int FLIT_TAG_BITS = 8;
+  localparam int FLIT_BITS = FLIT_DATA_BITS + FLIT_TAG_BITS;
+  localparam int PACKET_FLITS = 1 + OPERAND_WORDS;
+  localparam int RING_CREDITS = 4;
+
+  // flit tag fields
+  localparam int TAG_HEAD = 7;
+  localparam int TAG_TAIL = 6;
+  localparam logic [1:0] KIND_JOB = 2'b01;
+  localparam logic [1:0] KIND_RESULT = 2'b10;
+
+  // result status codes
+  localparam logic [1:0] STATUS_OK = 2'd0;
+  localparam logic [1:0] STATUS_NO_INVERSE = 2'd1;
+  localparam logic [1:0] STATUS_OUT_OF_RANGE = 2'd2;
+
+  // queue memories
+  localparam int QUEUE_DEPTH = 128;
+  localparam int QUEUE_ENTRIES = QUEUE_DEPTH / PACKET_FLITS;
+
+  // operand memories: 32 words a slot
+  localparam int SLOTS = 2;
+  localparam int OPERAND_DEPTH = 64;
+
+endpackage

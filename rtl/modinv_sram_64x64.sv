@@ -1,0 +1,33 @@
+// 64x64 register-file macro wrapper
+
+module modinv_sram_64x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  logic [63:0] macro_read_data;
+
+  // whole-word writes only, so the mask is tied high
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (macro_read_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+  // register read data next to the macro pins
+  always_ff @(posedge clk) begin
+    read_data <= macro_read_data;
+  end
+
+endmodule

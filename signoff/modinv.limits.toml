@@ -1,0 +1,78 @@
+# Tifton-MODINV macro: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# synthesis may hold 1.5 times this: 99,000 cells, twice the estimate of 50,000
+cells = 66000
+
+[limits]
+# the macro's share of the 3% static drop; the pair level holds the other 0.5%
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+corner = "SS"
+macro_mw = { fakeregfile_64x64 = 2.0, fakeregfile_128x64 = 2.0 }
+
+# clocks
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = "fabric_clk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.038]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+# ring links to the neighbouring instances; -40 ps covers the top's clock offset between neighbours
+[[timing.port]]
+name = ["job_*", "res_*"]
+modes = ["func"]
+input_ns = [-0.04, 0.44]
+output_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# AXI4-Lite on the fabric clock
+[[timing.port]]
+name = ["*axi_*"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# clocks, resets and test pins
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# one 384-bit inversion per 2,000 cycles, from the workload's FIGURE cycles_per_inversion
+[[goal]]
+figure = "bench_cycles_per_inversion"
+max = 2000
