@@ -366,7 +366,7 @@ Meeting requests
    * - A passing packet and a local result at one packet boundary
      - Round robin, as in Result ring stop
    * - A write to CONTROL that clears enable in the cycle in which a job
-     would start
+       would start
      - Whether that job starts is free; if it starts it finishes
    * - A change of INSTANCE_ID while job packets are on the ring
      - Which of those packets are ejected is free; results take the

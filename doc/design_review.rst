@@ -1,0 +1,173 @@
+Tifton-MODINV design review
+===========================
+
+The plan that Tifton-MODINV specification restates was reviewed before
+design work, by working concrete cases through it and recomputing its
+budgets.
+Each row below is a case that failed under the plan as first written, with
+its severity, the fix now in the specification or the reason for none, and
+the run that covers it.
+Rows R1 to R10 come from the first review and rows S1 to S3 from a second
+review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With md and me unsigned, d and e leave (-2p, p).
+       For P-384 and x = 11, after batch 25 f = +1 and d = (14p + 1) / 11,
+       about 1.27p.
+       About 0.4% of random P-384 operands end with sign(f) d outside the
+       range that the result stage assumes.
+     - high
+     - md and me are signed 34-bit values formed as in safegcd, and the
+       modulus multiplier is signed 34 x W (specification, Modulus
+       multiples).
+     - ``directed`` with P-384 and x = 11 or
+       x = 0xae4e31f483d54e97f57da940f84b6be4ee6b97e45584642ebcdc89c82731db3ef59912b6df2610be006f54137e1d83a8,
+       the model's range check after every batch
+   * - R2
+     - A core reset during an AXI access deadlocks the register handshake.
+       The slave raises its request for a write and the core reset arrives
+       before the acknowledge.
+       The slave keeps the request high, the register file ignores a
+       request that it saw before its reset ended, and bvalid never rises.
+     - high
+     - The register file drives a level, hs_ready, to the slave.
+       While it is low, the slave drops its request, holds its ready
+       outputs low and answers accepted transfers with SLVERR.
+     - ``core_reset``, with the reset starting in each core cycle of an AXI
+       read and write, and an access in the first fabric cycle after the
+       release
+   * - R3
+     - Clearing the enable unlocks the configuration under jobs in flight.
+       With the two slots at batches 10 and 20, the enable is cleared and
+       MODULUS and NINV are rewritten with OKAY.
+       The remaining DE passes use the new p, and the results leave with
+       status OK and wrong data.
+     - high
+     - A configuration write gets SLVERR unless STATUS.idle is set, which
+       needs the enable clear and both slots and the result stage empty.
+       Clearing the enable only stops new jobs.
+     - ``registers`` and ``enable``, with a configuration write in each
+       phase of a job after the enable is cleared
+   * - R4
+     - The batch count of a small modulus is too low for a 384-bit operand.
+       With P-256, BATCHES = 24 and x = 2^383 + 1, g is not zero after the
+       768 divsteps, and an invertible operand is reported as NO_INVERSE.
+       Nearly every random 384-bit operand fails the same way.
+     - high
+     - The operand must satisfy x < p.
+       The load pass compares x with p and returns OUT_OF_RANGE with a zero
+       result after the cycles of an ordinary job, and the specification
+       gives the BATCHES formula.
+     - ``directed`` with x = 2^383 + 1, x = p and x = p + 1 for P-256 and
+       P-384, ``latency`` for the equal run time
+   * - R5
+     - Sign-extended lower limbs read as negative.
+       Limb 0 of P-384 is 0xFFFFFFFF, and a signed multiplier fed the
+       sign-extended word reads it as -1.
+       f' is then off by u, silently, because the division stays exact.
+     - medium
+     - Multiplicands are W + 1 bits wide, with lower limbs zero-extended
+       and the top limb sign-extended, and memory words are stored the same
+       way.
+     - ``random_p384``, ``random_moduli`` with the P-384 and BLS12-381
+       moduli, ``directed`` with a negative g, the model's limb sign check
+   * - R6
+     - Clock gates hide the synchronous reset from gated registers.
+       After power-up or scan shift the MAU's valid bits are random.
+       Its gate closes in the first reset cycle, and stale stages later
+       write stale addresses into the other slot's limbs.
+     - medium
+     - modinv_clock_gate opens while its domain's reset is asserted, and
+       the minimum reset length counts the gate's latch.
+     - gate-level runs from random start states with the reset at its
+       minimum length, in which no memory write enable or ring valid rises
+       before its first scheduled cycle
+   * - R7
+     - The top's clock offset is in no macro constraint.
+       With core_clk 80 ps late against fabric_clk at one instance, a
+       fabric-to-core path repaired to +5 ps hold at FF has -75 ps in the
+       array.
+       The earliest arrival at the ring seam from a neighbour can be below
+       0 ps.
+     - high
+     - The integration notes bound both offsets at 40 ps.
+       The SDC adds 40 ps of uncertainty between the clocks in both
+       directions and every mode, the ring inputs have a minimum input
+       delay of -40 ps, and every chain crossing between the clocks has a
+       lock-up latch.
+       A bound of 80 ps was proposed, and 40 ps was chosen because a
+       balanced top-level tree over two rows of eight holds it.
+     - sign-off at FF with the SDC's inter-clock uncertainty, flat timing
+       of modinv_pair with the offsets applied (the pair level is not run
+       yet)
+   * - R8
+     - The synthesis cell cap was three times the estimate.
+       With cells = 100,000 synthesis could hold 150,000, and a
+       120,000-cell netlist would pass while breaking the outline and the
+       clock budgets.
+     - medium
+     - cells = 66,000, so the cap is 99,000, twice the estimate, because
+       synthesis settings alone move the count by half.
+       A cap of 75,000 was proposed and not taken for that reason.
+     - the size check at every synthesis
+   * - R9
+     - The IR fallback put power straps on M5.
+       They break the layer target (signals on M1 to M7, supply on M8 and
+       M9) and take contested M5 tracks.
+     - medium
+     - The remedy stays on M8 and M9, with a closer pitch, wider straps or
+       two-cut via stacks.
+     - the CI floorplan check of routing layers, the IR check
+   * - R10
+     - The plan said that the matrix entries fit 33 bits.
+       u reaches +2^32 in every batch without a swap, about 10 of 35
+       batches once g is zero, and 33-bit two's complement holds it as
+       -2^32.
+     - medium
+     - The specification states the representation and that it negates f'
+       and d' together, leaving sign(f) d unchanged.
+       The model wraps the entry in the same way.
+     - ``directed`` with x having 32 to 96 trailing zero bits and with
+       x = 0, the model's wrap check
+   * - S1
+     - A receiver granted credits only for drained flits, so a sender left
+       reset holding four.
+       While the macro's reset fan-out still held the ring stop in reset,
+       the end station sent, its first header was dropped, the rest of the
+       packet arrived without a header, and the link kept only three
+       credits.
+     - high
+     - Senders leave reset with no credits.
+       Each receiver grants four initial credits in the cycles after edges
+       R + 8 to R + 11, and end stations follow the same rule
+       (Tifton-MODINV interface, Credits after reset).
+     - ``core_reset``
+   * - S2
+     - A core reset between the acceptance of AW and of W gave BVALID
+       before the W handshake, and later shifted the write data by one
+       write.
+     - high
+     - awready and wready rise together, for one cycle, and only when both
+       awvalid and wvalid are high.
+     - ``core_reset``
+   * - S3
+     - The AXI ready outputs come from fabric registers and could not fall
+       before the register file entered reset at a core edge, so an access
+       was accepted into logic in reset.
+     - high
+     - hs_ready falls with the core reset entry register, and the register
+       file's reset comes four core cycles later.
+       The minimum reset length counts those cycles.
+     - ``core_reset``
+
+The same review corrected the batch unit's throughput bound from 1,120 to
+1,190 cycles per inversion (35 batches of 34 cycles).

@@ -1,0 +1,656 @@
+Tifton-MODINV specification
+===========================
+
+Tifton-MODINV computes x^-1 mod p for an odd modulus p of 46 to 384 bits
+by Bernstein-Yang divsteps, in a number of cycles that never depends on x.
+One instance is an ASAP7 hard macro clocked at 800 MHz, built from a
+standard-cell core and six register-file macros.
+The accelerator abuts sixteen identical instances east to west in two rows
+of eight.
+A job ring and a result ring run through every instance of a row from the
+west edge to the east edge, and software configures each instance over
+AXI4-Lite on the south edge.
+The behaviour at the ports and registers is specified in Tifton-MODINV
+interface and is not repeated here.
+
+Algorithm
+---------
+
+An inversion starts from f = p, g = x, d = 0, e = 1 and delta = 1, and runs
+BATCHES batches of 32 divsteps.
+Each batch has two parts.
+
+1. The batch unit runs 32 divsteps, one a cycle, on delta and the low
+   32 bits of f and g, and builds the transition matrix with rows (u, v)
+   and (q, r).
+2. The multiply-add unit (MAU) applies the matrix to the full values.
+   The FG pass forms f' = (u f + v g) / 2^32 and g' = (q f + r g) / 2^32.
+   The DE pass forms d' = (u d + v e + md p) / 2^32 and
+   e' = (q d + r e + me p) / 2^32.
+   Every division is exact.
+
+After the last batch f is +1 or -1 when gcd(x, p) = 1, and the result is
+sign(f) d reduced into [0, p).
+Any other final f gives NO_INVERSE with a zero result.
+An operand x = 0 keeps g at zero and f at p, so it also ends as NO_INVERSE
+with a zero result.
+
+Batch count and operand range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Theorem 11.2 of "Fast constant-time gcd computation and modular inversion"
+bounds the divsteps that an n-bit modulus needs for an operand
+0 <= x < p.
+For n >= 46 it gives BATCHES = ceil(ceil((49 n + 57) / 17) / 32).
+For 384 bits this is ceil(1,111 / 32) = 35 batches (1,120 divsteps), and for
+256 bits it is ceil(742 / 32) = 24.
+
+The bound does not hold for x >= p.
+The load pass therefore compares x with p limb by limb, and an operand with
+x >= p gets OUT_OF_RANGE and a zero result after exactly the cycles of an
+ordinary job.
+The batch count, the limb count and the length of each pass are fixed by
+the configuration, so the cycle count of a job is independent of x.
+
+delta is a 12-bit signed register.
+Its magnitude grows by at most one a divstep, and BATCHES is at most 63
+(2,016 divsteps), so it stays below 2,048.
+
+Matrix entries
+~~~~~~~~~~~~~~
+
+After 32 divsteps each row of the matrix has ``|u| + |v| <= 2^32`` and
+``|q| + |r| <= 2^32``.
+The entries are held as 33-bit two's complement, which covers -2^32 to
+2^32 - 1.
+The one value outside that range is u = +2^32 with v = 0, which a batch in
+which no divstep swaps produces.
+This is common once g has reached zero (about 10 of the 35 batches of a
+384-bit inversion).
+
+The register then holds u = -2^32.
+f' and d' both come from the first row, so they are negated together and
+sign(f) d is unchanged.
+d' becomes -(d + p), which still lies in (-2p, p).
+The model wraps the entry in the same way, so its per-batch trace compares
+directly with the RTL.
+
+Modulus multiples
+~~~~~~~~~~~~~~~~~
+
+md and me are signed, as in the safegcd method, so that d and e stay within
+(-2p, p).
+md is formed in three steps.
+
+1. Start from u if d < 0, plus v if e < 0.
+2. Form t = u d0 + v e0, where d0 and e0 are the low 32 bits of d and e.
+3. Subtract (md - NINV t) mod 2^32, where NINV = -p^-1 mod 2^32.
+
+The result is congruent to NINV t modulo 2^32, so u d + v e + md p is
+divisible by 2^32.
+The start value lies in [-2^32, 2^32] and the subtracted residue in
+[0, 2^32), so md lies in (-2^33, 2^32] and needs 34 signed bits.
+me is formed in the same way from q and r.
+The signs of d and e are taken from the top limbs that the previous DE pass
+wrote.
+
+Limbs
+-----
+
+The MAU works on limbs of LIMB_BITS = W bits, set in modinv_pkg.
+W is planned at 32 and may become 24, 40 or 48 after trial synthesis, so
+every unit must work for all four values.
+f, g, d and e are two's-complement values of 386 bits, because d and e
+lie within (-2p, p) with p < 2^384.
+They are held in L = ceil(386 / W) limbs.
+
+====  ====  ==========
+W     L     Write lag
+====  ====  ==========
+24    17    2 limbs
+32    13    1 limb
+40    10    1 limb
+48    9     1 limb
+====  ====  ==========
+
+Lower limbs are unsigned W-bit digits, and only the top limb carries the
+sign.
+A multiplicand is therefore W + 1 bits wide, with lower limbs zero-extended
+and the top limb sign-extended.
+Limb 0 of P-384 (0xFFFFFFFF at W = 32) counts as 2^32 - 1, and the top limb
+of a negative g counts as negative.
+
+Output limb j of a pass is bits [32 + jW, 32 + (j + 1)W) of the running
+sum, which drops the 32 bits removed by the exact division.
+Writes therefore lag reads by the limbs given in the table above, and a
+pass can update its memory in place.
+
+Units
+-----
+
+===================  ===================  ======  ============================================  ========
+Unit                 Module               Clock   Contents                                      Cells
+===================  ===================  ======  ============================================  ========
+Job ring stop        modinv_ring_stop     core    4-flit input buffer, ejection to the job      1,600
+                                                  queue, pass-through, credit return
+Result ring stop     modinv_ring_stop     core    4-flit input buffer, injection from the       1,600
+                                                  result queue between packets
+Job queue            modinv_job_queue     core    u_job_mem, admission of whole packets         400
+Result queue         modinv_result_queue  core    u_result_mem                                  400
+Sequencer            modinv_sequencer     core    two slots, pass schedule, ports of the        900
+                                                  operand memories
+Batch unit           modinv_batch_unit    core    delta, low words of f and g, matrix           1,500
+Multiply-add unit    modinv_mau           core    six multipliers in two lanes, realignment     33,000
+Result stage         modinv_result_stage  core    sign normalization, limbs to 64-bit words     900
+Register file        modinv_regs          core    CONTROL, STATUS, BATCHES, NINV, MODULUS0 to   2,300
+                                                  MODULUS11, counters
+AXI4-Lite slave      modinv_axi_slave     fabric  channels, responses, handshake to the         700
+                                                  register file
+===================  ===================  ======  ============================================  ========
+
+The cell counts are the plan's estimates at W = 32.
+They add up to about 43,000 cells after synthesis and about 50,000 placed,
+after timing repair and the clock tree.
+The MAU's figure is the least certain.
+The memories, clock gates and the two reset entry registers sit behind the
+wrappers modinv_sram_64x64, modinv_sram_128x64, modinv_clock_gate and
+modinv_reset_entry.
+
+The divstep loop, a 33-bit add and the swap decision that also steers the
+matrix update, is the batch unit's critical path.
+The unit forms g + f, g - f and both matrix updates in parallel, lets the
+swap decision select late, and is placed as one cluster.
+
+The result stage makes two passes over the limbs of d.
+The first adds p to sign(f) d if that is negative and subtracts p
+otherwise, and the second adds p if the value is still negative.
+Both choices come from a sign alone, so no comparator is needed.
+The stage also checks that f is +1 or -1 and packs the limbs into 64-bit
+words.
+
+Ring stops
+~~~~~~~~~~
+
+A ring stop registers each flit at its west input and again at its east
+output, so a flit crosses an idle instance in two cycles.
+Between the two registers sits the four-flit input buffer.
+A credit makes a round trip of four cycles from the sender's output
+register through the receiver's buffer and credit register back to the
+sender's credit count.
+Four credits therefore let a sender stream one flit a cycle into a free
+neighbour.
+
+Multiply-add unit
+-----------------
+
+The MAU has two lanes.
+Lane A forms f' or d', and lane B forms g' or e'.
+Each lane contains these parts:
+
+- two signed 33 x (W + 1) multipliers for its row of the matrix,
+- one multiplier of the signed 34-bit md or me by an unsigned W-bit limb
+  of p,
+- a carry-save adder and a carry register.
+
+The matrix entries are constant over a pass, so each lane registers its own
+copy once a pass, already Booth-encoded.
+This keeps the fan-out of the entries inside a lane.
+The DE pass takes the limbs of p from the MODULUS registers, which cannot
+change while a slot is busy.
+
+A limb takes five cycles from read address to write.
+
+=======  ==================================================
+Cycle    Step
+=======  ==================================================
+t        read address to the two operand memories
+t + 1    macro read, data into the wrapper's read register
+t + 2    partial products and carry-save compression
+t + 3    final add with the carry register
+t + 4    write of the output limb
+=======  ==================================================
+
+Schedule
+--------
+
+The cycle figures in this section are the plan's estimates.
+The latency and workload runs of the testbench measure them.
+
+==============  ======  ==========================================================
+Step at W = 32  Cycles  Made up of
+==============  ======  ==========================================================
+Batch unit      34      32 divsteps and 2 to hand over the matrix
+FG pass         18      13 limb reads, 1 flush read for the one-limb lag, 4 pipeline
+                        cycles after the last read
+DE pass         21      18 as for the FG pass, and 3 to form md and me
+MAU per batch   39      FG pass and DE pass
+==============  ======  ==========================================================
+
+The batch unit starts batch k + 1 as soon as the FG pass of batch k has
+written the low 32 bits of f' and g', about six cycles into the pass.
+It takes them from the MAU's write data, so it never needs a memory read
+port.
+
+Two inversions are in flight, one in each slot, and the MAU alternates
+between them.
+A batch from each slot takes 78 MAU cycles, and in that time the batch unit
+is busy for 68, so the MAU sets the pace at W = 32.
+Each inversion needs 35 x 39 = 1,365 MAU cycles, a load pass of L = 13
+cycles and a result pass of 2L + 4 = 30 cycles, all on the same memory
+ports.
+With two inversions in flight these add up to the cycles per inversion.
+The batch unit alone would allow one inversion per 35 x 34 = 1,190 cycles.
+
+Throughput and limb width
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In general an MAU batch takes 2L + 13 cycles and the load and result passes
+take 3L + 4.
+The cycles per inversion are the larger of 35 (2L + 13) + 3L + 4 and the
+batch unit's 1,190, against the 2,000 required.
+
+====  ====  ====================  =========  ====================  ============
+W     L     MAU cycles per batch  MAU bound  Cycles per inversion  Bound set by
+====  ====  ====================  =========  ====================  ============
+24    17    47                    1,700      1,700                 MAU
+32    13    39                    1,408      1,408                 MAU
+40    10    33                    1,189      1,190                 batch unit
+48    9     31                    1,116      1,190                 batch unit
+====  ====  ====================  =========  ====================  ============
+
+Throughput grows with W up to about 36 bits, where the batch unit takes over
+as the bound.
+Above that, a wider W adds multiplier area without adding throughput.
+The table keeps the pass overheads of W = 32.
+At W = 24 the two-limb lag adds a flush read to each pass, about 70 cycles
+an inversion, which still leaves the figure under 2,000.
+
+Memories
+--------
+
+============================  ==================  ==========================  ====================  ===========================
+Instances                     Macro               Contents                    Written by            Read by
+============================  ==================  ==========================  ====================  ===========================
+u_mem_f, u_mem_g              fakeregfile_64x64   f and g of both slots       load pass, FG pass    FG pass, result stage (f)
+u_mem_d, u_mem_e              fakeregfile_64x64   d and e of both slots       load pass, DE pass    DE pass, result stage (d)
+u_job_mem                     fakeregfile_128x64  job queue, 18 jobs          job ring stop         load pass
+u_result_mem                  fakeregfile_128x64  result queue, 18 results    result stage          result ring stop
+============================  ==================  ==========================  ====================  ===========================
+
+An operand memory holds limb i of slot s at address 32 s + i.
+Lower limbs are stored zero-extended and the top limb sign-extended to
+64 bits.
+A queue entry is seven consecutive words, the header followed by six
+64-bit data words, least significant first, so 18 entries use 126 of the
+128 words.
+
+The sequencer owns the ports of the four operand memories.
+Load passes, MAU passes and result passes take turns on them, so their
+cycles add up in the schedule above.
+The two queues own the ports of their memories.
+
+Write masks are tied high because every write is a whole word.
+The wrappers register the read data next to the macro pins, so data for an
+address presented in cycle t is on read_data in cycle t + 2.
+No word may be read in the cycle in which it is written.
+A pass writes limb j five or more cycles after it reads it, and a queue
+hands an entry on only after its last word is written.
+The kit's Verilog models of these macros have the wrong ports, so
+simulation uses models written from the LEF pins.
+
+Clocks
+------
+
+==========  ==============  ===============  ===================================
+Clock       Period in func  Period in shift  Serves
+==========  ==============  ===============  ===================================
+core_clk    1,250 ps        10 ns            everything but the AXI4-Lite slave
+fabric_clk  2,500 ps        10 ns            the AXI4-Lite slave
+==========  ==============  ===============  ===================================
+
+The chip derives both clocks from one source with rising edges aligned, so
+every other core_clk edge is a fabric_clk edge.
+Paths between the clocks are timed as synchronous paths and have no
+synchronizer.
+
+The top must hold two offsets, which Tifton-MODINV integration notes state
+as requirements:
+
+- core_clk at neighbouring instances within 40 ps of each other,
+- fabric_clk within 40 ps of core_clk at each instance.
+
+The SDC covers both.
+Paths between core_clk and fabric_clk, in both directions and in every
+mode, carry 40 ps more uncertainty than the clocks' own, which gives 78 ps
+for setup and 48 ps for hold.
+The ring inputs have a minimum input delay of -40 ps, because a neighbour
+whose clock arrives 40 ps early launches its flits 40 ps earlier.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+A register access crosses from the AXI slave to the register file as a
+four-phase handshake of levels.
+
+1. The slave presents the address, the write data and the direction, and
+   raises its request.
+2. The register file performs the access and raises its acknowledge, with
+   the read data and the response.
+3. The slave completes the AXI transfer and lowers its request.
+4. The register file lowers its acknowledge.
+
+Address and data are held from request to acknowledge, and the slave raises
+a new request only after it has seen the acknowledge low.
+Each side samples the other's level on its own clock, so neither depends on
+which core edge is also a fabric edge.
+The slave accepts a write only with its address and data together
+(Tifton-MODINV interface, AXI4-Lite).
+
+The register file also drives a level, hs_ready, to the slave.
+hs_ready falls with the core reset entry register and rises only after the
+register file has left reset.
+While hs_ready is low, the slave holds awready, wready and arready low,
+drops its request, and answers a transfer that it has already accepted with
+SLVERR.
+
+Resets
+------
+
+core_rst_n and fabric_rst_n are active low and synchronous to their own
+clocks, and the chip synchronizes them.
+Each is registered once in modinv_reset_entry and then passes through a
+pipeline of fan-out registers.
+No register has an asynchronous reset, because ASAP7's scan flip-flops have
+none.
+Registers without a reset are allowed only in the datapath, where valid
+bits qualify them.
+modinv_clock_gate opens while its domain's reset is asserted, so that
+registers behind a clock gate see the reset.
+
+============  ==================================================  ======================================
+Reset alone   Clears                                              Keeps
+============  ==================================================  ======================================
+core_rst_n    ring stops, job and result queues, sequencer, the   the AXI slave
+              valid bits of the batch unit, MAU and result
+              stage, register file
+fabric_rst_n  the AXI slave                                       the engine, jobs in flight and the
+                                                                  configuration
+============  ==================================================  ======================================
+
+A core reset loses the jobs in flight and the queued results.
+A fabric reset withdraws a request that the register file has not yet
+acknowledged.
+After a core reset, the register file ignores a request that was already
+high when its own reset ended, until that request has fallen.
+What you see at the ports during and after each reset is given in
+Tifton-MODINV interface, Resets and Credits after reset.
+
+Core reset length
+~~~~~~~~~~~~~~~~~
+
+core_rst_n must stay low until its assertion has reached every core
+register, those behind clock gates included, and the AXI slave has seen
+hs_ready low.
+
+=========================================================  ===========
+Step                                                       Core cycles
+=========================================================  ===========
+Entry register, which also lowers hs_ready                 1
+Four fan-out stages to the leaf registers                  4
+Clock-gate latch, so that gated registers take the reset   1
+One fabric edge at which the slave samples hs_ready low    2
+Minimum length                                             8
+=========================================================  ===========
+
+The register file enters reset four cycles after hs_ready falls.
+By then the slave has sampled hs_ready low at a fabric edge and lowered its
+ready outputs, so no access is accepted into logic in reset.
+The ring port registers take the reset from the third fan-out stage, one
+stage early, so that the ring valids and credits are low from the fifth
+cycle of a reset (Tifton-MODINV interface, Resets).
+The release follows the same pipeline.
+The ring stops grant their initial credits after edges R + 8 to R + 11,
+where R is the first edge at which core_rst_n is sampled high.
+
+Fabric reset length
+~~~~~~~~~~~~~~~~~~~
+
+fabric_rst_n must stay low until the slave's request has fallen and the
+register file's acknowledge has fallen in turn, so that the slave leaves
+reset with the handshake idle.
+
+===========================================  =============
+Step                                         Fabric cycles
+===========================================  =============
+Entry register                               1
+One fan-out stage to the slave's registers   1
+Request low, sampled by the register file    1
+Acknowledge low, sampled by the slave        1
+Minimum length                               4
+===========================================  =============
+
+The register file samples the request on core_clk, so it sees the request
+fall and lowers its acknowledge within one fabric cycle.
+When both resets are asserted together, each clears its own domain as
+above, and the order in which they end is free.
+
+Test
+----
+
+=====  =======  =========  =======================================
+Mode   scan_en  test_mode  Clocks
+=====  =======  =========  =======================================
+func   0        0          core_clk 1,250 ps, fabric_clk 2,500 ps
+shift  1        1          both 10 ns, rising edges aligned
+=====  =======  =========  =======================================
+
+Every flip-flop is a scan flip-flop, in eight chains balanced to within one
+flop and stitched in placement order.
+ASAP7's SDFH cells have only a QN output, so each flop inverts the data
+that it shifts, and a chain of odd length returns its input inverted.
+The scan shift simulation allows for this.
+Where a chain passes between a fabric_clk register and a core_clk register,
+in either direction, it does so through a lock-up latch.
+Clock gates are ICG cells behind modinv_clock_gate, with the test enable
+driven by scan_en or test_mode, so every register shifts.
+
+Floorplan
+---------
+
+The outline is derived from the cell count at 52% utilization with a
+height to width ratio of 1.25.
+The figures below are the plan's estimates, and the first synthesis sets
+the outline.
+
+=================================================================  ============
+Item                                                               Area
+=================================================================  ============
+Standard cells, the estimate in Units, at about 0.13 um^2 each     6,500 um^2
+Four fakeregfile_64x64, 8.36 x 28.0 um each                        936 um^2
+Two fakeregfile_128x64, 8.36 x 33.6 um each                        562 um^2
+Core area at 52%                                                   15,380 um^2
+Keep-out, 15 x 15 um                                               225 um^2
+Outline, about 112 x 140 um                                        15,600 um^2
+=================================================================  ============
+
+The width is rounded to a whole number of M9 strap pitches so that the
+power grid continues across abutted instances.
+The height is rounded to whole rows of 0.270 um.
+
+Placement follows the data flow from west to east.
+
+=======  ===================================================================
+Region   Contents
+=======  ===================================================================
+West     input stages of both ring stops, u_job_mem in the north-west with
+         its pins facing east
+Centre   MAU, with u_mem_f and u_mem_g on its west side (pins facing east)
+         and u_mem_d and u_mem_e on its east side (pins facing west), and
+         the batch unit beside the f and g column
+East     result stage, u_result_mem in the north-east with its pins facing
+         west, output stages of both ring stops
+South    register file and AXI slave in the south-west, sequencer in the
+         south centre, keep-out in the south-east corner
+=======  ===================================================================
+
+The memories have their signal pins on M4 along the west edge in the R0
+orientation.
+A memory with its pins facing east is therefore placed mirrored (MY), and
+one facing west is placed in R0.
+
+Pins
+~~~~
+
+=====================================================  =====  =====  ====================================
+Pins                                                   Edge   Layer  Position
+=====================================================  =====  =====  ====================================
+job_in_valid, job_in_flit, job_in_credit,              west   M6     y = 25 to 125 um
+res_in_valid, res_in_flit, res_in_credit
+job_out_valid, job_out_flit, job_out_credit,           east   M6     the y of the west partner
+res_out_valid, res_out_flit, res_out_credit
+AXI4-Lite, clocks, resets, scan                        south  M5     x = 2 um to 3 um short of the
+                                                                     keep-out, clocks near the middle
+none                                                   north
+=====================================================  =====  =====  ====================================
+
+Each east pin has the same offset and layer as its west partner.
+job_out_flit[i] pairs with job_in_flit[i], job_out_valid with job_in_valid
+and job_out_credit with job_in_credit, and the result ring pairs alike.
+Each of the west and east edges holds 148 ring pins in 100 um, about
+0.68 um or ten M6 tracks apart.
+The south edge holds 134 pins.
+
+The long east-west ring nets route on M6 and M7, away from the M4 and M5
+tracks of the datapath and the memories' M4 pins.
+No ring pin lies below y = 25 um, so the M4 and M5 tracks around the
+keep-out stay free for the datapath.
+
+The keep-out is a 15 x 15 um hard placement blockage in the south-east
+corner for the chip's process monitor.
+It has no rows and carries routing blockages on M1 to M4, and the LEF
+abstract leaves it free of obstruction on those layers.
+
+Power grid
+~~~~~~~~~~
+
+The mesh has horizontal straps on M8 and vertical straps on M9, and the M9
+straps are the supply pins.
+The M9 straps reach the M1 and M2 followpin rails through via stacks at
+every rail that they cross, and no straps stand on M3 to M7.
+The M8 straps run to the east and west edges, so abutted instances join.
+The memories take their supply from the mesh through via stacks to their
+M4 supply pins.
+If stacked vias break the ASAP7 rules or the drop budget, the remedy stays
+on M8 and M9, with a closer M9 pitch, wider straps or two-cut via stacks.
+
+Clock tree
+~~~~~~~~~~
+
+The clock roots are the core_clk and fabric_clk pins near the middle of the
+south edge, and the memories' clock pins hang on the register tree.
+
+Budgets
+-------
+
+================================  =====================================================================
+Item                              Budget
+================================  =====================================================================
+Periods                           core_clk 1,250 ps, fabric_clk 2,500 ps, at SS, 0.63 V, 100 C with 5%
+                                  OCV, hold also at FF
+Uncertainty                       38 ps setup, 8 ps hold, in every mode
+Between core_clk and fabric_clk   78 ps setup, 48 ps hold
+Ring ports                        440 ps input and output delay on core_clk, minimum -40 ps at inputs
+                                  and 0 ps at outputs, BUFx2_ASAP7_75t_R driver, 4 fF load
+Ring port registers               within 10 um of their pins
+AXI4-Lite ports                   1,250 ps input and output delay on fabric_clk, minimum 0 ps,
+                                  BUFx2_ASAP7_75t_R driver, 10 fF load
+Other ports                       50% of their clock in func, 30% of 10 ns in shift,
+                                  BUFx2_ASAP7_75t_R driver, 10 fF load
+Insertion delay and skew          350 ps and 80 ps for each clock, at SS
+Utilization                       52% within 2 points, counting standard cells (taps, buffers and clock
+                                  cells, no fill or decap) and macros over the core area less the
+                                  keep-out
+Static IR drop                    2.5% of the supply on each rail in the macro
+Memory power for IR               2 mW for each memory on top of its Liberty figure
+SLVT                              at most 35% of standard cells by count
+Layers                            signals on M1 to M7, supply on M8 and M9
+Cells                             at most 99,000 after synthesis
+Liberty models                    port arcs within 10 ps or 3% of flat timing, whichever is larger, at
+                                  SS, TT and FF
+================================  =====================================================================
+
+Ring seam
+~~~~~~~~~
+
+A flit between abutted instances leaves an output register of one instance
+and enters an input register of the next within one core_clk period.
+After the setup uncertainty, 1,250 - 38 = 1,212 ps remain.
+The port budgets alone would let each side spend 1,250 - 440 - 38 = 772 ps,
+and the two sides together could then need 1,544 ps.
+The budgets therefore do not close the seam by themselves, and the 10 um
+rule does.
+With both registers within 10 um of their pins, the clock to output, two
+short wires, the setup and the 40 ps offset take about 200 ps of the
+1,212 ps.
+For hold, the -40 ps minimum input delay lets the receiving instance see
+its neighbour's flit up to 40 ps before its own clock edge.
+Flat timing of modinv_pair checks the seam as built.
+
+The AXI4-Lite budgets give the top's interconnect half of the fabric
+period on each side of the slave, whose ports are registered.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The sixteen instances are identical and have the same insertion delay,
+so the top can balance their clock pins on one tree, and the delay cancels
+on paths between neighbours.
+Only the derate remains, about 18 ps (5% of 350 ps) on each side of a seam
+path.
+The 80 ps skew bounds how far the port registers and the registers at the
+crossings between the clocks drift apart within one instance.
+
+IR drop
+~~~~~~~
+
+The requirement is 3% of the supply on each rail, and the drops of the
+macro and of the top add.
+The macro takes 2.5% and leaves 0.5% to the top, which modinv_pair checks.
+Each memory is counted at 2 mW on top of its Liberty figure, and IR
+figures that rest on the memories' abstracts are estimates.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The divstep loop, the MAU's final add and the paths from the memories'
+read registers into the multipliers are expected to need SLVT cells.
+The rest of the logic, most of the multipliers included, must close with
+slower cells to keep the SLVT share at 35% or less.
+
+Cell count
+~~~~~~~~~~
+
+The limits set cells = 66,000, and synthesis may reach 1.5 times that,
+99,000 cells.
+That is twice the placed estimate in Units, because synthesis settings
+alone move the count by about half.
+A count near the cap would not fit the outline derived under Floorplan.
+
+Levels
+------
+
+===========  ===========  ====================================================================
+Level        Top          Proves
+===========  ===========  ====================================================================
+modinv       modinv       the macro, with every sign-off check
+modinv_pair  modinv_pair  two abutted instances, u_west and u_east, with the rings joined by
+                          abutment and no routing or buffers between them, DRC at the seam,
+                          the power grid joined by abutment, the top's 0.5% IR share, and
+                          flat timing across the boundary with the top's 40 ps offsets
+===========  ===========  ====================================================================
+
+The pair's outer ports get buffers in a narrow margin of the pair's own
+die.
+Its ports are the ring ports of the outer edges, west_axi_* and
+east_axi_*, the shared clocks and resets, scan_en, test_mode,
+scan_in[15:0] and scan_out[15:0].
