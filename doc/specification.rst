@@ -63,15 +63,19 @@ After 32 divsteps each row of the matrix has ``|u| + |v| <= 2^32`` and
 ``|q| + |r| <= 2^32``.
 The entries are held as 33-bit two's complement, which covers -2^32 to
 2^32 - 1.
-The one value outside that range is u = +2^32 with v = 0, which a batch in
-which no divstep swaps produces.
-This is common once g has reached zero (about 10 of the 35 batches of a
-384-bit inversion).
+Two values fall outside that range, both in the first row.
+(u, v) = (2^32, 0) comes from a batch in which no divstep swaps, which is
+common once g has reached zero (about 10 of the 35 batches of a 384-bit
+inversion).
+(u, v) = (0, 2^32) comes from a batch whose only swap is its first
+divstep, which the model found in about 5% of random P-384 operands, near
+batch 25.
 
-The register then holds u = -2^32.
+The register then holds -2^32 in place of +2^32.
 f' and d' both come from the first row, so they are negated together and
 sign(f) d is unchanged.
-d' becomes -(d + p), which still lies in (-2p, p).
+d' stays within (-2p, p).
+The second row never leaves the 33-bit range.
 The model wraps the entry in the same way, so its per-batch trace compares
 directly with the RTL.
 

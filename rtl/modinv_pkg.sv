@@ -36,5 +36,36 @@ package modinv_pkg;
   // operand memories: 32 words a slot
   localparam int SLOTS = 2;
   localparam int OPERAND_DEPTH = 64;
+  localparam int OPERAND_ADDRESS_BITS = 6;
+  localparam int LIMB_INDEX_BITS = 5;
+
+  // job and result words
+  localparam int JOB_ID_BITS = 16;
+  localparam int JOB_WORD_BITS = 3;
+  localparam int BATCHES_BITS = 6;
+
+  // divsteps and the transition matrix
+  localparam int BATCH_STEPS = 32;
+  localparam int DELTA_BITS = 12;
+  localparam int MATRIX_BITS = 33;
+  localparam int MULTIPLE_BITS = 34;
+  localparam int BOOTH_DIGITS = (MULTIPLE_BITS + 1) / 2;
+
+  // limb passes: output limb j is bits [32 + jW, 32 + (j + 1)W) of the sum
+  localparam int LIMB_LAG = (BATCH_STEPS + LIMB_BITS - 1) / LIMB_BITS;
+  localparam int LIMB_OFFSET = BATCH_STEPS % LIMB_BITS;
+  localparam int PASS_STEPS = LIMBS + LIMB_LAG;
+  localparam int SUM_BITS = LIMB_BITS + 36;
+  localparam int CARRY_BITS = SUM_BITS - LIMB_BITS;
+
+  // schedule: each slot owns every other half frame for the memories and the MAU
+  localparam int MAU_CYCLES = 2 * PASS_STEPS + LIMB_LAG + 1;
+  localparam int HALF_CYCLES = MAU_CYCLES > BATCH_STEPS + 2 ? MAU_CYCLES : BATCH_STEPS + 2;
+  localparam int HALF_CYCLE_BITS = 6;
+
+  // MAU step kinds
+  localparam logic [1:0] STEP_FG = 2'd0;
+  localparam logic [1:0] STEP_MULTIPLE = 2'd1;
+  localparam logic [1:0] STEP_DE = 2'd2;
 
 endpackage
