@@ -327,11 +327,12 @@ Every register is 32 bits wide and is reset by the core reset.
 
 STATUS.idle is set when CONTROL.enable is clear, both slots are empty and
 the result stage is empty.
+Bits that the table does not name read as zero in every register.
 It does not look at the queues.
 
 Clearing CONTROL.enable stops new jobs from starting.
 Jobs in flight finish, and their results are injected.
-A write to CONTROL is always accepted.
+A write to CONTROL with all four strobes set is accepted at any time.
 
 A write gets SLVERR and changes nothing when any of these holds:
 

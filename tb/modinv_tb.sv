@@ -1,0 +1,1853 @@
+// Tifton-MODINV testbench
+
+module modinv_tb;
+
+  // register map
+  localparam logic [11:0] CONTROL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] BATCHES = 12'h008;
+  localparam logic [11:0] NINV = 12'h00C;
+  localparam logic [11:0] MODULUS0 = 12'h010;
+  localparam logic [11:0] JOBS_DONE = 12'h040;
+  localparam logic [11:0] JOBS_FAILED = 12'h044;
+
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+
+  localparam int JOB_RING = 0;
+  localparam int RESULT_RING = 1;
+
+  localparam logic [1:0] STATUS_OK = 2'd0;
+  localparam logic [1:0] STATUS_NO_INVERSE = 2'd1;
+  localparam logic [1:0] STATUS_OUT_OF_RANGE = 2'd2;
+
+  localparam int QUEUE_JOBS = 18;
+  localparam int VECTOR_LINES = 1024;
+
+  // how a result is judged
+  localparam int CHECK_EXACT = 0;
+  localparam int CHECK_RULES = 1;
+  localparam int CHECK_FORMAT = 2;
+
+  // moduli used by the generated jobs
+  localparam logic [383:0] P384 = 384'hfffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffeffffffff0000000000000000ffffffff;
+  localparam logic [383:0] P64 = 384'hffffffffffffffc5;
+  localparam logic [383:0] COMPOSITE384 = 384'hc00000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000003;
+
+  // run settings
+  real     period_ns = 1.25;
+  string   test_name = "";
+  longint  seed_value = 1;
+  longint  watchdog_limit = 400000;
+
+  // clocks and resets
+  logic    core_clk = 1'b0;
+  logic    fabric_clk = 1'b0;
+  logic    core_rst_n = 1'b0;
+  logic    fabric_rst_n = 1'b0;
+  longint  cycle = 0;
+
+  // edges at which the resets were sampled
+  logic    core_in_reset = 1'b0;
+  longint  core_reset_start = 0;
+  longint  core_reset_end = 0;
+  logic    fabric_in_reset = 1'b0;
+  longint  fabric_reset_start = 0;
+  longint  fabric_reset_end = 0;
+
+  // ports of the design
+  logic        job_in_valid;
+  logic [71:0] job_in_flit;
+  logic        job_in_credit;
+  logic        job_out_valid;
+  logic [71:0] job_out_flit;
+  logic        job_out_credit;
+  logic        res_in_valid;
+  logic [71:0] res_in_flit;
+  logic        res_in_credit;
+  logic        res_out_valid;
+  logic [71:0] res_out_flit;
+  logic        res_out_credit;
+  logic [11:0] axi_awaddr;
+  logic [2:0]  axi_awprot;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [1:0]  axi_bresp;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [11:0] axi_araddr;
+  logic [2:0]  axi_arprot;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in = 8'h00;
+  logic [7:0]  scan_out;
+
+  modinv dut (
+    .core_clk       (core_clk),
+    .fabric_clk     (fabric_clk),
+    .core_rst_n     (core_rst_n),
+    .fabric_rst_n   (fabric_rst_n),
+    .job_in_valid   (job_in_valid),
+    .job_in_flit    (job_in_flit),
+    .job_in_credit  (job_in_credit),
+    .job_out_valid  (job_out_valid),
+    .job_out_flit   (job_out_flit),
+    .job_out_credit (job_out_credit),
+    .res_in_valid   (res_in_valid),
+    .res_in_flit    (res_in_flit),
+    .res_in_credit  (res_in_credit),
+    .res_out_valid  (res_out_valid),
+    .res_out_flit   (res_out_flit),
+    .res_out_credit (res_out_credit),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awprot     (axi_awprot),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_bresp      (axi_bresp),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_araddr     (axi_araddr),
+    .axi_arprot     (axi_arprot),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  modinv_tb_ring_source u_job_source (
+    .core_clk    (core_clk),
+    .cycle       (cycle),
+    .in_reset    (core_in_reset),
+    .reset_start (core_reset_start),
+    .reset_end   (core_reset_end),
+    .valid       (job_in_valid),
+    .flit        (job_in_flit),
+    .credit      (job_in_credit)
+  );
+
+  modinv_tb_ring_sink u_job_sink (
+    .core_clk    (core_clk),
+    .cycle       (cycle),
+    .in_reset    (core_in_reset),
+    .reset_start (core_reset_start),
+    .reset_end   (core_reset_end),
+    .valid       (job_out_valid),
+    .flit        (job_out_flit),
+    .credit      (job_out_credit)
+  );
+
+  modinv_tb_ring_source u_result_source (
+    .core_clk    (core_clk),
+    .cycle       (cycle),
+    .in_reset    (core_in_reset),
+    .reset_start (core_reset_start),
+    .reset_end   (core_reset_end),
+    .valid       (res_in_valid),
+    .flit        (res_in_flit),
+    .credit      (res_in_credit)
+  );
+
+  modinv_tb_ring_sink u_result_sink (
+    .core_clk    (core_clk),
+    .cycle       (cycle),
+    .in_reset    (core_in_reset),
+    .reset_start (core_reset_start),
+    .reset_end   (core_reset_end),
+    .valid       (res_out_valid),
+    .flit        (res_out_flit),
+    .credit      (res_out_credit)
+  );
+
+  modinv_tb_axi_master u_axi (
+    .core_clk           (core_clk),
+    .cycle              (cycle),
+    .fabric_in_reset    (fabric_in_reset),
+    .fabric_reset_start (fabric_reset_start),
+    .fabric_reset_end   (fabric_reset_end),
+    .core_in_reset      (core_in_reset),
+    .core_reset_start   (core_reset_start),
+    .core_reset_end     (core_reset_end),
+    .awaddr             (axi_awaddr),
+    .awprot             (axi_awprot),
+    .awvalid            (axi_awvalid),
+    .awready            (axi_awready),
+    .wdata              (axi_wdata),
+    .wstrb              (axi_wstrb),
+    .wvalid             (axi_wvalid),
+    .wready             (axi_wready),
+    .bresp              (axi_bresp),
+    .bvalid             (axi_bvalid),
+    .bready             (axi_bready),
+    .araddr             (axi_araddr),
+    .arprot             (axi_arprot),
+    .arvalid            (axi_arvalid),
+    .arready            (axi_arready),
+    .rdata              (axi_rdata),
+    .rresp              (axi_rresp),
+    .rvalid             (axi_rvalid),
+    .rready             (axi_rready)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clocks and reset tracking
+
+  // fabric_clk rises with core_clk at odd edges. The bench drives inputs and
+  // samples outputs only at the falling edge of core_clk.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0 * 1ns);
+      cycle = cycle + 1;
+      if (core_rst_n == 1'b0) begin
+        if (!core_in_reset) begin
+          core_reset_start = cycle;
+        end
+        core_in_reset = 1'b1;
+      end else if (core_in_reset) begin
+        core_in_reset = 1'b0;
+        core_reset_end = cycle;
+      end
+      if (cycle[0] == 1'b1) begin
+        if (fabric_rst_n == 1'b0) begin
+          if (!fabric_in_reset) begin
+            fabric_reset_start = cycle;
+          end
+          fabric_in_reset = 1'b1;
+        end else if (fabric_in_reset) begin
+          fabric_in_reset = 1'b0;
+          fabric_reset_end = cycle;
+        end
+      end
+      core_clk = 1'b1;
+      fabric_clk = cycle[0];
+      #(period_ns / 2.0 * 1ns);
+      core_clk = 1'b0;
+      if (cycle > watchdog_limit) begin
+        fatal($sformatf("watchdog expired after %0d cycles", cycle));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reporting
+
+  int errors = 0;
+
+  function automatic int total_errors();
+    return errors + u_job_source.errors + u_job_sink.errors + u_result_source.errors + u_result_sink.errors + u_axi.errors;
+  endfunction
+
+  // $finish lets the current time step run on, so nothing prints after a stop
+  bit stopped = 1'b0;
+
+  function automatic void fail(string message);
+    if (!stopped) begin
+      $display("ERROR cycle %0d %s: %s", cycle, test_name, message);
+    end
+    errors = errors + 1;
+  endfunction
+
+  function automatic void fatal(string message);
+    if (!stopped) begin
+      $display("ERROR cycle %0d %s: %s", cycle, test_name, message);
+      $display("%0d errors", total_errors() + 1);
+      $display("BENCH FAIL");
+    end
+    stopped = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic void progress(string message);
+    if (!stopped) begin
+      $display("[%0d] %s: %s", cycle, test_name, message);
+    end
+  endfunction
+
+  // stop early once the errors pile up
+  always @(negedge core_clk) begin
+    if (total_errors() > 40) begin
+      fatal("too many errors");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Random numbers
+
+  longint unsigned random_state = 64'h853c_49e6_748f_ea9b;
+
+  function automatic longint unsigned random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int bound);
+    return int'(random64() % longint'(bound));
+  endfunction
+
+  function automatic logic [383:0] random384();
+    logic [383:0] value;
+    for (int index = 0; index < 6; index++) begin
+      value[64 * index +: 64] = random64();
+    end
+    return value;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Arithmetic for generated jobs
+
+  function automatic int bit_length(logic [383:0] value);
+    for (int index = 383; index >= 0; index--) begin
+      if (value[index]) begin
+        return index + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int batch_count(logic [383:0] modulus);
+    int steps;
+    steps = (49 * bit_length(modulus) + 57 + 16) / 17;
+    return (steps + 31) / 32;
+  endfunction
+
+  function automatic logic [31:0] negated_inverse(logic [383:0] modulus);
+    logic [31:0] low;
+    logic [31:0] inverse;
+    low = modulus[31:0];
+    inverse = low;
+    repeat (5) begin
+      inverse = inverse * (32'd2 - low * inverse);
+    end
+    return -inverse;
+  endfunction
+
+  function automatic logic [383:0] gcd(logic [383:0] first, logic [383:0] second);
+    logic [383:0] remainder;
+    while (second != 0) begin
+      remainder = first % second;
+      first = second;
+      second = remainder;
+    end
+    return first;
+  endfunction
+
+  // status and value rules of a result, from x and p alone
+  function automatic bit result_holds(logic [383:0] modulus, logic [383:0] operand, logic [1:0] status, logic [383:0] value);
+    logic [767:0] product;
+    if (operand >= modulus) begin
+      return status == STATUS_OUT_OF_RANGE && value == 0;
+    end
+    if (gcd(modulus, operand) != 1) begin
+      return status == STATUS_NO_INVERSE && value == 0;
+    end
+    if (status != STATUS_OK || value >= modulus) begin
+      return 1'b0;
+    end
+    product = {384'h0, operand} * {384'h0, value};
+    return product % {384'h0, modulus} == 768'h1;
+  endfunction
+
+  function automatic logic [383:0] random_below_modulus(logic [383:0] modulus);
+    logic [383:0] value;
+    value = random384();
+    if (bit_length(modulus) < 384) begin
+      value = value & ((384'h1 << bit_length(modulus)) - 1);
+    end
+    return value % modulus;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Register model
+
+  logic [31:0] model_control = '0;
+  logic [31:0] model_batches = '0;
+  logic [31:0] model_ninv = '0;
+  logic [31:0] model_modulus [12];
+  int          model_jobs_done = 0;
+  int          model_jobs_failed = 0;
+
+  function automatic void model_reset();
+    model_control = '0;
+    model_batches = '0;
+    model_ninv = '0;
+    for (int index = 0; index < 12; index++) begin
+      model_modulus[index] = '0;
+    end
+    model_jobs_done = 0;
+    model_jobs_failed = 0;
+  endfunction
+
+  function automatic logic [31:0] model_value(logic [11:0] addr);
+    if (addr == CONTROL) begin
+      return model_control;
+    end
+    if (addr == BATCHES) begin
+      return model_batches;
+    end
+    if (addr == NINV) begin
+      return model_ninv;
+    end
+    if (addr >= MODULUS0 && addr <= 12'h03C) begin
+      return model_modulus[(addr - MODULUS0) >> 2];
+    end
+    if (addr == JOBS_DONE) begin
+      return model_jobs_done;
+    end
+    if (addr == JOBS_FAILED) begin
+      return model_jobs_failed;
+    end
+    return 32'h0;
+  endfunction
+
+  function automatic void model_write(logic [11:0] addr, logic [31:0] data);
+    if (addr == CONTROL) begin
+      model_control = data & 32'h0000_00f1;
+    end else if (addr == BATCHES) begin
+      model_batches = data;
+    end else if (addr == NINV) begin
+      model_ninv = data;
+    end else if (addr >= MODULUS0 && addr <= 12'h03C) begin
+      model_modulus[(addr - MODULUS0) >> 2] = data;
+    end
+  endfunction
+
+  function automatic string register_name(logic [11:0] addr);
+    if (addr == CONTROL) return "CONTROL";
+    if (addr == STATUS) return "STATUS";
+    if (addr == BATCHES) return "BATCHES";
+    if (addr == NINV) return "NINV";
+    if (addr >= MODULUS0 && addr <= 12'h03C) return $sformatf("MODULUS%0d", (addr - MODULUS0) >> 2);
+    if (addr == JOBS_DONE) return "JOBS_DONE";
+    if (addr == JOBS_FAILED) return "JOBS_FAILED";
+    return $sformatf("address 0x%03h", addr);
+  endfunction
+
+  function automatic logic [3:0] instance_id();
+    return model_control[7:4];
+  endfunction
+
+  // STATUS fields against each other and against CONTROL.enable
+  function automatic void check_status(logic [31:0] value);
+    bit busy;
+    busy = value[1] || value[2] || value[3];
+    if (value[0] !== (!model_control[0] && !busy)) begin
+      fail($sformatf("STATUS 0x%08h: idle %0b with enable %0b and busy bits %03b", value, value[0], model_control[0], value[3:1]));
+    end
+    if (value[7:4] != 0 || value[15:13] != 0 || value[31:21] != 0) begin
+      fail($sformatf("STATUS 0x%08h has bits set outside its fields", value));
+    end
+    if (value[12:8] > QUEUE_JOBS || value[20:16] > QUEUE_JOBS) begin
+      fail($sformatf("STATUS 0x%08h counts more than %0d entries in a queue", value, QUEUE_JOBS));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Ring traffic and its checker
+
+  typedef struct {
+    logic [71:0] flit;
+    int          seq;
+    bit          check_latency;
+  } passing_t;
+
+  typedef struct {
+    logic [15:0]  job_id;
+    logic [383:0] modulus;
+    logic [383:0] operand;
+    logic [1:0]   status;
+    logic [383:0] value;
+    int           check;
+    int           tail_seq;
+  } expected_t;
+
+  passing_t    job_passing[$];
+  passing_t    result_passing[$];
+  expected_t   results_expected[$];
+  logic [15:0] next_job_id = 16'h0100;
+
+  // results and crossings seen
+  int          results_seen = 0;
+  int          passing_seen = 0;
+  longint      header_slots[$];
+  longint      job_latencies[$];
+  byte         packet_order[$];
+  int          crossing_min = 1000;
+  int          crossing_max = 0;
+
+  // result packet being assembled
+  int          result_mode = 0;
+  int          result_index = 0;
+  expected_t   result_current;
+  logic [383:0] result_value = '0;
+  logic [3:0]  result_instance = '0;
+  bit          reset_cleared = 1'b0;
+
+  function automatic logic [71:0] make_flit(bit head, bit tail, logic [1:0] kind, logic [3:0] instance_number, logic [63:0] data);
+    return {head, tail, kind, instance_number, data};
+  endfunction
+
+  function automatic void check_crossing(passing_t entry, longint slot, longint sent, string ring);
+    int latency;
+    latency = int'(slot - sent);
+    if (latency < crossing_min) begin
+      crossing_min = latency;
+    end
+    if (latency > crossing_max) begin
+      crossing_max = latency;
+    end
+    if (entry.check_latency && latency != 2) begin
+      fail($sformatf("%s flit %h crossed in %0d cycles, not 2", ring, entry.flit, latency));
+    end
+  endfunction
+
+  function automatic void check_job_flit(logic [71:0] flit, longint slot);
+    passing_t entry;
+    if (job_passing.size() == 0) begin
+      fail($sformatf("job_out carries flit %h that no packet explains", flit));
+      return;
+    end
+    entry = job_passing.pop_front();
+    if (flit !== entry.flit) begin
+      fail($sformatf("job_out carries flit %h, expected %h", flit, entry.flit));
+    end
+    check_crossing(entry, slot, u_job_source.slot_of(entry.seq), "job");
+    passing_seen = passing_seen + 1;
+  endfunction
+
+  function automatic void finish_result();
+    bit good;
+    case (result_current.check)
+      CHECK_EXACT: good = result_value === result_current.value;
+      CHECK_RULES: good = result_holds(result_current.modulus, result_current.operand, result_current.status, result_value);
+      default: good = result_current.status != 2'd3;
+    endcase
+    if (!good) begin
+      fail($sformatf("job 0x%04h: status %0d value %h is wrong for x %h", result_current.job_id, result_current.status, result_value, result_current.operand));
+    end
+    results_seen = results_seen + 1;
+    model_jobs_done = model_jobs_done + 1;
+    if (result_current.status != STATUS_OK) begin
+      model_jobs_failed = model_jobs_failed + 1;
+    end
+  endfunction
+
+  function automatic void check_result_flit(logic [71:0] flit, longint slot);
+    passing_t    entry;
+    logic [71:0] expected;
+    logic [63:0] header;
+
+    // a packet starts with a passing flit or a local result header
+    if (result_mode == 0) begin
+      if (flit[71] !== 1'b1) begin
+        fail($sformatf("res_out packet starts with flit %h, which has no head bit", flit));
+        return;
+      end
+      if (result_passing.size() > 0 && flit === result_passing[0].flit) begin
+        result_mode = 1;
+        packet_order.push_back("P");
+      end else if (flit[69:68] == 2'b10 && results_expected.size() > 0) begin
+        result_mode = 2;
+        result_index = 0;
+        result_current = results_expected.pop_front();
+        result_instance = instance_id();
+        packet_order.push_back("L");
+      end else begin
+        fail($sformatf("res_out carries flit %h that no packet or job explains", flit));
+        return;
+      end
+    end
+
+    if (result_mode == 1) begin
+      entry = result_passing.pop_front();
+      if (flit !== entry.flit) begin
+        fail($sformatf("res_out carries flit %h, expected passing flit %h", flit, entry.flit));
+      end
+      check_crossing(entry, slot, u_result_source.slot_of(entry.seq), "result");
+      passing_seen = passing_seen + 1;
+      if (entry.flit[70]) begin
+        result_mode = 0;
+      end
+      return;
+    end
+
+    // local result: header, then six data flits, least significant word first
+    if (result_index == 0) begin
+      if (result_current.check != CHECK_EXACT) begin
+        result_current.status = flit[17:16];
+      end
+      header = {46'h0, result_current.status, result_current.job_id};
+      expected = make_flit(1'b1, 1'b0, 2'b10, result_instance, header);
+      if (flit !== expected) begin
+        fail($sformatf("result header %h, expected %h", flit, expected));
+      end
+      header_slots.push_back(slot);
+      job_latencies.push_back(slot - u_job_source.slot_of(result_current.tail_seq));
+    end else begin
+      expected = make_flit(1'b0, result_index == 6, 2'b10, result_instance, flit[63:0]);
+      if (flit[71:64] !== expected[71:64]) begin
+        fail($sformatf("result data flit %0d has tag %h, expected %h", result_index, flit[71:64], expected[71:64]));
+      end
+      result_value[64 * (result_index - 1) +: 64] = flit[63:0];
+    end
+    result_index = result_index + 1;
+    if (result_index == 7) begin
+      finish_result();
+      result_mode = 0;
+    end
+  endfunction
+
+  // drain the sinks every cycle; a core reset loses everything in flight
+  always @(negedge core_clk) begin
+    logic [71:0] flit;
+    longint slot;
+    while (u_job_sink.pop(flit, slot)) begin
+      check_job_flit(flit, slot);
+    end
+    while (u_result_sink.pop(flit, slot)) begin
+      check_result_flit(flit, slot);
+    end
+    if (core_in_reset && !reset_cleared) begin
+      job_passing.delete();
+      result_passing.delete();
+      results_expected.delete();
+      result_mode = 0;
+      model_reset();
+      reset_cleared = 1'b1;
+    end
+    if (!core_in_reset) begin
+      reset_cleared = 1'b0;
+    end
+  end
+
+  function automatic bit drained();
+    return job_passing.size() == 0 && result_passing.size() == 0 && results_expected.size() == 0 && result_mode == 0
+      && u_job_source.pending() == 0 && u_result_source.pending() == 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Vectors from the reference model
+
+  logic [383:0] vector_lines [VECTOR_LINES];
+  int           vector_count = 0;
+
+  // ---------------------------------------------------------------------------
+  // Test steps, kept as a class so that each step is compiled once
+
+  class Bench;
+
+    // ---------------------------------------------------------------------------
+    // AXI4-Lite accesses
+
+    static task wait_slots(int count);
+      repeat (count) @(negedge core_clk);
+    endtask
+
+    // requests made in an even cycle start at the next fabric edge
+    static task wait_even_slot();
+      @(negedge core_clk);
+      if (cycle[0] == 1'b1) begin
+        @(negedge core_clk);
+      end
+    endtask
+
+    static task axi_wait(int id);
+      int waited;
+      waited = 0;
+      while (!u_axi.is_done(id)) begin
+        @(negedge core_clk);
+        waited = waited + 1;
+        if (waited > 4000) begin
+          fatal($sformatf("AXI access %0d got no response", id));
+        end
+      end
+    endtask
+
+    static task axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int aw_delay, int w_delay, output int resp);
+      int id;
+      id = u_axi.queue_write(addr, data, strb, aw_delay, w_delay);
+      axi_wait(id);
+      resp = u_axi.response(id);
+    endtask
+
+    static task axi_read(logic [11:0] addr, output logic [31:0] data, output int resp);
+      int id;
+      id = u_axi.queue_read(addr, 0);
+      axi_wait(id);
+      resp = u_axi.response(id);
+      data = u_axi.read_data(id);
+    endtask
+
+    static task write_expect(logic [11:0] addr, logic [31:0] data, int expected);
+      int resp;
+      axi_write(addr, data, 4'hf, 0, 0, resp);
+      if (resp != expected) begin
+        fail($sformatf("write of 0x%08h to %s: response %0d, expected %0d", data, register_name(addr), resp, expected));
+      end
+      if (resp == OKAY) begin
+        model_write(addr, data);
+      end
+    endtask
+
+    static task read_expect(logic [11:0] addr, logic [31:0] expected_data, int expected);
+      logic [31:0] data;
+      int resp;
+      axi_read(addr, data, resp);
+      if (resp != expected || data !== expected_data) begin
+        fail($sformatf("read of %s: 0x%08h response %0d, expected 0x%08h response %0d", register_name(addr), data, resp, expected_data, expected));
+      end
+    endtask
+
+    static task read_model(logic [11:0] addr);
+      read_expect(addr, model_value(addr), OKAY);
+    endtask
+
+    static task read_status(output logic [31:0] value);
+      int resp;
+      axi_read(STATUS, value, resp);
+      if (resp != OKAY) begin
+        fail($sformatf("read of STATUS: response %0d", resp));
+      end
+      check_status(value);
+    endtask
+
+    static task set_control(bit enable, logic [3:0] id);
+      write_expect(CONTROL, {24'h0, id, 3'b000, enable}, OKAY);
+    endtask
+
+    static task wait_idle();
+      logic [31:0] value;
+      int polls;
+      polls = 0;
+      read_status(value);
+      while (!value[0]) begin
+        wait_slots(24);
+        read_status(value);
+        polls = polls + 1;
+        if (polls > 2000) begin
+          fatal("STATUS.idle never rose");
+        end
+      end
+    endtask
+
+    static task configure(logic [383:0] modulus, logic [5:0] batches, logic [31:0] ninv);
+      write_expect(BATCHES, {26'h0, batches}, OKAY);
+      write_expect(NINV, ninv, OKAY);
+      for (int index = 0; index < 12; index++) begin
+        write_expect(MODULUS0 + 12'(4 * index), modulus[32 * index +: 32], OKAY);
+      end
+    endtask
+
+    static task check_configuration();
+      read_model(CONTROL);
+      read_model(BATCHES);
+      read_model(NINV);
+      for (int index = 0; index < 12; index++) begin
+        read_model(MODULUS0 + 12'(4 * index));
+      end
+    endtask
+
+    // clear the enable, wait for idle, load the modulus, set the enable
+    static task start_engine(logic [383:0] modulus, logic [5:0] batches, logic [31:0] ninv, logic [3:0] id);
+      set_control(1'b0, id);
+      wait_idle();
+      configure(modulus, batches, ninv);
+      check_configuration();
+      set_control(1'b1, id);
+    endtask
+
+    static task start_engine_for(logic [383:0] modulus, logic [3:0] id);
+      start_engine(modulus, 6'(batch_count(modulus)), negated_inverse(modulus), id);
+    endtask
+
+    static task check_reset_values();
+      read_expect(CONTROL, 32'h0, OKAY);
+      read_expect(STATUS, 32'h1, OKAY);
+      read_expect(BATCHES, 32'h0, OKAY);
+      read_expect(NINV, 32'h0, OKAY);
+      for (int index = 0; index < 12; index++) begin
+        read_expect(MODULUS0 + 12'(4 * index), 32'h0, OKAY);
+      end
+      read_expect(JOBS_DONE, 32'h0, OKAY);
+      read_expect(JOBS_FAILED, 32'h0, OKAY);
+    endtask
+
+    static function int push_flit(int ring, logic [71:0] flit, int gap);
+      if (ring == JOB_RING) begin
+        return u_job_source.push(flit, gap);
+      end
+      return u_result_source.push(flit, gap);
+    endfunction
+
+    // a job for this instance; its result is checked exactly, by the rules of x and p, or for its format
+    static function void send_job(logic [383:0] modulus, logic [383:0] operand, logic [1:0] status, logic [383:0] value, int check, int gap, int inner_gap);
+      expected_t   entry;
+      logic [63:0] header;
+      int          seq;
+      header = random64();
+      header[15:0] = next_job_id;
+      seq = push_flit(JOB_RING, make_flit(1'b1, 1'b0, 2'b01, instance_id(), header), gap);
+      for (int index = 0; index < 6; index++) begin
+        seq = push_flit(JOB_RING, make_flit(1'b0, index == 5, 2'b01, instance_id(), operand[64 * index +: 64]), inner_gap);
+      end
+      entry.job_id = next_job_id;
+      entry.modulus = modulus;
+      entry.operand = operand;
+      entry.status = status;
+      entry.value = value;
+      entry.check = check;
+      entry.tail_seq = seq;
+      results_expected.push_back(entry);
+      next_job_id = next_job_id + 1;
+    endfunction
+
+    static function void send_computed_job(logic [383:0] modulus, logic [383:0] operand, int gap);
+      send_job(modulus, operand, 2'b00, '0, CHECK_RULES, gap, 0);
+    endfunction
+
+    // a packet that the instance must pass on untouched
+    static function void send_passing(int ring, logic [1:0] kind, logic [3:0] instance_number, int gap, int inner_gap, bit check_latency);
+      passing_t entry;
+      logic [71:0] flit;
+      if (ring == JOB_RING && kind == 2'b01 && instance_number == instance_id()) begin
+        fail("bench error: a passing job names this instance");
+      end
+      for (int index = 0; index < 7; index++) begin
+        flit = make_flit(index == 0, index == 6, kind, instance_number, random64());
+        entry.flit = flit;
+        entry.seq = push_flit(ring, flit, index == 0 ? gap : inner_gap);
+        entry.check_latency = check_latency;
+        if (ring == JOB_RING) begin
+          job_passing.push_back(entry);
+        end else begin
+          result_passing.push_back(entry);
+        end
+      end
+    endfunction
+
+    // any kind and instance that the ring passes on
+    static function void send_random_passing(int ring, int gap, int inner_gap, bit check_latency);
+      logic [1:0] kind;
+      logic [3:0] instance_number;
+      kind = random64();
+      instance_number = random64();
+      if (ring == JOB_RING && kind == 2'b01 && instance_number == instance_id()) begin
+        instance_number = instance_number + 1;
+      end
+      send_passing(ring, kind, instance_number, gap, inner_gap, check_latency);
+    endfunction
+
+    static task wait_drained(int limit);
+      int waited;
+      waited = 0;
+      while (!drained()) begin
+        @(negedge core_clk);
+        waited = waited + 1;
+        if (waited > limit) begin
+          fatal($sformatf("traffic not drained after %0d cycles: %0d results, %0d job flits and %0d result flits outstanding",
+            limit, results_expected.size(), job_passing.size(), result_passing.size()));
+        end
+      end
+    endtask
+
+    // every credit is back, the queues are empty and the counters agree
+    static task check_quiet();
+      logic [31:0] value;
+      wait_slots(40);
+      if (u_job_source.credits != 4 || u_result_source.credits != 4) begin
+        fail($sformatf("sources hold %0d and %0d credits when quiet, not 4", u_job_source.credits, u_result_source.credits));
+      end
+      read_status(value);
+      if (value[20:8] != 0 || value[3:1] != 0) begin
+        fail($sformatf("STATUS 0x%08h when quiet", value));
+      end
+      read_model(JOBS_DONE);
+      read_model(JOBS_FAILED);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Resets
+
+    static task core_reset(int length);
+      core_rst_n = 1'b0;
+      wait_slots(length);
+      core_rst_n = 1'b1;
+    endtask
+
+    static task fabric_reset(int length);
+      wait_even_slot();
+      fabric_rst_n = 1'b0;
+      wait_slots(2 * length);
+      fabric_rst_n = 1'b1;
+    endtask
+
+    static task both_resets();
+      wait_even_slot();
+      core_rst_n = 1'b0;
+      fabric_rst_n = 1'b0;
+      wait_slots(8);
+      core_rst_n = 1'b1;
+      fabric_rst_n = 1'b1;
+    endtask
+
+    static task wait_core_reset_over();
+      while (core_in_reset || cycle < core_reset_end + 12) begin
+        @(negedge core_clk);
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Vectors
+
+    static task load_vectors(string file);
+      for (int index = 0; index < VECTOR_LINES; index++) begin
+        vector_lines[index] = '0;
+      end
+      $readmemh(file, vector_lines);
+      vector_count = 0;
+      while (4 * vector_count + 3 < VECTOR_LINES && vector_lines[4 * vector_count] != 0) begin
+        vector_count = vector_count + 1;
+      end
+      if (vector_count == 0) begin
+        fatal($sformatf("no vectors in %s", file));
+      end
+      progress($sformatf("%0d vectors from %s", vector_count, file));
+    endtask
+
+    static function logic [383:0] vector_modulus(int index);
+      return vector_lines[4 * index];
+    endfunction
+
+    static function logic [383:0] vector_operand(int index);
+      return vector_lines[4 * index + 1];
+    endfunction
+
+    static function logic [383:0] vector_value(int index);
+      return vector_lines[4 * index + 2];
+    endfunction
+
+    static function logic [1:0] vector_status(int index);
+      return vector_lines[4 * index + 3][1:0];
+    endfunction
+
+    static function logic [5:0] vector_batches(int index);
+      return vector_lines[4 * index + 3][13:8];
+    endfunction
+
+    static function logic [31:0] vector_ninv(int index);
+      return vector_lines[4 * index + 3][63:32];
+    endfunction
+
+    static function bit same_configuration(int first, int second);
+      return vector_modulus(first) == vector_modulus(second) && vector_batches(first) == vector_batches(second)
+        && vector_ninv(first) == vector_ninv(second);
+    endfunction
+
+    static function void send_vector(int index, int gap);
+      send_job(vector_modulus(index), vector_operand(index), vector_status(index), vector_value(index), CHECK_EXACT, gap, 0);
+    endfunction
+
+    // every record, one configuration group at a time
+    static task run_vectors(string file, bit busy_rings);
+      int first;
+      int last;
+      int group;
+      int failed;
+      logic [31:0] value;
+      load_vectors(file);
+      u_axi.response_random = busy_rings;
+      first = 0;
+      group = 0;
+      failed = 0;
+      while (first < vector_count) begin
+        last = first;
+        while (last + 1 < vector_count && same_configuration(first, last + 1)) begin
+          last = last + 1;
+        end
+        progress($sformatf("group %0d: %0d jobs, %0d-bit modulus, BATCHES %0d", group, last - first + 1,
+          bit_length(vector_modulus(first)), vector_batches(first)));
+
+        // reconfigure while idle, with the jobs already queued
+        set_control(1'b0, 4'(group + 3));
+        wait_idle();
+        for (int index = first; index <= last; index++) begin
+          send_vector(index, busy_rings ? random_below(3) : 0);
+          if (vector_status(index) != STATUS_OK) begin
+            failed = failed + 1;
+          end
+          if (busy_rings && random_below(3) == 0) begin
+            send_random_passing(JOB_RING, random_below(4), random_below(2), 1'b0);
+            send_random_passing(RESULT_RING, random_below(4), random_below(2), 1'b0);
+          end
+        end
+        configure(vector_modulus(first), vector_batches(first), vector_ninv(first));
+        check_configuration();
+        set_control(1'b1, 4'(group + 3));
+
+        // results, with the result ring sink holding credits back now and then
+        while (!drained()) begin
+          if (busy_rings) begin
+            u_result_sink.blocked = random_below(4) == 0;
+            u_result_sink.hold_percent = random_below(70);
+            u_job_sink.hold_percent = random_below(50);
+            read_status(value);
+          end
+          wait_slots(150);
+          if (cycle > watchdog_limit - 1000) begin
+            fatal("group did not finish");
+          end
+        end
+        u_result_sink.blocked = 1'b0;
+        u_result_sink.hold_percent = 0;
+        u_job_sink.hold_percent = 0;
+        first = last + 1;
+        group = group + 1;
+      end
+      u_axi.response_random = 1'b0;
+      check_quiet();
+      if (model_jobs_done != vector_count || model_jobs_failed != failed) begin
+        fail($sformatf("%0d results and %0d failures, expected %0d and %0d", model_jobs_done, model_jobs_failed, vector_count, failed));
+      end
+      progress($sformatf("%0d results, %0d of them failed", model_jobs_done, model_jobs_failed));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Tests
+
+    static task test_directed();
+      run_vectors("tests/cases/directed.hex", 1'b0);
+    endtask
+
+    static task test_random_p384();
+      run_vectors("tests/cases/random_p384.hex", 1'b1);
+    endtask
+
+    static task test_random_moduli();
+      run_vectors("tests/cases/random_moduli.hex", 1'b1);
+    endtask
+
+    static task test_ring();
+      logic [31:0] value;
+      int received;
+      int order_start;
+      int local_left;
+      int passing_left;
+      int seq_first;
+      longint first_sent;
+      longint last_sent;
+
+      start_engine_for(P64, 4'd5);
+
+      // one packet of each kind across an idle instance, on both rings
+      progress("idle crossing of every kind on both rings");
+      for (int kind = 0; kind < 4; kind++) begin
+        send_passing(JOB_RING, 2'(kind), kind == 1 ? 4'd2 : 4'd5, 0, 0, 1'b1);
+        wait_drained(200);
+        send_passing(RESULT_RING, 2'(kind), 4'd5, 0, 0, 1'b1);
+        wait_drained(200);
+        send_passing(JOB_RING, 2'(kind), kind == 1 ? 4'd4 : 4'd6, 5, 3, 1'b1);
+        send_passing(RESULT_RING, 2'(kind), 4'd6, 5, 3, 1'b1);
+        wait_drained(200);
+      end
+      progress($sformatf("crossing took %0d to %0d cycles", crossing_min, crossing_max));
+
+      // full rate on both rings at once
+      progress("full-rate streams on both rings");
+      seq_first = u_job_source.next_seq;
+      for (int index = 0; index < 12; index++) begin
+        send_random_passing(JOB_RING, 0, 0, 1'b1);
+        send_random_passing(RESULT_RING, 0, 0, 1'b1);
+      end
+      wait_drained(400);
+      first_sent = u_job_source.slot_of(seq_first);
+      last_sent = u_job_source.slot_of(u_job_source.next_seq - 1);
+      if (last_sent - first_sent != 83) begin
+        fail($sformatf("84 job flits took %0d cycles to enter, not 84", last_sent - first_sent + 1));
+      end
+
+      // both rings backed up through their credits, then released
+      progress("both rings backed up and released");
+      u_job_sink.blocked = 1'b1;
+      u_result_sink.blocked = 1'b1;
+      received = u_job_sink.received + u_result_sink.received;
+      for (int index = 0; index < 6; index++) begin
+        send_random_passing(JOB_RING, random_below(2), 0, 1'b0);
+        send_random_passing(RESULT_RING, random_below(2), 0, 1'b0);
+      end
+      wait_slots(150);
+      if (u_job_source.stalled < 100 || u_result_source.stalled < 100) begin
+        fail("the sources were not held back by their credits");
+      end
+      if (u_job_sink.received + u_result_sink.received - received != 8) begin
+        fail($sformatf("%0d flits left the instance with four credits on each ring", u_job_sink.received + u_result_sink.received - received));
+      end
+      u_job_sink.blocked = 1'b0;
+      u_result_sink.blocked = 1'b0;
+      wait_drained(600);
+
+      // a job for this instance while the job queue is full
+      progress("job for this instance with the job queue full");
+      set_control(1'b0, 4'd5);
+      for (int index = 0; index < QUEUE_JOBS; index++) begin
+        send_computed_job(P64, random_below_modulus(P64), random_below(3));
+      end
+      while (u_job_source.pending() > 0) begin
+        wait_slots(10);
+      end
+      wait_slots(60);
+      read_status(value);
+      if (value != 32'h0000_1201) begin
+        fail($sformatf("STATUS 0x%08h with %0d jobs queued and the enable clear", value, QUEUE_JOBS));
+      end
+      send_computed_job(P64, 384'h0, 0);
+      send_passing(JOB_RING, 2'b01, 4'd9, 0, 0, 1'b0);
+      send_passing(JOB_RING, 2'b00, 4'd5, 0, 0, 1'b0);
+      received = u_job_sink.received;
+      wait_slots(200);
+      if (u_job_sink.received != received || u_job_source.stalled < 100) begin
+        fail("traffic behind a job waiting for the job queue was not held");
+      end
+      read_status(value);
+      if (value != 32'h0000_1201) begin
+        fail($sformatf("STATUS 0x%08h with a job waiting at the ring stop", value));
+      end
+      set_control(1'b1, 4'd5);
+      wait_drained(40000);
+      check_quiet();
+
+      // round robin between passing packets and local results
+      progress("round robin on the result ring");
+      u_result_sink.blocked = 1'b1;
+      send_random_passing(RESULT_RING, 0, 0, 1'b0);
+      wait_slots(40);
+      for (int index = 0; index < 6; index++) begin
+        send_computed_job(P64, random_below_modulus(P64), 0);
+      end
+      value = 0;
+      while (value[20:16] != 6 || value[3:1] != 0) begin
+        wait_slots(100);
+        read_status(value);
+        if (cycle > watchdog_limit - 1000) begin
+          fatal("results did not collect in the result queue");
+        end
+      end
+      if (value != 32'h0006_0000) begin
+        fail($sformatf("STATUS 0x%08h with six results queued", value));
+      end
+      for (int index = 0; index < 6; index++) begin
+        send_random_passing(RESULT_RING, 0, 0, 1'b0);
+      end
+      wait_slots(60);
+      order_start = packet_order.size() - 1;
+      u_result_sink.blocked = 1'b0;
+      wait_drained(2000);
+      local_left = 6;
+      passing_left = 7;
+      for (int index = order_start; index < packet_order.size(); index++) begin
+        if (index > order_start && local_left > 0 && passing_left > 0 && packet_order[index] == packet_order[index - 1]) begin
+          fail($sformatf("packet %0d after the release is the same kind as the one before it while both kinds waited", index - order_start));
+        end
+        if (packet_order[index] == "L") begin
+          local_left = local_left - 1;
+        end else begin
+          passing_left = passing_left - 1;
+        end
+      end
+      if (local_left != 0 || passing_left != 0) begin
+        fail("the release did not bring out six results and seven passing packets");
+      end
+      check_quiet();
+    endtask
+
+    static task test_registers();
+      int resp;
+      logic [31:0] value;
+      logic [31:0] pattern;
+      logic [11:0] address;
+      logic [11:0] unmapped [8];
+      logic [3:0] strobes [9];
+      int write_id;
+      int read_id;
+
+      progress("reset values");
+      check_reset_values();
+
+      // distinct values everywhere, then every pattern of a few words
+      progress("read and write of every configuration register");
+      for (int round = 0; round < 4; round++) begin
+        for (int index = 0; index < 14; index++) begin
+          address = 12'h008 + 12'(4 * index);
+          case (round)
+            0: pattern = {address, 4'h5, address, 4'ha};
+            1: pattern = 32'hffff_ffff;
+            2: pattern = index[0] ? 32'haaaa_aaaa : 32'h5555_5555;
+            default: pattern = random64();
+          endcase
+          if (address == BATCHES) begin
+            pattern = pattern & 32'h3f;
+          end
+          write_expect(address, pattern, OKAY);
+        end
+        check_configuration();
+      end
+      write_expect(CONTROL, 32'hffff_ffff, OKAY);
+      read_expect(CONTROL, 32'h0000_00f1, OKAY);
+      read_status(value);
+      write_expect(CONTROL, 32'h0000_00a0, OKAY);
+      read_expect(CONTROL, 32'h0000_00a0, OKAY);
+      write_expect(CONTROL, 32'h0000_0051, OKAY);
+      read_expect(CONTROL, 32'h0000_0051, OKAY);
+
+      // configuration writes while not idle
+      progress("configuration writes with the enable set");
+      write_expect(BATCHES, 32'h0000_0011, SLVERR);
+      write_expect(NINV, 32'h1234_5678, SLVERR);
+      write_expect(MODULUS0, 32'h1234_5678, SLVERR);
+      write_expect(MODULUS0 + 12'h02C, 32'h1234_5678, SLVERR);
+      write_expect(CONTROL, 32'h0000_0000, OKAY);
+      check_configuration();
+
+      // unmapped addresses
+      progress("unmapped addresses");
+      unmapped = '{12'h048, 12'h04c, 12'h050, 12'h080, 12'h100, 12'h400, 12'h800, 12'hffc};
+      foreach (unmapped[index]) begin
+        read_expect(unmapped[index], 32'h0, SLVERR);
+        write_expect(unmapped[index], 32'hffff_ffff, SLVERR);
+      end
+      check_configuration();
+
+      // read-only registers
+      progress("read-only registers");
+      write_expect(STATUS, 32'hffff_ffff, SLVERR);
+      write_expect(JOBS_DONE, 32'h0000_0007, SLVERR);
+      write_expect(JOBS_FAILED, 32'h0000_0007, SLVERR);
+      read_expect(STATUS, 32'h1, OKAY);
+      read_expect(JOBS_DONE, 32'h0, OKAY);
+      read_expect(JOBS_FAILED, 32'h0, OKAY);
+
+      // partial strobes change nothing
+      progress("write strobes other than 1111");
+      strobes = '{4'b0000, 4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0111, 4'b1011, 4'b1101, 4'b1110};
+      foreach (strobes[index]) begin
+        axi_write(NINV, 32'h0bad_0000 + index, strobes[index], 0, 0, resp);
+        if (resp != SLVERR) begin
+          fail($sformatf("NINV write with wstrb %04b: response %0d", strobes[index], resp));
+        end
+        axi_write(MODULUS0 + 12'h014, 32'h0bad_0100 + index, strobes[index], 0, 0, resp);
+        if (resp != SLVERR) begin
+          fail($sformatf("MODULUS5 write with wstrb %04b: response %0d", strobes[index], resp));
+        end
+        axi_write(CONTROL, 32'h0000_00f1, strobes[index], 0, 0, resp);
+        if (resp != SLVERR) begin
+          fail($sformatf("CONTROL write with wstrb %04b: response %0d", strobes[index], resp));
+        end
+      end
+      check_configuration();
+
+      // write address and data apart by several cycles
+      progress("write address and data apart");
+      for (int delay = 1; delay <= 6; delay++) begin
+        pattern = random64();
+        axi_write(NINV, pattern, 4'hf, 0, delay, resp);
+        if (resp != OKAY) begin
+          fail($sformatf("write with W %0d cycles after AW: response %0d", delay, resp));
+        end
+        model_write(NINV, pattern);
+        read_model(NINV);
+        pattern = random64();
+        axi_write(MODULUS0 + 12'h008, pattern, 4'hf, delay, 0, resp);
+        if (resp != OKAY) begin
+          fail($sformatf("write with AW %0d cycles after W: response %0d", delay, resp));
+        end
+        model_write(MODULUS0 + 12'h008, pattern);
+        read_model(MODULUS0 + 12'h008);
+      end
+
+      // a read and a write waiting together, and slow response readies
+      progress("read and write together");
+      for (int round = 0; round < 8; round++) begin
+        u_axi.response_delay = round % 4;
+        pattern = random64();
+        address = MODULUS0 + 12'(4 * random_below(12));
+        wait_even_slot();
+        write_id = u_axi.queue_write(address, pattern, 4'hf, round % 3, round % 2);
+        read_id = u_axi.queue_read(MODULUS0 + 12'(4 * ((random_below(11) + 1 + (address - MODULUS0) / 4) % 12)), round % 2);
+        axi_wait(write_id);
+        axi_wait(read_id);
+        if (u_axi.response(write_id) != OKAY || u_axi.response(read_id) != OKAY) begin
+          fail("a read and a write waiting together did not both complete with OKAY");
+        end
+        model_write(address, pattern);
+      end
+      u_axi.response_delay = 0;
+      check_configuration();
+
+      // configuration writes in every phase of a job after the enable is cleared
+      progress("configuration writes after the enable is cleared, in each phase of two jobs");
+      start_engine_for(P64, 4'd6);
+      for (int phase = 0; phase < 10; phase++) begin
+        bit idle_seen;
+        bit okay_seen;
+        int tries;
+        send_computed_job(P64, random_below_modulus(P64), 0);
+        send_computed_job(P64, phase % 3 == 0 ? 384'h0 : (phase % 3 == 1 ? P64 + 1 : random_below_modulus(P64)), 0);
+        while (u_job_source.pending() > 0) begin
+          wait_slots(4);
+        end
+        wait_slots(phase * 70);
+        set_control(1'b0, 4'd6);
+        idle_seen = 1'b0;
+        okay_seen = 1'b0;
+        tries = 0;
+        while (!idle_seen) begin
+          case (tries % 3)
+            0: address = BATCHES;
+            1: address = NINV;
+            default: address = MODULUS0 + 12'(4 * random_below(12));
+          endcase
+          pattern = address == BATCHES ? 32'h0000_003e : random64();
+          axi_write(address, pattern, 4'hf, 0, 0, resp);
+          if (resp == OKAY) begin
+            model_write(address, pattern);
+            okay_seen = 1'b1;
+          end else if (resp != SLVERR) begin
+            fail($sformatf("configuration write response %0d", resp));
+          end else if (okay_seen) begin
+            fail("SLVERR for a configuration write after one was accepted with the enable clear");
+          end
+          read_status(value);
+          if (okay_seen && !value[0]) begin
+            fail($sformatf("configuration write accepted while STATUS 0x%08h", value));
+          end
+          idle_seen = value[0];
+          tries = tries + 1;
+        end
+        check_configuration();
+        configure(P64, 6'(batch_count(P64)), negated_inverse(P64));
+        set_control(1'b1, 4'd6);
+        wait_drained(6000);
+      end
+
+      // a job run with BATCHES 0 has no defined result, but its packet must be whole
+      progress("job with BATCHES 0");
+      set_control(1'b0, 4'd6);
+      wait_idle();
+      write_expect(BATCHES, 32'h0, OKAY);
+      send_job(P64, random_below_modulus(P64), 2'b00, '0, CHECK_FORMAT, 0, 0);
+      set_control(1'b1, 4'd6);
+      wait_drained(4000);
+      check_quiet();
+    endtask
+
+    // a job in flight, at minimum length, in mid-traffic
+    static task send_mixed_traffic(int jobs);
+      for (int index = 0; index < jobs; index++) begin
+        send_computed_job(P64, random_below(5) == 0 ? 384'h0 : random_below_modulus(P64), random_below(4));
+        send_random_passing(JOB_RING, random_below(3), random_below(2), 1'b0);
+        send_random_passing(RESULT_RING, random_below(3), random_below(2), 1'b0);
+      end
+    endtask
+
+    static task test_core_reset();
+      logic [31:0] value;
+      int access_id;
+      int other_id;
+      longint start_slot;
+      longint reset_first;
+      longint release_edge;
+      longint first_fabric;
+      longint accepted;
+      int span;
+      logic [31:0] pattern;
+
+      // resets in mid-traffic, with the ring buffers and the job queue partly full
+      for (int round = 0; round < 4; round++) begin
+        progress($sformatf("core reset in mid-traffic, round %0d", round));
+        start_engine_for(P64, 4'(7 + round));
+        send_mixed_traffic(6 + round);
+        u_result_sink.hold_percent = 40;
+        u_job_sink.hold_percent = round == 1 ? 50 : 0;
+        wait_slots(200 + 173 * round);
+        if (round == 2) begin
+          u_job_sink.blocked = 1'b1;
+          u_result_sink.blocked = 1'b1;
+          send_mixed_traffic(3);
+          wait_slots(60);
+        end
+        if (round == 3) begin
+          set_control(1'b0, 4'(7 + round));
+          send_mixed_traffic(5);
+          wait_slots(200);
+        end
+        u_job_sink.initial_delay = round == 1 ? 9 : 0;
+        u_result_sink.initial_delay = round == 2 ? 13 : 0;
+        core_reset(8);
+        u_result_sink.hold_percent = 0;
+        u_job_sink.hold_percent = 0;
+        u_job_sink.blocked = 1'b0;
+        u_result_sink.blocked = 1'b0;
+
+        // the first flits after the reset leave at once and must not be lost
+        while (core_in_reset) begin
+          @(negedge core_clk);
+        end
+        send_passing(JOB_RING, 2'b01, 4'd3, 0, 0, round == 0);
+        send_passing(RESULT_RING, 2'b10, 4'd1, 0, 0, round == 0);
+        wait_drained(400);
+        if (u_job_source.slot_of(u_job_source.next_seq - 7) != core_reset_end + 9) begin
+          fail($sformatf("first job flit entered in cycle R + %0d, not R + 9", u_job_source.slot_of(u_job_source.next_seq - 7) - core_reset_end));
+        end
+        check_reset_values();
+        u_job_sink.initial_delay = 0;
+        u_result_sink.initial_delay = 0;
+
+        // jobs and passing traffic through the buffers and queues that were reset
+        start_engine_for(P64, 4'(7 + round));
+        send_mixed_traffic(3);
+        wait_drained(6000);
+        check_quiet();
+      end
+
+      // measure one access without a reset
+      set_control(1'b0, 4'd0);
+      wait_idle();
+      write_expect(MODULUS0 + 12'h00c, 32'h3c3c_5a5a, OKAY);
+      wait_even_slot();
+      start_slot = cycle + 1;
+      access_id = u_axi.queue_write(NINV, 32'h0000_0001, 4'hf, 0, 0);
+      axi_wait(access_id);
+      span = int'(cycle - start_slot) + 4;
+      progress($sformatf("a write takes about %0d core cycles; a core reset starts in each of them", span));
+
+      // a core reset starting in each core cycle of a write and of a read
+      for (int operation = 0; operation < 2; operation++) begin
+        for (int offset = 0; offset < span; offset++) begin
+          pattern = {16'h5a00 + 16'(offset), 16'hc300 + 16'(operation)};
+          write_expect(MODULUS0 + 12'h00c, 32'h3c3c_5a5a, OKAY);
+          write_expect(NINV, 32'h0000_0000, OKAY);
+          wait_even_slot();
+          if (operation == 0) begin
+            access_id = u_axi.queue_write(NINV, pattern, 4'hf, 0, 0);
+          end else begin
+            access_id = u_axi.queue_read(MODULUS0 + 12'h00c, 0);
+          end
+          wait_slots(offset);
+          reset_first = cycle + 1;
+          core_reset(8);
+          release_edge = reset_first + 8;
+
+          // the other channel in the first fabric cycle after the reset
+          first_fabric = release_edge[0] ? release_edge : release_edge + 1;
+          while (cycle < first_fabric - 1) begin
+            @(negedge core_clk);
+          end
+          if (operation == 0) begin
+            other_id = u_axi.queue_read(CONTROL, 0);
+          end else begin
+            other_id = u_axi.queue_write(NINV, pattern, 4'hf, 0, 0);
+          end
+          axi_wait(access_id);
+          axi_wait(other_id);
+          accepted = u_axi.accept_edge(access_id);
+
+          // an access taken before the reset may fail; one taken after completes normally
+          if (operation == 0) begin
+            if (accepted >= release_edge) begin
+              if (u_axi.response(access_id) != OKAY) begin
+                fail($sformatf("write accepted after the reset, offset %0d: response %0d", offset, u_axi.response(access_id)));
+              end
+              model_write(NINV, pattern);
+            end else if (accepted > reset_first + 3) begin
+              fail($sformatf("write accepted in cycle %0d of the core reset", accepted - reset_first));
+            end
+            if (u_axi.response(other_id) != OKAY || u_axi.read_data(other_id) != 0) begin
+              fail($sformatf("read in the first fabric cycle after the reset, offset %0d: 0x%08h response %0d", offset,
+                u_axi.read_data(other_id), u_axi.response(other_id)));
+            end
+          end else begin
+            if (accepted >= release_edge) begin
+              if (u_axi.response(access_id) != OKAY || u_axi.read_data(access_id) != 0) begin
+                fail($sformatf("read accepted after the reset, offset %0d: 0x%08h response %0d", offset,
+                  u_axi.read_data(access_id), u_axi.response(access_id)));
+              end
+            end else if (accepted > reset_first + 3) begin
+              fail($sformatf("read accepted in cycle %0d of the core reset", accepted - reset_first));
+            end else if (u_axi.response(access_id) == OKAY && u_axi.read_data(access_id) != 32'h3c3c_5a5a) begin
+              fail($sformatf("read across the reset, offset %0d: OKAY with 0x%08h", offset, u_axi.read_data(access_id)));
+            end
+            if (u_axi.response(other_id) != OKAY) begin
+              fail($sformatf("write in the first fabric cycle after the reset, offset %0d: response %0d", offset, u_axi.response(other_id)));
+            end
+            model_write(NINV, pattern);
+          end
+          read_model(NINV);
+          read_model(MODULUS0 + 12'h00c);
+          read_model(CONTROL);
+        end
+      end
+
+      // normal operation afterwards
+      progress("normal operation after the resets");
+      wait_core_reset_over();
+      start_engine_for(P64, 4'd2);
+      send_mixed_traffic(6);
+      wait_drained(20000);
+      check_quiet();
+    endtask
+
+    static task test_fabric_reset();
+      logic [31:0] value;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      int access_id;
+      int other_id;
+      int resp;
+
+      // jobs keep running through a fabric reset, with a status poll cut off
+      progress("fabric reset with jobs in flight");
+      start_engine_for(P64, 4'd3);
+      send_mixed_traffic(8);
+      wait_slots(300);
+      access_id = u_axi.queue_read(STATUS, 0);
+      wait_slots(3);
+      fabric_reset(4);
+      other_id = u_axi.queue_read(CONTROL, 0);
+      axi_wait(access_id);
+      axi_wait(other_id);
+      if (u_axi.response(other_id) != OKAY || u_axi.read_data(other_id) != 32'h0000_0031) begin
+        fail($sformatf("CONTROL after a fabric reset: 0x%08h response %0d", u_axi.read_data(other_id), u_axi.response(other_id)));
+      end
+      check_configuration();
+      wait_drained(20000);
+      check_quiet();
+
+      // a fabric reset in each phase of a write and of a read
+      progress("fabric reset in each phase of an access");
+      set_control(1'b0, 4'd3);
+      wait_idle();
+      for (int operation = 0; operation < 2; operation++) begin
+        for (int offset = 0; offset < 24; offset++) begin
+          old_value = model_ninv;
+          new_value = {8'h77, 8'(offset), 8'(operation), 8'h11};
+          u_axi.response_delay = 2;
+          wait_even_slot();
+          if (operation == 0) begin
+            access_id = u_axi.queue_write(NINV, new_value, 4'hf, offset % 3, 0);
+          end else begin
+            access_id = u_axi.queue_read(NINV, offset % 3);
+          end
+          wait_slots(offset);
+          fabric_reset(4);
+          u_axi.response_delay = 0;
+
+          // in the first fabric cycle after the reset
+          other_id = u_axi.queue_read(NINV, 0);
+          axi_wait(access_id);
+          axi_wait(other_id);
+          value = u_axi.read_data(other_id);
+          if (u_axi.response(other_id) != OKAY) begin
+            fail($sformatf("read in the first fabric cycle after the reset, offset %0d: response %0d", offset, u_axi.response(other_id)));
+          end
+          if (operation == 0) begin
+            if (u_axi.response(access_id) == OKAY && value != new_value) begin
+              fail($sformatf("write completed before the fabric reset, offset %0d, but NINV is 0x%08h", offset, value));
+            end else if (value != old_value && value != new_value) begin
+              fail($sformatf("NINV 0x%08h after a write cut by a fabric reset, offset %0d", value, offset));
+            end
+            model_write(NINV, value);
+          end else begin
+            if (value != old_value) begin
+              fail($sformatf("NINV 0x%08h after a read cut by a fabric reset", value));
+            end
+            if (u_axi.response(access_id) == OKAY && u_axi.read_data(access_id) != old_value) begin
+              fail($sformatf("read completed before the fabric reset returned 0x%08h", u_axi.read_data(access_id)));
+            end
+          end
+          write_expect(NINV, random64(), OKAY);
+        end
+      end
+      check_configuration();
+
+      // a write in the first fabric cycle after a reset
+      fabric_reset(4);
+      access_id = u_axi.queue_write(MODULUS0, 32'h600d_f00d, 4'hf, 0, 0);
+      axi_wait(access_id);
+      if (u_axi.response(access_id) != OKAY) begin
+        fail("write in the first fabric cycle after a fabric reset failed");
+      end
+      model_write(MODULUS0, 32'h600d_f00d);
+      check_configuration();
+
+      // the engine still runs with its configuration
+      start_engine_for(P64, 4'd3);
+      send_mixed_traffic(4);
+      wait_slots(150);
+      fabric_reset(4);
+      wait_drained(20000);
+      check_quiet();
+    endtask
+
+    static task test_both_resets();
+      int access_id;
+      int other_id;
+
+      for (int round = 0; round < 2; round++) begin
+        progress($sformatf("both resets from random traffic, round %0d", round));
+        start_engine_for(P64, 4'(11 + round));
+        send_mixed_traffic(6);
+        u_result_sink.hold_percent = 30;
+        u_job_sink.hold_percent = 30;
+        wait_slots(250 + 301 * round);
+        if (round == 1) begin
+          u_job_sink.blocked = 1'b1;
+          u_result_sink.blocked = 1'b1;
+          send_mixed_traffic(2);
+          wait_slots(50);
+        end
+        access_id = u_axi.queue_read(STATUS, 0);
+        wait_slots(round * 3);
+        both_resets();
+
+        // an access in the first fabric cycle after both resets
+        other_id = u_axi.queue_read(CONTROL, 0);
+        u_job_sink.blocked = 1'b0;
+        u_result_sink.blocked = 1'b0;
+        u_result_sink.hold_percent = 0;
+        u_job_sink.hold_percent = 0;
+        axi_wait(access_id);
+        axi_wait(other_id);
+        if (u_axi.response(other_id) != OKAY || u_axi.read_data(other_id) != 0) begin
+          fail($sformatf("CONTROL after both resets: 0x%08h response %0d", u_axi.read_data(other_id), u_axi.response(other_id)));
+        end
+        check_reset_values();
+      end
+
+      // normal operation afterwards
+      progress("normal operation after both resets");
+      start_engine_for(P64, 4'd13);
+      send_mixed_traffic(8);
+      wait_drained(20000);
+      check_quiet();
+    endtask
+
+    static task test_enable();
+      logic [31:0] value;
+      int results;
+      int polls;
+
+      start_engine_for(P64, 4'd9);
+      progress("enable cleared with both slots busy");
+      for (int index = 0; index < 5; index++) begin
+        send_computed_job(P64, random_below_modulus(P64), 0);
+      end
+      value = 0;
+      polls = 0;
+      while (!(value[1] && value[2])) begin
+        read_status(value);
+        polls = polls + 1;
+        if (polls > 200) begin
+          fatal("both slots never busy together");
+        end
+      end
+      results = results_seen;
+      set_control(1'b0, 4'd9);
+
+      // the slots finish before STATUS.idle rises
+      polls = 0;
+      read_status(value);
+      if (value[0]) begin
+        fail("STATUS.idle set right after the enable was cleared with both slots busy");
+      end
+      while (!value[0]) begin
+        wait_slots(8);
+        read_status(value);
+        polls = polls + 1;
+        if (polls > 2000) begin
+          fatal("STATUS.idle never rose");
+        end
+      end
+      wait_slots(100);
+      if (results_seen - results != 2) begin
+        fail($sformatf("%0d results after the enable was cleared with two slots busy", results_seen - results));
+      end
+
+      // queued jobs wait for the enable
+      progress("queued jobs wait for the enable");
+      wait_slots(3000);
+      read_status(value);
+      if (value != 32'h0000_0301 || results_seen - results != 2) begin
+        fail($sformatf("STATUS 0x%08h and %0d results with three jobs queued and the enable clear", value, results_seen - results));
+      end
+      set_control(1'b1, 4'd9);
+      wait_drained(10000);
+      check_quiet();
+
+      // a lone job, then the enable cleared and set around it
+      progress("enable toggled around a lone job");
+      send_computed_job(P64, random_below_modulus(P64), 0);
+      wait_slots(20);
+      set_control(1'b0, 4'd9);
+      wait_idle();
+      wait_drained(4000);
+      set_control(1'b1, 4'd9);
+      check_quiet();
+    endtask
+
+    // lone jobs of very different data take the same time
+    static task test_latency();
+      logic [383:0] operands [$];
+      logic [383:0] modulus;
+      longint expected_latency;
+      int jobs;
+
+      expected_latency = -1;
+      jobs = 0;
+      for (int config_index = 0; config_index < 2; config_index++) begin
+        modulus = config_index == 0 ? P384 : COMPOSITE384;
+        operands.delete();
+        operands.push_back(384'h0);
+        operands.push_back(modulus);
+        operands.push_back({384{1'b1}});
+        operands.push_back(384'h1);
+        operands.push_back(config_index == 0 ? 384'd11 : 384'd3);
+        operands.push_back(random_below_modulus(modulus));
+        operands.push_back(modulus - 1);
+        progress($sformatf("lone jobs with a %0d-bit modulus, BATCHES %0d", bit_length(modulus), batch_count(modulus)));
+        start_engine_for(modulus, 4'(config_index + 1));
+        foreach (operands[index]) begin
+          job_latencies.delete();
+          send_computed_job(modulus, operands[index], 0);
+          wait_drained(20000);
+          wait_slots(20);
+          if (expected_latency < 0) begin
+            expected_latency = job_latencies[0];
+          end else if (job_latencies[0] != expected_latency) begin
+            fail($sformatf("job with x %h took %0d cycles, others %0d", operands[index], job_latencies[0], expected_latency));
+          end
+          jobs = jobs + 1;
+        end
+      end
+      check_quiet();
+      progress($sformatf("%0d lone jobs at BATCHES 35, each %0d cycles from tail in to result header out", jobs, expected_latency));
+      $display("FIGURE job_latency_cycles %0d", expected_latency);
+    endtask
+
+    // sustained P-384 stream with two inversions in flight
+    static task test_workload();
+      int jobs;
+      int first;
+      longint span;
+      int interval;
+
+      load_vectors("tests/cases/random_p384.hex");
+      jobs = vector_count < 22 ? vector_count : 22;
+      if (jobs < 10) begin
+        fatal("too few P-384 vectors for the workload");
+      end
+      u_job_source.scramble_idle = 1'b0;
+      u_result_source.scramble_idle = 1'b0;
+      start_engine(vector_modulus(0), vector_batches(0), vector_ninv(0), 4'd1);
+      progress($sformatf("%0d P-384 jobs back to back", jobs));
+      header_slots.delete();
+      for (int index = 0; index < jobs; index++) begin
+        send_vector(index, 0);
+      end
+      wait_drained(jobs * 4000);
+
+      // steady state over an even number of intervals
+      first = 4;
+      if ((jobs - 1 - first) % 2 == 1) begin
+        first = first + 1;
+      end
+      span = header_slots[jobs - 1] - header_slots[first];
+      interval = int'((span + (jobs - 1 - first) - 1) / (jobs - 1 - first));
+      progress($sformatf("result headers %0d to %0d took %0d cycles", first, jobs - 1, span));
+      $display("FIGURE cycles_per_inversion %0d", interval);
+      if (interval > 2000) begin
+        fail($sformatf("%0d cycles per inversion, more than 2000", interval));
+      end
+      check_quiet();
+    endtask
+
+  endclass
+
+  // ---------------------------------------------------------------------------
+  // Run
+
+  initial begin
+    model_reset();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed_value));
+    random_state = random_state ^ (longint'(seed_value) * 64'h9e37_79b9_7f4a_7c15);
+    u_job_source.name = "job_in";
+    u_job_source.seed(seed_value + 1);
+    u_result_source.name = "res_in";
+    u_result_source.seed(seed_value + 2);
+    u_job_sink.name = "job_out";
+    u_job_sink.seed(seed_value + 3);
+    u_result_sink.name = "res_out";
+    u_result_sink.seed(seed_value + 4);
+    u_axi.seed(seed_value + 5);
+    progress($sformatf("seed %0d, core_clk period %0.3f ns", seed_value, period_ns));
+
+    // both resets at their minimum lengths from power-up
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    Bench::wait_slots(8);
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    Bench::wait_core_reset_over();
+
+    case (test_name)
+      "directed": Bench::test_directed();
+      "random_p384": Bench::test_random_p384();
+      "random_moduli": Bench::test_random_moduli();
+      "ring": Bench::test_ring();
+      "registers": Bench::test_registers();
+      "core_reset": Bench::test_core_reset();
+      "fabric_reset": Bench::test_fabric_reset();
+      "both_resets": Bench::test_both_resets();
+      "enable": Bench::test_enable();
+      "latency": Bench::test_latency();
+      "workload": Bench::test_workload();
+      default: fatal($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    if (!drained()) begin
+      fail("traffic left over at the end");
+    end
+    if (!stopped) begin
+      $display("%0d cycles, %0d results, %0d passing flits, %0d AXI accesses, %0d errors", cycle, results_seen, passing_seen,
+        u_axi.accesses, total_errors());
+      if (total_errors() == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
+    end
+    stopped = 1'b1;
+    $finish;
+  end
+
+endmodule
