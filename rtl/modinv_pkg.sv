@@ -51,15 +51,38 @@ package modinv_pkg;
   localparam int MULTIPLE_BITS = 34;
   localparam int BOOTH_DIGITS = (MULTIPLE_BITS + 1) / 2;
 
-  // limb passes: output limb j is bits [32 + jW, 32 + (j + 1)W) of the sum
+  // limb passes
+  // Output limb j of a pass is bits [32 + jW, 32 + (j + 1)W) of its sum, so
+  // the first limb is written LIMB_LAG steps after the first read.
   localparam int LIMB_LAG = (BATCH_STEPS + LIMB_BITS - 1) / LIMB_BITS;
   localparam int LIMB_OFFSET = BATCH_STEPS % LIMB_BITS;
   localparam int PASS_STEPS = LIMBS + LIMB_LAG;
   localparam int SUM_BITS = LIMB_BITS + 36;
-  localparam int CARRY_BITS = SUM_BITS - LIMB_BITS;
+  localparam int COLUMN_BITS = (LIMB_BITS > 34 ? LIMB_BITS : 34) + 2;
+  localparam int RESIDUE_BITS = COLUMN_BITS - LIMB_BITS + 1;
 
-  // schedule: each slot owns every other half frame for the memories and the MAU
-  localparam int MAU_CYCLES = 2 * PASS_STEPS + LIMB_LAG + 1;
+  // carry-save rows left after a number of 3:2 levels
+  function automatic int compressed_rows(int rows, int levels);
+    int count;
+    count = rows;
+    for (int level = 0; level < levels; level++) begin
+      if (count > 2) begin
+        count = 2 * (count / 3) + count % 3;
+      end
+    end
+    return count;
+  endfunction
+
+  // MAU pipeline
+  // A step reaches the write stage 8 cycles after its read address. The DE
+  // pass starts 6 steps after the last NINV step, when its multiple is ready.
+  localparam int MAU_WRITE_DELAY = 8;
+  localparam int MULTIPLE_GAP = 5;
+
+  // half frames
+  // Each slot owns every other half frame for the operand memories and the
+  // MAU. The batch unit works for a slot in the half before the one it owns.
+  localparam int MAU_CYCLES = 2 * PASS_STEPS + LIMB_LAG + MULTIPLE_GAP;
   localparam int HALF_CYCLES = MAU_CYCLES > BATCH_STEPS + 2 ? MAU_CYCLES : BATCH_STEPS + 2;
   localparam int HALF_CYCLE_BITS = 6;
 
