@@ -39,8 +39,9 @@ module modinv_ring_stop
   localparam int HEAD_BIT = FLIT_DATA_BITS + TAG_HEAD;
   localparam int TAIL_BIT = FLIT_DATA_BITS + TAG_TAIL;
 
-  // The units leave reset at edge R + 5, so counts 3 to 6 place the initial
-  // credits after edges R + 8 to R + 11.
+  // The units leave reset at edge R + 5, where R is the first edge that
+  // samples core_rst_n high, so counts 3 to 6 place the initial credits
+  // after edges R + 8 to R + 11.
   localparam logic [2:0] GRANT_FIRST = 3'd3;
   localparam logic [2:0] GRANT_DONE = 3'd7;
 
@@ -194,7 +195,6 @@ module modinv_ring_stop
     logic ejecting;
     logic front_local;
     logic eject;
-
 
     // decide at the header, and let the rest of the packet follow
     assign front_head = front_flit[HEAD_BIT];
