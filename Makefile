@@ -1,0 +1,62 @@
+# Tifton-MODINV build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/modinv/base
+REPORTS := $(WORK_HOME)/reports/asap7/modinv/base
+
+# DFFHQx4 has no scan twin, so it is barred and flops map to DFFHQN. The
+# platform sets this list itself, so it goes on the command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: test model-test bench flow-check placed-checks synth floorplan place place-report check-floorplan early clean-flow
+
+# test command
+# The function checks and the flow run side by side.
+test: model-test
+	$(MAKE) --no-print-directory -j2 --output-sync=target bench flow-check
+
+model-test:
+	python3 model/test_model.py
+
+bench:
+	signoff run signoff/modinv.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+flow-check: place
+	$(MAKE) --no-print-directory check-floorplan placed-checks early
+
+placed-checks:
+	signoff run signoff/modinv.toml --only placement,macros,grid -D stage=3_place --out build/signoff/placed
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place place_repair_timing
+
+place-report:
+	QT_QPA_PLATFORM=offscreen PLACE_STAGE=3_6_place_repair_timing \
+	  PLACE_IMAGE=$(REPORTS)/3_place.png PLACE_UNITS=$(REPORTS)/3_place_registers.txt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
+	QT_QPA_PLATFORM=offscreen $${PYTHON_EXE:-python3} flow/unit_map.py \
+	  $(REPORTS)/3_place_registers.txt $(REPORTS)/3_place_units.png
+
+check-floorplan:
+	PLACED_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+early:
+	signoff run signoff/modinv.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+clean-flow:
+	$(ORFS) clean_all

@@ -1,0 +1,89 @@
+# Tifton-MODINV flow settings
+
+export DESIGN_NAME = modinv
+export DESIGN_NICKNAME = modinv
+export PLATFORM = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export MODINV_CONSTRAINTS = $(PROJECT_DIR)/constraints
+export MODINV_SDC = $(FLOW_DIR)/modinv.sdc
+
+# sources
+# The clock gate wrapper is replaced by one that instantiates the ICG cell.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/modinv_pkg.sv \
+                       $(filter-out %/modinv_pkg.sv %/modinv_clock_gate.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))) \
+                       $(FLOW_DIR)/cells/modinv_clock_gate.v
+export SDC_FILE = $(MODINV_SDC)
+
+# register-file macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+# Synthesis maps at the slow corner; the later stages repair at both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# LVT comes first, so flops, clock gates and clock buffers are LVT. SLVT is
+# left out. A trial with it placed 48% of the cells in SLVT, over the 35%
+# cap, and without it setup keeps 70 ps after placement.
+# Yosys's generic ABC pass is skipped and no adder is premapped, so ABC maps
+# all logic once, with the speed script at the 1,250 ps target.
+# Synthesis is flat, because constants at the ports of kept multiplier
+# modules stayed as 3,700 tie cells and buffers.
+export ASAP7_USE_VT = LVT RVT
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 0
+export POST_SYNTH_TCL = $(FLOW_DIR)/synth_report.tcl
+
+# floorplan
+# The outline holds the synthesized cells, their growth by the scan swap and
+# the six memories (7,887 um2) at 52% of the core less the keep-out. The
+# width is 20 pitches of the M9 grid (5.6 um), so the straps continue across
+# abutted instances, and the height 66 steps of 2.16 um (8 rows). The core
+# is inset by 1.08 um (4 rows) on every side.
+export DIE_AREA = 0 0 112 142.56
+export CORE_AREA = 1.08 1.08 110.916 141.48
+export KEEPOUT_SIZE = 15
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ring_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+
+# timing repair
+# Hold is repaired with 10 ps to spare, which covers the 4 to 6 ps that
+# flat timing of two abutted instances loses against one alone.
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# clock tree
+# The port budgets follow the built tree, so the SDC is read again after it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

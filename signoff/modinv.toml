@@ -1,0 +1,39 @@
+# Tifton-MODINV macro sign-off
+include = "signoff/modinv.limits.toml"
+design = "designs/modinv.json"
+
+[vars]
+# the database that the layout checks read; CI sets 3_place
+stage = "6_final"
+
+[files]
+synth = "build/flow/results/asap7/modinv/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/modinv/base/$stage.odb"
+gds = "build/flow/results/asap7/modinv/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/modinv_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/modinv_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes between fabric_clk and core_clk registers"
