@@ -10,7 +10,9 @@ REPORTS := $(WORK_HOME)/reports/asap7/modinv/base
 # platform sets this list itself, so it goes on the command line.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own makefile is not safe for parallel goals, so it runs alone
+# even when the test command runs its parts side by side.
+ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) \
