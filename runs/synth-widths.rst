@@ -23,7 +23,7 @@ as the sign-off size check does.
      - Cycles per inversion
    * - 24
      - 17
-     - 34,259
+     - 34,253
      - 2,708
      - 5,037
      - 5,162.5
@@ -31,7 +31,7 @@ as the sign-off size check does.
      - 1,663
    * - 32
      - 13
-     - 39,906
+     - 39,900
      - 3,209
      - 5,275
      - 6,004.2
@@ -39,7 +39,7 @@ as the sign-off size check does.
      - 1,258
    * - 40
      - 10
-     - 45,942
+     - 45,936
      - 3,821
      - 5,600
      - 6,902.4
@@ -47,7 +47,7 @@ as the sign-off size check does.
      - 1,255
    * - 48
      - 9
-     - 51,046
+     - 51,040
      - 4,335
      - 5,921
      - 7,726.3
@@ -63,10 +63,14 @@ throughput.
 At 24 bits the multiply-add unit sets it (a half frame of 45 cycles).
 
 LIMB_BITS stays at 32.
-Its 43,115 synthesized cells, with the taps, the clock tree, and the
-timing and hold repair still to come, give the nearest placed count to
-the plan's 50,000; 40 bits would synthesize to about 49,800 cells and
-place well above it.
+Measured by cell count alone, 40 bits would come nearer the plan's
+estimate of 50,000 placed cells: 32 bits placed 42,756 cells (run
+``place-w32``), and 40 bits synthesizes to 49,757 cells with buffers.
+The extra 6,000 cells at 40 bits would buy 3 cycles per inversion,
+because the batch unit, not the multiply-add unit, sets the pace above
+32 bits, so they would be logic added to reach a size.
+The width that the plan chose is therefore kept, and the README lists the
+cell count as under the estimate.
 
 What was not run: placement at widths other than 32, so the placed counts
 of the other widths are not measured.

@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow on the full design.
+Slacks are at the slow corner (SS) in ps, areas are standard-cell area in
+um2, and a dash means the stage was not reached.
+The record of each run that decided something is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+     - Record
+   * - synth-w24
+     - 98851b2
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,162.5
+     - synth-widths.rst
+   * - synth-w32
+     - 98851b2
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6,004.2
+     - synth-widths.rst
+   * - synth-w40
+     - 98851b2
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6,902.4
+     - synth-widths.rst
+   * - synth-w48
+     - 98851b2
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,726.3
+     - synth-widths.rst
+   * - place-w32
+     - 98851b2
+     - placement and repair
+     - +70.4
+     - 0
+     - +0.15
+     - -
+     - -
+     - 6,485.7
+     - place-w32.rst
