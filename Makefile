@@ -18,18 +18,30 @@ ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-directory
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: test model-test bench flow-check placed-checks synth floorplan place place-report check-floorplan early clean-flow
+.PHONY: test model-test bench bench-pair pair-synth pair-early flow-check placed-checks synth floorplan place place-report check-floorplan early clean-flow
 
 # test command
 # The function checks and the flow run side by side.
 test: model-test
 	$(MAKE) --no-print-directory -j2 --output-sync=target bench flow-check
+	$(MAKE) --no-print-directory bench-pair pair-early
 
 model-test:
 	python3 model/test_model.py
 
 bench:
 	signoff run signoff/modinv.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+bench-pair:
+	signoff run signoff/modinv_pair.toml --only lock,design,bench -j 6 --out build/signoff/pair-function
+
+# pair level
+# The pair's netlist holds the macro as a black box until its views exist.
+pair-synth:
+	yosys -c flow/pair/synth.tcl > build/pair-synth.log
+
+pair-early: pair-synth
+	signoff run signoff/modinv_pair.toml --early build/pair/synth.v --out build/signoff/pair-early
 
 flow-check: place
 	$(MAKE) --no-print-directory check-floorplan placed-checks early

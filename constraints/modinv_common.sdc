@@ -26,8 +26,9 @@ if {![info exists ::modinv_test_pins_free] || !$::modinv_test_pins_free} {
 # port groups
 set ring_inputs [get_ports {job_in_valid job_in_flit[*] job_out_credit res_in_valid res_in_flit[*] res_out_credit}]
 set ring_outputs [get_ports {job_out_valid job_out_flit[*] job_in_credit res_out_valid res_out_flit[*] res_in_credit}]
-set axi_inputs [get_ports {axi_awaddr[*] axi_awprot[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid axi_bready axi_araddr[*] axi_arprot[*] axi_arvalid axi_rready}]
-set axi_outputs [get_ports {axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid}]
+# The AXI4-Lite names carry a west_ or east_ prefix at the pair level.
+set axi_inputs [get_ports {*axi_awaddr[*] *axi_awprot[*] *axi_awvalid *axi_wdata[*] *axi_wstrb[*] *axi_wvalid *axi_bready *axi_araddr[*] *axi_arprot[*] *axi_arvalid *axi_rready}]
+set axi_outputs [get_ports {*axi_awready *axi_wready *axi_bresp[*] *axi_bvalid *axi_arready *axi_rdata[*] *axi_rresp[*] *axi_rvalid}]
 set core_inputs [get_ports {core_rst_n scan_en test_mode scan_in[*]}]
 set core_outputs [get_ports {scan_out[*]}]
 set fabric_inputs [get_ports fabric_rst_n]

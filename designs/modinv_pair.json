@@ -75,13 +75,16 @@
   "spec": "doc/specification.rst",
   "model": "model/modinv_model.py",
   "macros": [
+    "modinv",
     "fakeregfile_64x64",
     "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {
     "config": null,
-    "sdc": null
+    "sdc": [
+      "constraints/modinv_func.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_cycles_per_inversion",
