@@ -18,7 +18,7 @@ ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-directory
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: test model-test bench bench-pair pair-synth pair-early flow-check placed-checks synth floorplan place place-report check-floorplan early clean-flow
+.PHONY: check-floorplan-faults test model-test bench bench-pair pair-synth pair-early flow-check placed-checks synth floorplan place place-report check-floorplan early clean-flow
 
 # test command
 # The function checks and the flow run side by side.
@@ -44,7 +44,7 @@ pair-early: pair-synth
 	signoff run signoff/modinv_pair.toml --early build/pair/synth.v --out build/signoff/pair-early
 
 flow-check: place
-	$(MAKE) --no-print-directory check-floorplan placed-checks early
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-faults placed-checks early
 
 placed-checks:
 	signoff run signoff/modinv.toml --only placement,macros,grid -D stage=3_place --out build/signoff/placed
@@ -68,6 +68,28 @@ place-report:
 check-floorplan:
 	PLACED_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Plant each fault in a copy of the placed database, and a routing layer
+# above M7 in a copy of the settings; the check must fail on every one.
+FLOORPLAN_FAULTS := pin macro wire chain cell flop
+
+check-floorplan-faults:
+	mkdir -p build/faults
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	  PLACED_DB=$(RESULTS)/3_place.odb FAULT=$$fault FAULTY_DB=build/faults/$$fault.odb \
+	    openroad -no_init -no_splash -exit tests/faults/floorplan.tcl > build/faults/$$fault.plant.log || exit 1; \
+	  if PLACED_DB=build/faults/$$fault.odb FLOW_CONFIG=flow/config.mk \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/faults/$$fault.check.log; then \
+	    echo "fault $$fault: not caught"; exit 1; \
+	  fi; \
+	  echo "fault $$fault: caught, $$(grep -m1 FAIL build/faults/$$fault.check.log)"; \
+	done
+	sed 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M8/' flow/config.mk > build/faults/config.mk
+	@if PLACED_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=build/faults/config.mk \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/faults/layer.check.log; then \
+	  echo "fault layer: not caught"; exit 1; \
+	fi
+	@echo "fault layer: caught, $$(grep -m1 FAIL build/faults/layer.check.log)"
 
 early:
 	signoff run signoff/modinv.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
