@@ -69,3 +69,13 @@ The record of each run that decided something is beside this table.
      - -
      - 6,485.7
      - place-w32.rst
+   * - cts-grt-baseline
+     - af45f01
+     - global route
+     - +22.5
+     - 0
+     - +9.9
+     - 0
+     - -
+     - 7,261
+     - cts-grt-baseline.rst
