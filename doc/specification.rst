@@ -87,7 +87,8 @@ md and me are signed, as in the safegcd method, so that d and e stay within
 md is formed in three steps.
 
 1. Start from u if d < 0, plus v if e < 0.
-2. Form t = u d0 + v e0, where d0 and e0 are the low 32 bits of d and e.
+2. Form t = u d0 + v e0 modulo 2^32, where d0 and e0 are the low 32 bits
+   of d and e.
 3. Subtract (md - NINV t) mod 2^32, where NINV = -p^-1 mod 2^32.
 
 The result is congruent to NINV t modulo 2^32, so u d + v e + md p is
@@ -95,15 +96,32 @@ divisible by 2^32.
 The start value lies in [-2^32, 2^32] and the subtracted residue in
 [0, 2^32), so md lies in (-2^33, 2^32] and needs 34 signed bits.
 me is formed in the same way from q and r.
+
+The batch unit forms t for both rows alongside the matrix.
+It starts each batch from d0 and e0, which it takes from the MAU's writes
+in the previous DE pass, and applies to them every update that it applies
+to the rows of the matrix.
+After 32 divsteps it therefore holds u d0 + v e0 and q d0 + r e0 modulo
+2^32.
+The first batch of a job starts from d0 = 0 and e0 = 1.
+
+Each lane forms its start value when it loads the matrix.
 The signs of d and e are taken from the top limbs that the previous DE pass
 wrote.
+The lane's third multiplier then forms NINV t in the NINV step.
+It takes one step for each W-bit limb of NINV, which is one step at
+W >= 32 and two at W = 24.
+md keeps the low 32 bits of NINV t as its low bits.
+Its top two bits are those of the start value, less one if the low 32 bits
+of the start value are below NINV t mod 2^32, which carries out step 3.
 
 Limbs
 -----
 
 The MAU works on limbs of LIMB_BITS = W bits, set in modinv_pkg.
-W is planned at 32 and may become 24, 40 or 48 after trial synthesis, so
-every unit must work for all four values.
+W is 32.
+Every unit also works at 24, 40 and 48, which the trial synthesis of the
+four widths compared (runs synth-w24 to synth-w48).
 f, g, d and e are two's-complement values of 386 bits, because d and e
 lie within (-2p, p) with p < 2^384.
 They are held in L = ceil(386 / W) limbs.
@@ -132,45 +150,67 @@ pass can update its memory in place.
 Units
 -----
 
-===================  ===================  ======  ============================================  ========
-Unit                 Module               Clock   Contents                                      Cells
-===================  ===================  ======  ============================================  ========
-Job ring stop        modinv_ring_stop     core    4-flit input buffer, ejection to the job      1,600
+===================  ===================  ======  ================================================  ======
+Unit                 Module               Clock   Contents                                          Cells
+===================  ===================  ======  ================================================  ======
+Job ring stop        modinv_ring_stop     core    4-flit input buffer, ejection to the job          1,140
                                                   queue, pass-through, credit return
-Result ring stop     modinv_ring_stop     core    4-flit input buffer, injection from the       1,600
+Result ring stop     modinv_ring_stop     core    4-flit input buffer, injection from the           1,355
                                                   result queue between packets
-Job queue            modinv_job_queue     core    u_job_mem, admission of whole packets         400
-Result queue         modinv_result_queue  core    u_result_mem                                  400
-Sequencer            modinv_sequencer     core    two slots, pass schedule, ports of the        900
-                                                  operand memories
-Batch unit           modinv_batch_unit    core    delta, low words of f and g, matrix           1,500
-Multiply-add unit    modinv_mau           core    six multipliers in two lanes, realignment     33,000
-Result stage         modinv_result_stage  core    sign normalization, limbs to 64-bit words     900
-Register file        modinv_regs          core    CONTROL, STATUS, BATCHES, NINV, MODULUS0 to   2,300
+Job queue            modinv_job_queue     core    u_job_mem, admission of whole packets             331
+Result queue         modinv_result_queue  core    u_result_mem                                      1,021
+Sequencer            modinv_sequencer     core    half-frame counter, two slots, load pass and      1,848
+                                                  range check, limbs of p, ports of the operand
+                                                  memories
+Batch unit           modinv_batch_unit    core    delta of each slot, low words of f, g, d and e,   3,632
+                                                  divsteps, matrix, low products for md and me
+Multiply-add unit    modinv_mau           core    six multipliers in two lanes, carry resolution,   27,459
+                                                  realignment, flags of f and of the signs of d
+                                                  and e
+Result stage         modinv_result_stage  core    reduction into [0, p), header, limbs to 64-bit    1,364
+                                                  words
+Register file        modinv_regs          core    CONTROL, STATUS, BATCHES, NINV, MODULUS0 to       1,723
                                                   MODULUS11, counters
-AXI4-Lite slave      modinv_axi_slave     fabric  channels, responses, handshake to the         700
+AXI4-Lite slave      modinv_axi_slave     fabric  channels, responses, handshake to the             298
                                                   register file
-===================  ===================  ======  ============================================  ========
+===================  ===================  ======  ================================================  ======
 
-The cell counts are the plan's estimates at W = 32.
-They add up to about 43,000 cells after synthesis and about 50,000 placed,
-after timing repair and the clock tree.
-The MAU's figure is the least certain.
+The cell counts are at W = 32 and come from quick synthesis runs outside
+the flow, which show how the logic divides between the units.
+The sequencer, batch unit, MAU and result stage were each synthesized
+alone.
+The other units were counted in a quick synthesis of the whole design with
+its hierarchy kept, each without the wrappers that it instantiates.
+The flow's flat synthesis of the whole design gives 39,900 logic cells
+plus 3,209 buffers and ties (run synth-w32), and placement with timing
+repair gives 42,756 cells (run place-w32).
+The plan estimated about 43,000 cells after synthesis and about 50,000
+placed.
+The MAU holds about two thirds of the logic.
 The memories, clock gates and the two reset entry registers sit behind the
 wrappers modinv_sram_64x64, modinv_sram_128x64, modinv_clock_gate and
 modinv_reset_entry.
 
-The divstep loop, a 33-bit add and the swap decision that also steers the
-matrix update, is the batch unit's critical path.
-The unit forms g + f, g - f and both matrix updates in parallel, lets the
-swap decision select late, and is placed as one cluster.
+The divstep loop is the batch unit's critical path.
+In each divstep the unit forms g + f, g - f, both updates of the matrix and
+both updates of the low products in parallel.
+The swap decision depends only on delta and the low bit of g, and it
+selects among them late.
 
-The result stage makes two passes over the limbs of d.
-The first adds p to sign(f) d if that is negative and subtracts p
-otherwise, and the second adds p if the value is still negative.
-Both choices come from a sign alone, so no comparator is needed.
-The stage also checks that f is +1 or -1 and packs the limbs into 64-bit
-words.
+The result stage makes two passes over the limbs of d, which it reads in
+its slot's result half frame.
+sign(f) d lies within (-2p, 2p).
+The first pass adds p to it if it is negative and subtracts p otherwise,
+and keeps only the sign of that sum.
+The second pass forms the result.
+If sign(f) d is negative, it adds 2p when the first sum is also negative
+and p otherwise.
+If sign(f) d is not negative, it subtracts p when the first sum is not
+negative and adds nothing otherwise.
+The choices come from two signs, so no comparator is needed.
+Whether f is +1 or -1 comes from the MAU's flags.
+The stage writes the header, then packs the limbs into the six 64-bit data
+words, and commits the entry after the last one.
 
 Ring stops
 ~~~~~~~~~~
@@ -191,83 +231,198 @@ The MAU has two lanes.
 Lane A forms f' or d', and lane B forms g' or e'.
 Each lane contains these parts:
 
-- two signed 33 x (W + 1) multipliers for its row of the matrix,
-- one multiplier of the signed 34-bit md or me by an unsigned W-bit limb
-  of p,
-- a carry-save adder and a carry register.
+- two multipliers of a signed 33-bit matrix entry by a signed (W + 1)-bit
+  limb, for its row of the matrix,
+- one multiplier of the signed 34-bit md or me by an unsigned W-bit limb of
+  p, which in the NINV step multiplies t by a limb of NINV,
+- one carry-save tree for the partial products of all three,
+- the carry resolution and the realignment of the sums to output limbs.
 
-The matrix entries are constant over a pass, so each lane registers its own
-copy once a pass, already Booth-encoded.
+The multipliers are radix-4 Booth multipliers.
+Each one encodes a 34-bit operand, which is the sign-extended matrix entry,
+md or me, or t in the NINV step, into 17 digits, and gives 17 digit rows
+and one row of negation bits.
+The tree takes these 54 rows and one constant row, which collects the sign
+corrections of the rows, and compresses them to two rows in nine levels of
+3:2 adders.
+
+The matrix entries are constant over a batch, so each lane registers its
+own copy, already Booth-encoded, in cycle 3 of the slot's half frame.
 This keeps the fan-out of the entries inside a lane.
+In the same cycle the lane's multiple register takes t for the NINV step,
+and it takes md or me once the product of the NINV step is known.
 The DE pass takes the limbs of p from the MODULUS registers, which cannot
 change while a slot is busy.
 
-A limb takes five cycles from read address to write.
+A limb takes nine cycles from read address to write, the cycles t to
+t + 8 below.
 
-=======  ==================================================
+=======  =================================================================
 Cycle    Step
-=======  ==================================================
+=======  =================================================================
 t        read address to the two operand memories
 t + 1    macro read, data into the wrapper's read register
-t + 2    partial products and carry-save compression
-t + 3    final add with the carry register
-t + 4    write of the output limb
-=======  ==================================================
+t + 2    operand select into the lane's operand register
+t + 3    Booth selection and five levels of 3:2 adders
+t + 4    four levels of 3:2 adders to a sum row and a carry row
+t + 5    carry-propagate add of the two rows, W + 36 bits wide
+t + 6    low W bits of the product plus the high part of the previous one
+t + 7    residue added, next residue chosen, realignment
+t + 8    write of the output limb
+=======  =================================================================
+
+The carry from one limb to the next is the only loop in the MAU.
+To keep a (W + 36)-bit add out of that loop, the product is resolved on
+its own in cycle t + 5, and the high part of the previous product is added
+to its low W bits in cycle t + 6.
+Only a residue of a few bits then closes the loop.
+In cycle t + 7 it is added to the W-bit column, and the carry out of that
+add chooses its next value from three that are formed in advance.
+
+The MAU also keeps four flags for each slot from its own writes.
+f = +1 and f = -1 are built limb by limb as the FG pass writes f, and the
+signs of d and e are taken from the top limbs that the DE pass writes.
+The result stage uses the flags of f and the sign of d, and the lanes use
+the signs of d and e to start md and me.
+A load pass clears the flags of its slot.
 
 Schedule
 --------
 
-The cycle figures in this section are the plan's estimates.
-The latency and workload runs of the testbench measure them.
+The engine runs on a fixed half frame of H cycles, 34 at W = 32.
+The two slots own alternate half frames.
+In a half frame that it owns, a slot has the ports of the operand memories
+and the MAU to itself, and uses them for its load pass, for the FG pass,
+NINV step and DE pass of one batch, or for its result pass.
+The batch unit works for a slot in the half frame before the one that the
+slot owns, while the MAU serves the other slot.
 
-==============  ======  ==========================================================
-Step at W = 32  Cycles  Made up of
-==============  ======  ==========================================================
-Batch unit      34      32 divsteps and 2 to hand over the matrix
-FG pass         18      13 limb reads, 1 flush read for the one-limb lag, 4 pipeline
-                        cycles after the last read
-DE pass         21      18 as for the FG pass, and 3 to form md and me
-MAU per batch   39      FG pass and DE pass
-==============  ======  ==========================================================
+A batch half frame at W = 32 runs as follows.
+The cycles count from the start of the half frame and give the cycle in
+which the sequencer starts each step.
+A step presents its read address one cycle after its start and writes nine
+cycles after it.
+L is the limb count and lag the write lag, both as given under Limbs.
 
-The batch unit starts batch k + 1 as soon as the FG pass of batch k has
-written the low 32 bits of f' and g', about six cycles into the pass.
-It takes them from the MAU's write data, so it never needs a memory read
-port.
+=================  ===========  ===========  ==========================================
+Step               Started in   Writes in    Steps
+=================  ===========  ===========  ==========================================
+FG pass            0 to 13      10 to 22     L + lag, 13 limb reads and 1 flush step
+NINV step          14                        lag, one for each limb of NINV
+Wait for md, me    15 to 19                  5
+DE pass            20 to 33     30 to 42     L + lag, 13 limb reads and 1 flush step
+=================  ===========  ===========  ==========================================
 
-Two inversions are in flight, one in each slot, and the MAU alternates
-between them.
-A batch from each slot takes 78 MAU cycles, and in that time the batch unit
-is busy for 68, so the MAU sets the pace at W = 32.
-Each inversion needs 35 x 39 = 1,365 MAU cycles, a load pass of L = 13
-cycles and a result pass of 2L + 4 = 30 cycles, all on the same memory
-ports.
-With two inversions in flight these add up to the cycles per inversion.
-The batch unit alone would allow one inversion per 35 x 34 = 1,190 cycles.
+The DE pass starts six steps after the last NINV step, which is when md and
+me reach the lanes.
+Its last writes fall in cycles 0 to 8 of the next half frame, which belongs
+to the other slot and uses other addresses.
+
+The batch unit takes a slot's low words in cycle 3 of the half frame before
+the slot's own and then runs 32 divsteps, one a cycle.
+The matrix is ready in cycle 2 of the slot's half frame, and the lanes load
+it in cycle 3, in which the batch unit starts on the other slot.
+H is therefore at least 34 cycles, 32 for the divsteps and 2 for the
+hand-over.
+The batch unit takes the low 32 bits of f', g', d' and e' from the MAU's
+write data as the passes write them, and needs no memory read port.
+
+In a load half frame the sequencer reads the six operand words and then
+the header from the job queue, and releases the job once the header is
+read.
+It writes f = p, g = x, d = 0 and e = 1 limb by limb from cycle 9, after
+the last DE write of the other slot, and compares x with p limb by limb,
+least significant first.
+It also gives the batch unit the low words of p and x and sets the slot's
+delta to 1.
+In a result half frame the result stage reads d twice, limbs 0 to L - 1
+from cycle 0 and again from cycle L + 1, and commits the entry before the
+half frame ends.
+
+A job starts only in cycle 0 of a half frame whose slot is free, while the
+engine is enabled, a job is waiting and the result queue can reserve an
+entry for it.
+The frame counter is held at zero while both slots are free, so a job that
+meets an idle engine starts at once.
+From its start a job takes 2 BATCHES + 3 half frames.
+These are its load half frame, two for each batch, the first in the batch
+unit and the second in the MAU, and its result half frame, which follows
+one half frame of the other slot.
+Every job takes the same number of cycles from start to commit, and the
+configuration cannot change while a slot is busy, so results commit in the
+order in which the jobs started.
 
 Throughput and limb width
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In general an MAU batch takes 2L + 13 cycles and the load and result passes
-take 3L + 4.
-The cycles per inversion are the larger of 35 (2L + 13) + 3L + 4 and the
-batch unit's 1,190, against the 2,000 required.
+H is the larger of the MAU's 2 (L + lag) + lag + 5 cycles and the batch
+unit's 34.
+When you change LIMB_BITS in modinv_pkg, the package derives L, the lag and
+H from it, and the schedule follows.
 
-====  ====  ====================  =========  ====================  ============
-W     L     MAU cycles per batch  MAU bound  Cycles per inversion  Bound set by
-====  ====  ====================  =========  ====================  ============
-24    17    47                    1,700      1,700                 MAU
-32    13    39                    1,408      1,408                 MAU
-40    10    33                    1,189      1,190                 batch unit
-48    9     31                    1,116      1,190                 batch unit
-====  ====  ====================  =========  ====================  ============
+A lone job takes (2 BATCHES + 2) H cycles plus its result pass.
+This time T counts from the reservation of the job's result entry, a cycle
+after its start, to the commit, and it is the same for every job.
+With jobs waiting, the slots take them in pairs.
+The second job of a pair starts a half frame after the first and commits a
+half frame after it.
+Both slots are then free, the frame counter returns to zero, and the next
+pair reserves its first entry three cycles after that commit.
+A pair therefore takes H + T + 3 cycles, and an inversion half of that.
 
-Throughput grows with W up to about 36 bits, where the batch unit takes over
-as the bound.
-Above that, a wider W adds multiplier area without adding throughput.
-The table keeps the pass overheads of W = 32.
-At W = 24 the two-limb lag adds a flush read to each pass, about 70 cycles
-an inversion, which still leaves the figure under 2,000.
+The table gives the figures at BATCHES = 35 from the engine's unit
+testbench with 48 P-384 jobs, one at a time for T and back to back for the
+cycles per inversion.
+The back-to-back figures average the 48 jobs, so they lie a fraction of a
+cycle under (H + T + 3) / 2.
+The requirement is 2,000 cycles per inversion.
+
+====  ====  ===  ==========  ==  ==========  =====  =============
+W     L     Lag  MAU cycles  H   H set by    T      Per inversion
+====  ====  ===  ==========  ==  ==========  =====  =============
+24    17    2    45          45  MAU         3,279  1,663
+32    13    1    34          34  both        2,479  1,258
+40    10    1    28          34  batch unit  2,474  1,255
+48    9     1    26          34  batch unit  2,471  1,254
+====  ====  ===  ==========  ==  ==========  =====  =============
+
+The testbench of the macro measures 1,258 cycles per inversion in its
+workload run.
+It measures 2,488 cycles for a lone job from the tail flit in to the result
+header out, which includes the ring stops and the queues.
+
+Throughput grows with W up to 32 bits.
+Above that the batch unit holds H at 34, and a wider W adds multiplier area
+but gains only the few cycles of a shorter result pass.
+At W = 24 the four extra limbs and the two-limb lag lengthen both passes
+and raise H to 45.
+
+Changes from the plan
+~~~~~~~~~~~~~~~~~~~~~
+
+The passes run in fixed half frames that the slots own in turn, where the
+plan let the load, MAU and result passes take turns on the memory ports as
+they became ready.
+A fixed frame makes the timing of every job independent of the data and
+the phase of the other slot.
+
+A limb takes nine cycles from read address to write, where the plan had
+five.
+The deeper pipeline meets 1,250 ps with margin at SS on the Booth tree and
+on the carry chain from limb to limb.
+
+The batch unit forms u d0 + v e0 and q d0 + r e0 modulo 2^32 alongside the
+matrix, and the MAU forms md and me from them with a single NINV step at
+W >= 32.
+These cross products take the multiply that forms t off the MAU, which
+then has only the product NINV t to form.
+
+One inversion takes 1,258 cycles at W = 32 with two in flight, against the
+plan's estimate of 1,408.
+The passes of a half frame follow each other without draining the
+pipeline, so a batch holds the MAU for 34 cycles instead of 39, which more
+than pays for the whole half frames that the load and result passes now
+take.
 
 Memories
 --------
@@ -275,8 +430,9 @@ Memories
 ============================  ==================  ==========================  ====================  ===========================
 Instances                     Macro               Contents                    Written by            Read by
 ============================  ==================  ==========================  ====================  ===========================
-u_mem_f, u_mem_g              fakeregfile_64x64   f and g of both slots       load pass, FG pass    FG pass, result stage (f)
-u_mem_d, u_mem_e              fakeregfile_64x64   d and e of both slots       load pass, DE pass    DE pass, result stage (d)
+u_mem_f, u_mem_g              fakeregfile_64x64   f and g of both slots       load pass, FG pass    FG pass
+u_mem_d                       fakeregfile_64x64   d of both slots             load pass, DE pass    DE pass, result stage
+u_mem_e                       fakeregfile_64x64   e of both slots             load pass, DE pass    DE pass
 u_job_mem                     fakeregfile_128x64  job queue, 18 jobs          job ring stop         load pass
 u_result_mem                  fakeregfile_128x64  result queue, 18 results    result stage          result ring stop
 ============================  ==================  ==========================  ====================  ===========================
@@ -289,16 +445,23 @@ A queue entry is seven consecutive words, the header followed by six
 128 words.
 
 The sequencer owns the ports of the four operand memories.
-Load passes, MAU passes and result passes take turns on them, so their
-cycles add up in the schedule above.
+A slot presents its reads only in the half frames that it owns.
+A step writes eight cycles after its read address, so the last DE writes
+of a half frame run on into cycle 8 of the next.
+The write ports are shared between the MAU's write stage and the load
+pass.
+The two never meet, because the load pass writes from cycle 9.
+The result stage reads only d, because the MAU's flags tell it whether f
+is +1 or -1.
 The two queues own the ports of their memories.
 
 Write masks are tied high because every write is a whole word.
 The wrappers register the read data next to the macro pins, so data for an
 address presented in cycle t is on read_data in cycle t + 2.
 No word may be read in the cycle in which it is written.
-A pass writes limb j five or more cycles after it reads it, and a queue
-hands an entry on only after its last word is written.
+A pass writes limb j at least nine cycles after it presents the read
+address of limb j, and a queue hands an entry on only after its last word
+is written.
 The kit's Verilog models of these macros have the wrong ports, so
 simulation uses models written from the LEF pins.
 
@@ -626,18 +789,20 @@ figures that rest on the memories' abstracts are estimates.
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
-The divstep loop, the MAU's final add and the paths from the memories'
-read registers into the multipliers are expected to need SLVT cells.
-The rest of the logic, most of the multipliers included, must close with
-slower cells to keep the SLVT share at 35% or less.
+The SLVT share is capped at 35% of the cells.
+The placed design meets 1,250 ps with LVT and RVT cells alone (run
+place-w32), so SLVT is held in reserve for the paths that the clock tree
+and routing make longer.
 
 Cell count
 ~~~~~~~~~~
 
 The limits set cells = 66,000, and synthesis may reach 1.5 times that,
 99,000 cells.
-That is twice the placed estimate in Units, because synthesis settings
-alone move the count by about half.
+That is twice the plan's estimate of 50,000 placed cells, because
+synthesis settings alone move the count by about half.
+The flow's synthesis at W = 32 gives 39,900 logic cells plus 3,209 buffers
+and ties (run synth-w32), well under the cap.
 A count near the cap would not fit the outline derived under Floorplan.
 
 Levels
