@@ -9,6 +9,8 @@ its severity, the fix now in the specification or the reason for none, and
 the run that covers it.
 Rows R1 to R10 come from the first review and rows S1 to S3 from a second
 review of the plan.
+Rows A1 to A4 come from the review of the engine's changed schedule, which
+read only the requirements and the changed specification.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +170,49 @@ review of the plan.
        file's reset comes four core cycles later.
        The minimum reset length counts those cycles.
      - ``core_reset``
+   * - A1
+     - Holding a matrix entry of +2^32 as -2^32 negates f, and later
+       batches then run divsteps on -f, a sequence that the divstep bound
+       of the cited theorem does not cover.
+       For P-384 and x = 2^32 the first batch wraps while g = 1, and g
+       reaches zero after 773 divsteps instead of 736.
+       With 2-step batches and 3-bit entries the same rule loops for ever
+       (p = 33, x = 5).
+       No 384-bit case fails: of 75,455 operands x = m 2^k the worst needs
+       797 of the 1,120 divsteps, and the model's random runs need at most
+       830.
+     - medium
+     - Open. The planned fix passes +2^32 to the lanes as a 34-bit operand,
+       which their Booth encoders already take, so that f and d are never
+       negated.
+     - ``directed`` (x with 32 to 96 trailing zero bits), the model's
+       self-test
+   * - A2
+     - The interface said that a job starts when a slot is free, but under
+       the half-frame schedule it starts only in its slot's first frame
+       cycle, up to 67 cycles later.
+     - low
+     - The interface gives the frame alignment (Tifton-MODINV interface,
+       Jobs and results).
+     - ``latency``, ``workload``
+   * - A3
+     - Throughput does not grow with the limb width above 32 bits, although
+       the requirements expect it to: 1,258, 1,255 and 1,254 cycles at
+       W = 32, 40 and 48.
+     - low
+     - None. The batch unit's one divstep a cycle bounds the half frame,
+       and the requirements fix that rate. The specification records the
+       departure (Schedule, Changes from the plan).
+     - runs synth-w24 to synth-w48, the engine's unit bench at four widths
+   * - A4
+     - The specification did not say that each pass starts from a zero
+       high part and residue. A residue of -1 left by an FG pass would
+       make the NINV step's product, and so me, off by one.
+     - low
+     - The specification states it (Multiply-add unit). The RTL already
+       clears both at the first step of every pass.
+     - ``directed`` and ``random_moduli`` (moduli whose NINV uses all 32
+       bits), the engine's unit bench at four widths
 
-The same review corrected the batch unit's throughput bound from 1,120 to
+The first review also corrected the batch unit's throughput bound from 1,120 to
 1,190 cycles per inversion (35 batches of 34 cycles).

@@ -240,6 +240,11 @@ Jobs and results
 A job starts when CONTROL.enable is set, the job queue holds a job, one of
 the two slots is free and the result queue has an entry that is not
 reserved.
+The engine works in half frames of 34 core_clk cycles, which the two
+slots own in turn, and a job starts only in the first cycle of its slot's
+half frame.
+A job that meets an idle engine starts at once, and one that arrives while
+the other slot is busy waits up to 67 cycles for its slot's frame.
 Jobs start in the order in which they were ejected, and results are
 injected in the order in which their jobs started.
 

@@ -278,6 +278,9 @@ to its low W bits in cycle t + 6.
 Only a residue of a few bits then closes the loop.
 In cycle t + 7 it is added to the W-bit column, and the carry out of that
 add chooses its next value from three that are formed in advance.
+The first step of every pass, the NINV step included, takes zero for the
+previous high part and for the residue, so the passes of a half frame can
+follow each other without draining the pipeline.
 
 The MAU also keeps four flags for each slot from its own writes.
 f = +1 and f = -1 are built limb by limb as the FG pass writes f, and the
@@ -423,6 +426,13 @@ The passes of a half frame follow each other without draining the
 pipeline, so a batch holds the MAU for 34 cycles instead of 39, which more
 than pays for the whole half frames that the load and result passes now
 take.
+
+Throughput no longer grows with the limb width above 32 bits, although the
+requirements expect it to.
+The batch unit's one divstep a cycle holds the half frame at 34 cycles or
+more, so W = 40 and W = 48 gain 3 and 4 cycles per inversion.
+Faster scaling would need more than one divstep a cycle, which the
+requirements rule out.
 
 Memories
 --------

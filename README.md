@@ -12,13 +12,16 @@ rows of eight.
 
 <img src="runs/modinv-place.png" width="320" alt="Placed macro: job queue north-west, result queue north-east, f and g memories west and d and e memories east of the multiply-add unit, keep-out south-east">
 
-The design is **not signed off**. It has been taken through placement;
-the clock tree, routing, GDS and the hand-off views are still to come.
+The design is **not signed off**. It has been taken through placement,
+and through a first clock tree and global route with the flow's stock tree
+settings; the designed clock tree, detailed routing, GDS and the hand-off
+views are still to come.
 
 ## Targets and results
 
-Figures come from commit 98851b2 (the RTL, constraints and flow of the
-placed run), with the run that made each one.
+Figures come from commit d6d4b2a, with the run that made each one; the
+RTL, constraints and flow settings of every run listed are those of that
+commit.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -35,7 +38,8 @@ placed run), with the run that made each one.
 | SLVT share | 35% at most | 0% | place-w32 |
 | Ring pins | east pin at the west partner's offset and layer | all 148 pairs matched on M6 | place-w32, floorplan check |
 | Scan | 8 chains, full scan | 8 chains of 659 to 660 flops, one lock-up latch | place-w32, floorplan check |
-| Insertion delay and skew | 350 ps and 80 ps | not measured: no clock tree yet | |
+| Insertion delay and skew | 350 ps and 80 ps | 435 ps and 306 ps with the stock tree settings, which the designed tree must replace | cts-grt-baseline |
+| Global route | no overflow | no overflow, 20% of resources, setup +22.5 ps | cts-grt-baseline |
 | Static IR drop | 2.5% in the macro | not run | |
 | Layers | signals M1 to M7, supply M8 and M9 | set in the flow; nothing routed yet | |
 | Liberty models against flat timing | 10 ps or 3% | not built | |
@@ -48,14 +52,20 @@ Closed: the specification and interface, the reference model and its
 vectors, the RTL of both levels, the testbenches of both levels, the
 constraints of both modes, and the flow through placement with scan,
 floorplan, pins and power grid. `signoff run` passes lock, design, bench,
-coverage and mutants on the macro, and the placed database passes the
-early run, placement, macros and grid.
+coverage and mutants on the macro, and lock, design and bench on the pair.
+The macro's placed database passes the early run, placement, macros and
+grid, and the pair's netlist, with the macro as a black box, passes the
+early run. The floorplan and scan check is seen to fail on seven planted
+faults.
 
 Open:
 
-- the clock tree, timing repair after it, routing, antennas, fill and
-  GDS, and with them every sign-off check that needs a routed layout;
-- the pair level's constraints and flow, and its sign-off;
+- the clock tree: the stock tree misses both clock budgets and costs
+  5,796 hold buffers (runs/cts-grt-baseline.rst), so the tree is to be
+  designed before routing;
+- detailed routing, antennas, fill and GDS, and with them every sign-off
+  check that needs a routed layout;
+- the pair level's floorplan and flow, and its sign-off;
 - the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
   and the checks on them (pin match of two abutted instances, model
   accuracy, flat timing of the pair);
@@ -65,6 +75,10 @@ Open:
   pitches of the M9 grid and took rows to hold 52% utilization;
 - the cell count is 15% under the estimate of 50,000, by choice of limb
   width (see runs/synth-widths.rst);
+- a matrix entry of +2^32 is held as -2^32, which negates f and d; the
+  result is unchanged, but the divstep bound that fixes BATCHES is not
+  proved for the negated sequence (no failing 384-bit operand was found
+  in 75,455 tried; design review row A1);
 - five mutants survive: two need test_mode high, which the functional
   benches hold low; one changes only which of a waiting read and write the
   AXI slave serves first, which the specification leaves free; two change
