@@ -135,11 +135,11 @@ read only the requirements and the changed specification.
        batches once g is zero, and 33-bit two's complement holds it as
        -2^32.
      - medium
-     - The specification states the representation and that it negates f'
-       and d' together, leaving sign(f) d unchanged.
-       The model wraps the entry in the same way.
+     - The entries are held in 34 bits, so +2^32 is exact (specification,
+       Matrix entries).
+       The model holds them in the same way.
      - ``directed`` with x having 32 to 96 trailing zero bits and with
-       x = 0, the model's wrap check
+       x = 0, the model's entry range check
    * - S1
      - A receiver granted credits only for drained flits, so a sender left
        reset holding four.
@@ -182,9 +182,9 @@ read only the requirements and the changed specification.
        797 of the 1,120 divsteps, and the model's random runs need at most
        830.
      - medium
-     - Open. The planned fix passes +2^32 to the lanes as a 34-bit operand,
-       which their Booth encoders already take, so that f and d are never
-       negated.
+     - Fixed. The entries are held in 34 bits, the operand width that the
+       lanes' Booth encoders already take, so +2^32 is exact and f and d are
+       never negated (specification, Matrix entries).
      - ``directed`` (x with 32 to 96 trailing zero bits), the model's
        self-test
    * - A2

@@ -60,24 +60,30 @@ Matrix entries
 ~~~~~~~~~~~~~~
 
 After 32 divsteps each row of the matrix has ``|u| + |v| <= 2^32`` and
-``|q| + |r| <= 2^32``.
-The entries are held as 33-bit two's complement, which covers -2^32 to
-2^32 - 1.
-Two values fall outside that range, both in the first row.
+``|q| + |r| <= 2^32``, so every entry lies in [-2^32, 2^32].
+The entries are held as 34-bit two's complement, which is also the operand
+width of the MAU's Booth encoders.
+
+Only the first row reaches +2^32, and it does so in two ways.
 (u, v) = (2^32, 0) comes from a batch in which no divstep swaps, which is
 common once g has reached zero (about 10 of the 35 batches of a 384-bit
 inversion).
 (u, v) = (0, 2^32) comes from a batch whose only swap is its first
 divstep, which the model found in about 5% of random P-384 operands, near
 batch 25.
+Both are held exactly.
+f and d are therefore never negated, and every batch continues the divstep
+sequence that the bound of Theorem 11.2 covers.
 
-The register then holds -2^32 in place of +2^32.
-f' and d' both come from the first row, so they are negated together and
-sign(f) d is unchanged.
-d' stays within (-2p, p).
-The second row never leaves the 33-bit range.
-The model wraps the entry in the same way, so its per-batch trace compares
-directly with the RTL.
+The requirements ask for 33-bit signed entries.
+No 33-bit code holds both -2^32 and +2^32, and the plan's wrap of +2^32 to
+-2^32 left the divstep bound unproved for the negated sequence (design
+review, row A1), so the entries carry one bit more.
+
+The model holds the entries in the same way, so its per-batch trace
+compares directly with the RTL.
+It refuses any entry outside [-2^32, 2^32] and a +2^32 outside the first
+row.
 
 Modulus multiples
 ~~~~~~~~~~~~~~~~~
@@ -231,7 +237,7 @@ The MAU has two lanes.
 Lane A forms f' or d', and lane B forms g' or e'.
 Each lane contains these parts:
 
-- two multipliers of a signed 33-bit matrix entry by a signed (W + 1)-bit
+- two multipliers of a signed 34-bit matrix entry by a signed (W + 1)-bit
   limb, for its row of the matrix,
 - one multiplier of the signed 34-bit md or me by an unsigned W-bit limb of
   p, which in the NINV step multiplies t by a limb of NINV,
@@ -239,9 +245,9 @@ Each lane contains these parts:
 - the carry resolution and the realignment of the sums to output limbs.
 
 The multipliers are radix-4 Booth multipliers.
-Each one encodes a 34-bit operand, which is the sign-extended matrix entry,
-md or me, or t in the NINV step, into 17 digits, and gives 17 digit rows
-and one row of negation bits.
+Each one encodes a 34-bit operand, which is the matrix entry, md or me,
+or t in the NINV step, into 17 digits, and gives 17 digit rows and one row
+of negation bits.
 The tree takes these 54 rows and one constant row, which collects the sign
 corrections of the rows, and compresses them to two rows in nine levels of
 3:2 adders.

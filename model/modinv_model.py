@@ -14,7 +14,7 @@ STATUS_OUT_OF_RANGE = 2
 MOD_BITS = 384
 VALUE_BITS = 386
 BATCH_STEPS = 32
-MATRIX_BITS = 33
+MATRIX_BITS = 34
 MULTIPLE_BITS = 34
 DELTA_BITS = 12
 WORD_BITS = 64
@@ -131,18 +131,15 @@ def batch_unit(delta, f_low, g_low):
             delta, g = 1 + delta, g >> 1
             u, v = 2 * u, 2 * v
 
-    # check the 33-bit rule
+    # check the entry range
     # Only the top row can reach +2^32, as (2^32, 0) in a batch without a
-    # swap or as (0, 2^32) when the only swap is the first step. The register
-    # holds -2^32, which negates f' and d' together.
+    # swap or as (0, 2^32) when the only swap is the first step.
     for name, value in zip("uvqr", (u, v, q, r)):
-        wraps = value == 1 << 32 and name in "uv" and u + v == value
-        require(fits_signed(value, MATRIX_BITS) or wraps, f"matrix entry {name} = {value} breaks the 33-bit rule")
+        top = value == 1 << 32 and name in "uv" and u + v == value
+        require(-(1 << 32) <= value < 1 << 32 or top, f"matrix entry {name} = {value} is outside [-2^32, 2^32]")
     require(fits_signed(delta, DELTA_BITS), f"delta {delta} does not fit {DELTA_BITS} signed bits")
 
-    # store as 33-bit two's complement
-    stored = Matrix(*(signed(value, MATRIX_BITS) for value in (u, v, q, r)))
-    return delta, stored
+    return delta, Matrix(u, v, q, r)
 
 
 # Multiply-add unit, integer form

@@ -136,10 +136,8 @@ def batch_cases():
     def compare(delta, f, g):
         delta_next, matrix = model.batch_unit(delta, f, g)
         full_delta, full_f, full_g = full_divsteps(delta, f, g)
-        wrapped = -(1 << 32) in (matrix.u, matrix.v) and 0 in (matrix.u, matrix.v)
-        sign = -1 if wrapped else 1
         f_next, g_next = model.fg_pass(matrix, f, g)
-        return delta_next == full_delta and f_next == sign * full_f and g_next == full_g
+        return delta_next == full_delta and f_next == full_f and g_next == full_g
 
     for index in range(3000):
         bits = rng.randint(33, 384)
@@ -154,32 +152,44 @@ def batch_cases():
         delta = rng.randint(-200, 200)
         yield f"divsteps {index}", lambda d=delta, a=f, b=g: compare(d, a, b)
 
-    # top-row wraps
-    yield "u wrap", lambda: model.batch_unit(1, P384, 0) == (33, model.Matrix(-(1 << 32), 0, 0, 1))
-    yield "v wrap", lambda: model.batch_unit(33, -P384, 1)[1][:2] == (0, -(1 << 32))
+    # top row at +2^32
+    yield "u = 2^32 held", lambda: model.batch_unit(1, P384, 0) == (33, model.Matrix(1 << 32, 0, 0, 1))
+    yield "v = 2^32 held", lambda: model.batch_unit(33, -P384, 1)[1][:2] == (0, 1 << 32)
     yield "delta overflow refused", raises(lambda: model.batch_unit(2047, 1, 0))
 
 
 # Divstep edge cases
 
-def wrap_cases():
+def follows_divsteps(records, modulus, operand):
+    # compare delta, f and g after every batch with divsteps on the whole integers
+    delta, f, g = 1, modulus, operand
+    for record in records:
+        delta, f, g = full_divsteps(delta, f, g)
+        if (record.delta, record.f, record.g) != (delta, f, g):
+            return False
+    return True
+
+
+def edge_cases():
     rng = random.Random(3)
 
     def zero_operand():
         records = []
         result = model.invert(P384, 0, observer=records.append)
-        every_batch_wraps = all(r.matrix == (-(1 << 32), 0, 0, 1) for r in records)
+        every_batch_top = all(r.matrix == (1 << 32, 0, 0, 1) for r in records)
+        f_kept = all(r.f == P384 for r in records)
         final = records[-1]
-        return result == (model.STATUS_NO_INVERSE, 0) and every_batch_wraps and final.delta == 1121 and final.f == -P384
+        return result == (model.STATUS_NO_INVERSE, 0) and every_batch_top and f_kept and final.delta == 1121
 
     def trailing_zeros(zeros):
         operand = gen_vectors.with_trailing_zeros(zeros, P384, rng)
         records = []
         result = model.invert(P384, operand, observer=records.append)
         first = records[0]
-        u_wrap = first.matrix[:2] == (-(1 << 32), 0) and first.f == -P384
-        v_wrap = any(r.matrix.u == 0 and r.matrix.v == -(1 << 32) for r in records)
-        return u_wrap and (v_wrap or zeros % 32 != 0) and result == expected(P384, operand)
+        u_top = first.matrix[:2] == (1 << 32, 0) and first.f == P384
+        v_top = any(r.matrix.u == 0 and r.matrix.v == 1 << 32 for r in records)
+        exact = follows_divsteps(records, P384, operand)
+        return u_top and (v_top or zeros % 32 != 0) and exact and result == expected(P384, operand)
 
     yield "x = 0", zero_operand
     for zeros in (32, 33, 63, 64, 65, 95, 96, 128, 200, 352):
@@ -266,7 +276,8 @@ def limb_pass_cases(width):
     rng = random.Random(5 + width)
     full = 1 << 32
     half = full >> 1
-    extreme_rows = ((-full, 0), (0, -full), (full - 1, 1), (1, full - 1), (-half, -half), (half, -half), (-1, 1 - full))
+    extreme_rows = ((-full, 0), (0, -full), (full, 0), (0, full), (full - 1, 1), (1, full - 1), (-half, -half),
+                    (half, -half), (-1, 1 - full))
 
     def random_row():
         # keep |u| + |v| <= 2^32, as every matrix from the batch unit does
@@ -394,12 +405,14 @@ def trace_cases():
         shaped = len(lines) == 3 + 7 * 35 + 1 and lines[3].startswith("batch 0 delta ")
         return shaped and lines[-1].startswith("status 0 ")
 
-    def wrapped_row():
+    def top_row():
         lines = model.trace_lines(P384, 1 << 32, width=24)
-        return "batch 0 u 100000000 v 000000000 q 000000000 r 000000001" in lines
+        f_words = " ".join(f"{word:016x}" for word in model.to_words(P384, 24))
+        row = "batch 0 u 100000000 v 000000000 q 000000000 r 000000001" in lines
+        return row and f"batch 0 f {f_words}" in lines
 
     yield "trace of x = 11", shape
-    yield "trace shows the wrap", wrapped_row
+    yield "trace holds u = 2^32", top_row
     def command():
         output = io.StringIO()
         with contextlib.redirect_stdout(output):
@@ -444,7 +457,7 @@ def main():
     start = time.monotonic()
     run_group("moduli and configuration", constant_cases())
     run_group("batch unit", batch_cases())
-    run_group("divstep edge cases", wrap_cases())
+    run_group("divstep edge cases", edge_cases())
     run_group("directed inverses", directed_cases())
     inverse_groups()
     for width in model.LIMB_WIDTHS:

@@ -144,10 +144,10 @@ module modinv_batch_unit
   );
 
   // run one divstep a cycle
-  // The entries are 33-bit two's complement, so an entry of +2^32 is held as
-  // -2^32. That negates f' and d' together and leaves sign(f) d unchanged.
-  // The low products u d0 + v e0 and q d0 + r e0 (mod 2^32) follow the same
-  // updates, so the DE pass needs only their product with NINV.
+  // The top row can reach +2^32, so the entries are 34 bits wide and hold
+  // every value in [-2^32, 2^32] exactly. The low products u d0 + v e0 and
+  // q d0 + r e0 (mod 2^32) follow the same updates, so the DE pass needs
+  // only their product with NINV.
   always_ff @(posedge unit_clk) begin
     if (start) begin
       delta <= slot_delta[start_slot];

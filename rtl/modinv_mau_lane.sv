@@ -87,8 +87,8 @@ module modinv_mau_lane
   logic [MULTIPLE_BITS-1:0]  multiple;
 
   // encode the matrix row and the modulus multiple
-  assign first_extended = {first_entry[MATRIX_BITS-1], first_entry};
-  assign second_extended = {second_entry[MATRIX_BITS-1], second_entry};
+  assign first_extended = MULTIPLE_BITS'($signed(first_entry));
+  assign second_extended = MULTIPLE_BITS'($signed(second_entry));
   assign multiple_source = load_matrix ? {2'b00, low_product} : multiple;
 
   modinv_booth_encoder u_first_encoder (

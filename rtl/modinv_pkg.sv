@@ -47,7 +47,7 @@ package modinv_pkg;
   // divsteps and the transition matrix
   localparam int BATCH_STEPS = 32;
   localparam int DELTA_BITS = 12;
-  localparam int MATRIX_BITS = 33;
+  localparam int MATRIX_BITS = 34;
   localparam int MULTIPLE_BITS = 34;
   localparam int BOOTH_DIGITS = (MULTIPLE_BITS + 1) / 2;
 

@@ -26,6 +26,9 @@ def chains(rng, count):
         fresh = slot not in deltas or rng.random() < 0.05
         if fresh:
             f_low, g_low, d_low, e_low = rng.getrandbits(32) | 1, rng.getrandbits(32), 0, 1
+            if rng.random() < 0.2:
+                # swap on the first step only, so v reaches 2^32
+                g_low = f_low
             deltas[slot] = 1
             ramp[slot] = rng.randrange(63) if rng.random() < 0.3 else 0
         else:
@@ -38,7 +41,7 @@ def chains(rng, count):
         low_d = (matrix.u * d_low + matrix.v * e_low) & MASK32
         low_e = (matrix.q * d_low + matrix.r * e_low) & MASK32
         fields = [int(fresh), slot, f_low, g_low, d_low, e_low, delta & 0xFFF]
-        fields += [value & ((1 << 33) - 1) for value in matrix] + [low_d, low_e]
+        fields += [value & model.mask(model.MATRIX_BITS) for value in matrix] + [low_d, low_e]
         records.append(fields)
     return records
 
@@ -54,8 +57,10 @@ def main(argv=None):
     records = chains(random.Random(arguments.seed), arguments.count)
     largest = max(model.signed(fields[6], 12) for fields in records)
     smallest = min(model.signed(fields[6], 12) for fields in records)
-    wraps = sum(1 for fields in records if fields[7] == 1 << 32)
-    print(f"run_batch_unit: {len(records)} batches, delta from {smallest} to {largest}, {wraps} with u = -2^32", flush=True)
+    u_tops = sum(1 for fields in records if fields[7] == 1 << 32)
+    v_tops = sum(1 for fields in records if fields[8] == 1 << 32)
+    print(f"run_batch_unit: {len(records)} batches, delta from {smallest} to {largest}, "
+          f"{u_tops} with u = 2^32, {v_tops} with v = 2^32", flush=True)
 
     failures = 0
     for width in arguments.limb_bits:

@@ -75,10 +75,9 @@ Open:
   pitches of the M9 grid and took rows to hold 52% utilization;
 - the cell count is 15% under the estimate of 50,000, by choice of limb
   width (see runs/synth-widths.rst);
-- a matrix entry of +2^32 is held as -2^32, which negates f and d; the
-  result is unchanged, but the divstep bound that fixes BATCHES is not
-  proved for the negated sequence (no failing 384-bit operand was found
-  in 75,455 tried; design review row A1);
+- the matrix entries are 34 bits wide, one more than the requirements'
+  33, because no 33-bit code holds both -2^32 and +2^32 and the plan's wrap
+  left the divstep bound unproved (design review row A1);
 - five mutants survive: two need test_mode high, which the functional
   benches hold low; one changes only which of a waiting read and write the
   AXI slave serves first, which the specification leaves free; two change
