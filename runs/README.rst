@@ -79,3 +79,23 @@ The record of each run that decided something is beside this table.
      - -
      - 7,261
      - cts-grt-baseline.rst
+   * - route-baseline
+     - af45f01
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 7,261
+     - cts-grt-baseline.rst
+   * - place-w32b
+     - e7d0460
+     - placement and repair
+     - +114.9
+     - 0
+     - +0.13
+     - -
+     - -
+     - 6,499.6
+     - place-w32.rst

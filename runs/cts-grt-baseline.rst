@@ -45,6 +45,25 @@ from 42,756 placed cells to 50,254 after global route.
 Global route itself is easy: no overflow, 20% of the resources used,
 M2 and M3 at 36% and 41%.
 
+Detailed route
+--------------
+
+The same database was then routed in detail (run ``route-baseline``, 42
+minutes and 18 GB on 8 threads) to learn how the router treats the
+memories' pins, the keep-out and the grid's via stacks::
+
+   [INFO DRT-0199]   Number of violations = 11088.
+   [INFO DRT-0199]   Number of violations = 1405.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total number of vias = 490064.
+   [INFO ANT-0002] Found 0 net violations.
+
+The router closed with no violation and no antenna fault, so routing
+congestion is not the risk at this outline.
+Timing after detailed route was not read, because this tree is to be
+replaced.
+
 Next
 ----
 

@@ -69,6 +69,23 @@ Faults found on the way
      - sdc fail
      - sdc pass
 
+After the matrix entries became 34 bits wide (commit e7d0460), a clean
+checkout placed again through the test command (run ``place-w32b``)::
+
+   Placed: 42541 cells (39558 logic, 2983 buffers and ties), 0.0% SLVT
+   Placed: core 109.84 x 140.40 um, cells 6499.6 um2, macros 1498.1 um2, utilization 52.5%
+   worst slack max 114.92
+   tns max 0.00
+   worst slack min 0.13
+
+Synthesis gave 39,557 logic cells and 3,249 buffers and ties, against
+39,900 and 3,209 before.
+The worst paths are again the batch unit's divstep loop, now with 115 ps
+to spare, and the sequencer's frame counter (135 ps).
+The gain of 45 ps comes from a different mapping of the batch unit and is
+not counted on, because placement of the same netlist moves it by tens of
+picoseconds.
+
 Checks run on the placed database: the floorplan and scan check
 (``make check-floorplan``: utilization, keep-out, pin sides and layers, the
 east-west pin match, macro orientation, eight chains of 659 or 660 flops,

@@ -19,27 +19,27 @@ views are still to come.
 
 ## Targets and results
 
-Figures come from commit d6d4b2a, with the run that made each one; the
-RTL, constraints and flow settings of every run listed are those of that
-commit.
+Figures come from commit e7d0460 (run place-w32b, a clean checkout
+through the test command) unless a row names another run, whose commit
+runs/README.rst gives.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 5% OCV, 38 ps uncertainty | 1,250 ps | setup WNS +70.4 ps, TNS 0, after placement on ideal clocks | place-w32 |
-| Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same run, no violation | place-w32 |
-| Hold, SS and FF | 8 ps uncertainty | +0.15 ps after placement repair, ideal clocks | place-w32 |
+| Core clock at SS, 5% OCV, 38 ps uncertainty | 1,250 ps | setup WNS +114.9 ps, TNS 0, after placement on ideal clocks | place-w32b |
+| Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same run, no violation | place-w32b |
+| Hold, SS and FF | 8 ps uncertainty | +0.13 ps after placement repair, ideal clocks | place-w32b |
 | Throughput | one 384-bit inversion per 2,000 cycles | 1,258 cycles, two in flight | bench, run workload |
 | Constant time | run time independent of data | 2,488 cycles for every lone job (x = 0, out of range, no inverse, random) | bench, run latency |
 | Flit crossing an idle instance | 3 cycles at most | 2 cycles | bench, run ring |
-| Cells | about 50,000 placed; synthesis cap 99,000 | 42,756 placed; 43,109 synthesized | place-w32, synth-w32 |
+| Cells | about 50,000 placed; synthesis cap 99,000 | 42,541 placed; 42,806 synthesized | place-w32b |
 | Limb width | 24 to 48 after trial synthesis | 32 | synth-widths |
-| Utilization | 52% (within 2 points) | 52.4% | place-w32 |
-| Height to width | 1.25 | 1.27 (112.0 x 142.56 um die) | place-w32 |
-| SLVT share | 35% at most | 0% | place-w32 |
-| Ring pins | east pin at the west partner's offset and layer | all 148 pairs matched on M6 | place-w32, floorplan check |
-| Scan | 8 chains, full scan | 8 chains of 659 to 660 flops, one lock-up latch | place-w32, floorplan check |
+| Utilization | 52% (within 2 points) | 52.5% | place-w32b |
+| Height to width | 1.25 | 1.27 (112.0 x 142.56 um die) | place-w32b |
+| SLVT share | 35% at most | 0% | place-w32b |
+| Ring pins | east pin at the west partner's offset and layer | all 148 pairs matched on M6 | place-w32b, floorplan check |
+| Scan | 8 chains, full scan | 8 chains of 660 to 661 flops (5,283), one lock-up latch | place-w32b, floorplan check |
 | Insertion delay and skew | 350 ps and 80 ps | 435 ps and 306 ps with the stock tree settings, which the designed tree must replace | cts-grt-baseline |
-| Global route | no overflow | no overflow, 20% of resources, setup +22.5 ps | cts-grt-baseline |
+| Global and detailed route | no overflow, no DRC | no overflow, 20% of resources, setup +22.5 ps at global route; 0 router violations | cts-grt-baseline, route-baseline |
 | Static IR drop | 2.5% in the macro | not run | |
 | Layers | signals M1 to M7, supply M8 and M9 | set in the flow; nothing routed yet | |
 | Liberty models against flat timing | 10 ps or 3% | not built | |
