@@ -28,7 +28,7 @@ The record of each run that decided something is beside this table.
      - -
      - -
      - 5,162.5
-     - synth-widths.rst
+     - Trial synthesis at four limb widths
    * - synth-w32
      - 98851b2
      - synthesis
@@ -38,7 +38,7 @@ The record of each run that decided something is beside this table.
      - -
      - -
      - 6,004.2
-     - synth-widths.rst
+     - Trial synthesis at four limb widths
    * - synth-w40
      - 98851b2
      - synthesis
@@ -48,7 +48,7 @@ The record of each run that decided something is beside this table.
      - -
      - -
      - 6,902.4
-     - synth-widths.rst
+     - Trial synthesis at four limb widths
    * - synth-w48
      - 98851b2
      - synthesis
@@ -58,7 +58,7 @@ The record of each run that decided something is beside this table.
      - -
      - -
      - 7,726.3
-     - synth-widths.rst
+     - Trial synthesis at four limb widths
    * - place-w32
      - 98851b2
      - placement and repair
@@ -68,7 +68,7 @@ The record of each run that decided something is beside this table.
      - -
      - -
      - 6,485.7
-     - place-w32.rst
+     - Placement of the full design at LIMB_BITS 32
    * - cts-grt-baseline
      - af45f01
      - global route
@@ -78,7 +78,7 @@ The record of each run that decided something is beside this table.
      - 0
      - -
      - 7,261
-     - cts-grt-baseline.rst
+     - Clock tree and global route with the stock tree settings
    * - route-baseline
      - af45f01
      - detailed route
@@ -88,7 +88,7 @@ The record of each run that decided something is beside this table.
      - 0
      - 0
      - 7,261
-     - cts-grt-baseline.rst
+     - Clock tree and global route with the stock tree settings
    * - place-w32b
      - e7d0460
      - placement and repair
@@ -98,4 +98,4 @@ The record of each run that decided something is beside this table.
      - -
      - -
      - 6,499.6
-     - place-w32.rst
+     - Placement of the full design at LIMB_BITS 32

@@ -61,7 +61,7 @@ faults.
 Open:
 
 - the clock tree: the stock tree misses both clock budgets and costs
-  5,796 hold buffers (runs/cts-grt-baseline.rst), so the tree is to be
+  5,796 hold buffers (run record "Clock tree and global route with the stock tree settings"), so the tree is to be
   designed before routing;
 - detailed routing, antennas, fill and GDS, and with them every sign-off
   check that needs a routed layout;
@@ -74,7 +74,7 @@ Open:
 - height to width is 1.27, not 1.25: the outline keeps the width at 20
   pitches of the M9 grid and took rows to hold 52% utilization;
 - the cell count is 15% under the estimate of 50,000, by choice of limb
-  width (see runs/synth-widths.rst);
+  width (run record "Trial synthesis at four limb widths");
 - the matrix entries are 34 bits wide, one more than the requirements'
   33, because no 33-bit code holds both -2^32 and +2^32 and the plan's wrap
   left the divstep bound unproved (design review row A1);
