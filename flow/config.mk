@@ -82,7 +82,11 @@ export TNS_END_PERCENT = 100
 # clock tree
 # The port budgets follow the built tree, so the SDC is read again after it.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# A BUFx12 tree serves with the clock wires estimated on M5.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -78,6 +78,9 @@ Open:
 - the matrix entries are 34 bits wide, one more than the requirements'
   33, because no 33-bit code holds both -2^32 and +2^32 and the plan's wrap
   left the divstep bound unproved (design review row A1);
+- the pair's testbench repeats much of the macro's (the register model,
+  the vector reader and the result checks) instead of sharing them in a
+  package;
 - five mutants survive: two need test_mode high, which the functional
   benches hold low; one changes only which of a waiting read and write the
   AXI slave serves first, which the specification leaves free; two change
