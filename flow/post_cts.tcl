@@ -1,9 +1,11 @@
-# Timing repair after the clock tree
+# Clock tree completion and timing repair
 
 # Hang the memories on the register tree
-# Each clock pin joins the leaf net of the nearest free register, so the
-# memories are clocked with the registers that they talk to.
+# Each memory clock pin gets a buffer of its own, fed from the net ahead of
+# the leaf buffer of the nearest free register. Its arrival then matches that
+# leaf, and no buffer carries more than one pin of 25 fF.
 set block [ord::get_db_block]
+set memory_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach pin $::modinv_memory_clock_pins {
   lassign $pin inst_name pin_name
   set inst [$block findInst $inst_name]
@@ -21,18 +23,107 @@ foreach pin $::modinv_memory_clock_pins {
       set best_net [[$register findITerm CLK] getNet]
     }
   }
-  $iterm connect $best_net
-  puts "Memory clock $inst_name/$pin_name on [$best_net getName], [expr {$best_distance / 1000.0}] um away"
+  set leaf [[$best_net getFirstOutput] getInst]
+  set feed_net [[$leaf findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $memory_buffer "${inst_name}_${pin_name}_buffer"]
+  set net [odb::dbNet_create $block "${inst_name}_${pin_name}"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$pin_x - 4000}] $pin_y
+  $buffer setPlacementStatus PLACED
+  $iterm connect $net
+  puts "Memory clock $inst_name/$pin_name beside [$leaf getName] on [$feed_net getName], [expr {$best_distance / 1000.0}] um away"
 }
 
-# Delay fabric_clk to the core tree
-# The AXI registers' small tree arrives about 200 ps before the core tree,
-# which left every path from fabric_clk to core_clk short by that much on
-# hold. A chain of buffers at the root of fabric_clk moves its mean arrival
-# onto that of core_clk, as the constraints between the clocks assume.
+# Time the built tree
 set ::clock_tree_built 1
 source $::env(MODINV_SDC)
 estimate_parasitics -placement
+
+# Collect the register and memory clock pins below a net
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match SDF* [$master getName]]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Average the late arrival at pins
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [sta::find_pin $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Trim the balancing buffers
+# The builder pads branches with chains of delay buffers against its own
+# estimate of the gated branches, which runs high, so the free registers came
+# out about 100 ps late. A buffer is taken out of the chain above the latest
+# branch while every register below still arrives after the earliest one.
+# A lower bound of 270 ps let the early branches fall by 28 ps while the
+# latest stayed at 384, so the skew grew.
+set all_sinks [clock_sinks [[$block findBTerm core_clk] getNet]]
+set arrivals [lsort -real [lmap pin $all_sinks {get_property [sta::find_pin $pin] arrival_max_rise}]]
+set floor [lindex $arrivals 0]
+puts [format "Register arrival at SS: %.1f to %.1f ps" [lindex $arrivals 0] [lindex $arrivals end]]
+set removed 0
+while 1 {
+  set latest_mean -1
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_*_core_clk [$inst getName]]} continue
+    set output_net [[$inst findITerm Y] getNet]
+    set sinks [clock_sinks $output_net]
+    if {![llength $sinks]} continue
+    set mean [mean_arrival $sinks]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $sinks {get_property [sta::find_pin $pin] arrival_max_rise}]]
+    set step [expr {[get_property [sta::find_pin [$inst getName]/Y] arrival_max_rise] - [get_property [sta::find_pin [$inst getName]/A] arrival_max_rise]}]
+    if {$earliest - $step >= $floor && $mean > $latest_mean} {
+      set latest_mean $mean
+      set latest $inst
+    }
+  }
+  if {$latest_mean < 0} break
+  set input_net [[$latest findITerm A] getNet]
+  set output_net [[$latest findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  puts [format "Balancing buffer %s removed above a branch at %.1f ps" [$latest getName] $latest_mean]
+  odb::dbInst_destroy $latest
+  odb::dbNet_destroy $output_net
+  estimate_parasitics -placement
+  incr removed
+}
+set arrivals [lsort -real [lmap pin $all_sinks {get_property [sta::find_pin $pin] arrival_max_rise}]]
+puts [format "Register arrival at SS after %d removals: %.1f to %.1f ps" $removed [lindex $arrivals 0] [lindex $arrivals end]]
+
+# Delay fabric_clk to the core tree
+# The AXI registers' small tree arrives 140 to 200 ps before the core tree,
+# which left every path from fabric_clk to core_clk short by that much on
+# hold. A chain of buffers at the root of fabric_clk moves its mean arrival
+# onto that of core_clk, as the constraints between the clocks assume.
 set fabric_net [[$block findBTerm fabric_clk] getNet]
 set port_box [[$block findBTerm fabric_clk] getBBox]
 set core_box [$block getCoreArea]
@@ -42,7 +133,7 @@ set core_mean [mean_clock_arrival core_clk slow]
 set fabric_mean [mean_clock_arrival fabric_clk slow]
 puts [format "Mean arrival at SS: core_clk %.1f ps, fabric_clk %.1f ps" $core_mean $fabric_mean]
 set stage 0
-while {$core_mean - $fabric_mean > 10 && $stage < 16} {
+while {$core_mean - $fabric_mean > 12 && $stage < 16} {
   set delay_net [odb::dbNet_create $block "fabric_clk_delay$stage"]
   $delay_net setSigType CLOCK
   foreach iterm [$fabric_net getITerms] {
@@ -65,6 +156,11 @@ while {$core_mean - $fabric_mean > 10 && $stage < 16} {
 set ::clock_tree_built 1
 source $::env(MODINV_SDC)
 estimate_parasitics -placement
+
+# Free the delay cells for hold repair
+# The platform bars every *xp* cell, which takes the HB delay cells with it.
+# Without them, hold repair strings two or three BUFx2 on each short path.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 repair_timing_helper
 detailed_placement

@@ -99,3 +99,23 @@ The record of each run that decided something is beside this table.
      - -
      - 6,499.6
      - Placement of the full design at LIMB_BITS 32
+   * - cts-stock
+     - 0cb2479
+     - global route
+     - +26.9
+     - 0
+     - +10.0
+     - 0
+     - -
+     - -
+     - Designed clock tree, judged at global route
+   * - cts-designed-6
+     - this record's commit
+     - global route
+     - +46.6
+     - 0
+     - +10.0
+     - 0
+     - -
+     - -
+     - Designed clock tree, judged at global route

@@ -1,0 +1,99 @@
+# Clock tree preparation
+
+# Estimate clock wires on M5
+# The platform's clock estimate of 51 ohm/um overstates the tree's wires,
+# which the builder routes on M5 and above.
+set_wire_rc -clock -layer M5
+
+# Record the free registers of core_clk
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm core_clk] getNet]
+set ::modinv_free_registers {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend ::modinv_free_registers [$inst getName]
+  }
+}
+
+# Take the memories off the clock
+# The builder puts them on a tree of their own that arrives well before the
+# registers. Their pins are hung on the register tree once it is built.
+set ::modinv_memory_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::modinv_memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+puts "Memory clock pins taken off core_clk: [llength $::modinv_memory_clock_pins]"
+puts "Free registers on core_clk: [llength $::modinv_free_registers]"
+
+# Split the lane clock gate
+# One gate drives the 1,806 lane registers, so its subtree is the deepest of
+# the gated branches (four levels against two or three). Copies of the gate,
+# each with the same enable and placed amid its own share of the registers,
+# give the builder branches of the size of the other gated groups.
+proc split_clock_gate {gate_name parts} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $gate_name]
+  set master [$gate getMaster]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+
+  # bisect the sinks by location
+  set groups [list $sinks]
+  while {[llength $groups] < $parts} {
+    set next {}
+    foreach group $groups {
+      set xs [lsort -integer [lmap s $group {lindex $s 1}]]
+      set ys [lsort -integer [lmap s $group {lindex $s 2}]]
+      set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+      set sorted [lsort -integer -index $axis $group]
+      set half [expr {[llength $sorted] / 2}]
+      lappend next [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    set groups $next
+  }
+
+  # copy the gate for every group but the first
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach s $group {
+      set sum_x [expr {$sum_x + [lindex $s 1]}]
+      set sum_y [expr {$sum_y + [lindex $s 2]}]
+    }
+    set center_x [expr {$sum_x / [llength $group]}]
+    set center_y [expr {$sum_y / [llength $group]}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $master "${gate_name}_part$index"]
+      set net [odb::dbNet_create $block "[$gated_net getName]_part$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      foreach s $group {
+        set iterm [lindex $s 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $copy setLocation $center_x $center_y
+    $copy setPlacementStatus PLACED
+    puts "Clock gate [$copy getName] drives [llength $group] registers"
+    incr index
+  }
+}
+
+split_clock_gate u_engine.u_mau.u_lane_gate.u_icg 8

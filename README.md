@@ -13,9 +13,8 @@ rows of eight.
 <img src="runs/modinv-place.png" width="320" alt="Placed macro: job queue north-west, result queue north-east, f and g memories west and d and e memories east of the multiply-add unit, keep-out south-east">
 
 The design is **not signed off**. It has been taken through placement,
-and through a first clock tree and global route with the flow's stock tree
-settings; the designed clock tree, detailed routing, GDS and the hand-off
-views are still to come.
+a first designed clock tree and global route; detailed routing of the
+current design, GDS and the hand-off views are still to come.
 
 ## Targets and results
 
@@ -38,7 +37,7 @@ runs/README.rst gives.
 | SLVT share | 35% at most | 0% | place-w32b |
 | Ring pins | east pin at the west partner's offset and layer | all 148 pairs matched on M6 | place-w32b, floorplan check |
 | Scan | 8 chains, full scan | 8 chains of 660 to 661 flops (5,283), one lock-up latch | place-w32b, floorplan check |
-| Insertion delay and skew | 350 ps and 80 ps | 435 ps and 306 ps with the stock tree settings, which the designed tree must replace | cts-grt-baseline |
+| Insertion delay and skew | 350 ps and 80 ps | core_clk 385 ps and a register-to-register spread of 66 ps; fabric_clk 348 ps (the stock tree gave 448 ps and 87 ps) | cts-designed-6, cts-stock |
 | Global and detailed route | no overflow, no DRC | no overflow, 20% of resources, setup +22.5 ps at global route; 0 router violations | cts-grt-baseline, route-baseline |
 | Static IR drop | 2.5% in the macro | not run | |
 | Layers | signals M1 to M7, supply M8 and M9 | set in the flow; nothing routed yet | |
@@ -60,9 +59,10 @@ faults.
 
 Open:
 
-- the clock tree: the stock tree misses both clock budgets and costs
-  5,796 hold buffers (run record "Clock tree and global route with the stock tree settings"), so the tree is to be
-  designed before routing;
+- the clock tree: the designed tree meets the skew budget but misses the
+  insertion budget by 35 ps on core_clk, and still needs 2,639 hold
+  buffers, about half of them on scan inputs (run record "Designed clock
+  tree, judged at global route");
 - detailed routing, antennas, fill and GDS, and with them every sign-off
   check that needs a routed layout;
 - the pair level's floorplan and flow, and its sign-off;
