@@ -100,7 +100,7 @@ The record of each run that decided something is beside this table.
      - 6,499.6
      - Placement of the full design at LIMB_BITS 32
    * - cts-stock
-     - 0cb2479
+     - a2ce62e
      - global route
      - +26.9
      - 0
@@ -110,7 +110,7 @@ The record of each run that decided something is beside this table.
      - -
      - Designed clock tree, judged at global route
    * - cts-designed-6
-     - this record's commit
+     - 1314ee4
      - global route
      - +46.6
      - 0
