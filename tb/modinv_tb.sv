@@ -1303,6 +1303,17 @@ module modinv_tb;
       u_axi.response_delay = 0;
       check_configuration();
 
+      // hold one direction beside a stream of the other
+      // A lone access of the opposite direction goes first, so that a slave
+      // that alternates takes one access of the stream ahead of the waiting one.
+      progress("write waiting beside back-to-back reads");
+      write_expect(NINV, 32'h0000_0000, OKAY);
+      read_stream(4);
+      progress("read waiting beside back-to-back writes");
+      read_model(NINV);
+      write_stream(4);
+      check_configuration();
+
       // configuration writes in every phase of a job after the enable is cleared
       progress("configuration writes after the enable is cleared, in each phase of two jobs");
       start_engine_for(P64, 4'd6);
@@ -1358,6 +1369,81 @@ module modinv_tb;
       set_control(1'b1, 4'd6);
       wait_drained(4000);
       check_quiet();
+    endtask
+
+    // queue one write with a stream of reads, which must let it through after the first read
+    static task read_stream(int count);
+      int write_id;
+      int read_ids [$];
+      int ahead;
+      logic [31:0] pattern;
+      logic [11:0] address;
+      pattern = random64();
+      wait_even_slot();
+      write_id = u_axi.queue_write(NINV, pattern, 4'hf, 0, 0);
+      for (int index = 0; index < count; index++) begin
+        read_ids.push_back(u_axi.queue_read(MODULUS0 + 12'(4 * index), 0));
+      end
+      axi_wait(write_id);
+      if (u_axi.response(write_id) != OKAY) begin
+        fail($sformatf("write beside a stream of reads: response %0d", u_axi.response(write_id)));
+      end
+      model_write(NINV, pattern);
+      foreach (read_ids[index]) begin
+        axi_wait(read_ids[index]);
+        address = MODULUS0 + 12'(4 * index);
+        if (u_axi.response(read_ids[index]) != OKAY || u_axi.read_data(read_ids[index]) !== model_value(address)) begin
+          fail($sformatf("read of %s beside a write: 0x%08h response %0d", register_name(address),
+            u_axi.read_data(read_ids[index]), u_axi.response(read_ids[index])));
+        end
+      end
+      ahead = 0;
+      foreach (read_ids[index]) begin
+        ahead = ahead + int'(u_axi.accept_edge(read_ids[index]) < u_axi.accept_edge(write_id));
+      end
+      progress($sformatf("the write went after %0d of %0d reads", ahead, count));
+      if (ahead > 1) begin
+        fail("a write waiting beside a stream of reads was held past the second read");
+      end
+    endtask
+
+    // queue one read with a stream of writes, which must let it through after the first write
+    static task write_stream(int count);
+      int read_id;
+      int write_ids [$];
+      int ahead;
+      logic [31:0] patterns [$];
+      logic [31:0] expected;
+      expected = model_value(NINV);
+      wait_even_slot();
+      read_id = u_axi.queue_read(NINV, 0);
+      for (int index = 0; index < count; index++) begin
+        patterns.push_back(random64());
+        write_ids.push_back(u_axi.queue_write(NINV, patterns[index], 4'hf, 0, 0));
+      end
+      foreach (write_ids[index]) begin
+        axi_wait(write_ids[index]);
+        if (u_axi.response(write_ids[index]) != OKAY) begin
+          fail($sformatf("write beside a read: response %0d", u_axi.response(write_ids[index])));
+        end
+        model_write(NINV, patterns[index]);
+      end
+      axi_wait(read_id);
+      ahead = 0;
+      foreach (write_ids[index]) begin
+        ahead = ahead + int'(u_axi.accept_edge(write_ids[index]) < u_axi.accept_edge(read_id));
+      end
+      progress($sformatf("the read went after %0d of %0d writes", ahead, count));
+      if (ahead > 1) begin
+        fail("a read waiting beside a stream of writes was held past the second write");
+      end
+      if (u_axi.accept_edge(read_id) > u_axi.accept_edge(write_ids[0])) begin
+        expected = patterns[0];
+      end
+      if (u_axi.response(read_id) != OKAY || u_axi.read_data(read_id) !== expected) begin
+        fail($sformatf("read of NINV beside a stream of writes: 0x%08h response %0d, expected 0x%08h", u_axi.read_data(read_id),
+          u_axi.response(read_id), expected));
+      end
     endtask
 
     // a job in flight, at minimum length, in mid-traffic

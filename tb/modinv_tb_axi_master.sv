@@ -83,6 +83,10 @@ module modinv_tb_axi_master (
   logic [1:0]  r_resp_seen = '0;
   logic [31:0] r_data_seen = '0;
 
+  // the transfer left waiting when the other direction was accepted
+  bit          write_owed = 1'b0;
+  bit          read_owed = 1'b0;
+
   // previous cycle, for the stability rules
   logic        last_bvalid = 1'b0;
   logic        last_bready = 1'b0;
@@ -216,6 +220,8 @@ module modinv_tb_axi_master (
     write_accepted = 1'b0;
     read_active = 1'b0;
     read_accepted = 1'b0;
+    write_owed = 1'b0;
+    read_owed = 1'b0;
   endfunction
 
   function automatic void drive_idle();
@@ -412,6 +418,22 @@ module modinv_tb_axi_master (
     last_rready = rready_q;
     last_rresp = rresp;
     last_rdata = rdata;
+
+    // check that a read and a write waiting together go one after the other
+    if (aw_due && read_owed) begin
+      report("a second write was accepted while a read waited beside the first");
+    end
+    if (ar_due && write_owed) begin
+      report("a second read was accepted while a write waited beside the first");
+    end
+    if (aw_due) begin
+      write_owed = 1'b0;
+      read_owed = arvalid_q && !ar_due;
+    end
+    if (ar_due) begin
+      read_owed = 1'b0;
+      write_owed = awvalid_q && wvalid_q && !aw_due;
+    end
   endfunction
 
   // fabric_clk rises with core_clk at odd edges
