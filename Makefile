@@ -18,7 +18,7 @@ ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-directory
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: check-floorplan-faults test model-test bench bench-pair pair-synth pair-early flow-check placed-checks synth floorplan place place-report check-floorplan early clean-flow
+.PHONY: cts grt route finish check-floorplan-faults test model-test bench bench-pair pair-synth pair-early flow-check placed-checks synth floorplan place place-report check-floorplan early clean-flow
 
 # test command
 # The function checks and the flow run side by side.
@@ -58,6 +58,19 @@ floorplan:
 place:
 	$(ORFS) place place_repair_timing
 
+# The later stages each start from the database that the one before saved.
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
 place-report:
 	QT_QPA_PLATFORM=offscreen PLACE_STAGE=3_6_place_repair_timing \
 	  PLACE_IMAGE=$(REPORTS)/3_place.png PLACE_UNITS=$(REPORTS)/3_place_registers.txt \
@@ -96,3 +109,144 @@ early:
 
 clean-flow:
 	$(ORFS) clean_all
+
+# project checks on the routed macro
+# CHECK_DB can name another database, a globally routed one for the clocks.
+# A SPEF is read only when it is newer than its database, and a LEF abstract
+# only when it exists.
+CHECK_DB ?= $(RESULTS)/6_final.odb
+CHECK_SPEF ?= $(shell test $(CHECK_DB:.odb=.spef) -nt $(CHECK_DB) 2>/dev/null && echo $(CHECK_DB:.odb=.spef))
+CHECK_LEF ?= $(wildcard build/views/modinv.lef)
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: check-pins check-pins-faults check-clocks check-clocks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault
+
+check-pins:
+	PINS_DB=$(CHECK_DB) PINS_LEF=$(CHECK_LEF) \
+	  openroad -no_init -no_splash -exit scripts/check_pins.tcl
+
+# Plant each fault in a copy of the database, and an east pin a track off in
+# an abstract written from it. The check passes on the clean database first,
+# and must then fail on every fault.
+PINS_FAULTS := offset width inset layer short
+
+check-pins-faults: check-pins
+	mkdir -p build/checks/faults
+	@for fault in $(PINS_FAULTS); do \
+	  PINS_DB=$(CHECK_DB) FAULT=$$fault FAULTY_DB=build/checks/faults/$$fault.odb \
+	    openroad -no_init -no_splash -exit tests/faults/pins.tcl > build/checks/faults/$$fault.plant.log || exit 1; \
+	  if PINS_DB=build/checks/faults/$$fault.odb \
+	    openroad -no_init -no_splash -exit scripts/check_pins.tcl > build/checks/faults/$$fault.check.log; then \
+	    echo "fault $$fault: not caught"; exit 1; \
+	  fi; \
+	  grep -q '^FAIL: ' build/checks/faults/$$fault.check.log || { echo "fault $$fault: the check stopped"; exit 1; }; \
+	  echo "fault $$fault: caught, $$(grep -m1 '^FAIL: ' build/checks/faults/$$fault.check.log)"; \
+	done
+	PINS_DB=$(CHECK_DB) FAULT=lef FAULTY_LEF=build/checks/faults/lef.lef \
+	  openroad -no_init -no_splash -exit tests/faults/pins.tcl > build/checks/faults/lef.plant.log
+	@if PINS_DB=$(CHECK_DB) PINS_LEF=build/checks/faults/lef.lef \
+	  openroad -no_init -no_splash -exit scripts/check_pins.tcl > build/checks/faults/lef.check.log; then \
+	  echo "fault lef: not caught"; exit 1; \
+	fi
+	@grep -q '^FAIL: LEF' build/checks/faults/lef.check.log || { echo "fault lef: the check stopped"; exit 1; }
+	@echo "fault lef: caught, $$(grep -m1 '^FAIL: ' build/checks/faults/lef.check.log)"
+
+check-clocks:
+	CLOCKS_DB=$(CHECK_DB) CLOCKS_SPEF=$(CHECK_SPEF) FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(CHECK_PLATFORM) \
+	  openroad -no_init -no_splash -exit scripts/check_clocks.tcl
+
+# The clean design may already miss a budget, so each fault must add a
+# failure of its own (fault:pattern) that the clean run does not show. The
+# clean run keeps its extraction, which the faulty copies share, because
+# neither fault changes a net.
+CLOCKS_FAULTS := leaf:core_clk.skew slvt:SLVT.share
+CLOCKS_SPEF_FILE := $(or $(CHECK_SPEF),build/checks/faults/clean.spef)
+
+check-clocks-fault:
+	mkdir -p build/checks/faults
+	rm -f build/checks/faults/clean.spef
+	-CLOCKS_DB=$(CHECK_DB) CLOCKS_SPEF=$(CHECK_SPEF) CLOCKS_SPEF_OUT=build/checks/faults/clean.spef \
+	  FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(CHECK_PLATFORM) \
+	  openroad -no_init -no_splash -exit scripts/check_clocks.tcl > build/checks/faults/clocks.clean.log
+	@grep -q '^Clock check: ' build/checks/faults/clocks.clean.log || { echo "clean run: the check stopped"; exit 1; }
+	@for item in $(CLOCKS_FAULTS); do \
+	  fault=$${item%%:*}; pattern="^FAIL: $${item#*:}"; \
+	  CLOCKS_DB=$(CHECK_DB) PLATFORM_DIR=$(CHECK_PLATFORM) FAULT=$$fault FAULTY_DB=build/checks/faults/$$fault.odb \
+	    openroad -no_init -no_splash -exit tests/faults/clocks.tcl > build/checks/faults/$$fault.plant.log || exit 1; \
+	  spef=$$(test -f $(CLOCKS_SPEF_FILE) && echo $(CLOCKS_SPEF_FILE)); \
+	  if CLOCKS_DB=build/checks/faults/$$fault.odb CLOCKS_SPEF=$$spef FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(CHECK_PLATFORM) \
+	    openroad -no_init -no_splash -exit scripts/check_clocks.tcl > build/checks/faults/$$fault.check.log; then \
+	    echo "fault $$fault: not caught"; exit 1; \
+	  fi; \
+	  if grep -q "$$pattern" build/checks/faults/clocks.clean.log || ! grep -q "$$pattern" build/checks/faults/$$fault.check.log; then \
+	    echo "fault $$fault: not caught by its own failure"; exit 1; \
+	  fi; \
+	  echo "fault $$fault: caught, $$(grep -m1 "$$pattern" build/checks/faults/$$fault.check.log)"; \
+	done
+
+# scan and reset simulation
+# The final netlist is used once it exists, the placed database before.
+GATE_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/3_place.odb)
+SCAN_BUILD := build/scan-sim
+SCAN_FAULTS := swap break enable latch
+
+scan-shift:
+	python3 scripts/scan_shift.py $(GATE_NETLIST) --build $(SCAN_BUILD)
+
+scan-shift-fault:
+	mkdir -p $(SCAN_BUILD)/faults
+	@for fault in $(SCAN_FAULTS); do \
+	  python3 tests/faults/scan.py $$fault $(GATE_NETLIST) $(SCAN_BUILD)/faults/scan_$$fault.v \
+	    > $(SCAN_BUILD)/faults/scan_$$fault.plant.log || exit 1; \
+	  if python3 scripts/scan_shift.py $(SCAN_BUILD)/faults/scan_$$fault.v --build $(SCAN_BUILD)/faults \
+	    --tag scan_$$fault > $(SCAN_BUILD)/faults/scan_$$fault.log; then \
+	    echo "fault $$fault: not caught"; exit 1; \
+	  fi; \
+	  echo "fault $$fault: caught, $$(grep -m1 -E '^chain .*(FAIL|reaches|ends|lock-up latch [^,]*$$)' $(SCAN_BUILD)/faults/scan_$$fault.log)"; \
+	done
+
+reset-sim:
+	python3 scripts/reset_sim.py --rtl rtl --build $(SCAN_BUILD) --tag reset_rtl
+	python3 scripts/reset_sim.py --netlist $(GATE_NETLIST) --build $(SCAN_BUILD) --tag reset_netlist
+
+# Each copy loses the reset of axi_bvalid, and the run must name it.
+reset-sim-fault:
+	mkdir -p $(SCAN_BUILD)/faults
+	python3 tests/faults/reset.py rtl rtl $(SCAN_BUILD)/faults/reset_rtl
+	python3 tests/faults/reset.py netlist $(GATE_NETLIST) $(SCAN_BUILD)/faults/reset_netlist.v
+	@for copy in "--rtl $(SCAN_BUILD)/faults/reset_rtl" "--netlist $(SCAN_BUILD)/faults/reset_netlist.v"; do \
+	  if python3 scripts/reset_sim.py $$copy --build $(SCAN_BUILD)/faults --tag reset_fault \
+	    > $(SCAN_BUILD)/faults/reset_fault.log; then \
+	    echo "fault $$copy: not caught"; exit 1; \
+	  fi; \
+	  grep -q "ERROR.*axi_bvalid" $(SCAN_BUILD)/faults/reset_fault.log || { echo "fault $$copy: failed without naming axi_bvalid"; exit 1; }; \
+	  echo "fault $$copy: caught, $$(grep -m1 'ERROR.*axi_bvalid' $(SCAN_BUILD)/faults/reset_fault.log)"; \
+	done
+
+# hand-off views
+# Each corner's Liberty is written in an openroad session of its own.
+VIEWS_DB ?= $(RESULTS)/6_final.odb
+VIEWS_DIR ?= build/views
+VIEWS_ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/build/views \
+	NUM_CORES=2
+
+.PHONY: views check-liberty check-liberty-fault
+
+views:
+	@for step in layout ss tt ff; do \
+	  VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_STEP=$$step \
+	    $(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$step || exit 1; \
+	done
+
+check-liberty:
+	$${PYTHON_EXE:-python3} scripts/check_liberty.py $(VIEWS_DIR) --work build/views/check
+
+# Move one clock-to-output arc of the slow view by 50 ps; the check must fail.
+check-liberty-fault:
+	$${PYTHON_EXE:-python3} tests/faults/liberty.py $(VIEWS_DIR) build/views/fault
+	@if $${PYTHON_EXE:-python3} scripts/check_liberty.py build/views/fault --corners ss --work build/views/fault/check > build/views/fault/check.log; then \
+	  echo "fault liberty: not caught"; exit 1; \
+	fi
+	@echo "fault liberty: caught, $$(grep -m1 FAIL build/views/fault/check.log)"

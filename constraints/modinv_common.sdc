@@ -34,7 +34,11 @@ set core_outputs [get_ports {scan_out[*]}]
 set fabric_inputs [get_ports fabric_rst_n]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written with modinv_skip_driving_cell set, because
+# write_timing_model would add the driver's delay to every arc.
+if {![info exists ::modinv_skip_driving_cell] || !$::modinv_skip_driving_cell} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load $ring_load $ring_outputs
 set_load 10 $axi_outputs
 set_load 10 $core_outputs

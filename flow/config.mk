@@ -77,6 +77,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 # Hold is repaired with 10 ps to spare, which covers the 4 to 6 ps that
 # flat timing of two abutted instances loses against one alone.
 export HOLD_SLACK_MARGIN = 10
+# Slews are repaired 10% below the limits, because the routed parasitics
+# took one scan output net 0.9% over a limit that global route had met.
+export SLEW_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # clock tree

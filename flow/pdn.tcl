@@ -22,10 +22,14 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.11
 # M8 straps
 # They run to the east and west edges to join abutted instances. A grid of
 # their own keeps pdngen from taking the rows between them for unconnected
-# channels.
+# channels, but pdngen then sees no conflict between its M8 straps and the
+# rail stacks of the core grid. Each strap is therefore 0.4 um wide and
+# centred on a rail of its own net, so that the stacks of the other net
+# pass 0.05 um clear of it. The pitch of 11.34 um is 42 rows. The straps
+# join M9 through the stacks of that rail, because vias of their own beside
+# the stacks' V8 cuts broke the V8 width and spacing rules.
 define_pdn_grid -name abutment -voltage_domains CORE
-add_pdn_stripe -grid abutment -layer M8 -width 1.6 -spacing 4.0 -pitch 11.2 -offset 2.0 -extend_to_boundary
-add_pdn_connect -grid abutment -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_stripe -grid abutment -layer M8 -width 0.4 -spacing 5.27 -pitch 11.34 -offset 2.16 -starts_with GROUND -extend_to_boundary
 
 # memories
 # Their supply pins are M4 bars across the macro, reached from M9 alone.

@@ -36,6 +36,26 @@ foreach pin $::modinv_memory_clock_pins {
   puts "Memory clock $inst_name/$pin_name beside [$leaf getName] on [$feed_net getName], [expr {$best_distance / 1000.0}] um away"
 }
 
+# Move the root buffers to the clock pin
+# The builder puts each root at the middle of its sinks, 57 um from the pin,
+# so the port's BUFx2 driving cell drove that wire with 100 ps of slew.
+# At the pin it drives only the roots' inputs.
+set clock_port [$block findBTerm core_clk]
+set port_box [$clock_port getBBox]
+set core_box [$block getCoreArea]
+set root_x [expr {min(max([$port_box xMin] - 2000, [$core_box xMin]), [$core_box xMax] - 6000)}]
+set root_y [expr {min(max([$port_box yMin], [$core_box yMin]), [$core_box yMax] - 2000)}]
+set ::modinv_root_buffers {}
+foreach iterm [[$clock_port getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set root [$iterm getInst]
+  $root setLocation $root_x $root_y
+  $root setPlacementStatus PLACED
+  lappend ::modinv_root_buffers [$root getName]
+  puts "Root buffer [$root getName] moved to the clock pin"
+  set root_x [expr {$root_x + 3000}]
+}
+
 # Time the built tree
 set ::clock_tree_built 1
 source $::env(MODINV_SDC)
@@ -80,7 +100,7 @@ proc mean_arrival {pins} {
 # out about 100 ps late. A buffer is taken out of the chain above the latest
 # branch while every register below still arrives after the earliest one.
 # A lower bound of 270 ps let the early branches fall by 28 ps while the
-# latest stayed at 384, so the skew grew.
+# latest stayed at 384, so the skew grew. The root buffers stay at the pin.
 set all_sinks [clock_sinks [[$block findBTerm core_clk] getNet]]
 set arrivals [lsort -real [lmap pin $all_sinks {get_property [sta::find_pin $pin] arrival_max_rise}]]
 set floor [lindex $arrivals 0]
@@ -90,6 +110,7 @@ while 1 {
   set latest_mean -1
   foreach inst [$block getInsts] {
     if {![string match delaybuf_*_core_clk [$inst getName]]} continue
+    if {[$inst getName] in $::modinv_root_buffers} continue
     set output_net [[$inst findITerm Y] getNet]
     set sinks [clock_sinks $output_net]
     if {![llength $sinks]} continue

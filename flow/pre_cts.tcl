@@ -30,11 +30,12 @@ foreach iterm [$clock_net getITerms] {
 puts "Memory clock pins taken off core_clk: [llength $::modinv_memory_clock_pins]"
 puts "Free registers on core_clk: [llength $::modinv_free_registers]"
 
-# Split the lane clock gate
-# One gate drives the 1,806 lane registers, so its subtree is the deepest of
-# the gated branches (four levels against two or three). Copies of the gate,
-# each with the same enable and placed amid its own share of the registers,
-# give the builder branches of the size of the other gated groups.
+# Split the large clock gates
+# The builder gives each gate's registers a tree of their own, which took
+# three levels for 200 registers and more, and two for 113 and fewer. A gate
+# with more than 120 registers is copied into a power of two of gates, each
+# with the same enable and placed amid its own share of the registers, so
+# that every gated branch has two levels.
 proc split_clock_gate {gate_name parts} {
   set block [ord::get_db_block]
   set gate [$block findInst $gate_name]
@@ -96,4 +97,22 @@ proc split_clock_gate {gate_name parts} {
   }
 }
 
-split_clock_gate u_engine.u_mau.u_lane_gate.u_icg 8
+# Copy every gate above the limit
+set gate_limit 120
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set count 0
+  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      incr count
+    }
+  }
+  set parts 1
+  while {$count > $parts * $gate_limit} {
+    set parts [expr {$parts * 2}]
+  }
+  if {$parts > 1} {
+    split_clock_gate [$gate getName] $parts
+  }
+}

@@ -56,6 +56,8 @@ if {$count < $chains} {
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set test_mode_net [[$block findBTerm test_mode] getNet]
 
 # Start a new cell where detailed placement can legalize it.
 proc place_near {inst x y} {
@@ -140,14 +142,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_inst $inst
   }
 
-  # Drive scan_out through a buffer in place of its tie cell.
+  # Drive scan_out in place of its tie cell.
+  # The last flop of most chains has no reset, so the output is gated with
+  # test_mode and stays low in functional operation, as the RTL's tie did.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$scan_out getNet]
   remove_driver $out_net
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  place_near $buffer {*}[port_location $scan_out]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $out_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_buffer_$chain"]
+  place_near $gate {*}[port_location $scan_out]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $out_net
   puts "Scan chain $chain: $length flops"
 }
 puts "Scan stitch: $count flops in $chains chains, $lockups lock-up latches"

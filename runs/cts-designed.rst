@@ -126,7 +126,8 @@ went from 336 to 354 ps to 371 to 377 ps for that reason.
 Fix
 ---
 
-The flow files now hold the following, in the order that the hooks run:
+After run 6, the flow files held the following, in the order that the
+hooks run:
 
 - ``flow/pre_cts.tcl`` sets the clock wire estimate to M5, takes the six
   memories' clock pins off core_clk, and copies the lane clock gate into
@@ -179,8 +180,8 @@ replaces two or three BUFx2.
 The register spread meets the skew budget of 80 ps, and fabric_clk meets
 the insertion budget at 348 ps, but core_clk misses it by 35 ps.
 
-Open points
------------
+Open points after run 6
+-----------------------
 
 - Insertion delay of core_clk is 385 ps against 350.
   The latest branches are now the batch unit's and two of the lane gates'
@@ -212,3 +213,177 @@ Open points
   database again, and they agree with the flow's report to 1 ps (setup
   46.59 against 45.73 in that session for run 6, and skew 284.68 against
   285.19 for run 1).
+
+
+Runs 7 and 8: split gates and roots at the pin
+----------------------------------------------
+
+Runs ``cts-designed-7`` and ``cts-designed-8`` start from the same placed
+database as runs 1 to 6, with 4 threads, and are measured in the same way.
+Run 8 leaves out one of the two changes of run 7, so that each can be
+credited.
+
+==============  ==============================================================
+Run             Change from run 6
+==============  ==============================================================
+cts-designed-7  every core_clk gate above 120 registers copied into a power
+                of two of gates ahead of the tree (sequencer 2, result stage
+                4, batch unit 4, lane 16 in place of 8), and the roots of
+                both core_clk trees moved to the clock pin after it
+cts-designed-8  the copied gates of run 7, with the roots left where the
+                builder put them
+==============  ==============================================================
+
+Diagnosis
+~~~~~~~~~
+
+In run 6 the latest register, in the batch unit, was reached through this
+path at global route::
+
+    49.4  clkbuf_0_core_clk/A            (54.5, 57.5)
+    97.5  clkbuf_0_core_clk/Y
+   127.6  delaybuf_16_core_clk/Y
+   157.6  clkbuf_1_0__f_core_clk/Y
+   195.4  delaybuf_15_core_clk/Y
+   238.9  clkbuf_leaf_9_core_clk/Y
+   266.5  u_engine.u_batch_unit.u_unit_gate.u_icg/GCLK
+   384.5  u_engine.u_batch_unit.low_product_e[23]$_DFFE_PP_/CLK
+
+Two causes add up here.
+The port's BUFx2 drives 57 um of wire to the root (12.6 fF), so the root
+sees a slow edge and both together take 97 ps before the first level.
+Below the gate, the groups of 200 to 279 registers take three levels
+(130 to 183 ps) where the groups of 32 to 72 take two (86 to 104 ps).
+The builder then pads every other branch to match those groups, and the
+trim cannot take the pads out where small and large groups share them
+(``delaybuf_15_core_clk`` above 20 small gates and three large ones).
+
+Each idea was first tried in a session that loads the built tree, runs the
+tree part of the post-tree hook and reports every branch, with placement
+parasitics.
+Those figures are only compared with each other, and the rows without
+the hook leave out the memories.
+
+==========================================================  ===============
+Trial on the built tree                                      core_clk (ps)
+==========================================================  ===============
+tree of run 6, no hook                                       313.8 to 391.1
+tree of run 6, hook of run 6                                 313.8 to 373.7
+roots at the pin, then the hook of run 6                     298.4 to 354.1
+roots at the pin, every balancing buffer removed             243.9 to 367.5
+gate tree in clusters of 12 (100 um), no hook                334.6 to 401.8
+gates above 120 registers copied, no hook                    285.8 to 349.7
+gates copied, roots at the pin, then the hook of run 6       255.0 to 316.3
+==========================================================  ===============
+
+With every balancing buffer removed, the result stage still reached
+367.5 ps and the sequencer 346.8 ps.
+Those three-level branches set a bound that no trim can pass, and the
+pads also act as repeaters, so removing them made some branches later.
+Larger clusters in the gate tree left a level out but drove longer wires
+to the gates, and every branch came later.
+Copying the large gates gave every gated branch two levels, and the
+builder's own balancing then placed the latest register 41 ps earlier.
+
+A third idea was dropped.
+Each late gate was given a buffer of its own, fed one level higher.
+Run ahead of the trim on the flow, it moved 16 small gates onto one net,
+whose load made the latest register later (352.8 to 363.3 ps), and the
+run was stopped before global route.
+Run after the trim in the trials, it moved nothing, because the latest
+register was on no gate or the move would have taken a gate's registers
+below the earliest one.
+
+What the tools said
+~~~~~~~~~~~~~~~~~~~
+
+Run 7, after the tree::
+
+   [INFO CTS-0011]  Clock net "core_clk" for macros has 58 sinks.
+   [INFO CTS-0037] Total number of delay buffers: 11
+   Root buffer delaybuf_7_core_clk moved to the clock pin
+   Root buffer clkbuf_0_core_clk moved to the clock pin
+   Register arrival at SS: 241.7 to 299.8 ps
+   Register arrival at SS after 3 removals: 241.7 to 299.8 ps
+   Mean arrival at SS: core_clk 251.9 ps, fabric_clk 160.0 ps
+   Delay buffer 4: fabric_clk mean arrival 240.4 ps
+   [INFO RSZ-0046] Found 2284 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2377 hold buffers.
+
+and at global route::
+
+   Total          2172189        450919           20.76%             0 /  0 /  0
+   [INFO RSZ-0032] Inserted 119 hold buffers.
+   worst slack max 50.99
+    286.77 source latency u_engine.u_sequencer.load_matrix$_SDFF_PP0_/CLK ^
+   -124.40 target latency u_engine.u_mau.u_lane_gate.u_icg_part5/CLK ^
+    200.37 setup skew
+
+The latest register of run 7 is now in a lane share (``u_icg_part7``)::
+
+    12.3  clkbuf_0_core_clk/A            (57.4, 1.1)
+    46.6  clkbuf_0_core_clk/Y
+   100.6  clkbuf_1_0__f_core_clk/Y
+   148.1  delaybuf_6_core_clk/Y
+   192.5  clkbuf_leaf_12_core_clk/Y
+   221.8  u_engine.u_mau.u_lane_gate.u_icg_part7/GCLK
+   264.6  clkbuf_0_u_engine.u_mau.lane_clk_part7/Y
+   309.2  u_engine.u_mau.u_lane_b.column_low[19]$_DFF_P_/CLK
+
+The gate tree keeps its three levels and the gated trees now have two.
+The first 97.5 ps up to the root's output became 46.6 ps.
+
+Fix
+~~~
+
+- ``flow/pre_cts.tcl`` copies every gate on core_clk that drives more than
+  120 registers into the smallest power of two of gates that brings each
+  share to 120 or fewer, with the lane gate among them.
+- ``flow/post_cts.tcl`` moves every buffer on the core_clk port's net to
+  the clock pin before the tree is timed, and the trim leaves those
+  buffers in place.
+
+Results at global route
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The columns are those of the table above.
+Cells exclude taps and the six memories.
+
+==============  =========  ========  =========  ======  ============  ======  =====  ======  ========
+Run             core_clk   register  fabric     tool's  hold          setup   hold   cells   overflow
+                insertion  spread    insertion  skew    buffers       slack   slack
+==============  =========  ========  =========  ======  ============  ======  =====  ======  ========
+cts-designed-6  385        66        348        233     2,526 + 113   +46.6   +10.0  46,052  0
+cts-designed-8  350        61        321        207     2,420 + 122   +40.0   +10.0  46,096  0
+cts-designed-7  309        61        270        200     2,377 + 119   +51.0   +10.0  46,049  0
+==============  =========  ========  =========  ======  ============  ======  =====  ======  ========
+
+Times are in ps at SS.
+Copying the gates takes 34 ps off the insertion delay of core_clk, and the
+roots at the pin a further 41 ps, so run 7 meets the budget of 350 ps with
+41 ps to spare.
+The register spread falls from 66 to 61 ps, and fabric_clk follows the
+earlier core tree down to 270 ps with four delay buffers in place of
+seven.
+Hold buffers fall by 143 and setup slack rises by 4.4 ps.
+The 15 new gates are offset by the balancing buffers that the builder no
+longer needs (11 in place of 23).
+
+Open points after run 7
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The tool's skew is 200 ps, because its worst pair is still a register
+  launching into a clock gate's enable.
+  The register spread is 61 ps.
+- The gate tree itself still has three levels, and one balancing buffer
+  (``delaybuf_6_core_clk``) sits above the two latest lane shares, two
+  batch unit shares and 16 small gates.
+  The trim keeps it, because the small gates' registers would then arrive
+  before the earliest one (241.7 ps after the tree).
+- Nothing after global route was run, and sign-off was not run on these
+  databases, so the copied gates were not checked by it.
+  Timing at FF was read only through the flow's hold slack over both
+  corners.
+- The block's clock arrives about 75 ps earlier than in run 6, so timing
+  views written from an earlier database no longer match it.
+  None were written from run 7.

@@ -251,7 +251,7 @@ if {[llength $plain_flops]} {
 
 # scan chains
 # Follow each chain from scan_in through buffers, inverters and lock-up
-# latches to scan_out.
+# latches to scan_out, whose gate takes the chain on its A pin.
 proc chain_loads {net} {
   set found {}
   set nets [list $net]
@@ -277,7 +277,8 @@ proc chain_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {[regexp {^SDF} $master_name] && $pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB|DLL)} $master_name] && $pin in {A D}} {
+      } elseif {([regexp {^(BUF|INV|HB|DLL)} $master_name] && $pin in {A D})
+                || ([regexp {^AND2} $master_name] && $pin eq "A")} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

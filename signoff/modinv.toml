@@ -2,6 +2,9 @@
 include = "signoff/modinv.limits.toml"
 design = "designs/modinv.json"
 
+# core_clk and fabric_clk come from one source, 2:1 with rising edges aligned
+related_clocks = [["core_clk", "fabric_clk"]]
+
 [vars]
 # the database that the layout checks read; CI sets 3_place
 stage = "6_final"
@@ -37,3 +40,13 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains af
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches where a scan chain passes between fabric_clk and core_clk registers"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awprot", "axi_arprot"]
+reason = "the interface ignores the AXI protection attributes"
