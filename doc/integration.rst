@@ -95,8 +95,8 @@ Power
 
 The supply pins are the M9 straps of the macro's mesh.
 Connect the top's grid to them from above.
-The M8 straps run to the east and west edges and join by abutment, so the
-mesh of a row is continuous.
+The M8 straps (0.4 um wide, 11.34 um apart) run to the east and west
+edges and join by abutment, so the mesh of a row is continuous.
 The macro has no supply pins on lower layers.
 
 The static IR drop budget is 3% of the supply on each rail.
@@ -149,6 +149,8 @@ If you join the chains of several instances, the inversions of all the
 joined chains add up.
 Chains that pass between the two clock domains do so through lock-up
 latches inside the macro, and the chain lengths come with the netlist.
+Each scan_out is gated with test_mode and stays low in functional
+operation.
 
 Hand-off views
 --------------

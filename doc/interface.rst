@@ -97,7 +97,7 @@ Ports
      - 8
      -
      - south
-     - Scan chain outputs
+     - Scan chain outputs, low while test_mode is low
 
 Every ring input goes straight to a register, and every ring output and
 AXI4-Lite output comes straight from a register.

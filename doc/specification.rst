@@ -636,6 +636,9 @@ Where a chain passes between a fabric_clk register and a core_clk register,
 in either direction, it does so through a lock-up latch.
 Clock gates are ICG cells behind modinv_clock_gate, with the test enable
 driven by scan_en or test_mode, so every register shifts.
+Each scan_out is the last flop of its chain gated with test_mode, because
+most chains end on a data register without reset, and the RTL holds
+scan_out low.
 
 Floorplan
 ---------
@@ -721,6 +724,10 @@ straps are the supply pins.
 The M9 straps reach the M1 and M2 followpin rails through via stacks at
 every rail that they cross, and no straps stand on M3 to M7.
 The M8 straps run to the east and west edges, so abutted instances join.
+They are 0.4 um wide, 42 rows apart, and each is centred on a followpin
+rail of its own net, so that the via stacks of the other net's rails pass
+beside it.
+An M8 strap joins M9 through the stacks of the rail under it.
 The memories take their supply from the mesh through via stacks to their
 M4 supply pins.
 If stacked vias break the ASAP7 rules or the drop budget, the remedy stays
