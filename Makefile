@@ -250,3 +250,63 @@ check-liberty-fault:
 	  echo "fault liberty: not caught"; exit 1; \
 	fi
 	@echo "fault liberty: caught, $$(grep -m1 FAIL build/views/fault/check.log)"
+
+# flat timing of the pair
+# Each instance's clocks are moved 40 ps against the other's, at SS and FF.
+PAIR_FLAT_RESULTS := build/pair-flow/results/asap7/modinv_pair/base
+PAIR_FLAT := PAIR_NETLIST=$(PAIR_FLAT_RESULTS)/6_final.v PAIR_SPEF=$(PAIR_FLAT_RESULTS)/6_final.spef \
+	MACRO_NETLIST=$(VIEWS_DIR)/modinv.v MACRO_SPEF=$(VIEWS_DIR)/modinv.spef \
+	PAIR_SDC=constraints/modinv_func.sdc PLATFORM_DIR=$(CHECK_PLATFORM)
+
+.PHONY: pair-timing pair-timing-fault
+
+pair-timing:
+	mkdir -p build/pair-timing
+	@for corner in SS FF; do \
+	  $(PAIR_FLAT) CORNER=$$corner sta -no_init -no_splash -exit scripts/pair_flat_timing.tcl \
+	    > build/pair-timing/$$corner.log 2>&1; status=$$?; \
+	  grep -E '^(pass|PASS|FAIL|derate)' build/pair-timing/$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# An offset of 400 ps, ten times the top's, must break the links' hold.
+pair-timing-fault:
+	mkdir -p build/pair-timing
+	@if $(PAIR_FLAT) CORNER=FF OFFSET_PS=400 sta -no_init -no_splash -exit scripts/pair_flat_timing.tcl \
+	  > build/pair-timing/fault.log 2>&1; then \
+	  echo "fault offset: not caught"; exit 1; \
+	fi
+	@grep -q '^FAIL .* late by 400' build/pair-timing/fault.log || { echo "fault offset: the check stopped"; exit 1; }
+	@echo "fault offset: caught, $$(grep -m1 '^FAIL .* late by 400' build/pair-timing/fault.log)"
+
+# pair flow
+include flow/pair/flow.mk
+
+# sign-off of both levels
+# Both levels are built to GDS and their views written first. Every check
+# then runs, even after one fails, and the summary lists each result.
+SIGNOFF_STEPS := signoff-modinv signoff-pair check-floorplan check-pins-faults \
+	check-clocks check-clocks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
+	check-liberty check-liberty-fault pair-timing pair-timing-fault
+
+.PHONY: signoff signoff-modinv signoff-pair
+
+signoff: finish views pair-finish
+	@mkdir -p build/signoff
+	@: > build/signoff/summary.txt
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; status=1; \
+	  fi; \
+	  echo "$$result $$step: $$(tail -n 1 build/signoff/$$step.log)" | tee -a build/signoff/summary.txt; \
+	done; \
+	exit $$status
+
+signoff-modinv:
+	signoff run signoff/modinv.toml -j 8 --out build/signoff/modinv
+
+signoff-pair:
+	signoff run signoff/modinv_pair.toml -j 8 --out build/signoff/modinv_pair

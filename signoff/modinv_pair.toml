@@ -1,9 +1,19 @@
 # Tifton-MODINV pair sign-off
 include = "signoff/modinv_pair.limits.toml"
 design = "designs/modinv_pair.json"
+# core_clk and fabric_clk come from one source, 2:1 with rising edges aligned
+related_clocks = [["core_clk", "fabric_clk"]]
+
+[vars]
+# the database that the layout checks read
+stage = "6_final"
+# the macro's views, which -D views=FOLDER can replace
+views = "build/views"
 
 [files]
 synth = "build/pair/synth.v"
+odb = "build/pair-flow/results/asap7/modinv_pair/base/$stage.odb"
+gds = "build/pair-flow/results/asap7/modinv_pair/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +26,9 @@ sdc = ["constraints/modinv_shift.sdc"]
 # the hardened macro; its views come from the macro's routed run
 [[macro]]
 name = "modinv"
+lef = "$views/modinv.lef"
+gds = "build/flow/results/asap7/modinv/base/6_final.gds"
+lib = { slow = "$views/modinv_ss.lib", typical = "$views/modinv_tt.lib", fast = "$views/modinv_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,0 +1,3 @@
+# Pair flow constraints
+
+source $::env(MODINV_CONSTRAINTS)/modinv_func.sdc
