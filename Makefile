@@ -33,7 +33,7 @@ bench:
 	signoff run signoff/modinv.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 bench-pair:
-	signoff run signoff/modinv_pair.toml --only lock,design,bench -j 6 --out build/signoff/pair-function
+	signoff run signoff/modinv_pair.toml --only lock,design,bench -j 6 -D macro=blackbox --out build/signoff/pair-function
 
 # pair level
 # The pair's netlist holds the macro as a black box until its views exist.
@@ -41,7 +41,7 @@ pair-synth:
 	yosys -c flow/pair/synth.tcl > build/pair-synth.log
 
 pair-early: pair-synth
-	signoff run signoff/modinv_pair.toml --early build/pair/synth.v --out build/signoff/pair-early
+	signoff run signoff/modinv_pair.toml --early build/pair/synth.v -D macro=blackbox --out build/signoff/pair-early
 
 flow-check: place
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-faults placed-checks early

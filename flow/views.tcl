@@ -308,3 +308,42 @@ foreach check {setup hold} {
     [tcl::mathfunc::min {*}$moved] [tcl::mathfunc::max {*}$moved]]
 }
 puts "Wrote $lib_file with $arcs constraint tables"
+
+# Give tied outputs their value
+# write_timing_model gives an output that a tie cell drives no arc, so the
+# level above would see an unconstrained endpoint. A function of 0 or 1
+# makes it a constant there.
+set constants {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && [string match TIELO* [$master getName]]} {
+      dict set constants [$bterm getName] 0
+    } elseif {[$iterm isOutputSignal] && [string match TIEHI* [$master getName]]} {
+      dict set constants [$bterm getName] 1
+    }
+  }
+}
+set file [open $lib_file]
+set lines [split [read $file] "\n"]
+close $file
+set output {}
+set tied 0
+foreach line $lines {
+  lappend output $line
+  if {[regexp {^(\s*)pin\("([^"]+)"\)} $line -> indent name] && [dict exists $constants $name]} {
+    lappend output "$indent  function : \"[dict get $constants $name]\";"
+    incr tied
+  }
+}
+if {$tied != [dict size $constants]} {
+  puts "Error: found $tied of [dict size $constants] tied outputs in $lib_file"
+  exit 1
+}
+set file [open $lib_file w]
+puts -nonewline $file [join $output "\n"]
+close $file
+puts "Tied outputs: [lsort [dict keys $constants]]"

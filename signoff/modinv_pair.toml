@@ -1,5 +1,5 @@
 # Tifton-MODINV pair sign-off
-include = "signoff/modinv_pair.limits.toml"
+include = ["signoff/modinv_pair.limits.toml", "signoff/modinv_pair.$macro.toml"]
 design = "designs/modinv_pair.json"
 # core_clk and fabric_clk come from one source, 2:1 with rising edges aligned
 related_clocks = [["core_clk", "fabric_clk"]]
@@ -9,6 +9,9 @@ related_clocks = [["core_clk", "fabric_clk"]]
 stage = "6_final"
 # the macro's views, which -D views=FOLDER can replace
 views = "build/views"
+# how the macro is given: its routed views, or a black box where they are
+# not built yet (-D macro=blackbox)
+macro = "views"
 
 [files]
 synth = "build/pair/synth.v"
@@ -22,13 +25,6 @@ sdc = ["constraints/modinv_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/modinv_shift.sdc"]
-
-# the hardened macro; its views come from the macro's routed run
-[[macro]]
-name = "modinv"
-lef = "$views/modinv.lef"
-gds = "build/flow/results/asap7/modinv/base/6_final.gds"
-lib = { slow = "$views/modinv_ss.lib", typical = "$views/modinv_tt.lib", fast = "$views/modinv_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
