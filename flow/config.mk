@@ -39,10 +39,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # all logic once, with the speed script at the 1,250 ps target.
 # Synthesis is flat, because constants at the ports of kept multiplier
 # modules stayed as 3,700 tie cells and buffers.
+# State machines keep the RTL's encoding, because the recoded result stage
+# multiple left registers that sign-off could not pair with the RTL's.
 export ASAP7_USE_VT = LVT RVT
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 export POST_SYNTH_TCL = $(FLOW_DIR)/synth_report.tcl

@@ -148,11 +148,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$scan_out getNet]
   remove_driver $out_net
-  set gate [odb::dbInst_create $block $gate_master "scan_out_buffer_$chain"]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   place_near $gate {*}[port_location $scan_out]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $test_mode_net
-  [$gate findITerm Y] connect $out_net
+  set net [odb::dbNet_create $block "scan_chain_${chain}_tail"]
+  [$gate findITerm Y] connect $net
+
+  # Buffer the port, as every other output is.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  place_near $buffer {*}[port_location $scan_out]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
   puts "Scan chain $chain: $length flops"
 }
 puts "Scan stitch: $count flops in $chains chains, $lockups lock-up latches"

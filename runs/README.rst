@@ -119,3 +119,39 @@ The record of each run that decided something is beside this table.
      - -
      - -
      - Designed clock tree, judged at global route
+   * - cts-designed-8
+     - a20ec86 [#]_
+     - global route
+     - +40.0
+     - 0
+     - +10.0
+     - 0
+     - -
+     - -
+     - Designed clock tree, judged at global route
+   * - cts-designed-7
+     - a20ec86
+     - global route
+     - +51.0
+     - 0
+     - +10.0
+     - 0
+     - -
+     - -
+     - Designed clock tree, judged at global route
+   * - route-r1
+     - 85b87cc
+     - GDS, sign-off
+     - +59.1
+     - 0
+     - +3.9
+     - 0
+     - 1,384
+     - 6,852.3
+     - First routed run and its sign-off
+
+.. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
+   a20ec86 holds (run 7) or with one of its two changes left out (run 8).
+
+Hold in the route-r1 row is sign-off's at FF, and its DRC count is the
+markers of the rules that sign-off judges.
