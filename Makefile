@@ -305,8 +305,10 @@ signoff: finish views pair-finish
 	done; \
 	exit $$status
 
+# The whole runs write their figures to runs/signoff.csv, which is
+# committed after the run so that later runs are held to it.
 signoff-modinv:
-	signoff run signoff/modinv.toml -j 8 --out build/signoff/modinv
+	signoff run signoff/modinv.toml -j 8 --record --out build/signoff/modinv
 
 signoff-pair:
-	signoff run signoff/modinv_pair.toml -j 8 --out build/signoff/modinv_pair
+	signoff run signoff/modinv_pair.toml -j 8 --record --out build/signoff/modinv_pair
