@@ -56,6 +56,7 @@
       "tb/modinv_tb_axi_master.sv",
       "tb/modinv_tb_ring_sink.sv",
       "tb/modinv_tb_ring_source.sv",
+      "tb/pair/modinv_pair_tb_response_check.sv",
       "tb/pair/modinv_pair_tb.sv"
     ],
     "inc": [],
@@ -65,6 +66,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=jobs",
+      "+test=jobs_swapped",
+      "+test=p384",
+      "+test=registers",
       "+test=passthrough",
       "+test=core_reset",
       "+test=fabric_reset",

@@ -155,33 +155,54 @@ operation.
 Hand-off views
 --------------
 
-The views are not yet built.
-They will all come from one routed run of the macro, with these contents.
+All views come from one routed run of the macro, and `make views` writes
+them into build/views.
 
 ============  ==============================================================
 View          Contents
 ============  ==============================================================
-LEF           outline, pins, obstructions, the keep-out free on M1 to M4
-Liberty       SS, TT and FF, with port arcs within 10 ps or 3% of flat
-              timing of the same netlist, whichever is larger
+LEF           outline, pins and obstructions, with the keep-out free of
+              obstruction on M1 to M4
+Liberty       SS, TT and FF, each written in a session with only that
+              corner loaded, from the functional SDC without a driving cell
 GDS           the routed macro
 Netlist       the final netlist with its scan chains
-SPEF          parasitics of the routed macro
-SDC           the macro's constraints for the func and shift modes
+SPEF          parasitics of the routed macro, from one set of RC rules
+SDC           the macro's functional constraints as the views read them
 ============  ==============================================================
 
-The pin match of two abutted instances and the accuracy of the Liberty
-models against flat timing are delivered with the views.
+The Liberty models carry the SDC's 5% derates in their setup and hold
+checks, because write_timing_model leaves the derates out and a level above
+derates only delays.
+Outputs that a tie cell drives (axi_bresp[0] and axi_rresp[0]) have a
+function of 0 in place of an arc.
+The Liberty check compares every setup, hold and clock-to-output arc with
+flat timing of the same netlist and SPEF, and holds each to 10 ps or 3%.
+
+Keep the following in mind when you time the macro by its views:
+
+- Each arc has one clock-to-output table, so the early clock-to-output is
+  8 to 29 ps later than flat timing gives, and hold at the macro's outputs
+  reads that much too well.
+  Flat timing of the pair shows the real figure.
+- The views are written in functional mode with test_mode held low, so
+  scan_in, scan_en, test_mode and scan_out have no arcs.
+- The arcs include the macro's own clock tree, about 280 ps at SS, so port
+  budgets at the level above must count from the macro's internal mean
+  arrival, not from its clock pins.
 
 Open items
 ----------
 
-- The outline, the pin coordinates and the chain lengths follow from the
-  first synthesis and placement, which have not been run.
-- LIMB_BITS may still change after trial synthesis.
-  It changes the size and throughput of the macro, not its ports.
-- Flat timing and the IR share of two abutted instances have not been run.
 - The layers above M4 over the keep-out belong to the macro.
   If the process monitor needs its supply from the M8 and M9 mesh through a
   via stack, the macro must keep that spot free on M5 to M7, which it does
   not yet do.
+- The pair's SDC does not yet carry budgets that count from the macros'
+  internal arrival, so the pair's hold at its inputs misses by up to 239 ps
+  at SS in sign-off.
+- The south pins of an instance at an odd position do not fall on the
+  platform's M5 track grid, because 112 um is not a multiple of the 48 nm
+  pitch.
+  The pair's flow adds a second M5 track grid for them (flow/pair/tracks.tcl),
+  and a top must do the same.

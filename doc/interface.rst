@@ -276,6 +276,8 @@ accepted.
 The write response follows with bresp OKAY (00) or SLVERR (10).
 arready rises for one cycle when arvalid is high, and rvalid follows with
 rdata and rresp.
+bresp and rresp keep their last value while bvalid and rvalid are low, and
+a fabric reset sets both to OKAY.
 A read and a write that are both waiting are served one after the other,
 and which goes first is free.
 

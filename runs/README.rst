@@ -149,9 +149,35 @@ The record of each run that decided something is beside this table.
      - 1,384
      - 6,852.3
      - First routed run and its sign-off
+   * - signoff-dd2e2e5
+     - dd2e2e5
+     - GDS, sign-off
+     - +91.5
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 6,871.8
+     - Sign-off of both levels from a clean checkout
+   * - signoff-dd2e2e5, pair
+     - dd2e2e5
+     - GDS, sign-off
+     - +304.3
+     - 0
+     - -238.9
+     - 0
+     - 0
+     - 41.8
+     - Sign-off of both levels from a clean checkout
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).
 
 Hold in the route-r1 row is sign-off's at FF, and its DRC count is the
 markers of the rules that sign-off judges.
+The pair's cell area is that of its own 560 cells; its hold miss is at
+its inputs (record "Sign-off of both levels from a clean checkout").
+
+The layout pictures ``modinv-route.png`` and ``modinv_pair-route.png``
+are the flow's final routing images of run signoff-dd2e2e5, scaled with
+ImageMagick (``convert IMAGE -resize 60% -colors 128``, 70% for the pair).

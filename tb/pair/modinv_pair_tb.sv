@@ -12,6 +12,7 @@ module modinv_pair_tb;
   localparam logic [11:0] JOBS_FAILED = 12'h044;
 
   localparam int OKAY = 0;
+  localparam int SLVERR = 2;
 
   localparam int WEST = 0;
   localparam int EAST = 1;
@@ -285,6 +286,28 @@ module modinv_pair_tb;
     .rready             (east_axi_rready)
   );
 
+  modinv_pair_tb_response_check u_west_response (
+    .core_clk           (core_clk),
+    .cycle              (cycle),
+    .fabric_in_reset    (fabric_in_reset),
+    .fabric_reset_start (fabric_reset_start),
+    .bresp              (west_axi_bresp),
+    .bvalid             (west_axi_bvalid),
+    .rresp              (west_axi_rresp),
+    .rvalid             (west_axi_rvalid)
+  );
+
+  modinv_pair_tb_response_check u_east_response (
+    .core_clk           (core_clk),
+    .cycle              (cycle),
+    .fabric_in_reset    (fabric_in_reset),
+    .fabric_reset_start (fabric_reset_start),
+    .bresp              (east_axi_bresp),
+    .bvalid             (east_axi_bvalid),
+    .rresp              (east_axi_rresp),
+    .rvalid             (east_axi_rvalid)
+  );
+
   // ---------------------------------------------------------------------------
   // Clocks and reset tracking
 
@@ -332,7 +355,7 @@ module modinv_pair_tb;
 
   function automatic int total_errors();
     return errors + u_job_source.errors + u_job_sink.errors + u_result_source.errors + u_result_sink.errors
-      + u_west_axi.errors + u_east_axi.errors;
+      + u_west_axi.errors + u_east_axi.errors + u_west_response.errors + u_east_response.errors;
   endfunction
 
   // $finish lets the current time step run on, so nothing prints after a stop
@@ -579,6 +602,18 @@ module modinv_pair_tb;
 
   function automatic logic [31:0] axi_read_data(int side, int id);
     return side == WEST ? u_west_axi.read_data(id) : u_east_axi.read_data(id);
+  endfunction
+
+  function automatic longint axi_accept_edge(int side, int id);
+    return side == WEST ? u_west_axi.accept_edge(id) : u_east_axi.accept_edge(id);
+  endfunction
+
+  function automatic void axi_response_delay(int side, int delay);
+    if (side == WEST) begin
+      u_west_axi.response_delay = delay;
+    end else begin
+      u_east_axi.response_delay = delay;
+    end
   endfunction
 
   function automatic void axi_response_random(bit value);
@@ -855,6 +890,21 @@ module modinv_pair_tb;
       if (resp != expected) begin
         fail($sformatf("%s write of 0x%08h to %s: response %0d, expected %0d", side_name(side), data, register_name(addr),
           resp, expected));
+      end
+      if (resp == OKAY) begin
+        model_write(side, addr, data);
+      end
+    endtask
+
+    static task write_strobe_expect(int side, logic [11:0] addr, logic [31:0] data, logic [3:0] strobe, int expected);
+      int id;
+      int resp;
+      id = axi_queue_write(side, addr, data, strobe, 0, 0);
+      axi_wait(side, id);
+      resp = axi_response(side, id);
+      if (resp != expected) begin
+        fail($sformatf("%s write of 0x%08h to %s with wstrb %04b: response %0d, expected %0d", side_name(side), data,
+          register_name(addr), strobe, resp, expected));
       end
       if (resp == OKAY) begin
         model_write(side, addr, data);
@@ -1178,13 +1228,14 @@ module modinv_pair_tb;
     endfunction
 
     // configuration groups two at a time, one on each instance
-    static task run_vectors(string file, bit busy_rings, int id_base);
+    static task run_vectors(string file, bit busy_rings, int id_base, bit swapped);
       int group_first[$];
       int group_last[$];
       int first [2];
       int count [2];
       logic [3:0] id [2];
       int longest;
+      int group;
       int failed;
       int done_before;
       int failed_before;
@@ -1211,9 +1262,10 @@ module modinv_pair_tb;
         longest = 0;
         for (int side = 0; side < 2; side++) begin
           id[side] = 4'(id_base + 2 * round + side);
-          if (2 * round + side < group_first.size()) begin
-            first[side] = group_first[2 * round + side];
-            count[side] = group_last[2 * round + side] - first[side] + 1;
+          group = 2 * round + (swapped ? 1 - side : side);
+          if (group < group_first.size()) begin
+            first[side] = group_first[group];
+            count[side] = group_last[group] - first[side] + 1;
           end else begin
             first[side] = 0;
             count[side] = 0;
@@ -1294,9 +1346,257 @@ module modinv_pair_tb;
     // Tests
 
     static task test_jobs();
-      run_vectors("tests/cases/directed.hex", 1'b0, 3);
-      run_vectors("tests/cases/random_moduli.hex", 1'b1, 9);
+      run_vectors("tests/cases/directed.hex", 1'b0, 3, 1'b0);
+      run_vectors("tests/cases/random_moduli.hex", 1'b1, 9, 1'b0);
     endtask
+
+    // each group on the other instance, so that every vector runs on both
+    static task test_jobs_swapped();
+      run_vectors("tests/cases/directed.hex", 1'b1, 5, 1'b1);
+      run_vectors("tests/cases/random_moduli.hex", 1'b0, 11, 1'b1);
+    endtask
+
+    // every P-384 vector through each instance, in opposite orders and at random gaps
+    static task test_p384();
+      logic [31:0] value;
+      int done_before;
+
+      load_vectors("tests/cases/random_p384.hex");
+      for (int index = 1; index < vector_count; index++) begin
+        if (!same_configuration(0, index)) begin
+          fatal("the P-384 vectors do not share one configuration");
+        end
+      end
+      for (int side = 0; side < 2; side++) begin
+        start_engine(side, vector_modulus(0), vector_batches(0), vector_ninv(0), 4'(9 + side));
+      end
+      done_before = model_jobs_done[WEST] + model_jobs_done[EAST];
+      axi_response_random(1'b1);
+
+      progress($sformatf("%0d P-384 vectors through each instance", vector_count));
+      for (int index = 0; index < vector_count; index++) begin
+        send_vector(WEST, index, random_below(3) == 0 ? random_below(60) : 0);
+        send_vector(EAST, vector_count - 1 - index, random_below(3) == 0 ? random_below(60) : 0);
+        if (random_below(4) == 0) begin
+          send_random_passing(JOB_RING, random_below(4), random_below(2), 1'b0);
+          send_random_passing(RESULT_RING, random_below(4), random_below(2), 1'b0);
+        end
+      end
+
+      // results, with the result sink holding credits back now and then
+      while (!drained()) begin
+        u_result_sink.hold_percent = random_below(60);
+        read_status(random_below(2), value);
+        wait_slots(200);
+        if (cycle > watchdog_limit - 1000) begin
+          fatal("P-384 vectors did not finish");
+        end
+      end
+      u_result_sink.hold_percent = 0;
+      axi_response_random(1'b0);
+      check_quiet();
+      if (model_jobs_done[WEST] + model_jobs_done[EAST] - done_before != 2 * vector_count) begin
+        fail($sformatf("%0d results, expected %0d", model_jobs_done[WEST] + model_jobs_done[EAST] - done_before,
+          2 * vector_count));
+      end
+      progress($sformatf("%0d results from west and %0d from east", model_jobs_done[WEST], model_jobs_done[EAST]));
+    endtask
+
+    // every response rule of both ports, with a different pattern on each
+    static task test_registers();
+      logic [11:0] unmapped [8];
+      logic [3:0]  strobes [9];
+      logic [11:0] configuration [4];
+      logic [11:0] address [2];
+      logic [31:0] pattern [2];
+      logic [31:0] value;
+      int          write_id [2];
+      int          read_id [2];
+      int          enabled;
+
+      progress("reset values on both ports");
+      for (int side = 0; side < 2; side++) begin
+        check_reset_values(side);
+      end
+
+      progress("read and write of every configuration register on both ports");
+      for (int round = 0; round < 4; round++) begin
+        for (int index = 0; index < 14; index++) begin
+          for (int side = 0; side < 2; side++) begin
+            address[side] = BATCHES + 12'(4 * index);
+            case (round)
+              0: pattern[side] = {address[side], 4'(5 + side), address[side], 4'(10 - side)};
+              1: pattern[side] = side == WEST ? 32'hffff_ffff : 32'h0000_0000;
+              2: pattern[side] = index[0] ^ side[0] ? 32'haaaa_aaaa : 32'h5555_5555;
+              default: pattern[side] = random64();
+            endcase
+            if (address[side] == BATCHES) begin
+              pattern[side] = pattern[side] & 32'h3f;
+            end
+            write_expect(side, address[side], pattern[side], OKAY);
+          end
+        end
+        for (int side = 0; side < 2; side++) begin
+          check_configuration(side);
+        end
+      end
+      for (int side = 0; side < 2; side++) begin
+        write_expect(side, CONTROL, 32'hffff_ffff, OKAY);
+        read_expect(side, CONTROL, 32'h0000_00f1, OKAY);
+        read_status(side, value);
+      end
+
+      // configuration writes refused on the enabled port and taken on the other
+      progress("configuration writes with the enable set on one port");
+      configuration = '{BATCHES, NINV, MODULUS0, MODULUS0 + 12'h02C};
+      for (int turn = 0; turn < 2; turn++) begin
+        enabled = turn == 0 ? EAST : WEST;
+        set_control(enabled, 1'b1, 4'(3 + turn));
+        set_control(1 - enabled, 1'b0, 4'(5 + turn));
+        foreach (configuration[index]) begin
+          value = configuration[index] == BATCHES ? 32'(6'(random64())) : 32'(random64());
+          write_expect(enabled, configuration[index], value, SLVERR);
+          write_expect(1 - enabled, configuration[index], value, OKAY);
+        end
+        for (int side = 0; side < 2; side++) begin
+          check_configuration(side);
+        end
+      end
+      for (int side = 0; side < 2; side++) begin
+        set_control(side, 1'b0, 4'(12 + side));
+      end
+
+      progress("unmapped addresses on both ports");
+      unmapped = '{12'h048, 12'h04c, 12'h050, 12'h080, 12'h100, 12'h400, 12'h800, 12'hffc};
+      foreach (unmapped[index]) begin
+        for (int side = 0; side < 2; side++) begin
+          read_expect(side, unmapped[index], 32'h0, SLVERR);
+          write_expect(side, unmapped[index], 32'hffff_ffff, SLVERR);
+        end
+      end
+
+      progress("read-only registers on both ports");
+      for (int side = 0; side < 2; side++) begin
+        write_expect(side, STATUS, 32'hffff_ffff, SLVERR);
+        write_expect(side, JOBS_DONE, 32'h0000_0007, SLVERR);
+        write_expect(side, JOBS_FAILED, 32'h0000_0007, SLVERR);
+        read_expect(side, STATUS, 32'h1, OKAY);
+        read_model(side, JOBS_DONE);
+        read_model(side, JOBS_FAILED);
+      end
+
+      progress("write strobes other than 1111 on both ports");
+      strobes = '{4'b0000, 4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0111, 4'b1011, 4'b1101, 4'b1110};
+      foreach (strobes[index]) begin
+        for (int side = 0; side < 2; side++) begin
+          write_strobe_expect(side, NINV, 32'h0bad_0000 + 32'(index), strobes[index], SLVERR);
+          write_strobe_expect(side, MODULUS0 + 12'h014, 32'h0bad_0100 + 32'(index), strobes[index], SLVERR);
+          write_strobe_expect(side, CONTROL, 32'h0000_00f1, strobes[index], SLVERR);
+        end
+      end
+      for (int side = 0; side < 2; side++) begin
+        check_configuration(side);
+      end
+
+      // a read and a write waiting together on both ports at once
+      progress("a read and a write waiting together on both ports");
+      for (int round = 0; round < 8; round++) begin
+        wait_even_slot();
+        for (int side = 0; side < 2; side++) begin
+          axi_response_delay(side, (round + side) % 4);
+          address[side] = MODULUS0 + 12'(4 * random_below(12));
+          pattern[side] = random64();
+          write_id[side] = axi_queue_write(side, address[side], pattern[side], 4'hf, round % 3, (round + side) % 2);
+          read_id[side] = axi_queue_read(side, NINV, round % 2);
+        end
+        for (int side = 0; side < 2; side++) begin
+          axi_wait(side, write_id[side]);
+          axi_wait(side, read_id[side]);
+          if (axi_response(side, write_id[side]) != OKAY || axi_response(side, read_id[side]) != OKAY
+            || axi_read_data(side, read_id[side]) !== model_value(side, NINV)) begin
+            fail($sformatf("%s read and write together: responses %0d and %0d, NINV 0x%08h", side_name(side),
+              axi_response(side, write_id[side]), axi_response(side, read_id[side]), axi_read_data(side, read_id[side])));
+          end
+          model_write(side, address[side], pattern[side]);
+          axi_response_delay(side, 0);
+        end
+      end
+      for (int side = 0; side < 2; side++) begin
+        check_configuration(side);
+      end
+
+      // configuration writes after the enable is cleared, while jobs finish
+      progress("configuration writes while the last jobs finish");
+      for (int phase = 0; phase < 4; phase++) begin
+        start_both(4'd1, 4'd2);
+        for (int side = 0; side < 2; side++) begin
+          send_computed_job(side, random_below_modulus(modulus_of(side)), 0);
+          send_computed_job(side, random_below_modulus(modulus_of(side)), 0);
+        end
+        while (u_job_source.pending() > 0) begin
+          wait_slots(4);
+        end
+        wait_slots(phase * 150);
+        for (int side = 0; side < 2; side++) begin
+          set_control(side, 1'b0, 4'(1 + side));
+        end
+        for (int side = 0; side < 2; side++) begin
+          refused_until_idle(side);
+        end
+        for (int side = 0; side < 2; side++) begin
+          set_control(side, 1'b1, 4'(1 + side));
+        end
+        wait_drained(6000);
+      end
+      check_quiet();
+
+      check_response_counts();
+    endtask
+
+    // repeat a write of NINV's own value until it is taken, and check each answer against STATUS.idle
+    static task refused_until_idle(int side);
+      logic [31:0] value;
+      int resp;
+      int tries;
+      resp = SLVERR;
+      tries = 0;
+      while (resp != OKAY) begin
+        read_status(side, value);
+        axi_write(side, NINV, model_ninv[side], resp);
+        if (value[0] && resp != OKAY) begin
+          fail($sformatf("%s NINV write refused with response %0d while STATUS 0x%08h", side_name(side), resp, value));
+        end
+        if (resp != OKAY && resp != SLVERR) begin
+          fail($sformatf("%s NINV write response %0d", side_name(side), resp));
+        end
+        if (resp == OKAY) begin
+          read_status(side, value);
+          if (!value[0]) begin
+            fail($sformatf("%s NINV write taken while STATUS 0x%08h", side_name(side), value));
+          end
+        end
+        tries = tries + 1;
+        if (tries > 500) begin
+          fatal($sformatf("%s never took a configuration write after the enable was cleared", side_name(side)));
+        end
+      end
+      check_configuration(side);
+    endtask
+
+    // both response values seen on both channels of both ports
+    static function void check_response_counts();
+      progress($sformatf("west B %0d OKAY %0d SLVERR, R %0d OKAY %0d SLVERR; east B %0d OKAY %0d SLVERR, R %0d OKAY %0d SLVERR",
+        u_west_response.write_okay, u_west_response.write_error, u_west_response.read_okay, u_west_response.read_error,
+        u_east_response.write_okay, u_east_response.write_error, u_east_response.read_okay, u_east_response.read_error));
+      if (u_west_response.write_okay == 0 || u_west_response.write_error == 0 || u_west_response.read_okay == 0
+        || u_west_response.read_error == 0) begin
+        fail("west_axi did not give both OKAY and SLVERR on B and R");
+      end
+      if (u_east_response.write_okay == 0 || u_east_response.write_error == 0 || u_east_response.read_okay == 0
+        || u_east_response.read_error == 0) begin
+        fail("east_axi did not give both OKAY and SLVERR on B and R");
+      end
+    endfunction
 
     static task test_passthrough();
       int job_first;
@@ -1410,6 +1710,9 @@ module modinv_pair_tb;
         check_quiet();
       end
 
+      // a core reset in each core cycle of a write and of a read on both ports
+      access_reset_sweep();
+
       // full-rate traffic across the link right after a reset
       progress("full-rate streams right after a core reset");
       core_reset(8);
@@ -1431,6 +1734,114 @@ module modinv_pair_tb;
       send_mixed_traffic(6);
       wait_drained(20000);
       check_quiet();
+    endtask
+
+    // An access taken before a core reset may end either way, one taken after
+    // it must complete normally, and an access of the other direction presented
+    // in the first fabric cycle after the reset waits for the register file.
+    static task access_reset_sweep();
+      int access_id [2];
+      int other_id [2];
+      logic [31:0] pattern [2];
+      longint start_slot;
+      longint reset_first;
+      longint release_edge;
+      longint first_fabric;
+      longint accepted;
+      int span;
+
+      // measure one write without a reset
+      wait_core_reset_over();
+      for (int side = 0; side < 2; side++) begin
+        set_control(side, 1'b0, 4'd0);
+        wait_idle(side);
+      end
+      write_expect(WEST, MODULUS0 + 12'h00c, 32'h3c3c_5a5a, OKAY);
+      wait_even_slot();
+      start_slot = cycle + 1;
+      access_id[WEST] = axi_queue_write(WEST, NINV, 32'h0000_0001, 4'hf, 0, 0);
+      axi_wait(WEST, access_id[WEST]);
+      span = int'(cycle - start_slot) + 4;
+      progress($sformatf("a write takes about %0d core cycles; a core reset starts in each of them on both ports", span));
+
+      for (int operation = 0; operation < 2; operation++) begin
+        for (int offset = 0; offset < span; offset++) begin
+          for (int side = 0; side < 2; side++) begin
+            pattern[side] = {16'h5a00 + 16'(offset), 16'hc300 + 16'(operation) + 16'(side << 4)};
+            write_expect(side, MODULUS0 + 12'h00c, 32'h3c3c_5a5a ^ 32'(side), OKAY);
+            write_expect(side, NINV, 32'h0000_0000, OKAY);
+          end
+          wait_even_slot();
+          for (int side = 0; side < 2; side++) begin
+            if (operation == 0) begin
+              access_id[side] = axi_queue_write(side, NINV, pattern[side], 4'hf, 0, 0);
+            end else begin
+              access_id[side] = axi_queue_read(side, MODULUS0 + 12'h00c, 0);
+            end
+          end
+          wait_slots(offset);
+          reset_first = cycle + 1;
+          core_reset(8);
+          release_edge = reset_first + 8;
+
+          // the other direction in the first fabric cycle after the reset
+          first_fabric = release_edge[0] ? release_edge : release_edge + 1;
+          while (cycle < first_fabric - 1) begin
+            @(negedge core_clk);
+          end
+          for (int side = 0; side < 2; side++) begin
+            if (operation == 0) begin
+              other_id[side] = axi_queue_read(side, CONTROL, 0);
+            end else begin
+              other_id[side] = axi_queue_write(side, NINV, pattern[side], 4'hf, 0, 0);
+            end
+          end
+
+          for (int side = 0; side < 2; side++) begin
+            axi_wait(side, access_id[side]);
+            axi_wait(side, other_id[side]);
+            accepted = axi_accept_edge(side, access_id[side]);
+            if (operation == 0) begin
+              if (accepted >= release_edge) begin
+                if (axi_response(side, access_id[side]) != OKAY) begin
+                  fail($sformatf("%s write accepted after the reset, offset %0d: response %0d", side_name(side), offset,
+                    axi_response(side, access_id[side])));
+                end
+                model_write(side, NINV, pattern[side]);
+              end else if (accepted > reset_first + 3) begin
+                fail($sformatf("%s write accepted in cycle %0d of the core reset", side_name(side), accepted - reset_first));
+              end
+              if (axi_response(side, other_id[side]) != OKAY || axi_read_data(side, other_id[side]) != 0) begin
+                fail($sformatf("%s read in the first fabric cycle after the reset, offset %0d: 0x%08h response %0d",
+                  side_name(side), offset, axi_read_data(side, other_id[side]), axi_response(side, other_id[side])));
+              end
+            end else begin
+              if (accepted >= release_edge) begin
+                if (axi_response(side, access_id[side]) != OKAY || axi_read_data(side, access_id[side]) != 0) begin
+                  fail($sformatf("%s read accepted after the reset, offset %0d: 0x%08h response %0d", side_name(side),
+                    offset, axi_read_data(side, access_id[side]), axi_response(side, access_id[side])));
+                end
+              end else if (accepted > reset_first + 3) begin
+                fail($sformatf("%s read accepted in cycle %0d of the core reset", side_name(side), accepted - reset_first));
+              end else if (axi_response(side, access_id[side]) == OKAY
+                && axi_read_data(side, access_id[side]) != (32'h3c3c_5a5a ^ 32'(side))) begin
+                fail($sformatf("%s read across the reset, offset %0d: OKAY with 0x%08h", side_name(side), offset,
+                  axi_read_data(side, access_id[side])));
+              end
+              if (axi_response(side, other_id[side]) != OKAY) begin
+                fail($sformatf("%s write in the first fabric cycle after the reset, offset %0d: response %0d",
+                  side_name(side), offset, axi_response(side, other_id[side])));
+              end
+              model_write(side, NINV, pattern[side]);
+            end
+            read_model(side, NINV);
+            read_model(side, MODULUS0 + 12'h00c);
+            read_model(side, CONTROL);
+          end
+        end
+      end
+      wait_core_reset_over();
+      check_response_counts();
     endtask
 
     static task test_fabric_reset();
@@ -1618,6 +2029,8 @@ module modinv_pair_tb;
     u_west_axi.seed(seed_value + 5);
     u_east_axi.name = "east_axi";
     u_east_axi.seed(seed_value + 6);
+    u_west_response.name = "west_axi";
+    u_east_response.name = "east_axi";
     progress($sformatf("seed %0d, core_clk period %0.3f ns", seed_value, period_ns));
 
     // both resets at their minimum lengths from power-up
@@ -1630,6 +2043,9 @@ module modinv_pair_tb;
 
     case (test_name)
       "jobs": Bench::test_jobs();
+      "jobs_swapped": Bench::test_jobs_swapped();
+      "p384": Bench::test_p384();
+      "registers": Bench::test_registers();
       "passthrough": Bench::test_passthrough();
       "core_reset": Bench::test_core_reset();
       "fabric_reset": Bench::test_fabric_reset();

@@ -10,84 +10,105 @@ leave on a result ring beside it, and software sets the modulus over
 AXI4-Lite. Sixteen identical instances are abutted east to west in two
 rows of eight.
 
-<img src="runs/modinv-place.png" width="320" alt="Placed macro: job queue north-west, result queue north-east, f and g memories west and d and e memories east of the multiply-add unit, keep-out south-east">
+<img src="runs/modinv-route.png" width="320" alt="Routed macro: job queue north-west, result queue north-east, f and g memories west and d and e memories east of the multiply-add unit, ring pins on M6 west and east, keep-out south-east">
+<img src="runs/modinv_pair-route.png" width="560" alt="Routed pair: two abutted macros with their port buffers in narrow west, east and south margins">
 
-The design is **not signed off**. It has been taken through placement,
-a first designed clock tree and global route; detailed routing of the
-current design, GDS and the hand-off views are still to come.
+The design is **not signed off**. Both levels have been built from a clean
+checkout to GDS by `make signoff`, and each has a whole `signoff run` on
+record. The macro passes every sign-off check but two (rtl, electrical);
+the pair has five open checks. Every miss is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit e7d0460 (run place-w32b, a clean checkout
-through the test command) unless a row names another run, whose commit
-runs/README.rst gives.
+Figures come from run signoff-dd2e2e5: `make signoff` from a clean
+checkout of commit dd2e2e5, whose flow stages ran first from commit
+a20ec86 with the same flow files (runs/README.rst gives every run).
+Slacks are sign-off's, with extracted parasitics and 5% OCV.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 5% OCV, 38 ps uncertainty | 1,250 ps | setup WNS +114.9 ps, TNS 0, after placement on ideal clocks | place-w32b |
-| Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same run, no violation | place-w32b |
-| Hold, SS and FF | 8 ps uncertainty | +0.13 ps after placement repair, ideal clocks | place-w32b |
+| Core clock at SS | 1,250 ps | setup +91.5 ps (TT +326.2, FF +390.2) | signoff-dd2e2e5 |
+| Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same analysis, no violation | signoff-dd2e2e5 |
+| Hold, SS and FF | 8 ps uncertainty | +7.6 ps at SS, +1.3 ps at FF | signoff-dd2e2e5 |
+| Scan shift | 10 ns | setup +4,526 ps at SS, hold +1.3 ps at FF | signoff-dd2e2e5 |
 | Throughput | one 384-bit inversion per 2,000 cycles | 1,258 cycles, two in flight | bench, run workload |
-| Constant time | run time independent of data | 2,488 cycles for every lone job (x = 0, out of range, no inverse, random) | bench, run latency |
+| Constant time | run time independent of data | 2,488 cycles for every lone job | bench, run latency |
 | Flit crossing an idle instance | 3 cycles at most | 2 cycles | bench, run ring |
-| Cells | about 50,000 placed; synthesis cap 99,000 | 42,541 placed; 42,806 synthesized | place-w32b |
+| Cells | about 50,000 placed; synthesis cap 99,000 | 46,036 placed; 42,806 synthesized | signoff-dd2e2e5 |
 | Limb width | 24 to 48 after trial synthesis | 32 | synth-widths |
-| Utilization | 52% (within 2 points) | 52.5% | place-w32b |
-| Height to width | 1.25 | 1.27 (112.0 x 142.56 um die) | place-w32b |
-| SLVT share | 35% at most | 0% | place-w32b |
-| Ring pins | east pin at the west partner's offset and layer | all 148 pairs matched on M6 | place-w32b, floorplan check |
-| Scan | 8 chains, full scan | 8 chains of 660 to 661 flops (5,283), one lock-up latch | place-w32b, floorplan check |
-| Insertion delay and skew | 350 ps and 80 ps | core_clk 385 ps and a register-to-register spread of 66 ps; fabric_clk 348 ps (the stock tree gave 448 ps and 87 ps) | cts-designed-6, cts-stock |
-| Global and detailed route | no overflow, no DRC | no overflow, 20% of resources, setup +22.5 ps at global route; 0 router violations | cts-grt-baseline, route-baseline |
-| Static IR drop | 2.5% in the macro | not run | |
-| Layers | signals M1 to M7, supply M8 and M9 | set in the flow; nothing routed yet | |
-| Liberty models against flat timing | 10 ps or 3% | not built | |
-| Coverage | 90% of lines and branches | 99.1% and 97.6% | signoff function checks |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 85% | signoff function checks |
+| Utilization | 52% (within 2 points) | 52.5% placed, 54.8% routed | place-w32b, signoff-dd2e2e5 |
+| Height to width | 1.25 | 1.27 (112.0 x 142.56 um die) | signoff-dd2e2e5 |
+| SLVT share | 35% at most | 0% | signoff-dd2e2e5, clock check |
+| Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 282.4 ps and 57.7 ps, fabric_clk 286.1 ps and 12.6 ps | signoff-dd2e2e5, clock check |
+| Routing | no DRC, signals M1 to M7 | 0 router violations, 0 judged DRC markers, LVS clean | signoff-dd2e2e5 |
+| Static IR drop | 2.5% in the macro | 1.99% (estimate: memories at 2 mW each) | signoff-dd2e2e5 |
+| Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | signoff-dd2e2e5, pin check |
+| Scan | 8 chains, full scan | 8 chains of 660 to 661 flops (5,283), one lock-up latch; shift simulation passes | signoff-dd2e2e5, scan shift |
+| Liberty against flat timing | 10 ps or 3% | all 1,266 setup, hold and clock-to-output arcs within tolerance at SS, TT and FF (worst -2.2 ps); the early clock-to-output is not judged (up to +17.5 ps at SS) | signoff-dd2e2e5, Liberty check |
+| Flat pair timing, 40 ps offsets | no violation at SS and FF | links between the instances: setup +662.4 ps and hold +166.9 ps at SS, setup +939.4 ps and hold +52.6 ps at FF; inside the instances hold +4.0 ps at FF | signoff-dd2e2e5, pair timing |
+| Coverage | 90% of lines and branches | 99.1% and 97.6% | signoff-dd2e2e5 |
+| Mutants | 85% of 30, 70% of 20 in control | macro 93.3% and 90%; pair 86.7% and 95% with the extended pair bench (83.3% and 90% before it) | signoff-dd2e2e5, pair-mutants |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model and its
 vectors, the RTL of both levels, the testbenches of both levels, the
-constraints of both modes, and the flow through placement with scan,
-floorplan, pins and power grid. `signoff run` passes lock, design, bench,
-coverage and mutants on the macro, and lock, design and bench on the pair.
-The macro's placed database passes the early run, placement, macros and
-grid, and the pair's netlist, with the macro as a black box, passes the
-early run. The floorplan and scan check is seen to fail on seven planted
-faults.
+constraints of both modes, the flow of both levels to GDS with scan,
+designed clock trees, floorplan, pins and power grid, the hand-off views
+of the macro (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), and the
+project's own checks: floorplan and scan, pin match, clock trees and Vt
+share, scan shift, four-state reset simulation, Liberty accuracy and flat
+timing of the pair. Each own check is seen to fail on planted faults.
 
-Open:
+RTL freeze is declared at LIMB_BITS = 32. The RTL has not changed since
+commit e7d0460, and the runs of this pass called for no RTL change.
 
-- the clock tree: the designed tree meets the skew budget but misses the
-  insertion budget by 35 ps on core_clk, and still needs 2,639 hold
-  buffers, about half of them on scan inputs (run record "Designed clock
-  tree, judged at global route");
-- detailed routing, antennas, fill and GDS, and with them every sign-off
-  check that needs a routed layout;
-- the pair level's floorplan and flow, and its sign-off;
-- the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
-  and the checks on them (pin match of two abutted instances, model
-  accuracy, flat timing of the pair);
-- the scan shift simulation through every chain and the four-state reset
-  simulation;
+Open (each with its row in `signoff/pending`):
+
+- macro, rtl: sign-off pairs 5,700 of the netlist's registers with the
+  RTL's, but four RTL registers have no partner (`u_engine.matrix_r[0]`,
+  the lane b `second_digits[1:0]` and `u_result_stage.multiple[0]`), and
+  172 registers that read them are unmatched. Gate simulation of every
+  bench run on both netlists passes and equiv proves the final netlist
+  against the synthesized one, so the gap lies between the RTL and
+  synthesis. Synthesis had recoded the result stage's multiple as a state
+  machine; the next run keeps the RTL's encoding.
+- macro, electrical: the eight scan outputs were driven by their test_mode
+  gate with no port buffer. The next run buffers them.
+- pair, slack: hold at the pair's inputs misses by up to 239 ps at SS.
+  The shared SDC counts the port budgets from the mean clock arrival at the
+  pair's registers, which are the macros' clock pins, while the macros'
+  Liberty arcs include their own trees of about 280 ps. The pair needs
+  budgets that count from the macros' internal arrival.
+- pair, parasitics: the 148 ring links join by abutment and have no wire,
+  so extraction annotates nothing on them. Flat timing of the pair with
+  both levels' parasitics times them instead and passes.
+- pair, crossings and constrained: the macro's views are written in
+  functional mode with test_mode held low, so scan_out has no arc and the
+  two constant responses had none; the pair sees 20 unconstrained
+  outputs. The views now give the tied outputs their value; scan_out still
+  needs arcs from a view written with the test pins free.
+- pair, levels: the macro's whole run does not pass yet.
+- record: the first whole runs had no row in `runs/signoff.csv`;
+  `make signoff` now writes it.
 - height to width is 1.27, not 1.25: the outline keeps the width at 20
   pitches of the M9 grid and took rows to hold 52% utilization;
-- the cell count is 15% under the estimate of 50,000, by choice of limb
+- the cell count is 8% under the estimate of 50,000, by choice of limb
   width (run record "Trial synthesis at four limb widths");
 - the matrix entries are 34 bits wide, one more than the requirements'
   33, because no 33-bit code holds both -2^32 and +2^32 and the plan's wrap
   left the divstep bound unproved (design review row A1);
-- the pair's testbench repeats much of the macro's (the register model,
-  the vector reader and the result checks) instead of sharing them in a
-  package;
-- five mutants survive: two need test_mode high, which the functional
-  benches hold low; one changes only which of a waiting read and write the
-  AXI slave serves first, which the specification leaves free; two change
-  internal state of the batch unit and sequencer that no output shows
-  (a capture of d and e low words that the next DE pass overwrites, and a
-  start pulse out of reset that the first job's start overrides); none of
-  them has a test yet that can tell.
+- the macro's Liberty carries one clock-to-output table for each arc, so
+  its early clock-to-output is 8 to 29 ps late against flat timing, and a
+  level above reads hold at the macro's outputs that much too well;
+- four mutants of the macro survive: two need test_mode high, which the
+  functional benches hold low; two change internal state that no output
+  shows (a capture of d and e low words that the next DE pass overwrites,
+  and a start pulse out of reset whose spurious batch ends before any job
+  reaches its slot); none has a test that can tell;
+- the pair's testbench repeats much of the macro's instead of sharing it
+  in a package.
 
 ## Repository
 
@@ -99,19 +120,21 @@ Open:
 | `model/` | the Python reference model, its self-test and the vector generator |
 | `tests/cases/` | vectors written by `model/gen_vectors.py` |
 | `constraints/` | SDC for the modes func and shift |
-| `flow/` | OpenROAD-flow-scripts settings and the project's Tcl hooks |
-| `scripts/` | the floorplan and scan check |
+| `flow/` | OpenROAD-flow-scripts settings and the project's Tcl hooks; `flow/pair/` the pair's flow; `flow/views.tcl` the hand-off views |
+| `scripts/` | the project's own checks: floorplan and scan, pins, clock trees, scan shift, reset simulation, Liberty accuracy, flat pair timing |
+| `tests/faults/` | the planted faults that each own check must catch |
 | `designs/` | the design descriptions of both levels |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | the table of runs, run records and the layout picture |
+| `runs/` | the table of runs, run records, `signoff.csv` and the layout pictures |
 
 ## Tools
 
 The project needs these installed tools: `signoff`, the sign-off command,
-which judges the checks configured in `signoff/modinv.toml`;
-OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`; Yosys with
-the slang front end; OpenROAD; Verilator; GNU Make and Python 3.11.
+which judges the checks configured in `signoff/modinv.toml` and
+`signoff/modinv_pair.toml`; OpenROAD-flow-scripts with its ASAP7 platform
+in `$FLOW_HOME`; Yosys with the slang front end; OpenROAD and OpenSTA
+(`sta`); KLayout; Verilator; Icarus Verilog; GNU Make and Python 3.11.
 
 ## Commands
 
@@ -128,3 +151,14 @@ placed-layout checks and the early sign-off run. CI runs it.
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make placed-checks` | `signoff run` on placement, macros and grid of the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make cts`, `make route`, `make finish` | the macro's later stages, to GDS |
+| `make views` | the macro's LEF, Liberty at SS, TT and FF (each in a session of its own), netlist, SPEF and SDC in `build/views` |
+| `make pair-finish` | the pair's flow to GDS, from the macro's views and GDS |
+| `make check-pins`, `make check-clocks` | the pin match of two abutted instances; insertion delay, skew, utilization and Vt share at SS |
+| `make scan-shift`, `make reset-sim` | the scan shift through all eight chains of the final netlist; the four-state reset simulation in Icarus |
+| `make check-liberty`, `make pair-timing` | the Liberty models against flat timing at SS, TT and FF; flat timing of the pair at SS and FF with 40 ps clock offsets |
+| `make signoff` | both levels from a clean checkout to GDS, the views, both whole `signoff run`s and every own check with its planted faults; the results in `build/signoff/summary.txt` |
+
+Each own check has a target with `-fault` or `-faults` that plants its
+faults and fails if one is not caught. `make signoff` takes about three
+hours on 8 threads.
