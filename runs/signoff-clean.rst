@@ -59,6 +59,41 @@ The own checks (``build/signoff/summary.txt``)::
    pass check-clocks: Clock check: all passed
    pass check-clocks-fault: fault slvt: caught, ...
    pass scan-shift: PASS scan shift
+   pass scan-shift-fault: fault latch: caught, chain 0: lock-up latch
+        scan_lockup_0 is a DHLx1
+   pass reset-sim: PASS reset simulation
+   pass reset-sim-fault: ... caught, ERROR cycle 9: axi_bvalid is x after reset
+   pass check-liberty: FF: ... 0 beyond the tolerance
+   pass check-liberty-fault: ... FAIL 1: job_out_valid off by +52.3 ps
+   pass pair-timing: PASS flat pair timing at FF
+   pass pair-timing-fault: fault offset: caught, FAIL u_west late by 400 ps:
+        links setup 579.4 hold -279.7
+
+The make took 65 minutes after the flow stages and ended with exit status
+1, because both whole sign-off runs fail.
+
+The scan shift on the final netlist, with both clocks at 100 MHz::
+
+   chain 0: 661 flops (567 on core_clk, 94 on fabric_clk), 1 lock-up latch, 661 inversions, output inverted
+   chain 1: 661 flops (661 on core_clk), 0 lock-up latches, 661 inversions, output inverted
+   chain 3: 660 flops (660 on core_clk), 0 lock-up latches, 660 inversions, output true
+   chain 0: PASS, 725 bits after 661 cycles, inverted
+   chain 7: PASS, 725 bits after 660 cycles, true
+
+The Liberty check, each corner::
+
+   SS: PASS, 1266 arcs (setup 446, hold 446, output_max 374, through_max 0),
+       0 outside 10 ps or 3%, worst -2.2 ps (output_max axi_bvalid rise)
+   SS: early delays not judged, 374 arcs, 369 beyond the tolerance,
+       worst +17.5 ps (res_out_flit[4] rise)
+
+Flat timing of the pair, each instance's clocks 40 ps late in turn::
+
+   pass u_west late by 40.0 ps: links setup 662.4 hold 217.4, between registers setup 91.5 hold 25.1
+   pass u_east late by 40.0 ps: links setup 705.1 hold 166.9, between registers setup 91.5 hold 25.1
+   PASS flat pair timing at SS
+   pass u_east late by 40.0 ps: links setup 944.1 hold 52.6, between registers setup 593.5 hold 4.0
+   PASS flat pair timing at FF
 
 Diagnosis
 ---------
