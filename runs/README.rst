@@ -169,6 +169,26 @@ The record of each run that decided something is beside this table.
      - 0
      - 41.8
      - Sign-off of both levels from a clean checkout
+   * - signoff-4e72a17
+     - 4e72a17
+     - GDS, sign-off
+     - +41.5
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 6,919.0
+     - Sign-off of both levels from a clean checkout
+   * - signoff-4e72a17, pair
+     - 4e72a17
+     - GDS, sign-off
+     - +288.3
+     - 0
+     - -232.2
+     - 0
+     - 0
+     - 41.5
+     - Sign-off of both levels from a clean checkout
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).

@@ -157,6 +157,61 @@ Power at SS (workload)                 47.6 mW
 Pair hold at its inputs, SS            -238.9 ps
 =====================================  ==================
 
+Second run
+----------
+
+Run ``signoff-4e72a17`` repeats ``make signoff`` in another fresh clone,
+started at commit 737d89b (scan output buffers, -nofsm) and brought to
+commit 4e72a17 before its sign-off steps began; that commit changes only
+the Makefile's sign-off steps, which now record their figures in
+``runs/signoff.csv``.
+The macro's stages took 63 minutes with other runs beside them.
+
+The macro's sign-off (``SIGNOFF FAIL``, 26 checks passed)::
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  rtl          registers: 106 of 5875 registers' next states differ
+                      from the RTL: u_engine.u_batch_unit.matrix_v[1],
+                      u_engine.u_mau.u_lane_b.middle_rows[413], ...
+                      note: 3 registers of the RTL have no partner:
+                      u_engine.matrix_r[0], u_engine.u_mau.u_lane_b.second_digits[1],
+                      u_engine.u_mau.u_lane_b.second_digits[0]
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+The port buffers cleared electrical, and the RTL's state encoding paired
+the result stage's multiple, which took the unmatched registers from 172
+to 106.
+The three registers left are constants or copies that synthesis folds,
+and they and the registers that read them remain the open rtl item.
+The binary state encoding cost 501 synthesized cells and 50 ps of setup
+slack at SS, which still leaves +41.5 ps.
+
+The pair's sign-off fails the same six checks as in the first run.
+The tied responses no longer count as unconstrained, but still as
+asynchronous, and the 16 scan outputs stay both; the pair bench of this
+commit still catches 25 of 30 mutants (the extended bench, committed after
+this clone was made, caught 26 in its own run of lock, design, bench,
+coverage and mutants)::
+
+   FAIL  slack        hold/func/SS: -0.23225 ns (at least 0), scan_in[13] to
+                      u_east/scan_in[5]; 298 of 446 endpoints miss
+   FAIL  constrained  16 endpoints are unconstrained: scan_out[0], ...
+
+=====================================  ==================  ==================
+Item                                   signoff-dd2e2e5     signoff-4e72a17
+=====================================  ==================  ==================
+Setup slack, func, SS / TT / FF        +91.5 / +326.2 /    +41.5 / +311.7 /
+                                       +390.2 ps           +377.0 ps
+Hold slack, func, SS / FF              +7.6 / +1.3 ps      +11.4 / +3.6 ps
+Synthesized and placed cells           42,806 and 46,036   43,307 and 46,569
+Utilization, routed                    54.8%               55.2%
+Router violations, judged DRC          0 and 0             0 and 0
+Static IR drop                         1.99%               1.99%
+Unmatched registers (rtl)              172                 106
+Ports without a buffer                 8                   0
+Pair hold at its inputs, SS            -238.9 ps           -232.2 ps
+=====================================  ==================  ==================
+
 Not checked
 -------------
 

@@ -15,40 +15,44 @@ rows of eight.
 
 The design is **not signed off**. Both levels have been built from a clean
 checkout to GDS by `make signoff`, and each has a whole `signoff run` on
-record. The macro passes every sign-off check but two (rtl, electrical);
-the pair has five open checks. Every miss is listed below and in
-`signoff/pending`.
+record. The macro passes every sign-off check but rtl; the pair has five
+open checks. Every miss is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from run signoff-dd2e2e5: `make signoff` from a clean
-checkout of commit dd2e2e5, whose flow stages ran first from commit
-a20ec86 with the same flow files (runs/README.rst gives every run).
-Slacks are sign-off's, with extracted parasitics and 5% OCV.
+Sign-off figures of the macro come from run signoff-4e72a17: `make
+signoff` from a clean checkout of commit 737d89b, brought to commit
+4e72a17 (which changes only the Makefile's sign-off steps) before those
+steps ran. The macro's flow files at that commit are those of the current
+one. The own checks' figures come from run signoff-dd2e2e5, the first such
+run, one commit before the scan output buffer and the -nofsm synthesis
+(runs/README.rst gives every run). Slacks are sign-off's, with extracted
+parasitics and 5% OCV.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS | 1,250 ps | setup +91.5 ps (TT +326.2, FF +390.2) | signoff-dd2e2e5 |
-| Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same analysis, no violation | signoff-dd2e2e5 |
-| Hold, SS and FF | 8 ps uncertainty | +7.6 ps at SS, +1.3 ps at FF | signoff-dd2e2e5 |
-| Scan shift | 10 ns | setup +4,526 ps at SS, hold +1.3 ps at FF | signoff-dd2e2e5 |
+| Core clock at SS | 1,250 ps | setup +41.5 ps (TT +311.7, FF +377.0) | signoff-4e72a17 |
+| Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same analysis, no violation | signoff-4e72a17 |
+| Hold, SS and FF | 8 ps uncertainty | +11.4 ps at SS, +3.6 ps at FF | signoff-4e72a17 |
+| Scan shift | 10 ns | setup +4,552 ps at SS, hold +3.6 ps at FF | signoff-4e72a17 |
 | Throughput | one 384-bit inversion per 2,000 cycles | 1,258 cycles, two in flight | bench, run workload |
 | Constant time | run time independent of data | 2,488 cycles for every lone job | bench, run latency |
 | Flit crossing an idle instance | 3 cycles at most | 2 cycles | bench, run ring |
-| Cells | about 50,000 placed; synthesis cap 99,000 | 46,036 placed; 42,806 synthesized | signoff-dd2e2e5 |
+| Cells | about 50,000 placed; synthesis cap 99,000 | 46,569 placed; 43,307 synthesized (40,003 logic) | signoff-4e72a17 |
 | Limb width | 24 to 48 after trial synthesis | 32 | synth-widths |
-| Utilization | 52% (within 2 points) | 52.5% placed, 54.8% routed | place-w32b, signoff-dd2e2e5 |
-| Height to width | 1.25 | 1.27 (112.0 x 142.56 um die) | signoff-dd2e2e5 |
+| Utilization | 52% (within 2 points) | 52.5% placed, 55.2% routed | place-w32b, signoff-4e72a17 |
+| Height to width | 1.25 | 1.27 (112.0 x 142.56 um die) | signoff-4e72a17 |
 | SLVT share | 35% at most | 0% | signoff-dd2e2e5, clock check |
-| Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 282.4 ps and 57.7 ps, fabric_clk 286.1 ps and 12.6 ps | signoff-dd2e2e5, clock check |
-| Routing | no DRC, signals M1 to M7 | 0 router violations, 0 judged DRC markers, LVS clean | signoff-dd2e2e5 |
-| Static IR drop | 2.5% in the macro | 1.99% (estimate: memories at 2 mW each) | signoff-dd2e2e5 |
+| Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 282.4 ps and 57.7 ps, fabric_clk 286.1 ps and 12.6 ps; sign-off's skew 57.4 ps in signoff-4e72a17 | signoff-dd2e2e5, clock check |
+| Routing | no DRC, signals M1 to M7 | 0 router violations, 0 judged DRC markers, LVS clean | signoff-4e72a17 |
+| Static IR drop | 2.5% in the macro | 1.99% (estimate: memories at 2 mW each) | signoff-4e72a17 |
+| Power at SS | none | 47.6 mW in the workload | signoff-4e72a17 |
 | Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | signoff-dd2e2e5, pin check |
 | Scan | 8 chains, full scan | 8 chains of 660 to 661 flops (5,283), one lock-up latch; shift simulation passes | signoff-dd2e2e5, scan shift |
 | Liberty against flat timing | 10 ps or 3% | all 1,266 setup, hold and clock-to-output arcs within tolerance at SS, TT and FF (worst -2.2 ps); the early clock-to-output is not judged (up to +17.5 ps at SS) | signoff-dd2e2e5, Liberty check |
 | Flat pair timing, 40 ps offsets | no violation at SS and FF | links between the instances: setup +662.4 ps and hold +166.9 ps at SS, setup +939.4 ps and hold +52.6 ps at FF; inside the instances hold +4.0 ps at FF | signoff-dd2e2e5, pair timing |
-| Coverage | 90% of lines and branches | 99.1% and 97.6% | signoff-dd2e2e5 |
-| Mutants | 85% of 30, 70% of 20 in control | macro 93.3% and 90%; pair 86.7% and 95% with the extended pair bench (83.3% and 90% before it) | signoff-dd2e2e5, pair-mutants |
+| Coverage | 90% of lines and branches | 99.1% and 97.6% | signoff-4e72a17 |
+| Mutants | 85% of 30, 70% of 20 in control | macro 93.3% and 90%; pair 86.7% and 95% with the extended pair bench (83.3% and 90% before it) | signoff-4e72a17; pair-mutants, the pair's function checks with the extended bench at 5da2f0a |
 
 ## What is closed and what is open
 
@@ -66,35 +70,32 @@ commit e7d0460, and the runs of this pass called for no RTL change.
 
 Open (each with its row in `signoff/pending`):
 
-- macro, rtl: sign-off pairs 5,700 of the netlist's registers with the
-  RTL's, but four RTL registers have no partner (`u_engine.matrix_r[0]`,
-  the lane b `second_digits[1:0]` and `u_result_stage.multiple[0]`), and
-  172 registers that read them are unmatched. Gate simulation of every
-  bench run on both netlists passes and equiv proves the final netlist
-  against the synthesized one, so the gap lies between the RTL and
-  synthesis. Synthesis had recoded the result stage's multiple as a state
-  machine; the next run keeps the RTL's encoding.
-- macro, electrical: the eight scan outputs were driven by their test_mode
-  gate with no port buffer. The next run buffers them.
-- pair, slack: hold at the pair's inputs misses by up to 239 ps at SS.
-  The shared SDC counts the port budgets from the mean clock arrival at the
-  pair's registers, which are the macros' clock pins, while the macros'
-  Liberty arcs include their own trees of about 280 ps. The pair needs
-  budgets that count from the macros' internal arrival.
+- macro, rtl: three RTL registers have no partner in the netlist
+  (`u_engine.matrix_r[0]` and the lane b `second_digits[1:0]`, which
+  synthesis folded), and 106 of 5,875 registers that read them are left
+  unmatched. Gate simulation of every bench run on both netlists passes and
+  equiv proves the final netlist against the synthesized one, so the gap
+  lies between the RTL and synthesis. Keeping the RTL's state encoding
+  (-nofsm) took the count from 172 to 106.
+- pair, slack: hold at the pair's inputs misses by up to 232 ps at SS
+  (run signoff-4e72a17). The shared SDC counts the port budgets from the
+  mean clock arrival at the pair's registers, which are the macros' clock
+  pins, while the macros' Liberty arcs include their own trees of about
+  280 ps. The pair needs budgets that count from the macros' internal
+  arrival.
 - pair, parasitics: the 148 ring links join by abutment and have no wire,
   so extraction annotates nothing on them. Flat timing of the pair with
-  both levels' parasitics times them instead and passes.
+  both levels' parasitics times them instead and passes. This row's reason
+  starts with `tool:`.
 - pair, crossings and constrained: the macro's views are written in
-  functional mode with test_mode held low, so scan_out has no arc and the
-  two constant responses had none; the pair sees 20 unconstrained
-  outputs. The views now give the tied outputs their value; scan_out still
-  needs arcs from a view written with the test pins free.
+  functional mode with test_mode held low, so scan_out and the two tied
+  responses have no arc. The pair sees 20 asynchronous outputs, 16 of them
+  (scan_out) unconstrained; the tied responses have a function of 0 in the
+  views. scan_out needs arcs from a view written with the test pins free.
 - pair, levels: the macro's whole run does not pass yet.
-- record: the first whole runs had no row in `runs/signoff.csv`;
-  `make signoff` now writes it.
 - height to width is 1.27, not 1.25: the outline keeps the width at 20
   pitches of the M9 grid and took rows to hold 52% utilization;
-- the cell count is 8% under the estimate of 50,000, by choice of limb
+- the cell count is 7% under the estimate of 50,000, by choice of limb
   width (run record "Trial synthesis at four limb widths");
 - the matrix entries are 34 bits wide, one more than the requirements'
   33, because no 33-bit code holds both -2^32 and +2^32 and the plan's wrap
