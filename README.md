@@ -42,8 +42,8 @@ parasitics and 5% OCV.
 | Limb width | 24 to 48 after trial synthesis | 32 | synth-widths |
 | Utilization | 52% (within 2 points) | 52.5% placed, 55.2% routed | place-w32b, signoff-4e72a17 |
 | Height to width | 1.25 | 1.27 (112.0 x 142.56 um die) | signoff-4e72a17 |
-| SLVT share | 35% at most | 0% | signoff-dd2e2e5, clock check |
-| Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 282.4 ps and 57.7 ps, fabric_clk 286.1 ps and 12.6 ps; sign-off's skew 57.4 ps in signoff-4e72a17 | signoff-dd2e2e5, clock check |
+| SLVT share | 35% at most | 0% | signoff-4e72a17, clock check |
+| Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 285.9 ps and 63.7 ps, fabric_clk 262.6 ps and 13.2 ps; mean arrivals of the two clocks 0.2 ps apart | signoff-4e72a17, clock check |
 | Routing | no DRC, signals M1 to M7 | 0 router violations, 0 judged DRC markers, LVS clean | signoff-4e72a17 |
 | Static IR drop | 2.5% in the macro | 1.99% (estimate: memories at 2 mW each) | signoff-4e72a17 |
 | Power at SS | none | 47.6 mW in the workload | signoff-4e72a17 |
