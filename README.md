@@ -24,9 +24,9 @@ Sign-off figures of the macro come from run signoff-4e72a17: `make
 signoff` from a clean checkout of commit 737d89b, brought to commit
 4e72a17 (which changes only the Makefile's sign-off steps) before those
 steps ran. The macro's flow files at that commit are those of the current
-one. The own checks' figures come from run signoff-dd2e2e5, the first such
-run, one commit before the scan output buffer and the -nofsm synthesis
-(runs/README.rst gives every run). Slacks are sign-off's, with extracted
+one. The other own checks' figures come from run signoff-dd2e2e5, the
+first such run, one commit before the scan output buffer and the -nofsm
+synthesis. Each row names its run, and runs/README.rst gives every run. Slacks are sign-off's, with extracted
 parasitics and 5% OCV.
 
 | Target | Specification | Measured | Run |
