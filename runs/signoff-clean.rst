@@ -197,6 +197,26 @@ coverage and mutants)::
                       u_east/scan_in[5]; 298 of 446 endpoints miss
    FAIL  constrained  16 endpoints are unconstrained: scan_out[0], ...
 
+The own checks of the second run all pass but one::
+
+   pass check-floorplan, check-pins-faults, check-clocks, check-clocks-fault,
+        scan-shift, scan-shift-fault, reset-sim, reset-sim-fault
+   pass check-liberty: SS: PASS, 1266 arcs, 0 outside 10 ps or 3%, worst -1.3 ps
+   FAIL pair-timing:
+        FAIL u_east late by 40.0 ps: links setup 953.8 hold 58.4,
+             between registers setup 577.6 hold -2.3
+        FAIL flat pair timing at FF: 3 of 3 cases missed
+
+The miss is between registers inside one instance, not on the links, and
+it is there with no offset too.
+The macro alone keeps +3.6 ps of hold at FF, and flat timing of the pair
+loses about 6 ps of it, which the flow's hold margin of 10 ps no longer
+covers after the resynthesis.
+pair-timing-fault printed "caught" in this run, but its first failing
+line is the case with no instance late, which fails on the same 2.3 ps,
+so this run does not show the fault on its own; the first run did.
+The make took 141 minutes in all and ended with exit status 1.
+
 =====================================  ==================  ==================
 Item                                   signoff-dd2e2e5     signoff-4e72a17
 =====================================  ==================  ==================

@@ -49,8 +49,8 @@ parasitics and 5% OCV.
 | Power at SS | none | 47.6 mW in the workload | signoff-4e72a17 |
 | Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | signoff-dd2e2e5, pin check |
 | Scan | 8 chains, full scan | 8 chains of 660 to 661 flops (5,283), one lock-up latch; shift simulation passes | signoff-dd2e2e5, scan shift |
-| Liberty against flat timing | 10 ps or 3% | all 1,266 setup, hold and clock-to-output arcs within tolerance at SS, TT and FF (worst -2.2 ps); the early clock-to-output is not judged (up to +17.5 ps at SS) | signoff-dd2e2e5, Liberty check |
-| Flat pair timing, 40 ps offsets | no violation at SS and FF | links between the instances: setup +662.4 ps and hold +166.9 ps at SS, setup +939.4 ps and hold +52.6 ps at FF; inside the instances hold +4.0 ps at FF | signoff-dd2e2e5, pair timing |
+| Liberty against flat timing | 10 ps or 3% | all 1,266 setup, hold and clock-to-output arcs within tolerance at SS, TT and FF (worst -1.3 ps); the early clock-to-output is not judged | signoff-4e72a17, Liberty check |
+| Flat pair timing, 40 ps offsets | no violation at SS and FF | links between the instances: setup +651.5 ps and hold +173.7 ps at SS, setup +930.0 ps and hold +58.4 ps at FF; inside the instances hold **-2.3 ps at FF (miss)**, where signoff-dd2e2e5 kept +4.0 ps | signoff-4e72a17, pair timing |
 | Coverage | 90% of lines and branches | 99.1% and 97.6% | signoff-4e72a17 |
 | Mutants | 85% of 30, 70% of 20 in control | macro 93.3% and 90%; pair 86.7% and 95% with the extended pair bench (83.3% and 90% before it) | signoff-4e72a17; pair-mutants, the pair's function checks with the extended bench at 5da2f0a |
 
@@ -93,6 +93,11 @@ Open (each with its row in `signoff/pending`):
   (scan_out) unconstrained; the tied responses have a function of 0 in the
   views. scan_out needs arcs from a view written with the test pins free.
 - pair, levels: the macro's whole run does not pass yet.
+- flat pair timing (own check): at FF, hold between registers inside an
+  instance misses by 2.3 ps in run signoff-4e72a17. The macro alone keeps
+  +3.6 ps, and flat timing of the pair loses about 6 ps there, so the
+  macro needs more hold margin or a hold ECO. The links between the
+  instances pass at both corners.
 - height to width is 1.27, not 1.25: the outline keeps the width at 20
   pitches of the M9 grid and took rows to hold 52% utilization;
 - the cell count is 7% under the estimate of 50,000, by choice of limb
