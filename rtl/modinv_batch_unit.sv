@@ -65,6 +65,7 @@ module modinv_batch_unit
   logic                  last_step;
   logic                  unit_enable;
   logic                  unit_clk;
+  logic [MATRIX_BITS-1:1] matrix_r_high;
 
   // capture the low words of f', g', d' and e' as they are written
   for (genvar limb = 0; limb < LIMB_LAG; limb++) begin : g_capture
@@ -143,6 +144,18 @@ module modinv_batch_unit
     .gated_clk   (unit_clk)
   );
 
+  // r is odd in every batch: it starts at 1 and changes only to r + v or
+  // r - v, while v starts at 0 and changes only to 2v or 2r, so v stays
+  // even. Bit 0 of r is therefore a constant 1 and is not a register; the
+  // assertion below holds v even in every step of a batch.
+  assign matrix_r = {matrix_r_high, 1'b1};
+
+  always_ff @(posedge unit_clk) begin
+    if (active && !start) begin
+      assert (!matrix_v[0]) else $error("batch unit: matrix entry v is odd");
+    end
+  end
+
   // run one divstep a cycle
   // The top row can reach +2^32, so the entries are 34 bits wide and hold
   // every value in [-2^32, 2^32] exactly. The low products u d0 + v e0 and
@@ -156,7 +169,7 @@ module modinv_batch_unit
       matrix_u <= ENTRY_ONE;
       matrix_v <= '0;
       matrix_q <= '0;
-      matrix_r <= ENTRY_ONE;
+      matrix_r_high <= ENTRY_ONE[MATRIX_BITS-1:1];
       low_product_d <= d_low;
       low_product_e <= e_low;
     end else begin
@@ -167,7 +180,7 @@ module modinv_batch_unit
         matrix_u <= matrix_q << 1;
         matrix_v <= matrix_r << 1;
         matrix_q <= q_difference;
-        matrix_r <= r_difference;
+        matrix_r_high <= r_difference[MATRIX_BITS-1:1];
         low_product_d <= low_product_e << 1;
         low_product_e <= e_difference;
       end else begin
@@ -175,7 +188,7 @@ module modinv_batch_unit
         matrix_u <= matrix_u << 1;
         matrix_v <= matrix_v << 1;
         matrix_q <= odd ? q_sum : matrix_q;
-        matrix_r <= odd ? r_sum : matrix_r;
+        matrix_r_high <= odd ? r_sum[MATRIX_BITS-1:1] : matrix_r_high;
         low_product_d <= low_product_d << 1;
         low_product_e <= odd ? e_sum : low_product_e;
       end

@@ -230,7 +230,10 @@ module modinv_mau
     .output_limb     (first_limb)
   );
 
-  modinv_mau_lane u_lane_b (
+  // r is odd in every batch
+  modinv_mau_lane #(
+    .SECOND_ODD (1'b1)
+  ) u_lane_b (
     .clk             (lane_clk),
     .load_matrix     (load_matrix),
     .first_entry     (matrix_q),

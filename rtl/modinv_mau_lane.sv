@@ -2,6 +2,9 @@
 
 module modinv_mau_lane
   import modinv_pkg::*;
+#(
+  parameter bit SECOND_ODD = 1'b0
+)
 (
   input  logic                   clk,
 
@@ -45,6 +48,8 @@ module modinv_mau_lane
 
   logic [BOOTH_DIGITS*3-1:0] first_digits;
   logic [BOOTH_DIGITS*3-1:0] second_digits;
+  logic [BOOTH_DIGITS*3-1:2] second_digits_high;
+  logic [1:0]                second_digits_low;
   logic [BOOTH_DIGITS*3-1:0] multiple_digits;
   logic [MULTIPLE_BITS-1:0]  multiple_base;
 
@@ -112,13 +117,33 @@ module modinv_mau_lane
   always_ff @(posedge clk) begin
     if (load_matrix) begin
       first_digits <= first_encoded;
-      second_digits <= second_encoded;
+      second_digits_high <= second_encoded[BOOTH_DIGITS*3-1:2];
       multiple_base <= (first_negative ? first_extended : '0) + (second_negative ? second_extended : '0);
     end
     if (load_matrix || update_multiple) begin
       multiple_digits <= multiple_encoded;
     end
   end
+
+  // An odd second entry has a lowest digit of +1 or -1, so the one and two
+  // bits of that digit are constants and are not registers.
+  if (SECOND_ODD) begin : g_odd_second
+    assign second_digits_low = 2'b01;
+
+    always_ff @(posedge clk) begin
+      if (load_matrix) begin
+        assert (second_encoded[1:0] == 2'b01) else $error("MAU lane: second entry is even");
+      end
+    end
+  end else begin : g_any_second
+    always_ff @(posedge clk) begin
+      if (load_matrix) begin
+        second_digits_low <= second_encoded[1:0];
+      end
+    end
+  end
+
+  assign second_digits = {second_digits_high, second_digits_low};
 
   // register the operands at the edge of the array
   always_ff @(posedge clk) begin
