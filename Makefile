@@ -4,6 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/modinv/base
+# the database that sign-off judges and the views come from
+FINAL_RESULTS := $(RESULTS)
 REPORTS := $(WORK_HOME)/reports/asap7/modinv/base
 
 # DFFHQx4 has no scan twin, so it is barred and flops map to DFFHQN. The
@@ -18,7 +20,7 @@ ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-directory
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: cts grt route finish check-floorplan-faults test model-test bench bench-pair pair-synth pair-early flow-check placed-checks synth floorplan place place-report check-floorplan early clean-flow
+.PHONY: cts grt route finish check-floorplan-routed check-floorplan-faults test model-test bench bench-pair pair-synth pair-early flow-check placed-checks synth floorplan place place-report check-floorplan early clean-flow
 
 # test command
 # The function checks and the flow run side by side.
@@ -79,12 +81,17 @@ place-report:
 	  $(REPORTS)/3_place_registers.txt $(REPORTS)/3_place_units.png
 
 check-floorplan:
-	PLACED_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk \
+	PLACED_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk STAGE=placed \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The routed macro is held to the utilization target itself.
+check-floorplan-routed:
+	PLACED_DB=$(FINAL_RESULTS)/6_final.odb FLOW_CONFIG=flow/config.mk STAGE=routed \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Plant each fault in a copy of the placed database, and a routing layer
 # above M7 in a copy of the settings; the check must fail on every one.
-FLOORPLAN_FAULTS := pin macro wire chain cell flop
+FLOORPLAN_FAULTS := pin macro wire chain cell flop outline
 
 check-floorplan-faults:
 	mkdir -p build/faults
@@ -285,7 +292,7 @@ include flow/pair/flow.mk
 # sign-off of both levels
 # Both levels are built to GDS and their views written first. Every check
 # then runs, even after one fails, and the summary lists each result.
-SIGNOFF_STEPS := signoff-modinv signoff-pair check-floorplan check-pins-faults \
+SIGNOFF_STEPS := signoff-modinv signoff-pair check-floorplan check-floorplan-routed check-pins-faults \
 	check-clocks check-clocks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
 	check-liberty check-liberty-fault pair-timing pair-timing-fault
 

@@ -50,13 +50,15 @@ export SYNTH_HIERARCHICAL = 0
 export POST_SYNTH_TCL = $(FLOW_DIR)/synth_report.tcl
 
 # floorplan
-# The outline holds the synthesized cells, their growth by the scan swap and
-# the six memories (7,887 um2) at 52% of the core less the keep-out. The
-# width is 20 pitches of the M9 grid (5.6 um), so the straps continue across
-# abutted instances, and the height 66 steps of 2.16 um (8 rows). The core
-# is inset by 1.08 um (4 rows) on every side.
-export DIE_AREA = 0 0 112 142.56
-export CORE_AREA = 1.08 1.08 110.916 141.48
+# The routed cells, taps and memories (8,505 um2 in run signoff-4e72a17) take
+# 52% of the core less the keep-out at a width of 21 M9 pitches (117.6 um),
+# so the straps continue across abutted instances. The height is 68 steps of
+# 2.16 um, the nearest to 1.25 times the width. The core is inset by 1.08 um
+# (4 rows) on three sides. It ends 1.068 um short of the east edge, on the
+# first whole site past the last VDD strap at 116.48 um, which pdngen drops
+# outside the core.
+export DIE_AREA = 0 0 117.6 146.88
+export CORE_AREA = 1.08 1.08 116.532 145.8
 export KEEPOUT_SIZE = 15
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
@@ -76,9 +78,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 
 # timing repair
-# Hold is repaired with 10 ps to spare, which covers the 4 to 6 ps that
-# flat timing of two abutted instances loses against one alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired with 20 ps to spare. The routed macro of run
+# signoff-4e72a17 kept 3.6 ps of a 10 ps margin at FF, and flat timing of two
+# abutted instances loses another 4 to 6 ps inside each.
+export HOLD_SLACK_MARGIN = 20
 # Slews are repaired 10% below the limits, because the routed parasitics
 # took one scan output net 0.9% over a limit that global route had met.
 export SLEW_MARGIN = 10

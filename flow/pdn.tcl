@@ -9,27 +9,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and M9 straps
 # The M9 straps are the supply pins. Their pitch of 5.6 um divides the die
-# width, and a VDD and a VSS strap cross every memory wherever it stands.
-# Two-cut stacks drop from M9 to the rails and leave M3 to M7 to signals.
-# The cut pitch of 0.114 um keeps V8 at its spacing inside the stack.
+# width, so the straps of abutted instances keep one pitch, and a VDD and a
+# VSS strap cross every memory wherever it stands. Two-cut stacks drop from
+# M9 to the rails and leave M3 to M7 to signals. M8 carries only their
+# landing pads. The cut pitch of 0.114 um keeps V8 at its spacing inside the
+# stack.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 0.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
-
-# M8 straps
-# They run to the east and west edges to join abutted instances. A grid of
-# their own keeps pdngen from taking the rows between them for unconnected
-# channels, but pdngen then sees no conflict between its M8 straps and the
-# rail stacks of the core grid. Each strap is therefore 0.4 um wide and
-# centred on a rail of its own net, so that the stacks of the other net
-# pass 0.05 um clear of it. The pitch of 11.34 um is 42 rows. The straps
-# join M9 through the stacks of that rail, because vias of their own beside
-# the stacks' V8 cuts broke the V8 width and spacing rules.
-define_pdn_grid -name abutment -voltage_domains CORE
-add_pdn_stripe -grid abutment -layer M8 -width 0.4 -spacing 5.27 -pitch 11.34 -offset 2.16 -starts_with GROUND -extend_to_boundary
 
 # memories
 # Their supply pins are M4 bars across the macro, reached from M9 alone.

@@ -1,7 +1,12 @@
 # Floorplan and scan check
 
 if {![info exists ::env(PLACED_DB)] || ![info exists ::env(FLOW_CONFIG)]} {
-  puts "usage: PLACED_DB=placed.odb FLOW_CONFIG=flow/config.mk openroad -exit scripts/check_floorplan.tcl"
+  puts "usage: PLACED_DB=placed.odb FLOW_CONFIG=flow/config.mk \[STAGE=placed|routed\] openroad -exit scripts/check_floorplan.tcl"
+  exit 2
+}
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+if {$stage ni {placed routed}} {
+  puts "Error: STAGE is $stage, not placed or routed"
   exit 2
 }
 
@@ -108,7 +113,9 @@ if {$wires == 0} {
 
 # utilization
 # Cells, taps, buffers, clock cells and macros count, fill and decap do not,
-# over the core less the keep-out.
+# over the core less the keep-out. The target of 52% holds for the routed
+# macro. A placed one is held 3.5 points lower, since the clock tree, hold
+# buffers and repair took 52.6% to 55.9% in run signoff-4e72a17.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -121,10 +128,24 @@ set overlap_x [expr {max(0, min([$core xMax], [$die xMax]) - max([$core xMin], $
 set overlap_y [expr {max(0, min([$core yMax], $keepout_y1) - max([$core yMin], [$die yMin]))}]
 set free_area [expr {double([$core dx]) * [$core dy] - double($overlap_x) * $overlap_y}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-if {abs($utilization - 52.0) <= 2.0} {
-  pass [format "utilization %.1f%%" $utilization]
+set target [expr {$stage eq "routed" ? 52.0 : 48.5}]
+if {abs($utilization - $target) <= 2.0} {
+  pass [format "utilization %.1f%% ($stage, target %.1f +/- 2)" $utilization $target]
 } else {
-  fail [format "utilization %.1f%%, outside 52 +/- 2" $utilization]
+  fail [format "utilization %.1f%%, outside %.1f +/- 2 ($stage)" $utilization $target]
+}
+
+# outline
+# The height is 1.25 times the width, within one row or one site.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set width [$die dx]
+set height [$die dy]
+set ratio [expr {double($height) / $width}]
+if {abs($height - 1.25 * $width) <= $row_height || abs($width - $height / 1.25) <= $site_width} {
+  pass [format "outline %.3f x %.3f um, height to width %.4f" [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] $ratio]
+} else {
+  fail [format "outline %.3f x %.3f um, height to width %.4f, not 1.25 within a row or a site" [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] $ratio]
 }
 
 # pins

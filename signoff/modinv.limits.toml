@@ -76,3 +76,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_inversion"
 max = 2000
+
+# outline at RTL freeze: 8,510 um2 of cells, taps and memories at 52 +/- 2% of the core
+# less the keep-out, with a height 1.25 times the width and a 1.08 um core inset
+[[goal]]
+figure = "die_area_um2"
+min = 16500
+max = 17800

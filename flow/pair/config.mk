@@ -32,7 +32,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MODINV_VIEWS)/modinv_ff.lib
 export ASAP7_USE_VT = LVT RVT
 
 # floorplan
-# The macros abut at x = 5.6 and 117.6 um on a south margin of 4.32 um. The
+# The macros abut at x = 5.6 and 123.2 um on a south margin of 4.32 um. The
 # west and east margins are one M9 pitch (5.6 um), so the straps of the pair
 # continue those of the macros. The south margin is 16 rows. The core leaves
 # out its lowest 4, so that the stacks of the lowest rails stand clear of the
@@ -40,8 +40,8 @@ export ASAP7_USE_VT = LVT RVT
 # rail would run along the north edge of the die.
 export PAIR_WEST_MARGIN = 5.6
 export PAIR_SOUTH_MARGIN = 4.32
-export DIE_AREA = 0 0 235.2 146.88
-export CORE_AREA = 0 1.08 235.2 146.61
+export DIE_AREA = 0 0 246.4 151.2
+export CORE_AREA = 0 1.08 246.4 150.93
 export MACRO_PLACEMENT_TCL = $(PAIR_DIR)/macros.tcl
 export KEEPOUT_SIZE = 15
 # The macros are placed by hand. A halo would not fit the core height and

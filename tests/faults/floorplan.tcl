@@ -39,6 +39,14 @@ if {$fault eq "wire"} {
   $encoder end
 }
 
+# give the die the outline of run signoff-4e72a17
+if {$fault eq "outline"} {
+  set outline [$block getDieArea]
+  $outline set_xhi [expr {int([ord::microns_to_dbu 112])}]
+  $outline set_yhi [expr {int([ord::microns_to_dbu 142.56])}]
+  $block setDieArea $outline
+}
+
 # break a scan chain
 if {$fault eq "chain"} {
   foreach inst [$block getInsts] {
