@@ -276,15 +276,22 @@ pair-timing:
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# An offset of 400 ps, ten times the top's, must break the links' hold.
-pair-timing-fault:
-	mkdir -p build/pair-timing
+# Each fault runs after the clean case has passed. An offset of 400 ps, ten
+# times the top's, must break the links' hold, and budgets counted from the
+# clock ports must break the hold of the pair's inputs.
+pair-timing-fault: pair-timing
 	@if $(PAIR_FLAT) CORNER=FF OFFSET_PS=400 sta -no_init -no_splash -exit scripts/pair_flat_timing.tcl \
 	  > build/pair-timing/fault.log 2>&1; then \
 	  echo "fault offset: not caught"; exit 1; \
 	fi
 	@grep -q '^FAIL .* late by 400' build/pair-timing/fault.log || { echo "fault offset: the check stopped"; exit 1; }
 	@echo "fault offset: caught, $$(grep -m1 '^FAIL .* late by 400' build/pair-timing/fault.log)"
+	@if $(PAIR_FLAT) CORNER=SS PORT_REFERENCE=clock_port sta -no_init -no_splash -exit scripts/pair_flat_timing.tcl \
+	  > build/pair-timing/fault_reference.log 2>&1; then \
+	  echo "fault reference: not caught"; exit 1; \
+	fi
+	@grep -q '^FAIL ports with budgets from the clock ports' build/pair-timing/fault_reference.log || { echo "fault reference: the check stopped"; exit 1; }
+	@echo "fault reference: caught, $$(grep -m1 '^FAIL ports' build/pair-timing/fault_reference.log)"
 
 # pair flow
 include flow/pair/flow.mk

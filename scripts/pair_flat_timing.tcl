@@ -53,8 +53,27 @@ read_spef $::env(PAIR_SPEF)
 foreach instance {u_west u_east} {
   read_spef -path $instance $::env(MACRO_SPEF)
 }
+# Count the port budgets from the mean arrival at the instances' registers,
+# which flat timing sees. PORT_REFERENCE=clock_port counts them from the
+# clock ports instead, as the pair's views do.
+set reference [expr {[info exists ::env(PORT_REFERENCE)] ? $::env(PORT_REFERENCE) : "registers"}]
+if {$reference ni {registers clock_port}} {
+  fail "unknown PORT_REFERENCE $reference"
+}
+set ::clock_tree_built [expr {$reference eq "registers"}]
 source $::env(PAIR_SDC)
 set_propagated_clock [all_clocks]
+foreach clock {core_clk fabric_clk} {
+  set chosen [array names ::clock_arrival::chosen $clock,*]
+  if {$reference eq "registers" && [llength $chosen] != 1} {
+    fail "$clock has no reference register"
+  }
+  if {[llength $chosen]} {
+    puts "$clock budgets count from [lindex [split [lindex $chosen 0] ,] 1]"
+  } else {
+    puts "$clock budgets count from the clock port"
+  }
+}
 puts "flat pair at $corner: [llength [get_cells -hierarchical *]] instances"
 
 # find the first cells behind each instance's clock pins
@@ -158,9 +177,59 @@ proc worst_slack {limit {pins {}}} {
   return [format %.1f $worst]
 }
 
+# Return the pair's inputs, clocks aside.
+proc data_inputs {} {
+  set ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {core_clk fabric_clk}} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
+# Return the worst slack of the paths from the pair's inputs and to its
+# outputs, clocks aside. Each search frees the path ends of the one before,
+# so every slack is read before the next search.
+proc port_slack {limit} {
+  set worst none
+  foreach side {from to} {
+    if {$side eq "from"} {
+      set ends [find_timing_paths -from [data_inputs] -path_delay $limit -group_path_count 1 -endpoint_path_count 1]
+    } else {
+      set ends [find_timing_paths -to [all_outputs] -path_delay $limit -group_path_count 1 -endpoint_path_count 1]
+    }
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {$worst eq "none" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq "none"} {
+    return none
+  }
+  return [format %.1f $worst]
+}
+
+# time the pair's ports
+# The locked budgets already hold the neighbours' 40 ps offset, so the
+# ports are timed with both instances on time.
+move_instance none $offset
+set port_setup [port_slack max]
+set port_hold [port_slack min]
+set port_verdict pass
+foreach slack [list $port_setup $port_hold] {
+  if {$slack eq "none" || $slack < 0} {
+    set port_verdict FAIL
+  }
+}
+puts [format "%s ports with budgets from the %s: setup %s hold %s" $port_verdict \
+  [expr {$reference eq "registers" ? "registers' mean arrival" : "clock ports"}] $port_setup $port_hold]
+report_checks -from [data_inputs] -path_delay min -format full_clock_expanded -digits 1
+
 # time each case
-# The links are found by the instances' ring pins at the seam. Paths from
-# and to the pair's own ports are left to sign-off at the pair level.
+# The links are found by the instances' ring pins at the seam.
 set link_pins [get_pins {u_west/job_out_* u_west/res_out_* u_east/job_in_* u_east/res_in_*}]
 if {[llength $link_pins] != 296} {
   fail "found [llength $link_pins] ring pins at the seam, expected 296"
@@ -191,8 +260,11 @@ report_checks -through $link_pins -path_delay min -format full_clock_expanded -d
 move_instance u_west $offset
 report_checks -through $link_pins -path_delay max -format full_clock_expanded -digits 1
 
+if {$port_verdict ne "pass"} {
+  incr failures
+}
 if {$failures > 0} {
-  puts "FAIL flat pair timing at $corner: $failures of 3 cases missed"
+  puts "FAIL flat pair timing at $corner: $failures of 4 cases missed"
   exit 1
 }
 puts "PASS flat pair timing at $corner"

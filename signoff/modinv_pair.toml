@@ -33,3 +33,8 @@ model = ["sim/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+[[crossing]]
+scheme = "static"
+from = ["u_west.axi_bresp[0]", "u_west.axi_rresp[0]", "u_east.axi_bresp[0]", "u_east.axi_rresp[0]"]
+reason = "bit 0 of each AXI response is tied low inside the macro, whose Liberty gives it function 0 and no arc: the slave answers only OKAY or SLVERR"

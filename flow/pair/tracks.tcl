@@ -10,17 +10,19 @@ make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
 make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.048 -y_pitch 0.064
 make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
 
-# Give the M5 pins of each macro a grid of their own. The macro width of
-# 112 um is no multiple of the M5 pitch, so at most one of the two macros has
-# its south pins on the platform's grid, and the router finds no access to
-# the others.
+# Give the M5 pins of the macros a grid of their own where they are off the
+# platform's grid, or the router finds no access to them. The west margin of
+# 5.6 um is no multiple of the M5 pitch. The macro width of 117.6 um is, so
+# both macros share one offset and one added grid.
 set macro_width [[[ord::get_db] findMaster modinv] getWidth]
 set west_x [ord::microns_to_dbu $::env(PAIR_WEST_MARGIN)]
 set first [ord::microns_to_dbu 0.012]
 set pitch [ord::microns_to_dbu 0.048]
+set offsets {}
 foreach origin [list $west_x [expr {$west_x + $macro_width}]] {
   set offset [expr {($origin + $first) % $pitch}]
-  if {$offset != $first} {
+  if {$offset != $first && $offset ni $offsets} {
+    lappend offsets $offset
     make_tracks M5 -x_offset [ord::dbu_to_microns $offset] -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
   }
 }
