@@ -52,6 +52,7 @@
   "bench": {
     "top": "modinv_tb",
     "files": [
+      "tb/modinv_tb_pkg.sv",
       "tb/modinv_tb_axi_master.sv",
       "tb/modinv_tb_ring_sink.sv",
       "tb/modinv_tb_ring_source.sv",

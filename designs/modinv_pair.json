@@ -53,6 +53,7 @@
   "bench": {
     "top": "modinv_pair_tb",
     "files": [
+      "tb/modinv_tb_pkg.sv",
       "tb/modinv_tb_axi_master.sv",
       "tb/modinv_tb_ring_sink.sv",
       "tb/modinv_tb_ring_source.sv",

@@ -80,8 +80,9 @@ read only the requirements and the changed specification.
      - Multiplicands are W + 1 bits wide, with lower limbs zero-extended
        and the top limb sign-extended, and memory words are stored the same
        way.
-     - ``random_p384``, ``random_moduli`` with the P-384 and BLS12-381
-       moduli, ``directed`` with a negative g, the model's limb sign check
+     - ``random_p384`` and ``random_moduli``, ``directed`` with the
+       BLS12-381 modulus and with f and g negative after the first batch,
+       the model's limb sign check
    * - R6
      - Clock gates hide the synchronous reset from gated registers.
        After power-up or scan shift the MAU's valid bits are random.
@@ -90,9 +91,9 @@ read only the requirements and the changed specification.
      - medium
      - modinv_clock_gate opens while its domain's reset is asserted, and
        the minimum reset length counts the gate's latch.
-     - gate-level runs from random start states with the reset at its
-       minimum length, in which no memory write enable or ring valid rises
-       before its first scheduled cycle
+     - sign-off gatesim, every bench run on both netlists from three random
+       start states and from all ones with both resets at their minimum
+       lengths, and ``make reset-sim`` from an unknown start
    * - R7
      - The top's clock offset is in no macro constraint.
        With core_clk 80 ps late against fabric_clk at one instance, a
@@ -108,9 +109,9 @@ read only the requirements and the changed specification.
        lock-up latch.
        A bound of 80 ps was proposed, and 40 ps was chosen because a
        balanced top-level tree over two rows of eight holds it.
-     - sign-off at FF with the SDC's inter-clock uncertainty, flat timing
-       of modinv_pair with the offsets applied (the pair level is not run
-       yet)
+     - sign-off slack at FF with the SDC's inter-clock uncertainty, and
+       ``make pair-timing``, flat timing of modinv_pair with the offsets
+       applied
    * - R8
      - The synthesis cell cap was three times the estimate.
        With cells = 100,000 synthesis could hold 150,000, and a
@@ -120,7 +121,7 @@ read only the requirements and the changed specification.
      - cells = 66,000, so the cap is 99,000, twice the estimate, because
        synthesis settings alone move the count by half.
        A cap of 75,000 was proposed and not taken for that reason.
-     - the size check at every synthesis
+     - the sign-off size check of the synthesized netlist
    * - R9
      - The IR fallback put power straps on M5.
        They break the layer target (signals on M1 to M7, supply on M8 and
@@ -128,7 +129,8 @@ read only the requirements and the changed specification.
      - medium
      - The remedy stays on M8 and M9, with a closer pitch, wider straps or
        two-cut via stacks.
-     - the CI floorplan check of routing layers, the IR check
+     - ``make check-floorplan`` (MAX_ROUTING_LAYER is M7), the sign-off
+       grid and IR checks
    * - R10
      - The plan said that the matrix entries fit 33 bits.
        u reaches +2^32 in every batch without a swap, about 10 of 35
@@ -186,7 +188,7 @@ read only the requirements and the changed specification.
        lanes' Booth encoders already take, so +2^32 is exact and f and d are
        never negated (specification, Matrix entries).
      - ``directed`` (x with 32 to 96 trailing zero bits), the model's
-       self-test
+       self-test (``make model-test``)
    * - A2
      - The interface said that a job starts when a slot is free, but under
        the half-frame schedule it starts only in its slot's first frame
@@ -203,7 +205,8 @@ read only the requirements and the changed specification.
      - None. The batch unit's one divstep a cycle bounds the half frame,
        and the requirements fix that rate. The specification records the
        departure (Schedule, Changes from the plan).
-     - runs synth-w24 to synth-w48, the engine's unit bench at four widths
+     - runs synth-w24 to synth-w48, the engine's unit bench at limb widths
+       24, 32, 40 and 48
    * - A4
      - The specification did not say that each pass starts from a zero
        high part and residue. A residue of -1 left by an FG pass would
@@ -212,7 +215,7 @@ read only the requirements and the changed specification.
      - The specification states it (Multiply-add unit). The RTL already
        clears both at the first step of every pass.
      - ``directed`` and ``random_moduli`` (moduli whose NINV uses all 32
-       bits), the engine's unit bench at four widths
+       bits), the engine's unit bench at limb widths 24, 32, 40 and 48
 
 The first review also corrected the batch unit's throughput bound from 1,120 to
 1,190 cycles per inversion (35 batches of 34 cycles).

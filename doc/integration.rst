@@ -2,7 +2,7 @@ Tifton-MODINV integration notes
 ===============================
 
 Tifton-MODINV is a hard macro for constant-time 384-bit modular inversion
-in ASAP7.
+in ASAP7, 117.6 x 146.88 um.
 The chip places sixteen identical instances in two rows of eight, abutted
 east to west, and a job ring and a result ring run through each row.
 An instance works as Tifton-MODINV interface describes only when the top
@@ -12,38 +12,69 @@ The macro's budgets are derived in Tifton-MODINV specification, Budgets.
 Placement and abutment
 ----------------------
 
-Abut the instances of a row east to west with no channel between them.
+Abut the instances of a row east to west with no channel between them, so
+that they repeat every 117.6 um.
 Every east ring pin lies at the same offset and on the same layer as its
-west partner, on M6 between y = 25 and 125 um, so the rings connect by
-abutment and need no routing or buffers between instances.
+west partner, so the rings connect by abutment and need no routing or
+buffers between instances.
+Positions below are measured from the macro's origin.
 
-=====  =================================================================
-Edge   Pins
-=====  =================================================================
-West   job ring and result ring inputs, and the credits returned west, on
-       M6
-East   job ring and result ring outputs, and the credits received from
-       the east, on M6
-South  AXI4-Lite, clocks, resets and scan on M5, from x = 2 um to 3 um
-       short of the keep-out, with the clocks near the middle
-North  none
-=====  =================================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position
+   * - west
+     - M6
+     - job and result ring inputs, credits returned to the west
+     - y = 27.984 to 122.064 um, 0.64 um apart
+   * - east
+     - M6
+     - job and result ring outputs, credits from the east
+     - the y of the west partner
+   * - south
+     - M5
+     - AXI4-Lite, 112 pins
+     - x = 2.028 to 44.652 um, 0.384 um apart
+   * - south
+     - M5
+     - fabric_rst_n, fabric_clk, core_clk, core_rst_n, scan_en, test_mode,
+       then scan_in and scan_out of each chain
+     - x = 57.66 to 73.788 um, 0.768 um apart
+   * - north
+     -
+     - none
+     -
+
+The ring pins lie on the platform's M6 tracks (0.064 um from 0.016 um)
+when the instance's origin is a multiple of 0.064 um in y.
+The south pins lie on its M5 tracks (0.048 um from 0.012 um) when the
+origin is a multiple of 0.048 um in x.
+The width is 2,450 M5 pitches, so if the first instance of a row is on
+the M5 grid, every instance of the row is.
+If you place a row off these grids, add track grids at the pins' offsets,
+as the pair level does for its south margin of 4.32 um and its west
+margin of 5.6 um.
 
 Connect the end stations to the outer ring pins of each row.
 Their flits and credits must meet the ring port budgets at the instance
-pins, as must the AXI4-Lite interconnect at the south pins
-(Tifton-MODINV specification, Budgets).
+pins, as must the AXI4-Lite interconnect at the south pins.
+The budgets count from the mean clock arrival at the instance's
+registers, which is given under Clocks.
 
 Keep-out
 ~~~~~~~~
 
 Each instance has a 15 x 15 um keep-out in its south-east corner for the
-chip's process monitor, one for each array slot.
+chip's process monitor.
 The keep-out holds no cells and no routing of the macro on M1 to M4, and
 the LEF abstract leaves those layers free of obstruction there.
 Place the monitor in it and connect it on M1 to M4.
 The east side of the keep-out abuts the next instance, so the monitor's
 connections leave through the south edge.
+The LEF obstructs M5 to M9 over the whole macro, the keep-out included.
 
 Clocks
 ------
@@ -52,8 +83,7 @@ Derive core_clk (1,250 ps) and fabric_clk (2,500 ps) from one source, so
 that they are synchronous 2:1 with rising edges aligned.
 The macro times paths between them as synchronous paths and has no
 synchronizer.
-The clock pins are near the middle of each instance's south edge, and
-every instance has the same insertion delay.
+In scan shift both clock pins run at 10 ns with rising edges aligned.
 
 The top must hold these offsets at the clock pins:
 
@@ -61,9 +91,37 @@ The top must hold these offsets at the clock pins:
   an end station within 40 ps of the instance it connects to,
 - fabric_clk within 40 ps of core_clk at each instance.
 
-The macro's SDC and its ring port budgets assume these offsets,
-and flat timing of two abutted instances checks them.
-In scan shift both clock pins run at 10 ns with rising edges aligned.
+The macro's SDC and its ring port budgets assume these offsets, and flat
+timing of two abutted instances checks them.
+
+Every instance has the same clock trees, so you can balance the sixteen
+core_clk pins, and the sixteen fabric_clk pins, as equal sinks.
+The delay inside then cancels on paths between neighbours.
+The table gives the trees of the routed macro of run signoff-4e72a17 with
+its SPEF and the 5% derate.
+Latest is the largest late arrival at a clock pin, which is the insertion
+delay, and skew is the spread of late arrivals over all clock pins, the
+memories' included.
+Mean is the mean of early and late arrival at the registers, from which
+the port budgets count.
+The SS figures come from the run's clock check, and the TT and FF figures
+were taken from the same database in the same way.
+
+======  ==========  ========  =======  ========
+Corner  Clock       Latest    Skew     Mean
+======  ==========  ========  =======  ========
+SS      core_clk    285.9 ps  63.7 ps  236.7 ps
+SS      fabric_clk  262.6 ps  13.2 ps  239.5 ps
+TT      core_clk    218.5 ps  52.9 ps  176.8 ps
+TT      fabric_clk  193.1 ps  9.9 ps   176.0 ps
+FF      core_clk    180.3 ps  48.1 ps  143.0 ps
+FF      fabric_clk  153.0 ps  8.0 ps   139.4 ps
+======  ==========  ========  =======  ========
+
+The budget is 350 ps of insertion delay and 80 ps of skew for each clock
+at SS.
+The Liberty views also carry each tree as a minimum and maximum clock
+tree path at the clock pin.
 
 Resets
 ------
@@ -71,39 +129,51 @@ Resets
 core_rst_n and fabric_rst_n are active low and synchronous to their own
 clocks.
 The macro does not synchronize them, so the chip must.
-Hold each for at least the minimum length in Tifton-MODINV interface,
-Resets.
 
-Give every instance of a row and both end stations of that row one shared
-core reset, so that both ends of every ring link leave reset at the same
-edge R.
+============  ===================  ==========================================
+Reset         Minimum length       Shared with
+============  ===================  ==========================================
+core_rst_n    8 core_clk cycles    every instance of the row and both end
+                                   stations of the row
+fabric_rst_n  4 fabric_clk cycles  the AXI4-Lite master of the instance
+============  ===================  ==========================================
+
+The instances of a row and its end stations share one core reset, so that
+both ends of every ring link leave reset at the same edge R, the first at
+which core_rst_n is sampled high.
 A flit that arrives at a ring stop during its core reset is lost.
-
 An end station must follow the credit rule of the instances.
 It leaves reset with no credits and sends nothing until the instance has
-granted them.
-It grants its own four credits no earlier than the cycles that follow
-edges R + 8 to R + 11 (Tifton-MODINV interface, Credits after reset).
+granted them, and it grants its own four credits no earlier than the
+cycles that follow edges R + 8 to R + 11 (Tifton-MODINV interface,
+Credits after reset).
 
-Reset the AXI master that serves an instance together with that
-instance's fabric_rst_n.
 A fabric reset leaves the transfers that the slave had accepted without a
-response.
+response, so reset the AXI4-Lite master together with the instance's
+fabric_rst_n.
 
 Power
 -----
 
-The supply pins are the M9 straps of the macro's mesh.
-Connect the top's grid to them from above.
-The M8 straps (0.4 um wide, 11.34 um apart) run to the east and west
-edges and join by abutment, so the mesh of a row is continuous.
-The macro has no supply pins on lower layers.
+The supply pins are vertical M9 straps, 1.6 um wide, running the full
+height of the macro at a pitch of 5.6 um.
+VSS straps are centred at x = 1.68 + 5.6k um and VDD straps at
+x = 4.48 + 5.6k um, for k = 0 to 20.
+The pitch divides the width, so the straps of a row stand on one pitch
+across all its instances.
+The macro has no supply pins on other layers.
+Connect the top's grid to every M9 strap, with straps of its own over
+them as the pair level does, or with vias from above.
+
+The macro has no M8 straps, so abutment joins no supply metal.
+Connect every instance to the top's grid.
 
 The static IR drop budget is 3% of the supply on each rail.
-The macro uses 2.5% of it from its M9 pins down to the cells, and leaves
+The macro takes 2.5% of it from its M9 pins down to the cells, and leaves
 0.5% to the top, from the chip's supply to the M9 pins.
-The macro's figure counts each of its six memories at 2 mW on top of its
-Liberty figure, and is an estimate for that reason.
+Run signoff-4e72a17 gave 1.99% on VDD and 1.82% on VSS in the macro.
+These figures count each of the six memories at 2 mW on top of its
+Liberty figure, and are estimates for that reason.
 
 Configuration
 -------------
@@ -136,26 +206,35 @@ STATUS[12:8] at zero, before you clear the enable.
 Scan
 ----
 
-Each instance has eight scan chains, from scan_in[7:0] to scan_out[7:0].
+Each instance has eight scan chains.
+Chain i runs from scan_in[i] to scan_out[i].
 Hold scan_en and test_mode low in functional operation.
 For shift, set both high and run both clocks at 10 ns (100 MHz).
 Every clock gate opens while scan_en or test_mode is high, so every
 register shifts.
-
-The chains are built from ASAP7 SDFH cells, which have only an inverted
-output.
-A chain of odd length therefore returns its data inverted.
-If you join the chains of several instances, the inversions of all the
-joined chains add up.
-Chains that pass between the two clock domains do so through lock-up
-latches inside the macro, and the chain lengths come with the netlist.
 Each scan_out is gated with test_mode and stays low in functional
 operation.
+
+The chains are built from ASAP7 SDFH cells, which have only an inverted
+output, so a chain of odd length returns its data inverted.
+If you join the chains of several instances, the inversions of all the
+joined chains add up.
+Chain 0 starts with the fabric_clk registers and passes to core_clk
+through a lock-up latch inside the macro.
+The chain lengths come with the netlist of each run.
+
+=======  ========================================  ========
+Chain    Flops in run signoff-4e72a17              Output
+=======  ========================================  ========
+0        660 (91 on fabric_clk), 1 lock-up latch   true
+1 to 6   660 each                                  true
+7        659                                       inverted
+=======  ========================================  ========
 
 Hand-off views
 --------------
 
-All views come from one routed run of the macro, and `make views` writes
+All views come from one routed run of the macro, and ``make views`` writes
 them into build/views.
 
 ============  ==============================================================
@@ -163,8 +242,9 @@ View          Contents
 ============  ==============================================================
 LEF           outline, pins and obstructions, with the keep-out free of
               obstruction on M1 to M4
-Liberty       SS, TT and FF, each written in a session with only that
-              corner loaded, from the functional SDC without a driving cell
+Liberty       SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
+              each written in a session with only that corner loaded, from
+              the functional SDC without a driving cell
 GDS           the routed macro
 Netlist       the final netlist with its scan chains
 SPEF          parasitics of the routed macro, from one set of RC rules
@@ -174,35 +254,38 @@ SDC           the macro's functional constraints as the views read them
 The Liberty models carry the SDC's 5% derates in their setup and hold
 checks, because write_timing_model leaves the derates out and a level above
 derates only delays.
-Outputs that a tie cell drives (axi_bresp[0] and axi_rresp[0]) have a
-function of 0 in place of an arc.
 The Liberty check compares every setup, hold and clock-to-output arc with
 flat timing of the same netlist and SPEF, and holds each to 10 ps or 3%.
+In run signoff-4e72a17 all 1,266 arcs passed at each corner, and no arc
+differed by more than 1.3 ps.
 
-Keep the following in mind when you time the macro by its views:
+The Liberty models of run signoff-4e72a17 have these known limits:
 
 - Each arc has one clock-to-output table, so the early clock-to-output is
-  8 to 29 ps later than flat timing gives, and hold at the macro's outputs
-  reads that much too well.
+  later than flat timing gives, and hold at the macro's outputs reads that
+  much too well.
+  The difference reached 17.6 ps at SS, 11.9 ps at TT and 8.9 ps at FF.
   Flat timing of the pair shows the real figure.
-- The views are written in functional mode with test_mode held low, so
-  scan_in, scan_en, test_mode and scan_out have no arcs.
-- The arcs include the macro's own clock tree, about 280 ps at SS, so port
-  budgets at the level above must count from the macro's internal mean
-  arrival, not from its clock pins.
+- The views were written in functional mode with test_mode held low.
+  scan_in has setup and hold arcs, but scan_en, test_mode and scan_out
+  have none.
+- Outputs that a tie cell drives (axi_bresp[0] and axi_rresp[0]) have a
+  function of 0 in place of an arc.
+- The arcs include the macro's own clock tree, so port budgets at the
+  level above must count from the macro's internal mean arrival, not from
+  its clock pins.
 
 Open items
 ----------
 
 - The layers above M4 over the keep-out belong to the macro.
-  If the process monitor needs its supply from the M8 and M9 mesh through a
-  via stack, the macro must keep that spot free on M5 to M7, which it does
-  not yet do.
+  If the process monitor needs its supply from the mesh through a via
+  stack, the macro must keep that spot free on M5 to M8, which it does not
+  yet do.
 - The pair's SDC does not yet carry budgets that count from the macros'
-  internal arrival, so the pair's hold at its inputs misses by up to 239 ps
-  at SS in sign-off.
-- The south pins of an instance at an odd position do not fall on the
-  platform's M5 track grid, because 112 um is not a multiple of the 48 nm
-  pitch.
-  The pair's flow adds a second M5 track grid for them (flow/pair/tracks.tcl),
-  and a top must do the same.
+  internal arrival, so the pair's hold at its inputs missed by up to
+  232 ps at SS in run signoff-4e72a17.
+- Flat timing of the pair at FF missed hold by 2.3 ps between registers
+  inside an instance in run signoff-4e72a17.
+  The flow now repairs hold with a 20 ps margin and a hold ECO, which a
+  new run must confirm.

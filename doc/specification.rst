@@ -77,8 +77,14 @@ sequence that the bound of Theorem 11.2 covers.
 
 The requirements ask for 33-bit signed entries.
 No 33-bit code holds both -2^32 and +2^32, and the plan's wrap of +2^32 to
--2^32 left the divstep bound unproved for the negated sequence (design
-review, row A1), so the entries carry one bit more.
+-2^32 left the divstep bound unproved for the negated sequence (Tifton-MODINV
+design review, row A1), so the entries carry one bit more.
+
+r is odd in every batch.
+It starts at 1 and changes only to r + v or r - v, while v starts at 0
+and changes only to 2v or 2r, so v stays even.
+Bit 0 of r is therefore a constant 1 and is not held in a register.
+An assertion in the batch unit checks that v is even in every divstep.
 
 The model holds the entries in the same way, so its per-batch trace
 compares directly with the RTL.
@@ -643,25 +649,51 @@ scan_out low.
 Floorplan
 ---------
 
-The outline is derived from the cell count at 52% utilization with a
-height to width ratio of 1.25.
-The figures below are the plan's estimates, and the first synthesis sets
-the outline.
+The die is 117.6 x 146.88 um, and the core runs from 1.08 to 116.532 um in
+x and from 1.08 to 145.8 um in y.
+The outline is sized so that the routed standard cells, taps and memories
+fill 52% of the core less the keep-out, with a height 1.25 times the width.
+The areas are those of the routed macro of run signoff-4e72a17, which was
+built on the earlier outline of 112 x 142.56 um and filled 55.9% of it
+(clock check of that run).
 
-=================================================================  ============
-Item                                                               Area
-=================================================================  ============
-Standard cells, the estimate in Units, at about 0.13 um^2 each     6,500 um^2
-Four fakeregfile_64x64, 8.36 x 28.0 um each                        936 um^2
-Two fakeregfile_128x64, 8.36 x 33.6 um each                        562 um^2
-Core area at 52%                                                   15,380 um^2
-Keep-out, 15 x 15 um                                               225 um^2
-Outline, about 112 x 140 um                                        15,600 um^2
-=================================================================  ============
+=====================================================  ============
+Item                                                   Area
+=====================================================  ============
+Standard cells and taps, routed, without fill          7,007 um^2
+Four fakeregfile_64x64 (8.36 x 28.0 um each)           936 um^2
+Two fakeregfile_128x64 (8.36 x 33.6 um each)           562 um^2
+Cells, taps and memories                               8,505 um^2
+Core less the keep-out at 52%                          16,356 um^2
+Keep-out inside the core, 13.878 x 13.92 um            193 um^2
+Core needed                                            16,549 um^2
+=====================================================  ============
 
-The width is rounded to a whole number of M9 strap pitches so that the
-power grid continues across abutted instances.
-The height is rounded to whole rows of 0.270 um.
+The width is a whole number of M9 strap pitches (5.6 um), so that the
+straps continue across abutted instances.
+The height is a whole number of 2.16 um steps, which are eight rows of
+0.27 um and keep the memories on the row and M4 grids.
+The core is inset by 1.08 um (four rows) on the west, south and north
+sides.
+Its east edge is the first whole site (0.054 um) past the centre of the
+last VDD strap at 116.48 um, which leaves 1.068 um on that side, because
+pdngen leaves out a strap whose centre lies outside the core.
+Only one width meets both targets.
+
+=========  ========  ==========================  ==========================
+Pitches    Width     Height at 52%               Utilization at 1.25
+=========  ========  ==========================  ==========================
+20         112.0 um  153.36 um, 1.37 the width   56.7% (140.4 um)
+21         117.6 um  146.88 um, 1.249 the width  51.5% (146.88 um)
+22         123.2 um  140.4 um, 1.14 the width    47.0% (153.36 um)
+=========  ========  ==========================  ==========================
+
+The height at 52% is the core needed divided by the core width, plus the
+two insets, rounded up to a whole step.
+With 21 pitches and 68 steps, the cells, taps and memories of run
+signoff-4e72a17 fill 51.5% of the 16,507 um^2 of core less the keep-out.
+The die area is 17,273 um^2, inside the 16,500 to 17,800 um^2 that the
+sign-off limits allow.
 
 Placement follows the data flow from west to east.
 
@@ -679,6 +711,9 @@ South    register file and AXI slave in the south-west, sequencer in the
          south centre, keep-out in the south-east corner
 =======  ===================================================================
 
+The queues stand at 10.8% of the width from the west and east edges, and
+the operand memories at 21.6%, with x on a 0.432 um grid and y on the
+2.16 um grid.
 The memories have their signal pins on M4 along the west edge in the R0
 orientation.
 A memory with its pins facing east is therefore placed mirrored (MY), and
@@ -687,24 +722,50 @@ one facing west is placed in R0.
 Pins
 ~~~~
 
-=====================================================  =====  =====  ====================================
-Pins                                                   Edge   Layer  Position
-=====================================================  =====  =====  ====================================
-job_in_valid, job_in_flit, job_in_credit,              west   M6     y = 25 to 125 um
-res_in_valid, res_in_flit, res_in_credit
-job_out_valid, job_out_flit, job_out_credit,           east   M6     the y of the west partner
-res_out_valid, res_out_flit, res_out_credit
-AXI4-Lite, clocks, resets, scan                        south  M5     x = 2 um to 3 um short of the
-                                                                     keep-out, clocks near the middle
-none                                                   north
-=====================================================  =====  =====  ====================================
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - job_in_valid, job_in_flit, job_in_credit, res_in_valid,
+       res_in_flit, res_in_credit
+     - west
+     - M6
+     - y = 27.984 to 122.064 um, 0.64 um apart
+   * - job_out_valid, job_out_flit, job_out_credit, res_out_valid,
+       res_out_flit, res_out_credit
+     - east
+     - M6
+     - the y of the west partner
+   * - AXI4-Lite, 112 pins
+     - south
+     - M5
+     - x = 2.028 to 44.652 um, 0.384 um apart
+   * - fabric_rst_n, fabric_clk, core_clk, core_rst_n, scan_en,
+       test_mode, then scan_in and scan_out of each chain
+     - south
+     - M5
+     - x = 57.66 to 73.788 um, 0.768 um apart
+   * - none
+     - north
+     -
+     -
 
 Each east pin has the same offset and layer as its west partner.
 job_out_flit[i] pairs with job_in_flit[i], job_out_valid with job_in_valid
 and job_out_credit with job_in_credit, and the result ring pairs alike.
-Each of the west and east edges holds 148 ring pins in 100 um, about
-0.68 um or ten M6 tracks apart.
-The south edge holds 134 pins.
+Each of the west and east edges holds 148 ring pins, ten M6 tracks
+(0.64 um) apart on the M6 grid of 0.064 um from 0.016 um, centred on
+y = 75 um.
+The south edge holds 134 pins on the M5 grid of 0.048 um from 0.012 um.
+AXI4-Lite takes every eighth track from x = 2 um, under the AXI slave and
+the register file.
+The four clock and reset pins take every sixteenth track, centred on the
+middle of the edge, and the test pins follow them to the east.
+The last south pin stands 28.8 um short of the keep-out, where at least
+3 um is required.
 
 The long east-west ring nets route on M6 and M7, away from the M4 and M5
 tracks of the datapath and the memories' M4 pins.
@@ -719,17 +780,29 @@ abstract leaves it free of obstruction on those layers.
 Power grid
 ~~~~~~~~~~
 
-The mesh has horizontal straps on M8 and vertical straps on M9, and the M9
-straps are the supply pins.
-The M9 straps reach the M1 and M2 followpin rails through via stacks at
-every rail that they cross, and no straps stand on M3 to M7.
-The M8 straps run to the east and west edges, so abutted instances join.
-They are 0.4 um wide, 42 rows apart, and each is centred on a followpin
-rail of its own net, so that the via stacks of the other net's rails pass
-beside it.
-An M8 strap joins M9 through the stacks of the rail under it.
-The memories take their supply from the mesh through via stacks to their
-M4 supply pins.
+The supply pins are vertical M9 straps, 1.6 um wide and 1.2 um apart,
+from the south edge to the north edge.
+VSS straps are centred at x = 1.68 + 5.6k um and VDD straps at
+x = 4.48 + 5.6k um, for k = 0 to 20.
+The pitch of 5.6 um divides the width, so the straps of abutted instances
+stand on one pitch.
+pdngen builds no strap whose centre lies outside the core, so the core
+ends on the first whole site past the last VDD strap at 116.48 um.
+Two straps of one net leave a gap of 4.0 um, less than the width of a
+memory (8.36 um), so a VDD and a VSS strap cross every memory wherever it
+stands.
+The M9 straps reach the M1 and M2 followpin rails through two-cut via
+stacks (0.114 um cut pitch) at every rail that they cross, and no straps
+stand on M3 to M7.
+The memories take their supply from M9 through via stacks to their M4
+supply pins.
+
+M8 carries only the landing pads of the via stacks.
+An earlier grid with horizontal M8 straps to join abutted instances drew
+nothing, because pdngen removed every strap of it as unconnected (run
+signoff-4e72a17 has no long M8 shape), and it was taken out of the flow.
+Abutted instances are joined through the top's connections to their M9
+straps.
 If stacked vias break the ASAP7 rules or the drop budget, the remedy stays
 on M8 and M9, with a closer M9 pitch, wider straps or two-cut via stacks.
 
@@ -746,20 +819,24 @@ Budgets
 Item                              Budget
 ================================  =====================================================================
 Periods                           core_clk 1,250 ps, fabric_clk 2,500 ps, at SS, 0.63 V, 100 C with 5%
-                                  OCV, hold also at FF
+                                  OCV (10% on the register files), hold also at FF
 Uncertainty                       38 ps setup, 8 ps hold, in every mode
 Between core_clk and fabric_clk   78 ps setup, 48 ps hold
-Ring ports                        440 ps input and output delay on core_clk, minimum -40 ps at inputs
+Ring ports in func                440 ps input and output delay on core_clk, minimum -40 ps at inputs
                                   and 0 ps at outputs, BUFx2_ASAP7_75t_R driver, 4 fF load
 Ring port registers               within 10 um of their pins
-AXI4-Lite ports                   1,250 ps input and output delay on fabric_clk, minimum 0 ps,
+AXI4-Lite ports in func           1,250 ps input and output delay on fabric_clk, minimum 0 ps,
                                   BUFx2_ASAP7_75t_R driver, 10 fF load
-Other ports                       50% of their clock in func, 30% of 10 ns in shift,
-                                  BUFx2_ASAP7_75t_R driver, 10 fF load
+Other ports in func               50% of their clock, minimum 0 ps, BUFx2_ASAP7_75t_R driver, 10 fF
+                                  load
+Every port in shift               3,000 ps (30% of 10 ns), BUFx2_ASAP7_75t_R driver, 10 fF load
+Port budget reference             the mean clock arrival at the registers of the port's clock
+Hold repair margin                20 ps in the flow, then a hold ECO on the routed database
 Insertion delay and skew          350 ps and 80 ps for each clock, at SS
-Utilization                       52% within 2 points, counting standard cells (taps, buffers and clock
-                                  cells, no fill or decap) and macros over the core area less the
-                                  keep-out
+Utilization                       52% within 2 points when routed, counting standard cells (taps,
+                                  buffers and clock cells, no fill or decap) and macros over the core
+                                  area less the keep-out
+Outline                           height 1.25 times the width, die area 16,500 to 17,800 um^2
 Static IR drop                    2.5% of the supply on each rail in the macro
 Memory power for IR               2 mW for each memory on top of its Liberty figure
 SLVT                              at most 35% of standard cells by count
@@ -788,6 +865,18 @@ Flat timing of modinv_pair checks the seam as built.
 
 The AXI4-Lite budgets give the top's interconnect half of the fabric
 period on each side of the slave, whose ports are registered.
+
+Hold margin
+~~~~~~~~~~~
+
+Hold is repaired until every hold slack is at least 20 ps, and a hold ECO
+on the routed database repairs hold again after routing.
+With a 10 ps margin, the routed macro of run signoff-4e72a17 kept 3.6 ps
+at FF.
+Flat timing of two abutted instances in the same run found -2.3 ps
+between registers inside an instance at FF, in each of its three offset
+cases, so the pair loses about 6 ps against the macro alone.
+The larger margin and the ECO cover both losses.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -837,8 +926,9 @@ Level        Top          Proves
 modinv       modinv       the macro, with every sign-off check
 modinv_pair  modinv_pair  two abutted instances, u_west and u_east, with the rings joined by
                           abutment and no routing or buffers between them, DRC at the seam,
-                          the power grid joined by abutment, the top's 0.5% IR share, and
-                          flat timing across the boundary with the top's 40 ps offsets
+                          the power grid joined through the pair's M9 straps, the top's 0.5%
+                          IR share, and flat timing across the boundary with the top's 40 ps
+                          offsets
 ===========  ===========  ====================================================================
 
 The pair's outer ports get buffers in a narrow margin of the pair's own
@@ -846,3 +936,36 @@ die.
 Its ports are the ring ports of the outer edges, west_axi_* and
 east_axi_*, the shared clocks and resets, scan_en, test_mode,
 scan_in[15:0] and scan_out[15:0].
+
+Pair outline
+~~~~~~~~~~~~
+
+u_west stands at x = 5.6 um and u_east at x = 123.2 um, both at
+y = 4.32 um in R0, so that the east edge of u_west meets the west edge of
+u_east.
+
+=========  ===============================  ==========
+Size       Derivation                       Value
+=========  ===============================  ==========
+Width      5.6 + 2 x 117.6 + 5.6            246.4 um
+Height     4.32 + 146.88                    151.2 um
+Core       rows from y = 1.08 to 150.93 um  555 rows
+=========  ===============================  ==========
+
+The west and east margins are one M9 pitch, so the pair's M9 straps,
+which are drawn over those of the macros, continue at the same pitch with
+one more of each net in each margin.
+The south margin is 16 rows.
+The margins hold only the port buffers and their taps.
+The macros reach the north edge, so that edge has no margin.
+The pair's core leaves out the lowest four rows, whose rail stacks broke
+M5 spacing at the south pins, and the top row, whose rail would run along
+the north edge.
+
+The south margin is 67.5 M6 pitches, so the pair's M6 tracks start at
+0.048 um instead of the platform's 0.016 um, which keeps the ring pins of
+the macros on track.
+The west margin is not a whole number of M5 pitches (0.048 um), so the
+pair adds an M5 track grid at the offset of the macros' south pins.
+The macro width is 2,450 M5 pitches, so that one grid serves both
+macros.

@@ -151,7 +151,7 @@ module modinv_batch_unit
   assign matrix_r = {matrix_r_high, 1'b1};
 
   always_ff @(posedge unit_clk) begin
-    if (active && !start) begin
+    if (!reset && active && !start) begin
       assert (!matrix_v[0]) else $error("batch unit: matrix entry v is odd");
     end
   end

@@ -2,37 +2,7 @@
 
 module modinv_tb;
 
-  // register map
-  localparam logic [11:0] CONTROL = 12'h000;
-  localparam logic [11:0] STATUS = 12'h004;
-  localparam logic [11:0] BATCHES = 12'h008;
-  localparam logic [11:0] NINV = 12'h00C;
-  localparam logic [11:0] MODULUS0 = 12'h010;
-  localparam logic [11:0] JOBS_DONE = 12'h040;
-  localparam logic [11:0] JOBS_FAILED = 12'h044;
-
-  localparam int OKAY = 0;
-  localparam int SLVERR = 2;
-
-  localparam int JOB_RING = 0;
-  localparam int RESULT_RING = 1;
-
-  localparam logic [1:0] STATUS_OK = 2'd0;
-  localparam logic [1:0] STATUS_NO_INVERSE = 2'd1;
-  localparam logic [1:0] STATUS_OUT_OF_RANGE = 2'd2;
-
-  localparam int QUEUE_JOBS = 18;
-  localparam int VECTOR_LINES = 1024;
-
-  // how a result is judged
-  localparam int CHECK_EXACT = 0;
-  localparam int CHECK_RULES = 1;
-  localparam int CHECK_FORMAT = 2;
-
-  // moduli used by the generated jobs
-  localparam logic [383:0] P384 = 384'hfffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffffeffffffff0000000000000000ffffffff;
-  localparam logic [383:0] P64 = 384'hffffffffffffffc5;
-  localparam logic [383:0] COMPOSITE384 = 384'hc00000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000003;
+  import modinv_tb_pkg::*;
 
   // run settings
   real     period_ns = 1.25;
@@ -291,349 +261,123 @@ module modinv_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Random numbers
+  // Test pins
 
-  longint unsigned random_state = 64'h853c_49e6_748f_ea9b;
+  // A write made in a class method does not reach the design's latches
+  // through its gates in a Verilator build, so the steps set a request and
+  // a process of the module drives the pin.
+  logic       test_mode_request = 1'b0;
+  longint     test_mode_edges = 0;
 
-  function automatic longint unsigned random64();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 7);
-    random_state = random_state ^ (random_state << 17);
-    return random_state;
-  endfunction
+  always @(negedge core_clk) begin
+    test_mode <= test_mode_request;
+  end
 
-  function automatic int random_below(int bound);
-    return int'(random64() % longint'(bound));
-  endfunction
-
-  function automatic logic [383:0] random384();
-    logic [383:0] value;
-    for (int index = 0; index < 6; index++) begin
-      value[64 * index +: 64] = random64();
+  always @(posedge core_clk) begin
+    if (test_mode) begin
+      test_mode_edges = test_mode_edges + 1;
     end
-    return value;
-  endfunction
+  end
+
+  // The flow gives paths from scan_en and test_mode eight core cycles, so
+  // each level is held at least that long.
+  logic [1:0] test_pins = 2'b00;
+  longint     test_pins_changed = 0;
+
+  always @(negedge core_clk) begin
+    if ({scan_en, test_mode} != test_pins) begin
+      if (cycle < test_pins_changed + 8) begin
+        fail($sformatf("scan_en and test_mode changed to %02b %0d cycles after the last change", {scan_en, test_mode},
+          cycle - test_pins_changed));
+      end
+      test_pins = {scan_en, test_mode};
+      test_pins_changed = cycle;
+    end
+    if (!test_mode && scan_out !== 8'h00) begin
+      fail($sformatf("scan_out 0x%02h while test_mode is low", scan_out));
+    end
+  end
 
   // ---------------------------------------------------------------------------
-  // Arithmetic for generated jobs
+  // Shared register model, traffic and vectors
 
-  function automatic int bit_length(logic [383:0] value);
-    for (int index = 383; index >= 0; index--) begin
-      if (value[index]) begin
-        return index + 1;
+  class TbHarness extends Harness;
+    virtual function void error(string message);
+      fail(message);
+    endfunction
+    virtual function void stop(string message);
+      fatal(message);
+    endfunction
+    virtual function void note(string message);
+      progress(message);
+    endfunction
+    virtual task wait_cycles(int count);
+      repeat (count) @(negedge core_clk);
+    endtask
+  endclass
+
+  class TbPort extends RegisterPort;
+    function new(Harness harness);
+      super.new(harness, "");
+    endfunction
+    virtual function int queue_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int aw_delay, int w_delay);
+      return u_axi.queue_write(addr, data, strb, aw_delay, w_delay);
+    endfunction
+    virtual function int queue_read(logic [11:0] addr, int delay);
+      return u_axi.queue_read(addr, delay);
+    endfunction
+    virtual function bit is_done(int id);
+      return u_axi.is_done(id);
+    endfunction
+    virtual function int response(int id);
+      return u_axi.response(id);
+    endfunction
+    virtual function logic [31:0] read_data(int id);
+      return u_axi.read_data(id);
+    endfunction
+    virtual function longint accept_edge(int id);
+      return u_axi.accept_edge(id);
+    endfunction
+  endclass
+
+  // one instance, which an idle stop crosses in two cycles
+  class TbTraffic extends RingTraffic;
+    function new(Harness harness);
+      super.new(harness, 2);
+    endfunction
+    virtual function int push_flit(int ring, logic [71:0] flit, int gap);
+      if (ring == JOB_RING) begin
+        return u_job_source.push(flit, gap);
       end
-    end
-    return 0;
-  endfunction
+      return u_result_source.push(flit, gap);
+    endfunction
+    virtual function longint slot_of(int ring, int seq);
+      return ring == JOB_RING ? u_job_source.slot_of(seq) : u_result_source.slot_of(seq);
+    endfunction
+    virtual function int pending();
+      return u_job_source.pending() + u_result_source.pending();
+    endfunction
+  endclass
 
-  function automatic int batch_count(logic [383:0] modulus);
-    int steps;
-    steps = (49 * bit_length(modulus) + 57 + 16) / 17;
-    return (steps + 31) / 32;
-  endfunction
-
-  function automatic logic [31:0] negated_inverse(logic [383:0] modulus);
-    logic [31:0] low;
-    logic [31:0] inverse;
-    low = modulus[31:0];
-    inverse = low;
-    repeat (5) begin
-      inverse = inverse * (32'd2 - low * inverse);
-    end
-    return -inverse;
-  endfunction
-
-  function automatic logic [383:0] gcd(logic [383:0] first, logic [383:0] second);
-    logic [383:0] remainder;
-    while (second != 0) begin
-      remainder = first % second;
-      first = second;
-      second = remainder;
-    end
-    return first;
-  endfunction
-
-  // status and value rules of a result, from x and p alone
-  function automatic bit result_holds(logic [383:0] modulus, logic [383:0] operand, logic [1:0] status, logic [383:0] value);
-    logic [767:0] product;
-    if (operand >= modulus) begin
-      return status == STATUS_OUT_OF_RANGE && value == 0;
-    end
-    if (gcd(modulus, operand) != 1) begin
-      return status == STATUS_NO_INVERSE && value == 0;
-    end
-    if (status != STATUS_OK || value >= modulus) begin
-      return 1'b0;
-    end
-    product = {384'h0, operand} * {384'h0, value};
-    return product % {384'h0, modulus} == 768'h1;
-  endfunction
-
-  function automatic logic [383:0] random_below_modulus(logic [383:0] modulus);
-    logic [383:0] value;
-    value = random384();
-    if (bit_length(modulus) < 384) begin
-      value = value & ((384'h1 << bit_length(modulus)) - 1);
-    end
-    return value % modulus;
-  endfunction
-
-  // ---------------------------------------------------------------------------
-  // Register model
-
-  logic [31:0] model_control = '0;
-  logic [31:0] model_batches = '0;
-  logic [31:0] model_ninv = '0;
-  logic [31:0] model_modulus [12];
-  int          model_jobs_done = 0;
-  int          model_jobs_failed = 0;
-
-  function automatic void model_reset();
-    model_control = '0;
-    model_batches = '0;
-    model_ninv = '0;
-    for (int index = 0; index < 12; index++) begin
-      model_modulus[index] = '0;
-    end
-    model_jobs_done = 0;
-    model_jobs_failed = 0;
-  endfunction
-
-  function automatic logic [31:0] model_value(logic [11:0] addr);
-    if (addr == CONTROL) begin
-      return model_control;
-    end
-    if (addr == BATCHES) begin
-      return model_batches;
-    end
-    if (addr == NINV) begin
-      return model_ninv;
-    end
-    if (addr >= MODULUS0 && addr <= 12'h03C) begin
-      return model_modulus[(addr - MODULUS0) >> 2];
-    end
-    if (addr == JOBS_DONE) begin
-      return model_jobs_done;
-    end
-    if (addr == JOBS_FAILED) begin
-      return model_jobs_failed;
-    end
-    return 32'h0;
-  endfunction
-
-  function automatic void model_write(logic [11:0] addr, logic [31:0] data);
-    if (addr == CONTROL) begin
-      model_control = data & 32'h0000_00f1;
-    end else if (addr == BATCHES) begin
-      model_batches = data;
-    end else if (addr == NINV) begin
-      model_ninv = data;
-    end else if (addr >= MODULUS0 && addr <= 12'h03C) begin
-      model_modulus[(addr - MODULUS0) >> 2] = data;
-    end
-  endfunction
-
-  function automatic string register_name(logic [11:0] addr);
-    if (addr == CONTROL) return "CONTROL";
-    if (addr == STATUS) return "STATUS";
-    if (addr == BATCHES) return "BATCHES";
-    if (addr == NINV) return "NINV";
-    if (addr >= MODULUS0 && addr <= 12'h03C) return $sformatf("MODULUS%0d", (addr - MODULUS0) >> 2);
-    if (addr == JOBS_DONE) return "JOBS_DONE";
-    if (addr == JOBS_FAILED) return "JOBS_FAILED";
-    return $sformatf("address 0x%03h", addr);
-  endfunction
-
-  function automatic logic [3:0] instance_id();
-    return model_control[7:4];
-  endfunction
-
-  // STATUS fields against each other and against CONTROL.enable
-  function automatic void check_status(logic [31:0] value);
-    bit busy;
-    busy = value[1] || value[2] || value[3];
-    if (value[0] !== (!model_control[0] && !busy)) begin
-      fail($sformatf("STATUS 0x%08h: idle %0b with enable %0b and busy bits %03b", value, value[0], model_control[0], value[3:1]));
-    end
-    if (value[7:4] != 0 || value[15:13] != 0 || value[31:21] != 0) begin
-      fail($sformatf("STATUS 0x%08h has bits set outside its fields", value));
-    end
-    if (value[12:8] > QUEUE_JOBS || value[20:16] > QUEUE_JOBS) begin
-      fail($sformatf("STATUS 0x%08h counts more than %0d entries in a queue", value, QUEUE_JOBS));
-    end
-  endfunction
-
-  // ---------------------------------------------------------------------------
-  // Ring traffic and its checker
-
-  typedef struct {
-    logic [71:0] flit;
-    int          seq;
-    bit          check_latency;
-  } passing_t;
-
-  typedef struct {
-    logic [15:0]  job_id;
-    logic [383:0] modulus;
-    logic [383:0] operand;
-    logic [1:0]   status;
-    logic [383:0] value;
-    int           check;
-    int           tail_seq;
-  } expected_t;
-
-  passing_t    job_passing[$];
-  passing_t    result_passing[$];
-  expected_t   results_expected[$];
-  logic [15:0] next_job_id = 16'h0100;
-
-  // results and crossings seen
-  int          results_seen = 0;
-  int          passing_seen = 0;
-  longint      header_slots[$];
-  longint      job_latencies[$];
-  byte         packet_order[$];
-  int          crossing_min = 1000;
-  int          crossing_max = 0;
-
-  // result packet being assembled
-  int          result_mode = 0;
-  int          result_index = 0;
-  expected_t   result_current;
-  logic [383:0] result_value = '0;
-  logic [3:0]  result_instance = '0;
-  bit          reset_cleared = 1'b0;
-
-  function automatic logic [71:0] make_flit(bit head, bit tail, logic [1:0] kind, logic [3:0] instance_number, logic [63:0] data);
-    return {head, tail, kind, instance_number, data};
-  endfunction
-
-  function automatic void check_crossing(passing_t entry, longint slot, longint sent, string ring);
-    int latency;
-    latency = int'(slot - sent);
-    if (latency < crossing_min) begin
-      crossing_min = latency;
-    end
-    if (latency > crossing_max) begin
-      crossing_max = latency;
-    end
-    if (entry.check_latency && latency != 2) begin
-      fail($sformatf("%s flit %h crossed in %0d cycles, not 2", ring, entry.flit, latency));
-    end
-  endfunction
-
-  function automatic void check_job_flit(logic [71:0] flit, longint slot);
-    passing_t entry;
-    if (job_passing.size() == 0) begin
-      fail($sformatf("job_out carries flit %h that no packet explains", flit));
-      return;
-    end
-    entry = job_passing.pop_front();
-    if (flit !== entry.flit) begin
-      fail($sformatf("job_out carries flit %h, expected %h", flit, entry.flit));
-    end
-    check_crossing(entry, slot, u_job_source.slot_of(entry.seq), "job");
-    passing_seen = passing_seen + 1;
-  endfunction
-
-  function automatic void finish_result();
-    bit good;
-    case (result_current.check)
-      CHECK_EXACT: good = result_value === result_current.value;
-      CHECK_RULES: good = result_holds(result_current.modulus, result_current.operand, result_current.status, result_value);
-      default: good = result_current.status != 2'd3;
-    endcase
-    if (!good) begin
-      fail($sformatf("job 0x%04h: status %0d value %h is wrong for x %h", result_current.job_id, result_current.status, result_value, result_current.operand));
-    end
-    results_seen = results_seen + 1;
-    model_jobs_done = model_jobs_done + 1;
-    if (result_current.status != STATUS_OK) begin
-      model_jobs_failed = model_jobs_failed + 1;
-    end
-  endfunction
-
-  function automatic void check_result_flit(logic [71:0] flit, longint slot);
-    passing_t    entry;
-    logic [71:0] expected;
-    logic [63:0] header;
-
-    // a packet starts with a passing flit or a local result header
-    if (result_mode == 0) begin
-      if (flit[71] !== 1'b1) begin
-        fail($sformatf("res_out packet starts with flit %h, which has no head bit", flit));
-        return;
-      end
-      if (result_passing.size() > 0 && flit === result_passing[0].flit) begin
-        result_mode = 1;
-        packet_order.push_back("P");
-      end else if (flit[69:68] == 2'b10 && results_expected.size() > 0) begin
-        result_mode = 2;
-        result_index = 0;
-        result_current = results_expected.pop_front();
-        result_instance = instance_id();
-        packet_order.push_back("L");
-      end else begin
-        fail($sformatf("res_out carries flit %h that no packet or job explains", flit));
-        return;
-      end
-    end
-
-    if (result_mode == 1) begin
-      entry = result_passing.pop_front();
-      if (flit !== entry.flit) begin
-        fail($sformatf("res_out carries flit %h, expected passing flit %h", flit, entry.flit));
-      end
-      check_crossing(entry, slot, u_result_source.slot_of(entry.seq), "result");
-      passing_seen = passing_seen + 1;
-      if (entry.flit[70]) begin
-        result_mode = 0;
-      end
-      return;
-    end
-
-    // local result: header, then six data flits, least significant word first
-    if (result_index == 0) begin
-      if (result_current.check != CHECK_EXACT) begin
-        result_current.status = flit[17:16];
-      end
-      header = {46'h0, result_current.status, result_current.job_id};
-      expected = make_flit(1'b1, 1'b0, 2'b10, result_instance, header);
-      if (flit !== expected) begin
-        fail($sformatf("result header %h, expected %h", flit, expected));
-      end
-      header_slots.push_back(slot);
-      job_latencies.push_back(slot - u_job_source.slot_of(result_current.tail_seq));
-    end else begin
-      expected = make_flit(1'b0, result_index == 6, 2'b10, result_instance, flit[63:0]);
-      if (flit[71:64] !== expected[71:64]) begin
-        fail($sformatf("result data flit %0d has tag %h, expected %h", result_index, flit[71:64], expected[71:64]));
-      end
-      result_value[64 * (result_index - 1) +: 64] = flit[63:0];
-    end
-    result_index = result_index + 1;
-    if (result_index == 7) begin
-      finish_result();
-      result_mode = 0;
-    end
-  endfunction
+  TbHarness  harness;
+  TbPort     port;
+  TbTraffic  traffic;
+  VectorFile vectors;
+  bit        reset_cleared = 1'b0;
 
   // drain the sinks every cycle; a core reset loses everything in flight
   always @(negedge core_clk) begin
     logic [71:0] flit;
     longint slot;
     while (u_job_sink.pop(flit, slot)) begin
-      check_job_flit(flit, slot);
+      traffic.check_job_flit(flit, slot);
     end
     while (u_result_sink.pop(flit, slot)) begin
-      check_result_flit(flit, slot);
+      traffic.check_result_flit(flit, slot);
     end
     if (core_in_reset && !reset_cleared) begin
-      job_passing.delete();
-      result_passing.delete();
-      results_expected.delete();
-      result_mode = 0;
-      model_reset();
+      traffic.clear();
+      port.model_reset();
       reset_cleared = 1'b1;
     end
     if (!core_in_reset) begin
@@ -641,24 +385,10 @@ module modinv_tb;
     end
   end
 
-  function automatic bit drained();
-    return job_passing.size() == 0 && result_passing.size() == 0 && results_expected.size() == 0 && result_mode == 0
-      && u_job_source.pending() == 0 && u_result_source.pending() == 0;
-  endfunction
-
-  // ---------------------------------------------------------------------------
-  // Vectors from the reference model
-
-  logic [383:0] vector_lines [VECTOR_LINES];
-  int           vector_count = 0;
-
   // ---------------------------------------------------------------------------
   // Test steps, kept as a class so that each step is compiled once
 
   class Bench;
-
-    // ---------------------------------------------------------------------------
-    // AXI4-Lite accesses
 
     static task wait_slots(int count);
       repeat (count) @(negedge core_clk);
@@ -672,205 +402,6 @@ module modinv_tb;
       end
     endtask
 
-    static task axi_wait(int id);
-      int waited;
-      waited = 0;
-      while (!u_axi.is_done(id)) begin
-        @(negedge core_clk);
-        waited = waited + 1;
-        if (waited > 4000) begin
-          fatal($sformatf("AXI access %0d got no response", id));
-        end
-      end
-    endtask
-
-    static task axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int aw_delay, int w_delay, output int resp);
-      int id;
-      id = u_axi.queue_write(addr, data, strb, aw_delay, w_delay);
-      axi_wait(id);
-      resp = u_axi.response(id);
-    endtask
-
-    static task axi_read(logic [11:0] addr, output logic [31:0] data, output int resp);
-      int id;
-      id = u_axi.queue_read(addr, 0);
-      axi_wait(id);
-      resp = u_axi.response(id);
-      data = u_axi.read_data(id);
-    endtask
-
-    static task write_expect(logic [11:0] addr, logic [31:0] data, int expected);
-      int resp;
-      axi_write(addr, data, 4'hf, 0, 0, resp);
-      if (resp != expected) begin
-        fail($sformatf("write of 0x%08h to %s: response %0d, expected %0d", data, register_name(addr), resp, expected));
-      end
-      if (resp == OKAY) begin
-        model_write(addr, data);
-      end
-    endtask
-
-    static task read_expect(logic [11:0] addr, logic [31:0] expected_data, int expected);
-      logic [31:0] data;
-      int resp;
-      axi_read(addr, data, resp);
-      if (resp != expected || data !== expected_data) begin
-        fail($sformatf("read of %s: 0x%08h response %0d, expected 0x%08h response %0d", register_name(addr), data, resp, expected_data, expected));
-      end
-    endtask
-
-    static task read_model(logic [11:0] addr);
-      read_expect(addr, model_value(addr), OKAY);
-    endtask
-
-    static task read_status(output logic [31:0] value);
-      int resp;
-      axi_read(STATUS, value, resp);
-      if (resp != OKAY) begin
-        fail($sformatf("read of STATUS: response %0d", resp));
-      end
-      check_status(value);
-    endtask
-
-    static task set_control(bit enable, logic [3:0] id);
-      write_expect(CONTROL, {24'h0, id, 3'b000, enable}, OKAY);
-    endtask
-
-    static task wait_idle();
-      logic [31:0] value;
-      int polls;
-      polls = 0;
-      read_status(value);
-      while (!value[0]) begin
-        wait_slots(24);
-        read_status(value);
-        polls = polls + 1;
-        if (polls > 2000) begin
-          fatal("STATUS.idle never rose");
-        end
-      end
-    endtask
-
-    static task configure(logic [383:0] modulus, logic [5:0] batches, logic [31:0] ninv);
-      write_expect(BATCHES, {26'h0, batches}, OKAY);
-      write_expect(NINV, ninv, OKAY);
-      for (int index = 0; index < 12; index++) begin
-        write_expect(MODULUS0 + 12'(4 * index), modulus[32 * index +: 32], OKAY);
-      end
-    endtask
-
-    static task check_configuration();
-      read_model(CONTROL);
-      read_model(BATCHES);
-      read_model(NINV);
-      for (int index = 0; index < 12; index++) begin
-        read_model(MODULUS0 + 12'(4 * index));
-      end
-    endtask
-
-    // clear the enable, wait for idle, load the modulus, set the enable
-    static task start_engine(logic [383:0] modulus, logic [5:0] batches, logic [31:0] ninv, logic [3:0] id);
-      set_control(1'b0, id);
-      wait_idle();
-      configure(modulus, batches, ninv);
-      check_configuration();
-      set_control(1'b1, id);
-    endtask
-
-    static task start_engine_for(logic [383:0] modulus, logic [3:0] id);
-      start_engine(modulus, 6'(batch_count(modulus)), negated_inverse(modulus), id);
-    endtask
-
-    static task check_reset_values();
-      read_expect(CONTROL, 32'h0, OKAY);
-      read_expect(STATUS, 32'h1, OKAY);
-      read_expect(BATCHES, 32'h0, OKAY);
-      read_expect(NINV, 32'h0, OKAY);
-      for (int index = 0; index < 12; index++) begin
-        read_expect(MODULUS0 + 12'(4 * index), 32'h0, OKAY);
-      end
-      read_expect(JOBS_DONE, 32'h0, OKAY);
-      read_expect(JOBS_FAILED, 32'h0, OKAY);
-    endtask
-
-    static function int push_flit(int ring, logic [71:0] flit, int gap);
-      if (ring == JOB_RING) begin
-        return u_job_source.push(flit, gap);
-      end
-      return u_result_source.push(flit, gap);
-    endfunction
-
-    // a job for this instance; its result is checked exactly, by the rules of x and p, or for its format
-    static function void send_job(logic [383:0] modulus, logic [383:0] operand, logic [1:0] status, logic [383:0] value, int check, int gap, int inner_gap);
-      expected_t   entry;
-      logic [63:0] header;
-      int          seq;
-      header = random64();
-      header[15:0] = next_job_id;
-      seq = push_flit(JOB_RING, make_flit(1'b1, 1'b0, 2'b01, instance_id(), header), gap);
-      for (int index = 0; index < 6; index++) begin
-        seq = push_flit(JOB_RING, make_flit(1'b0, index == 5, 2'b01, instance_id(), operand[64 * index +: 64]), inner_gap);
-      end
-      entry.job_id = next_job_id;
-      entry.modulus = modulus;
-      entry.operand = operand;
-      entry.status = status;
-      entry.value = value;
-      entry.check = check;
-      entry.tail_seq = seq;
-      results_expected.push_back(entry);
-      next_job_id = next_job_id + 1;
-    endfunction
-
-    static function void send_computed_job(logic [383:0] modulus, logic [383:0] operand, int gap);
-      send_job(modulus, operand, 2'b00, '0, CHECK_RULES, gap, 0);
-    endfunction
-
-    // a packet that the instance must pass on untouched
-    static function void send_passing(int ring, logic [1:0] kind, logic [3:0] instance_number, int gap, int inner_gap, bit check_latency);
-      passing_t entry;
-      logic [71:0] flit;
-      if (ring == JOB_RING && kind == 2'b01 && instance_number == instance_id()) begin
-        fail("bench error: a passing job names this instance");
-      end
-      for (int index = 0; index < 7; index++) begin
-        flit = make_flit(index == 0, index == 6, kind, instance_number, random64());
-        entry.flit = flit;
-        entry.seq = push_flit(ring, flit, index == 0 ? gap : inner_gap);
-        entry.check_latency = check_latency;
-        if (ring == JOB_RING) begin
-          job_passing.push_back(entry);
-        end else begin
-          result_passing.push_back(entry);
-        end
-      end
-    endfunction
-
-    // any kind and instance that the ring passes on
-    static function void send_random_passing(int ring, int gap, int inner_gap, bit check_latency);
-      logic [1:0] kind;
-      logic [3:0] instance_number;
-      kind = random64();
-      instance_number = random64();
-      if (ring == JOB_RING && kind == 2'b01 && instance_number == instance_id()) begin
-        instance_number = instance_number + 1;
-      end
-      send_passing(ring, kind, instance_number, gap, inner_gap, check_latency);
-    endfunction
-
-    static task wait_drained(int limit);
-      int waited;
-      waited = 0;
-      while (!drained()) begin
-        @(negedge core_clk);
-        waited = waited + 1;
-        if (waited > limit) begin
-          fatal($sformatf("traffic not drained after %0d cycles: %0d results, %0d job flits and %0d result flits outstanding",
-            limit, results_expected.size(), job_passing.size(), result_passing.size()));
-        end
-      end
-    endtask
-
     // every credit is back, the queues are empty and the counters agree
     static task check_quiet();
       logic [31:0] value;
@@ -878,12 +409,12 @@ module modinv_tb;
       if (u_job_source.credits != 4 || u_result_source.credits != 4) begin
         fail($sformatf("sources hold %0d and %0d credits when quiet, not 4", u_job_source.credits, u_result_source.credits));
       end
-      read_status(value);
+      port.read_status(value);
       if (value[20:8] != 0 || value[3:1] != 0) begin
         fail($sformatf("STATUS 0x%08h when quiet", value));
       end
-      read_model(JOBS_DONE);
-      read_model(JOBS_FAILED);
+      port.read_model(JOBS_DONE);
+      port.read_model(JOBS_FAILED);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -917,55 +448,13 @@ module modinv_tb;
       end
     endtask
 
+
     // ---------------------------------------------------------------------------
     // Vectors
 
-    static task load_vectors(string file);
-      for (int index = 0; index < VECTOR_LINES; index++) begin
-        vector_lines[index] = '0;
-      end
-      $readmemh(file, vector_lines);
-      vector_count = 0;
-      while (4 * vector_count + 3 < VECTOR_LINES && vector_lines[4 * vector_count] != 0) begin
-        vector_count = vector_count + 1;
-      end
-      if (vector_count == 0) begin
-        fatal($sformatf("no vectors in %s", file));
-      end
-      progress($sformatf("%0d vectors from %s", vector_count, file));
-    endtask
-
-    static function logic [383:0] vector_modulus(int index);
-      return vector_lines[4 * index];
-    endfunction
-
-    static function logic [383:0] vector_operand(int index);
-      return vector_lines[4 * index + 1];
-    endfunction
-
-    static function logic [383:0] vector_value(int index);
-      return vector_lines[4 * index + 2];
-    endfunction
-
-    static function logic [1:0] vector_status(int index);
-      return vector_lines[4 * index + 3][1:0];
-    endfunction
-
-    static function logic [5:0] vector_batches(int index);
-      return vector_lines[4 * index + 3][13:8];
-    endfunction
-
-    static function logic [31:0] vector_ninv(int index);
-      return vector_lines[4 * index + 3][63:32];
-    endfunction
-
-    static function bit same_configuration(int first, int second);
-      return vector_modulus(first) == vector_modulus(second) && vector_batches(first) == vector_batches(second)
-        && vector_ninv(first) == vector_ninv(second);
-    endfunction
-
     static function void send_vector(int index, int gap);
-      send_job(vector_modulus(index), vector_operand(index), vector_status(index), vector_value(index), CHECK_EXACT, gap, 0);
+      void'(traffic.send_job(0, vectors.modulus(index), vectors.operand(index), vectors.status(index), vectors.value(index),
+        CHECK_EXACT, gap, 0));
     endfunction
 
     // every record, one configuration group at a time
@@ -975,43 +464,43 @@ module modinv_tb;
       int group;
       int failed;
       logic [31:0] value;
-      load_vectors(file);
+      vectors.load(file);
       u_axi.response_random = busy_rings;
       first = 0;
       group = 0;
       failed = 0;
-      while (first < vector_count) begin
+      while (first < vectors.count) begin
         last = first;
-        while (last + 1 < vector_count && same_configuration(first, last + 1)) begin
+        while (last + 1 < vectors.count && vectors.same_configuration(first, last + 1)) begin
           last = last + 1;
         end
         progress($sformatf("group %0d: %0d jobs, %0d-bit modulus, BATCHES %0d", group, last - first + 1,
-          bit_length(vector_modulus(first)), vector_batches(first)));
+          bit_length(vectors.modulus(first)), vectors.batches(first)));
 
         // reconfigure while idle, with the jobs already queued
-        set_control(1'b0, 4'(group + 3));
-        wait_idle();
+        port.set_control(1'b0, 4'(group + 3));
+        port.wait_idle();
         for (int index = first; index <= last; index++) begin
           send_vector(index, busy_rings ? random_below(3) : 0);
-          if (vector_status(index) != STATUS_OK) begin
+          if (vectors.status(index) != STATUS_OK) begin
             failed = failed + 1;
           end
           if (busy_rings && random_below(3) == 0) begin
-            send_random_passing(JOB_RING, random_below(4), random_below(2), 1'b0);
-            send_random_passing(RESULT_RING, random_below(4), random_below(2), 1'b0);
+            traffic.send_random_passing(JOB_RING, random_below(4), random_below(2), 1'b0);
+            traffic.send_random_passing(RESULT_RING, random_below(4), random_below(2), 1'b0);
           end
         end
-        configure(vector_modulus(first), vector_batches(first), vector_ninv(first));
-        check_configuration();
-        set_control(1'b1, 4'(group + 3));
+        port.configure(vectors.modulus(first), vectors.batches(first), vectors.ninv(first));
+        port.check_configuration();
+        port.set_control(1'b1, 4'(group + 3));
 
         // results, with the result ring sink holding credits back now and then
-        while (!drained()) begin
+        while (!traffic.drained()) begin
           if (busy_rings) begin
             u_result_sink.blocked = random_below(4) == 0;
             u_result_sink.hold_percent = random_below(70);
             u_job_sink.hold_percent = random_below(50);
-            read_status(value);
+            port.read_status(value);
           end
           wait_slots(150);
           if (cycle > watchdog_limit - 1000) begin
@@ -1026,10 +515,10 @@ module modinv_tb;
       end
       u_axi.response_random = 1'b0;
       check_quiet();
-      if (model_jobs_done != vector_count || model_jobs_failed != failed) begin
-        fail($sformatf("%0d results and %0d failures, expected %0d and %0d", model_jobs_done, model_jobs_failed, vector_count, failed));
+      if (port.jobs_done != vectors.count || port.jobs_failed != failed) begin
+        fail($sformatf("%0d results and %0d failures, expected %0d and %0d", port.jobs_done, port.jobs_failed, vectors.count, failed));
       end
-      progress($sformatf("%0d results, %0d of them failed", model_jobs_done, model_jobs_failed));
+      progress($sformatf("%0d results, %0d of them failed", port.jobs_done, port.jobs_failed));
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1057,29 +546,29 @@ module modinv_tb;
       longint first_sent;
       longint last_sent;
 
-      start_engine_for(P64, 4'd5);
+      port.start_engine_for(P64, 4'd5);
 
       // one packet of each kind across an idle instance, on both rings
       progress("idle crossing of every kind on both rings");
       for (int kind = 0; kind < 4; kind++) begin
-        send_passing(JOB_RING, 2'(kind), kind == 1 ? 4'd2 : 4'd5, 0, 0, 1'b1);
-        wait_drained(200);
-        send_passing(RESULT_RING, 2'(kind), 4'd5, 0, 0, 1'b1);
-        wait_drained(200);
-        send_passing(JOB_RING, 2'(kind), kind == 1 ? 4'd4 : 4'd6, 5, 3, 1'b1);
-        send_passing(RESULT_RING, 2'(kind), 4'd6, 5, 3, 1'b1);
-        wait_drained(200);
+        traffic.send_passing(JOB_RING, 2'(kind), kind == 1 ? 4'd2 : 4'd5, 0, 0, 1'b1);
+        traffic.wait_drained(200);
+        traffic.send_passing(RESULT_RING, 2'(kind), 4'd5, 0, 0, 1'b1);
+        traffic.wait_drained(200);
+        traffic.send_passing(JOB_RING, 2'(kind), kind == 1 ? 4'd4 : 4'd6, 5, 3, 1'b1);
+        traffic.send_passing(RESULT_RING, 2'(kind), 4'd6, 5, 3, 1'b1);
+        traffic.wait_drained(200);
       end
-      progress($sformatf("crossing took %0d to %0d cycles", crossing_min, crossing_max));
+      progress($sformatf("crossing took %0d to %0d cycles", traffic.crossing_min, traffic.crossing_max));
 
       // full rate on both rings at once
       progress("full-rate streams on both rings");
       seq_first = u_job_source.next_seq;
       for (int index = 0; index < 12; index++) begin
-        send_random_passing(JOB_RING, 0, 0, 1'b1);
-        send_random_passing(RESULT_RING, 0, 0, 1'b1);
+        traffic.send_random_passing(JOB_RING, 0, 0, 1'b1);
+        traffic.send_random_passing(RESULT_RING, 0, 0, 1'b1);
       end
-      wait_drained(400);
+      traffic.wait_drained(400);
       first_sent = u_job_source.slot_of(seq_first);
       last_sent = u_job_source.slot_of(u_job_source.next_seq - 1);
       if (last_sent - first_sent != 83) begin
@@ -1092,8 +581,8 @@ module modinv_tb;
       u_result_sink.blocked = 1'b1;
       received = u_job_sink.received + u_result_sink.received;
       for (int index = 0; index < 6; index++) begin
-        send_random_passing(JOB_RING, random_below(2), 0, 1'b0);
-        send_random_passing(RESULT_RING, random_below(2), 0, 1'b0);
+        traffic.send_random_passing(JOB_RING, random_below(2), 0, 1'b0);
+        traffic.send_random_passing(RESULT_RING, random_below(2), 0, 1'b0);
       end
       wait_slots(150);
       if (u_job_source.stalled < 100 || u_result_source.stalled < 100) begin
@@ -1104,50 +593,50 @@ module modinv_tb;
       end
       u_job_sink.blocked = 1'b0;
       u_result_sink.blocked = 1'b0;
-      wait_drained(600);
+      traffic.wait_drained(600);
 
       // a job for this instance while the job queue is full
       progress("job for this instance with the job queue full");
-      set_control(1'b0, 4'd5);
+      port.set_control(1'b0, 4'd5);
       for (int index = 0; index < QUEUE_JOBS; index++) begin
-        send_computed_job(P64, random_below_modulus(P64), random_below(3));
+        traffic.send_computed_job(0, P64, random_below_modulus(P64), random_below(3));
       end
       while (u_job_source.pending() > 0) begin
         wait_slots(10);
       end
       wait_slots(60);
-      read_status(value);
+      port.read_status(value);
       if (value != 32'h0000_1201) begin
         fail($sformatf("STATUS 0x%08h with %0d jobs queued and the enable clear", value, QUEUE_JOBS));
       end
-      send_computed_job(P64, 384'h0, 0);
-      send_passing(JOB_RING, 2'b01, 4'd9, 0, 0, 1'b0);
-      send_passing(JOB_RING, 2'b00, 4'd5, 0, 0, 1'b0);
+      traffic.send_computed_job(0, P64, 384'h0, 0);
+      traffic.send_passing(JOB_RING, 2'b01, 4'd9, 0, 0, 1'b0);
+      traffic.send_passing(JOB_RING, 2'b00, 4'd5, 0, 0, 1'b0);
       received = u_job_sink.received;
       wait_slots(200);
       if (u_job_sink.received != received || u_job_source.stalled < 100) begin
         fail("traffic behind a job waiting for the job queue was not held");
       end
-      read_status(value);
+      port.read_status(value);
       if (value != 32'h0000_1201) begin
         fail($sformatf("STATUS 0x%08h with a job waiting at the ring stop", value));
       end
-      set_control(1'b1, 4'd5);
-      wait_drained(40000);
+      port.set_control(1'b1, 4'd5);
+      traffic.wait_drained(40000);
       check_quiet();
 
       // round robin between passing packets and local results
       progress("round robin on the result ring");
       u_result_sink.blocked = 1'b1;
-      send_random_passing(RESULT_RING, 0, 0, 1'b0);
+      traffic.send_random_passing(RESULT_RING, 0, 0, 1'b0);
       wait_slots(40);
       for (int index = 0; index < 6; index++) begin
-        send_computed_job(P64, random_below_modulus(P64), 0);
+        traffic.send_computed_job(0, P64, random_below_modulus(P64), 0);
       end
       value = 0;
       while (value[20:16] != 6 || value[3:1] != 0) begin
         wait_slots(100);
-        read_status(value);
+        port.read_status(value);
         if (cycle > watchdog_limit - 1000) begin
           fatal("results did not collect in the result queue");
         end
@@ -1156,19 +645,19 @@ module modinv_tb;
         fail($sformatf("STATUS 0x%08h with six results queued", value));
       end
       for (int index = 0; index < 6; index++) begin
-        send_random_passing(RESULT_RING, 0, 0, 1'b0);
+        traffic.send_random_passing(RESULT_RING, 0, 0, 1'b0);
       end
       wait_slots(60);
-      order_start = packet_order.size() - 1;
+      order_start = traffic.packet_order.size() - 1;
       u_result_sink.blocked = 1'b0;
-      wait_drained(2000);
+      traffic.wait_drained(2000);
       local_left = 6;
       passing_left = 7;
-      for (int index = order_start; index < packet_order.size(); index++) begin
-        if (index > order_start && local_left > 0 && passing_left > 0 && packet_order[index] == packet_order[index - 1]) begin
+      for (int index = order_start; index < traffic.packet_order.size(); index++) begin
+        if (index > order_start && local_left > 0 && passing_left > 0 && traffic.packet_order[index] == traffic.packet_order[index - 1]) begin
           fail($sformatf("packet %0d after the release is the same kind as the one before it while both kinds waited", index - order_start));
         end
-        if (packet_order[index] == "L") begin
+        if (traffic.packet_order[index] == "L") begin
           local_left = local_left - 1;
         end else begin
           passing_left = passing_left - 1;
@@ -1191,7 +680,7 @@ module modinv_tb;
       int read_id;
 
       progress("reset values");
-      check_reset_values();
+      port.check_reset_values();
 
       // distinct values everywhere, then every pattern of a few words
       progress("read and write of every configuration register");
@@ -1207,81 +696,81 @@ module modinv_tb;
           if (address == BATCHES) begin
             pattern = pattern & 32'h3f;
           end
-          write_expect(address, pattern, OKAY);
+          port.write_expect(address, pattern, OKAY);
         end
-        check_configuration();
+        port.check_configuration();
       end
-      write_expect(CONTROL, 32'hffff_ffff, OKAY);
-      read_expect(CONTROL, 32'h0000_00f1, OKAY);
-      read_status(value);
-      write_expect(CONTROL, 32'h0000_00a0, OKAY);
-      read_expect(CONTROL, 32'h0000_00a0, OKAY);
-      write_expect(CONTROL, 32'h0000_0051, OKAY);
-      read_expect(CONTROL, 32'h0000_0051, OKAY);
+      port.write_expect(CONTROL, 32'hffff_ffff, OKAY);
+      port.read_expect(CONTROL, 32'h0000_00f1, OKAY);
+      port.read_status(value);
+      port.write_expect(CONTROL, 32'h0000_00a0, OKAY);
+      port.read_expect(CONTROL, 32'h0000_00a0, OKAY);
+      port.write_expect(CONTROL, 32'h0000_0051, OKAY);
+      port.read_expect(CONTROL, 32'h0000_0051, OKAY);
 
       // configuration writes while not idle
       progress("configuration writes with the enable set");
-      write_expect(BATCHES, 32'h0000_0011, SLVERR);
-      write_expect(NINV, 32'h1234_5678, SLVERR);
-      write_expect(MODULUS0, 32'h1234_5678, SLVERR);
-      write_expect(MODULUS0 + 12'h02C, 32'h1234_5678, SLVERR);
-      write_expect(CONTROL, 32'h0000_0000, OKAY);
-      check_configuration();
+      port.write_expect(BATCHES, 32'h0000_0011, SLVERR);
+      port.write_expect(NINV, 32'h1234_5678, SLVERR);
+      port.write_expect(MODULUS0, 32'h1234_5678, SLVERR);
+      port.write_expect(MODULUS0 + 12'h02C, 32'h1234_5678, SLVERR);
+      port.write_expect(CONTROL, 32'h0000_0000, OKAY);
+      port.check_configuration();
 
       // unmapped addresses
       progress("unmapped addresses");
       unmapped = '{12'h048, 12'h04c, 12'h050, 12'h080, 12'h100, 12'h400, 12'h800, 12'hffc};
       foreach (unmapped[index]) begin
-        read_expect(unmapped[index], 32'h0, SLVERR);
-        write_expect(unmapped[index], 32'hffff_ffff, SLVERR);
+        port.read_expect(unmapped[index], 32'h0, SLVERR);
+        port.write_expect(unmapped[index], 32'hffff_ffff, SLVERR);
       end
-      check_configuration();
+      port.check_configuration();
 
       // read-only registers
       progress("read-only registers");
-      write_expect(STATUS, 32'hffff_ffff, SLVERR);
-      write_expect(JOBS_DONE, 32'h0000_0007, SLVERR);
-      write_expect(JOBS_FAILED, 32'h0000_0007, SLVERR);
-      read_expect(STATUS, 32'h1, OKAY);
-      read_expect(JOBS_DONE, 32'h0, OKAY);
-      read_expect(JOBS_FAILED, 32'h0, OKAY);
+      port.write_expect(STATUS, 32'hffff_ffff, SLVERR);
+      port.write_expect(JOBS_DONE, 32'h0000_0007, SLVERR);
+      port.write_expect(JOBS_FAILED, 32'h0000_0007, SLVERR);
+      port.read_expect(STATUS, 32'h1, OKAY);
+      port.read_expect(JOBS_DONE, 32'h0, OKAY);
+      port.read_expect(JOBS_FAILED, 32'h0, OKAY);
 
       // partial strobes change nothing
       progress("write strobes other than 1111");
       strobes = '{4'b0000, 4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0111, 4'b1011, 4'b1101, 4'b1110};
       foreach (strobes[index]) begin
-        axi_write(NINV, 32'h0bad_0000 + index, strobes[index], 0, 0, resp);
+        port.axi_write(NINV, 32'h0bad_0000 + index, strobes[index], 0, 0, resp);
         if (resp != SLVERR) begin
           fail($sformatf("NINV write with wstrb %04b: response %0d", strobes[index], resp));
         end
-        axi_write(MODULUS0 + 12'h014, 32'h0bad_0100 + index, strobes[index], 0, 0, resp);
+        port.axi_write(MODULUS0 + 12'h014, 32'h0bad_0100 + index, strobes[index], 0, 0, resp);
         if (resp != SLVERR) begin
           fail($sformatf("MODULUS5 write with wstrb %04b: response %0d", strobes[index], resp));
         end
-        axi_write(CONTROL, 32'h0000_00f1, strobes[index], 0, 0, resp);
+        port.axi_write(CONTROL, 32'h0000_00f1, strobes[index], 0, 0, resp);
         if (resp != SLVERR) begin
           fail($sformatf("CONTROL write with wstrb %04b: response %0d", strobes[index], resp));
         end
       end
-      check_configuration();
+      port.check_configuration();
 
       // write address and data apart by several cycles
       progress("write address and data apart");
       for (int delay = 1; delay <= 6; delay++) begin
         pattern = random64();
-        axi_write(NINV, pattern, 4'hf, 0, delay, resp);
+        port.axi_write(NINV, pattern, 4'hf, 0, delay, resp);
         if (resp != OKAY) begin
           fail($sformatf("write with W %0d cycles after AW: response %0d", delay, resp));
         end
-        model_write(NINV, pattern);
-        read_model(NINV);
+        port.model_write(NINV, pattern);
+        port.read_model(NINV);
         pattern = random64();
-        axi_write(MODULUS0 + 12'h008, pattern, 4'hf, delay, 0, resp);
+        port.axi_write(MODULUS0 + 12'h008, pattern, 4'hf, delay, 0, resp);
         if (resp != OKAY) begin
           fail($sformatf("write with AW %0d cycles after W: response %0d", delay, resp));
         end
-        model_write(MODULUS0 + 12'h008, pattern);
-        read_model(MODULUS0 + 12'h008);
+        port.model_write(MODULUS0 + 12'h008, pattern);
+        port.read_model(MODULUS0 + 12'h008);
       end
 
       // a read and a write waiting together, and slow response readies
@@ -1293,41 +782,41 @@ module modinv_tb;
         wait_even_slot();
         write_id = u_axi.queue_write(address, pattern, 4'hf, round % 3, round % 2);
         read_id = u_axi.queue_read(MODULUS0 + 12'(4 * ((random_below(11) + 1 + (address - MODULUS0) / 4) % 12)), round % 2);
-        axi_wait(write_id);
-        axi_wait(read_id);
+        port.axi_wait(write_id);
+        port.axi_wait(read_id);
         if (u_axi.response(write_id) != OKAY || u_axi.response(read_id) != OKAY) begin
           fail("a read and a write waiting together did not both complete with OKAY");
         end
-        model_write(address, pattern);
+        port.model_write(address, pattern);
       end
       u_axi.response_delay = 0;
-      check_configuration();
+      port.check_configuration();
 
       // hold one direction beside a stream of the other
       // A lone access of the opposite direction goes first, so that a slave
       // that alternates takes one access of the stream ahead of the waiting one.
       progress("write waiting beside back-to-back reads");
-      write_expect(NINV, 32'h0000_0000, OKAY);
+      port.write_expect(NINV, 32'h0000_0000, OKAY);
       read_stream(4);
       progress("read waiting beside back-to-back writes");
-      read_model(NINV);
+      port.read_model(NINV);
       write_stream(4);
-      check_configuration();
+      port.check_configuration();
 
       // configuration writes in every phase of a job after the enable is cleared
       progress("configuration writes after the enable is cleared, in each phase of two jobs");
-      start_engine_for(P64, 4'd6);
+      port.start_engine_for(P64, 4'd6);
       for (int phase = 0; phase < 10; phase++) begin
         bit idle_seen;
         bit okay_seen;
         int tries;
-        send_computed_job(P64, random_below_modulus(P64), 0);
-        send_computed_job(P64, phase % 3 == 0 ? 384'h0 : (phase % 3 == 1 ? P64 + 1 : random_below_modulus(P64)), 0);
+        traffic.send_computed_job(0, P64, random_below_modulus(P64), 0);
+        traffic.send_computed_job(0, P64, phase % 3 == 0 ? 384'h0 : (phase % 3 == 1 ? P64 + 1 : random_below_modulus(P64)), 0);
         while (u_job_source.pending() > 0) begin
           wait_slots(4);
         end
         wait_slots(phase * 70);
-        set_control(1'b0, 4'd6);
+        port.set_control(1'b0, 4'd6);
         idle_seen = 1'b0;
         okay_seen = 1'b0;
         tries = 0;
@@ -1338,36 +827,97 @@ module modinv_tb;
             default: address = MODULUS0 + 12'(4 * random_below(12));
           endcase
           pattern = address == BATCHES ? 32'h0000_003e : random64();
-          axi_write(address, pattern, 4'hf, 0, 0, resp);
+          port.axi_write(address, pattern, 4'hf, 0, 0, resp);
           if (resp == OKAY) begin
-            model_write(address, pattern);
+            port.model_write(address, pattern);
             okay_seen = 1'b1;
           end else if (resp != SLVERR) begin
             fail($sformatf("configuration write response %0d", resp));
           end else if (okay_seen) begin
             fail("SLVERR for a configuration write after one was accepted with the enable clear");
           end
-          read_status(value);
+          port.read_status(value);
           if (okay_seen && !value[0]) begin
             fail($sformatf("configuration write accepted while STATUS 0x%08h", value));
           end
           idle_seen = value[0];
           tries = tries + 1;
         end
-        check_configuration();
-        configure(P64, 6'(batch_count(P64)), negated_inverse(P64));
-        set_control(1'b1, 4'd6);
-        wait_drained(6000);
+        port.check_configuration();
+        port.configure(P64, 6'(batch_count(P64)), negated_inverse(P64));
+        port.set_control(1'b1, 4'd6);
+        traffic.wait_drained(6000);
       end
 
       // a job run with BATCHES 0 has no defined result, but its packet must be whole
       progress("job with BATCHES 0");
-      set_control(1'b0, 4'd6);
-      wait_idle();
-      write_expect(BATCHES, 32'h0, OKAY);
-      send_job(P64, random_below_modulus(P64), 2'b00, '0, CHECK_FORMAT, 0, 0);
-      set_control(1'b1, 4'd6);
-      wait_drained(4000);
+      port.set_control(1'b0, 4'd6);
+      port.wait_idle();
+      port.write_expect(BATCHES, 32'h0, OKAY);
+      void'(traffic.send_job(0, P64, random_below_modulus(P64), 2'b00, '0, CHECK_FORMAT, 0, 0));
+      port.set_control(1'b1, 4'd6);
+      traffic.wait_drained(4000);
+      check_quiet();
+      check_test_mode();
+    endtask
+
+    // With test_mode high every clock gate is open, so JOBS_DONE and
+    // JOBS_FAILED count core cycles while the ungated registers keep working.
+    static task check_test_mode();
+      logic [31:0] first;
+      logic [31:0] second;
+      int resp;
+      int done;
+      int failed;
+      longint opened;
+      longint edges;
+      longint held;
+
+      progress("test mode with the instance idle");
+      port.set_control(1'b0, 4'd6);
+      port.wait_idle();
+      done = port.jobs_done;
+      failed = port.jobs_failed;
+      edges = test_mode_edges;
+      test_mode_request = 1'b1;
+      opened = cycle;
+      wait_slots(10);
+
+      // the registers outside the gates and the handshakes still work
+      port.read_model(CONTROL);
+      port.read_expect(STATUS, 32'h1, OKAY);
+      port.set_control(1'b0, 4'd9);
+      port.read_model(CONTROL);
+      port.write_expect(BATCHES, 32'h0000_0023, OKAY);
+      port.read_model(BATCHES);
+      port.write_expect(JOBS_DONE, 32'h0, SLVERR);
+      port.read_expect(12'h048, 32'h0, SLVERR);
+      port.axi_read(JOBS_DONE, first, resp);
+      wait_slots(20);
+      port.axi_read(JOBS_DONE, second, resp);
+      if (resp != OKAY || second - first < 20) begin
+        fail($sformatf("JOBS_DONE read 0x%08h, then 0x%08h 20 cycles later in test mode", first, second));
+      end
+      while (cycle < opened + 400) begin
+        @(negedge core_clk);
+      end
+      test_mode_request = 1'b0;
+      wait_slots(10);
+
+      // the counters took one step in each core cycle of test mode
+      held = test_mode_edges - edges;
+      port.read_expect(JOBS_DONE, 32'(done + held), OKAY);
+      port.read_expect(JOBS_FAILED, 32'(failed + held), OKAY);
+      progress($sformatf("JOBS_DONE and JOBS_FAILED advanced by the %0d core cycles of test mode", held));
+
+      // both resets bring back the reset values and normal operation
+      progress("both resets after test mode");
+      both_resets();
+      wait_core_reset_over();
+      port.check_reset_values();
+      port.start_engine_for(P64, 4'd6);
+      send_mixed_traffic(4);
+      traffic.wait_drained(20000);
       check_quiet();
     endtask
 
@@ -1384,15 +934,15 @@ module modinv_tb;
       for (int index = 0; index < count; index++) begin
         read_ids.push_back(u_axi.queue_read(MODULUS0 + 12'(4 * index), 0));
       end
-      axi_wait(write_id);
+      port.axi_wait(write_id);
       if (u_axi.response(write_id) != OKAY) begin
         fail($sformatf("write beside a stream of reads: response %0d", u_axi.response(write_id)));
       end
-      model_write(NINV, pattern);
+      port.model_write(NINV, pattern);
       foreach (read_ids[index]) begin
-        axi_wait(read_ids[index]);
+        port.axi_wait(read_ids[index]);
         address = MODULUS0 + 12'(4 * index);
-        if (u_axi.response(read_ids[index]) != OKAY || u_axi.read_data(read_ids[index]) !== model_value(address)) begin
+        if (u_axi.response(read_ids[index]) != OKAY || u_axi.read_data(read_ids[index]) !== port.model_value(address)) begin
           fail($sformatf("read of %s beside a write: 0x%08h response %0d", register_name(address),
             u_axi.read_data(read_ids[index]), u_axi.response(read_ids[index])));
         end
@@ -1414,7 +964,7 @@ module modinv_tb;
       int ahead;
       logic [31:0] patterns [$];
       logic [31:0] expected;
-      expected = model_value(NINV);
+      expected = port.model_value(NINV);
       wait_even_slot();
       read_id = u_axi.queue_read(NINV, 0);
       for (int index = 0; index < count; index++) begin
@@ -1422,13 +972,13 @@ module modinv_tb;
         write_ids.push_back(u_axi.queue_write(NINV, patterns[index], 4'hf, 0, 0));
       end
       foreach (write_ids[index]) begin
-        axi_wait(write_ids[index]);
+        port.axi_wait(write_ids[index]);
         if (u_axi.response(write_ids[index]) != OKAY) begin
           fail($sformatf("write beside a read: response %0d", u_axi.response(write_ids[index])));
         end
-        model_write(NINV, patterns[index]);
+        port.model_write(NINV, patterns[index]);
       end
-      axi_wait(read_id);
+      port.axi_wait(read_id);
       ahead = 0;
       foreach (write_ids[index]) begin
         ahead = ahead + int'(u_axi.accept_edge(write_ids[index]) < u_axi.accept_edge(read_id));
@@ -1449,9 +999,9 @@ module modinv_tb;
     // a job in flight, at minimum length, in mid-traffic
     static task send_mixed_traffic(int jobs);
       for (int index = 0; index < jobs; index++) begin
-        send_computed_job(P64, random_below(5) == 0 ? 384'h0 : random_below_modulus(P64), random_below(4));
-        send_random_passing(JOB_RING, random_below(3), random_below(2), 1'b0);
-        send_random_passing(RESULT_RING, random_below(3), random_below(2), 1'b0);
+        traffic.send_computed_job(0, P64, random_below(5) == 0 ? 384'h0 : random_below_modulus(P64), random_below(4));
+        traffic.send_random_passing(JOB_RING, random_below(3), random_below(2), 1'b0);
+        traffic.send_random_passing(RESULT_RING, random_below(3), random_below(2), 1'b0);
       end
     endtask
 
@@ -1470,7 +1020,7 @@ module modinv_tb;
       // resets in mid-traffic, with the ring buffers and the job queue partly full
       for (int round = 0; round < 4; round++) begin
         progress($sformatf("core reset in mid-traffic, round %0d", round));
-        start_engine_for(P64, 4'(7 + round));
+        port.start_engine_for(P64, 4'(7 + round));
         send_mixed_traffic(6 + round);
         u_result_sink.hold_percent = 40;
         u_job_sink.hold_percent = round == 1 ? 50 : 0;
@@ -1482,7 +1032,7 @@ module modinv_tb;
           wait_slots(60);
         end
         if (round == 3) begin
-          set_control(1'b0, 4'(7 + round));
+          port.set_control(1'b0, 4'(7 + round));
           send_mixed_traffic(5);
           wait_slots(200);
         end
@@ -1498,31 +1048,31 @@ module modinv_tb;
         while (core_in_reset) begin
           @(negedge core_clk);
         end
-        send_passing(JOB_RING, 2'b01, 4'd3, 0, 0, round == 0);
-        send_passing(RESULT_RING, 2'b10, 4'd1, 0, 0, round == 0);
-        wait_drained(400);
+        traffic.send_passing(JOB_RING, 2'b01, 4'd3, 0, 0, round == 0);
+        traffic.send_passing(RESULT_RING, 2'b10, 4'd1, 0, 0, round == 0);
+        traffic.wait_drained(400);
         if (u_job_source.slot_of(u_job_source.next_seq - 7) != core_reset_end + 9) begin
           fail($sformatf("first job flit entered in cycle R + %0d, not R + 9", u_job_source.slot_of(u_job_source.next_seq - 7) - core_reset_end));
         end
-        check_reset_values();
+        port.check_reset_values();
         u_job_sink.initial_delay = 0;
         u_result_sink.initial_delay = 0;
 
         // jobs and passing traffic through the buffers and queues that were reset
-        start_engine_for(P64, 4'(7 + round));
+        port.start_engine_for(P64, 4'(7 + round));
         send_mixed_traffic(3);
-        wait_drained(6000);
+        traffic.wait_drained(6000);
         check_quiet();
       end
 
       // measure one access without a reset
-      set_control(1'b0, 4'd0);
-      wait_idle();
-      write_expect(MODULUS0 + 12'h00c, 32'h3c3c_5a5a, OKAY);
+      port.set_control(1'b0, 4'd0);
+      port.wait_idle();
+      port.write_expect(MODULUS0 + 12'h00c, 32'h3c3c_5a5a, OKAY);
       wait_even_slot();
       start_slot = cycle + 1;
       access_id = u_axi.queue_write(NINV, 32'h0000_0001, 4'hf, 0, 0);
-      axi_wait(access_id);
+      port.axi_wait(access_id);
       span = int'(cycle - start_slot) + 4;
       progress($sformatf("a write takes about %0d core cycles; a core reset starts in each of them", span));
 
@@ -1530,8 +1080,8 @@ module modinv_tb;
       for (int operation = 0; operation < 2; operation++) begin
         for (int offset = 0; offset < span; offset++) begin
           pattern = {16'h5a00 + 16'(offset), 16'hc300 + 16'(operation)};
-          write_expect(MODULUS0 + 12'h00c, 32'h3c3c_5a5a, OKAY);
-          write_expect(NINV, 32'h0000_0000, OKAY);
+          port.write_expect(MODULUS0 + 12'h00c, 32'h3c3c_5a5a, OKAY);
+          port.write_expect(NINV, 32'h0000_0000, OKAY);
           wait_even_slot();
           if (operation == 0) begin
             access_id = u_axi.queue_write(NINV, pattern, 4'hf, 0, 0);
@@ -1553,8 +1103,8 @@ module modinv_tb;
           end else begin
             other_id = u_axi.queue_write(NINV, pattern, 4'hf, 0, 0);
           end
-          axi_wait(access_id);
-          axi_wait(other_id);
+          port.axi_wait(access_id);
+          port.axi_wait(other_id);
           accepted = u_axi.accept_edge(access_id);
 
           // an access taken before the reset may fail; one taken after completes normally
@@ -1563,7 +1113,7 @@ module modinv_tb;
               if (u_axi.response(access_id) != OKAY) begin
                 fail($sformatf("write accepted after the reset, offset %0d: response %0d", offset, u_axi.response(access_id)));
               end
-              model_write(NINV, pattern);
+              port.model_write(NINV, pattern);
             end else if (accepted > reset_first + 3) begin
               fail($sformatf("write accepted in cycle %0d of the core reset", accepted - reset_first));
             end
@@ -1585,20 +1135,20 @@ module modinv_tb;
             if (u_axi.response(other_id) != OKAY) begin
               fail($sformatf("write in the first fabric cycle after the reset, offset %0d: response %0d", offset, u_axi.response(other_id)));
             end
-            model_write(NINV, pattern);
+            port.model_write(NINV, pattern);
           end
-          read_model(NINV);
-          read_model(MODULUS0 + 12'h00c);
-          read_model(CONTROL);
+          port.read_model(NINV);
+          port.read_model(MODULUS0 + 12'h00c);
+          port.read_model(CONTROL);
         end
       end
 
       // normal operation afterwards
       progress("normal operation after the resets");
       wait_core_reset_over();
-      start_engine_for(P64, 4'd2);
+      port.start_engine_for(P64, 4'd2);
       send_mixed_traffic(6);
-      wait_drained(20000);
+      traffic.wait_drained(20000);
       check_quiet();
     endtask
 
@@ -1612,29 +1162,29 @@ module modinv_tb;
 
       // jobs keep running through a fabric reset, with a status poll cut off
       progress("fabric reset with jobs in flight");
-      start_engine_for(P64, 4'd3);
+      port.start_engine_for(P64, 4'd3);
       send_mixed_traffic(8);
       wait_slots(300);
       access_id = u_axi.queue_read(STATUS, 0);
       wait_slots(3);
       fabric_reset(4);
       other_id = u_axi.queue_read(CONTROL, 0);
-      axi_wait(access_id);
-      axi_wait(other_id);
+      port.axi_wait(access_id);
+      port.axi_wait(other_id);
       if (u_axi.response(other_id) != OKAY || u_axi.read_data(other_id) != 32'h0000_0031) begin
         fail($sformatf("CONTROL after a fabric reset: 0x%08h response %0d", u_axi.read_data(other_id), u_axi.response(other_id)));
       end
-      check_configuration();
-      wait_drained(20000);
+      port.check_configuration();
+      traffic.wait_drained(20000);
       check_quiet();
 
       // a fabric reset in each phase of a write and of a read
       progress("fabric reset in each phase of an access");
-      set_control(1'b0, 4'd3);
-      wait_idle();
+      port.set_control(1'b0, 4'd3);
+      port.wait_idle();
       for (int operation = 0; operation < 2; operation++) begin
         for (int offset = 0; offset < 24; offset++) begin
-          old_value = model_ninv;
+          old_value = port.ninv;
           new_value = {8'h77, 8'(offset), 8'(operation), 8'h11};
           u_axi.response_delay = 2;
           wait_even_slot();
@@ -1649,8 +1199,8 @@ module modinv_tb;
 
           // in the first fabric cycle after the reset
           other_id = u_axi.queue_read(NINV, 0);
-          axi_wait(access_id);
-          axi_wait(other_id);
+          port.axi_wait(access_id);
+          port.axi_wait(other_id);
           value = u_axi.read_data(other_id);
           if (u_axi.response(other_id) != OKAY) begin
             fail($sformatf("read in the first fabric cycle after the reset, offset %0d: response %0d", offset, u_axi.response(other_id)));
@@ -1661,7 +1211,7 @@ module modinv_tb;
             end else if (value != old_value && value != new_value) begin
               fail($sformatf("NINV 0x%08h after a write cut by a fabric reset, offset %0d", value, offset));
             end
-            model_write(NINV, value);
+            port.model_write(NINV, value);
           end else begin
             if (value != old_value) begin
               fail($sformatf("NINV 0x%08h after a read cut by a fabric reset", value));
@@ -1670,27 +1220,27 @@ module modinv_tb;
               fail($sformatf("read completed before the fabric reset returned 0x%08h", u_axi.read_data(access_id)));
             end
           end
-          write_expect(NINV, random64(), OKAY);
+          port.write_expect(NINV, random64(), OKAY);
         end
       end
-      check_configuration();
+      port.check_configuration();
 
       // a write in the first fabric cycle after a reset
       fabric_reset(4);
       access_id = u_axi.queue_write(MODULUS0, 32'h600d_f00d, 4'hf, 0, 0);
-      axi_wait(access_id);
+      port.axi_wait(access_id);
       if (u_axi.response(access_id) != OKAY) begin
         fail("write in the first fabric cycle after a fabric reset failed");
       end
-      model_write(MODULUS0, 32'h600d_f00d);
-      check_configuration();
+      port.model_write(MODULUS0, 32'h600d_f00d);
+      port.check_configuration();
 
       // the engine still runs with its configuration
-      start_engine_for(P64, 4'd3);
+      port.start_engine_for(P64, 4'd3);
       send_mixed_traffic(4);
       wait_slots(150);
       fabric_reset(4);
-      wait_drained(20000);
+      traffic.wait_drained(20000);
       check_quiet();
     endtask
 
@@ -1700,7 +1250,7 @@ module modinv_tb;
 
       for (int round = 0; round < 2; round++) begin
         progress($sformatf("both resets from random traffic, round %0d", round));
-        start_engine_for(P64, 4'(11 + round));
+        port.start_engine_for(P64, 4'(11 + round));
         send_mixed_traffic(6);
         u_result_sink.hold_percent = 30;
         u_job_sink.hold_percent = 30;
@@ -1721,19 +1271,19 @@ module modinv_tb;
         u_result_sink.blocked = 1'b0;
         u_result_sink.hold_percent = 0;
         u_job_sink.hold_percent = 0;
-        axi_wait(access_id);
-        axi_wait(other_id);
+        port.axi_wait(access_id);
+        port.axi_wait(other_id);
         if (u_axi.response(other_id) != OKAY || u_axi.read_data(other_id) != 0) begin
           fail($sformatf("CONTROL after both resets: 0x%08h response %0d", u_axi.read_data(other_id), u_axi.response(other_id)));
         end
-        check_reset_values();
+        port.check_reset_values();
       end
 
       // normal operation afterwards
       progress("normal operation after both resets");
-      start_engine_for(P64, 4'd13);
+      port.start_engine_for(P64, 4'd13);
       send_mixed_traffic(8);
-      wait_drained(20000);
+      traffic.wait_drained(20000);
       check_quiet();
     endtask
 
@@ -1742,61 +1292,61 @@ module modinv_tb;
       int results;
       int polls;
 
-      start_engine_for(P64, 4'd9);
+      port.start_engine_for(P64, 4'd9);
       progress("enable cleared with both slots busy");
       for (int index = 0; index < 5; index++) begin
-        send_computed_job(P64, random_below_modulus(P64), 0);
+        traffic.send_computed_job(0, P64, random_below_modulus(P64), 0);
       end
       value = 0;
       polls = 0;
       while (!(value[1] && value[2])) begin
-        read_status(value);
+        port.read_status(value);
         polls = polls + 1;
         if (polls > 200) begin
           fatal("both slots never busy together");
         end
       end
-      results = results_seen;
-      set_control(1'b0, 4'd9);
+      results = traffic.results_seen;
+      port.set_control(1'b0, 4'd9);
 
       // the slots finish before STATUS.idle rises
       polls = 0;
-      read_status(value);
+      port.read_status(value);
       if (value[0]) begin
         fail("STATUS.idle set right after the enable was cleared with both slots busy");
       end
       while (!value[0]) begin
         wait_slots(8);
-        read_status(value);
+        port.read_status(value);
         polls = polls + 1;
         if (polls > 2000) begin
           fatal("STATUS.idle never rose");
         end
       end
       wait_slots(100);
-      if (results_seen - results != 2) begin
-        fail($sformatf("%0d results after the enable was cleared with two slots busy", results_seen - results));
+      if (traffic.results_seen - results != 2) begin
+        fail($sformatf("%0d results after the enable was cleared with two slots busy", traffic.results_seen - results));
       end
 
       // queued jobs wait for the enable
       progress("queued jobs wait for the enable");
       wait_slots(3000);
-      read_status(value);
-      if (value != 32'h0000_0301 || results_seen - results != 2) begin
-        fail($sformatf("STATUS 0x%08h and %0d results with three jobs queued and the enable clear", value, results_seen - results));
+      port.read_status(value);
+      if (value != 32'h0000_0301 || traffic.results_seen - results != 2) begin
+        fail($sformatf("STATUS 0x%08h and %0d results with three jobs queued and the enable clear", value, traffic.results_seen - results));
       end
-      set_control(1'b1, 4'd9);
-      wait_drained(10000);
+      port.set_control(1'b1, 4'd9);
+      traffic.wait_drained(10000);
       check_quiet();
 
       // a lone job, then the enable cleared and set around it
       progress("enable toggled around a lone job");
-      send_computed_job(P64, random_below_modulus(P64), 0);
+      traffic.send_computed_job(0, P64, random_below_modulus(P64), 0);
       wait_slots(20);
-      set_control(1'b0, 4'd9);
-      wait_idle();
-      wait_drained(4000);
-      set_control(1'b1, 4'd9);
+      port.set_control(1'b0, 4'd9);
+      port.wait_idle();
+      traffic.wait_drained(4000);
+      port.set_control(1'b1, 4'd9);
       check_quiet();
     endtask
 
@@ -1820,16 +1370,16 @@ module modinv_tb;
         operands.push_back(random_below_modulus(modulus));
         operands.push_back(modulus - 1);
         progress($sformatf("lone jobs with a %0d-bit modulus, BATCHES %0d", bit_length(modulus), batch_count(modulus)));
-        start_engine_for(modulus, 4'(config_index + 1));
+        port.start_engine_for(modulus, 4'(config_index + 1));
         foreach (operands[index]) begin
-          job_latencies.delete();
-          send_computed_job(modulus, operands[index], 0);
-          wait_drained(20000);
+          traffic.job_latencies.delete();
+          traffic.send_computed_job(0, modulus, operands[index], 0);
+          traffic.wait_drained(20000);
           wait_slots(20);
           if (expected_latency < 0) begin
-            expected_latency = job_latencies[0];
-          end else if (job_latencies[0] != expected_latency) begin
-            fail($sformatf("job with x %h took %0d cycles, others %0d", operands[index], job_latencies[0], expected_latency));
+            expected_latency = traffic.job_latencies[0];
+          end else if (traffic.job_latencies[0] != expected_latency) begin
+            fail($sformatf("job with x %h took %0d cycles, others %0d", operands[index], traffic.job_latencies[0], expected_latency));
           end
           jobs = jobs + 1;
         end
@@ -1846,27 +1396,27 @@ module modinv_tb;
       longint span;
       int interval;
 
-      load_vectors("tests/cases/random_p384.hex");
-      jobs = vector_count < 22 ? vector_count : 22;
+      vectors.load("tests/cases/random_p384.hex");
+      jobs = vectors.count < 22 ? vectors.count : 22;
       if (jobs < 10) begin
         fatal("too few P-384 vectors for the workload");
       end
       u_job_source.scramble_idle = 1'b0;
       u_result_source.scramble_idle = 1'b0;
-      start_engine(vector_modulus(0), vector_batches(0), vector_ninv(0), 4'd1);
+      port.start_engine(vectors.modulus(0), vectors.batches(0), vectors.ninv(0), 4'd1);
       progress($sformatf("%0d P-384 jobs back to back", jobs));
-      header_slots.delete();
+      traffic.header_slots.delete();
       for (int index = 0; index < jobs; index++) begin
         send_vector(index, 0);
       end
-      wait_drained(jobs * 4000);
+      traffic.wait_drained(jobs * 4000);
 
       // steady state over an even number of intervals
       first = 4;
       if ((jobs - 1 - first) % 2 == 1) begin
         first = first + 1;
       end
-      span = header_slots[jobs - 1] - header_slots[first];
+      span = traffic.header_slots[jobs - 1] - traffic.header_slots[first];
       interval = int'((span + (jobs - 1 - first) - 1) / (jobs - 1 - first));
       progress($sformatf("result headers %0d to %0d took %0d cycles", first, jobs - 1, span));
       $display("FIGURE cycles_per_inversion %0d", interval);
@@ -1882,10 +1432,14 @@ module modinv_tb;
   // Run
 
   initial begin
-    model_reset();
+    harness = new();
+    port = new(harness);
+    traffic = new(harness);
+    traffic.ports.push_back(port);
+    vectors = new(harness);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed_value));
-    random_state = random_state ^ (longint'(seed_value) * 64'h9e37_79b9_7f4a_7c15);
+    random_seed(seed_value);
     u_job_source.name = "job_in";
     u_job_source.seed(seed_value + 1);
     u_result_source.name = "res_in";
@@ -1920,11 +1474,11 @@ module modinv_tb;
       default: fatal($sformatf("unknown test '%s'", test_name));
     endcase
 
-    if (!drained()) begin
+    if (!traffic.drained()) begin
       fail("traffic left over at the end");
     end
     if (!stopped) begin
-      $display("%0d cycles, %0d results, %0d passing flits, %0d AXI accesses, %0d errors", cycle, results_seen, passing_seen,
+      $display("%0d cycles, %0d results, %0d passing flits, %0d AXI accesses, %0d errors", cycle, traffic.results_seen, traffic.passing_seen,
         u_axi.accesses, total_errors());
       if (total_errors() == 0) begin
         $display("BENCH PASS");
