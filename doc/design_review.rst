@@ -11,6 +11,9 @@ Rows R1 to R10 come from the first review and rows S1 to S3 from a second
 review of the plan.
 Rows A1 to A4 come from the review of the engine's changed schedule, which
 read only the requirements and the changed specification.
+Rows B1 to B8 come from the review of the changed outline, power grid,
+hold margin and matrix entry r, which also read only the requirements and
+the changed specification.
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +219,76 @@ read only the requirements and the changed specification.
        clears both at the first step of every pass.
      - ``directed`` and ``random_moduli`` (moduli whose NINV uses all 32
        bits), the engine's unit bench at limb widths 24, 32, 40 and 48
+   * - B1
+     - The plan said that lane B's lowest Booth digit is constant.
+       Bit 0 of r is 1, so that digit is 1 - 2 r[1]: r = 3, reached in two
+       divsteps, gives -1, and about a third of P-384 batches have r[1] set.
+       A hard-wired digit would give a wrong g' or e'.
+     - high
+     - Only the one and two bits of the digit are constants. Its sign bit
+       stays a register that follows r[1], as the RTL already had it. The
+       specification now says so (Matrix entries).
+     - ``directed``, ``random_p384`` and ``random_moduli``; the lane's
+       assertion that the lowest digit of an odd entry selects one; sign-off
+       equiv and rtl
+   * - B2
+     - Drop along the M9 straps is counted nowhere. Sign-off feeds each net
+       over its whole M9 pins, so a strap 92 squares long is taken as ideal,
+       and the pair reads back the same shapes.
+     - high
+     - None in the macro. The macro's 2.5% is counted from its M9 pins, and
+       the integration notes (Power) leave the drop along the straps to the
+       top's 0.5%, with its feed points.
+     - sign-off ir with the M9 pins as sources; no run measures drop along
+       the straps
+   * - B3
+     - The straps at the ends of the row could be dropped: pdngen leaves out
+       a strap whose centre lies outside the core, which took away the last
+       VDD strap on the first core of the new outline.
+     - medium
+     - The core ends on the first site past the last VDD strap, and the
+       floorplan check counts 21 full-height straps of each net at 5.6 um.
+     - ``make check-floorplan`` and its planted strap fault
+   * - B4
+     - The plan did not say how the top reaches pins that are M9 alone. Over
+       the macro M8 holds the via pads of every rail under each strap.
+     - medium
+     - The LEF abstract obstructs M8 and M9 outside the pins, and the
+       integration notes (Power) tell the top to join the M9 straps from
+       above or with M9 straps over them, as the pair does.
+     - the pair's grid and LVS at sign-off
+   * - B5
+     - The target margin of the hold ECO after routing was not given. An ECO
+       to 0 ps would leave the pair about 6 ps short inside an instance.
+     - medium
+     - The ECO repairs hold at SS and FF with extracted parasitics to the
+       flow's margin (specification, Hold margin).
+     - sign-off slack of the macro and ``make pair-timing`` at FF
+   * - B6
+     - The power grid section still described M8 straps and their
+       restoration.
+     - low
+     - The section now says that M8 carries only the landing pads of the via
+       stacks.
+     - none needed
+   * - B7
+     - In the NINV step both products of lane B must be zero. With the
+       lowest digit's one bit constant, a mask on the Booth selects would let
+       the digit through.
+     - low
+     - None needed. The lanes zero the operands in that step, and the
+       registered digit held the same constant before, so every product is
+       unchanged.
+     - sign-off equiv; ``directed`` and ``random_moduli``
+   * - B8
+     - The height to width of 1.2490 has no stated tolerance, and the queue
+       and memory columns at 10.8% and 21.6% of the width fall off the
+       0.432 um grid.
+     - low
+     - The floorplan check accepts 1.25 within one row or one site, and the
+       memory script rounds each column to the 0.432 um grid (specification,
+       Floorplan).
+     - ``make check-floorplan``
 
 The first review also corrected the batch unit's throughput bound from 1,120 to
 1,190 cycles per inversion (35 batches of 34 cycles).

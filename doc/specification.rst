@@ -85,6 +85,10 @@ It starts at 1 and changes only to r + v or r - v, while v starts at 0
 and changes only to 2v or 2r, so v stays even.
 Bit 0 of r is therefore a constant 1 and is not held in a register.
 An assertion in the batch unit checks that v is even in every divstep.
+For the same reason the lowest radix-4 Booth digit of r is 1 - 2 r[1],
+which is +1 or -1.
+Lane B holds only its sign bit in a register, and its one and two bits
+are constants, with an assertion that every loaded r gives them.
 
 The model holds the entries in the same way, so its per-batch trace
 compares directly with the RTL.

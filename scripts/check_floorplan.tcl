@@ -148,6 +148,35 @@ if {abs($height - 1.25 * $width) <= $row_height || abs($width - $height / 1.25) 
   fail [format "outline %.3f x %.3f um, height to width %.4f, not 1.25 within a row or a site" [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] $ratio]
 }
 
+# supply straps
+# Each net has a full-height M9 strap every 5.6 um across the whole width,
+# so the straps of abutted instances keep one pitch.
+set pitch [ord::microns_to_dbu 5.6]
+set expected [expr {[$die dx] / $pitch}]
+foreach net_name {VDD VSS} {
+  set centres {}
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9" && [$box getDY] >= [$die dy]} {
+          lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
+  set centres [lsort -integer -unique $centres]
+  set steps {}
+  for {set index 1} {$index < [llength $centres]} {incr index} {
+    lappend steps [expr {[lindex $centres $index] - [lindex $centres [expr {$index - 1}]]}]
+  }
+  if {[llength $centres] != $expected || [llength [lsort -unique $steps]] > 1 || ([llength $steps] && [lindex $steps 0] != $pitch)} {
+    fail "$net_name has [llength $centres] full-height M9 straps, not $expected at 5.6 um"
+  } else {
+    pass "$net_name has $expected M9 straps at 5.6 um, from [ord::dbu_to_microns [lindex $centres 0]] um"
+  }
+}
+
 # pins
 # Ring pins sit on M6 of their edge and the rest on M5 of the south edge.
 proc pin_place {bterm} {

@@ -47,6 +47,20 @@ if {$fault eq "outline"} {
   $block setDieArea $outline
 }
 
+# take away the east VDD strap
+if {$fault eq "strap"} {
+  set last NULL
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9"
+          && ($last eq "NULL" || [$box xMin] > [$last xMin])} {
+        set last $box
+      }
+    }
+  }
+  odb::dbSBox_destroy $last
+}
+
 # break a scan chain
 if {$fault eq "chain"} {
   foreach inst [$block getInsts] {
