@@ -231,15 +231,16 @@ reset-sim-fault:
 	done
 
 # hand-off views
-# Each corner's Liberty is written in an openroad session of its own.
-VIEWS_DB ?= $(RESULTS)/6_final.odb
+# Each corner's late and early Liberty are written in an openroad session
+# of its own.
+VIEWS_DB ?= $(FINAL_RESULTS)/6_final.odb
 VIEWS_DIR ?= build/views
 VIEWS_ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/build/views \
 	NUM_CORES=2
 
-.PHONY: views check-liberty check-liberty-fault
+.PHONY: views check-liberty check-liberty-fault handoff
 
 views:
 	@for step in layout ss tt ff; do \
@@ -250,13 +251,26 @@ views:
 check-liberty:
 	$${PYTHON_EXE:-python3} scripts/check_liberty.py $(VIEWS_DIR) --work build/views/check
 
-# Move one clock-to-output arc of the slow view by 50 ps; the check must fail.
+# Move one clock-to-output arc of the slow late model 50 ps later, and the
+# same arc of the slow early model 20 ps later; the check must fail on each.
 check-liberty-fault:
-	$${PYTHON_EXE:-python3} tests/faults/liberty.py $(VIEWS_DIR) build/views/fault
-	@if $${PYTHON_EXE:-python3} scripts/check_liberty.py build/views/fault --corners ss --work build/views/fault/check > build/views/fault/check.log; then \
-	  echo "fault liberty: not caught"; exit 1; \
-	fi
-	@echo "fault liberty: caught, $$(grep -m1 FAIL build/views/fault/check.log)"
+	@for fault in "late --shift 50" "early --early --shift 20"; do \
+	  set -- $$fault; name=$$1; shift; \
+	  $${PYTHON_EXE:-python3} tests/faults/liberty.py $(VIEWS_DIR) build/views/fault/$$name "$$@" || exit 1; \
+	  if $${PYTHON_EXE:-python3} scripts/check_liberty.py build/views/fault/$$name --corners ss \
+	    --work build/views/fault/$$name/check > build/views/fault/$$name/check.log; then \
+	    echo "fault liberty $$name: not caught"; exit 1; \
+	  fi; \
+	  echo "fault liberty $$name: caught, $$(grep -m1 FAIL build/views/fault/$$name/check.log)"; \
+	done
+
+# hand-off folder
+# RUN names the sign-off run that judged the database, for example
+# signoff-0b7adaa after the short commit hash.
+HANDOFF_DIR ?= build/handoff
+handoff:
+	@test -n "$(RUN)" || { echo "FAIL: set RUN to the sign-off run's name"; exit 1; }
+	$${PYTHON_EXE:-python3} scripts/handoff.py --run $(RUN) --results $(FINAL_RESULTS) --views $(VIEWS_DIR) --out $(HANDOFF_DIR)
 
 # flat timing of the pair
 # Each instance's clocks are moved 40 ps against the other's, at SS and FF.

@@ -243,32 +243,48 @@ View          Contents
 LEF           outline, pins and obstructions, with the keep-out free of
               obstruction on M1 to M4
 Liberty       SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
-              each written in a session with only that corner loaded, from
-              the functional SDC without a driving cell
+              each as a late model (modinv_ss.lib) and an early model
+              (modinv_ss_early.lib), written in a session with only that
+              corner loaded, from the functional SDC with the test pins
+              free and without a driving cell
 GDS           the routed macro
 Netlist       the final netlist with its scan chains
 SPEF          parasitics of the routed macro, from one set of RC rules
 SDC           the macro's functional constraints as the views read them
 ============  ==============================================================
 
-The Liberty models carry the SDC's 5% derates in their setup and hold
-checks, because write_timing_model leaves the derates out and a level above
+You must read both models of a corner, the late one for late paths and
+the early one for early paths::
+
+    read_liberty -max modinv_ss.lib
+    read_liberty -min modinv_ss_early.lib
+
+The two differ only in their delays to outputs.
+write_timing_model builds each delay table from the latest arrival, and
+early paths inside the macro are faster than the early derate alone gives,
+because the kit's pin capacitances and slews are lower for them.
+The early model moves each table by the difference of the earliest and
+latest arrival without derates, 1.6 to 26.2 ps at SS.
+One file cannot carry both tables, because OpenSTA times a second arc
+between the same pins with the first arc's tables.
+
+Both models carry the SDC's 5% derates in their setup and hold checks,
+because write_timing_model leaves the derates out and a level above
 derates only delays.
-The Liberty check compares every setup, hold and clock-to-output arc with
-flat timing of the same netlist and SPEF, and holds each to 10 ps or 3%.
-In run signoff-4e72a17 all 1,266 arcs passed at each corner, and no arc
-differed by more than 1.3 ps.
+The views are written with scan_en and test_mode free, so they carry
+setup and hold at scan_in, scan_en and test_mode, the clock to scan_out
+and the path from test_mode to scan_out.
+The Liberty check compares every arc, late and early, with flat timing of
+the same netlist, SPEF and SDC, and holds each to 10 ps or 3%.
+In the views written from the database of run signoff-4e72a17, all 1,720
+arcs passed at each corner, and no arc differed by more than 1.3 ps.
 
-The Liberty models of run signoff-4e72a17 have these known limits:
+The Liberty models have these known limits:
 
-- Each arc has one clock-to-output table, so the early clock-to-output is
-  later than flat timing gives, and hold at the macro's outputs reads that
-  much too well.
-  The difference reached 17.6 ps at SS, 11.9 ps at TT and 8.9 ps at FF.
+- Sign-off of the pair reads one Liberty file for each corner and names
+  the late model, so hold at the macro's outputs reads too well there, by
+  up to 17.6 ps at SS, 11.9 ps at TT and 8.9 ps at FF.
   Flat timing of the pair shows the real figure.
-- The views were written in functional mode with test_mode held low.
-  scan_in has setup and hold arcs, but scan_en, test_mode and scan_out
-  have none.
 - Outputs that a tie cell drives (axi_bresp[0] and axi_rresp[0]) have a
   function of 0 in place of an arc.
 - The arcs include the macro's own clock tree, so port budgets at the

@@ -3,4 +3,8 @@
 # Leave the input drivers to the level above.
 set ::modinv_skip_driving_cell 1
 
+# Leave scan_en and test_mode switching, so that the views carry the scan
+# arcs beside the functional ones.
+set ::modinv_test_pins_free 1
+
 source [file join [file dirname [file normalize [info script]]] .. constraints modinv_func.sdc]

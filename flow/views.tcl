@@ -132,8 +132,172 @@ proc input_slacks {} {
   return $slacks
 }
 
+# Earliest and latest arrival in ps at each output from each launching
+# clock edge, counted from that edge at the clock port. The key is
+# {port clock_port launch_edge output_edge}, the value {early late}. Paths
+# that start at an input are left out.
+proc output_arrivals {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach port [all_outputs] {
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach edge {rise fall} {
+      foreach delay {min max} {
+        set paths [$vertex path_iterator $edge $delay]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark] ||
+              [[[$path start_path] pin] is_top_level_port]} {
+            continue
+          }
+          set launch [expr {$mark eq "^" ? "rise" : "fall"}]
+          set time [expr {([$path arrival] - [[sta::find_clock $clock] time $launch]) * 1e12}]
+          set source [get_full_name [get_property [get_clocks $clock] sources]]
+          set key [list [get_full_name $port] $source $launch $edge]
+          set index [expr {$delay eq "min" ? 0 : 1}]
+          set pair [expr {[dict exists $found $key] ? [dict get $found $key] : {{} {}}}]
+          set known [lindex $pair $index]
+          if {$known ne ""} {
+            set time [tcl::mathfunc::$delay $time $known]
+          }
+          dict set found $key [lreplace $pair $index $index $time]
+        }
+        $paths finish
+      }
+    }
+  }
+  return $found
+}
+
+# Shortest and longest delay in ps from an input to an output for each
+# {output input} pair, keyed as in output_arrivals with - as launch edge.
+proc through_delays {pairs} {
+  set found {}
+  foreach pair $pairs {
+    lassign $pair output input
+    foreach edge {rise fall} {
+      set delays {}
+      foreach delay {min max} {
+        set ends [find_timing_paths -from [get_ports $input] -${edge}_to [get_ports $output] \
+                    -path_delay $delay -group_path_count 1]
+        if {[llength $ends] == 0} {
+          error "flat timing has no $edge path from $input to $output"
+        }
+        set end [lindex $ends 0]
+        lappend delays [expr {([$end data_arrival_time] - [[[$end path] start_path] arrival]) * 1e12}]
+      }
+      dict set found [list $output $input - $edge] $delays
+    }
+  }
+  return $found
+}
+
+# Every {output input} pair with a combinational arc in a model
+proc combinational_arcs {lib_file} {
+  set file [open $lib_file]
+  set lines [split [read $file] "\n"]
+  close $file
+  set pin ""
+  set related ""
+  set pairs {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> name]} {
+      set related $name
+    } elseif {[regexp {timing_type\s*:\s*combinational} $line]} {
+      lappend pairs [list $pin $related]
+    }
+  }
+  return $pairs
+}
+
+# Copy a model under another library name, with the delay tables of every
+# arc to an output moved by the shift of its output edge. The shifts are
+# keyed as in output_arrivals.
+proc write_early_model {source target library shifts} {
+  set file [open $source]
+  set lines [split [read $file] "\n"]
+  close $file
+  set output {}
+  set pin ""
+  set direction ""
+  set group {}
+  set depth 0
+  set moved 0
+  foreach line $lines {
+    if {[regexp {^library\s*\(} $line]} {
+      set line "library ($library) \{"
+    } elseif {[regexp {^(\s*comment\s*:)} $line -> head]} {
+      set line "$head \"early delays, for read_liberty -min\";"
+    } elseif {$depth == 0 && [regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+      set direction ""
+    } elseif {$depth == 0 && [regexp {^\s*direction\s*:\s*(\w+)} $line -> name]} {
+      set direction $name
+    }
+    if {$depth == 0 && $direction eq "output" && [regexp {^\s*timing\(\)\s*\{} $line]} {
+      set depth 1
+      set group [list $line]
+      continue
+    }
+    if {$depth == 0} {
+      lappend output $line
+      continue
+    }
+
+    # Collect the timing group
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth > 0} {
+      continue
+    }
+    set text [join $group "\n"]
+    if {![regexp {related_pin\s*:\s*"([^"]+)"} $text -> related] ||
+        ![regexp {timing_type\s*:\s*(rising_edge|falling_edge|combinational)} $text -> type]} {
+      error "$pin has an arc of a type that the views give no early table"
+    }
+    set launch [dict get {rising_edge rise falling_edge fall combinational -} $type]
+
+    # Move its delay tables
+    set edge ""
+    foreach member $group {
+      if {[regexp {^\s*cell_(rise|fall)\(} $member -> name]} {
+        set edge $name
+      } elseif {[regexp {^\s*\w+\([^)]*\)\s*\{} $member]} {
+        set edge ""
+      } elseif {$edge ne "" && [regexp {values\(} $member]} {
+        set key [list $pin $related $launch $edge]
+        if {![dict exists $shifts $key]} {
+          error "flat timing has no $edge path from $related to $pin"
+        }
+        set numbers {}
+        foreach number [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} [lindex [split $member "\""] 1]] {
+          lappend numbers [format %.5f [expr {$number + [dict get $shifts $key]}]]
+        }
+        regsub {"[^"]*"} $member "\"[join $numbers {,}]\"" member
+        incr moved
+      }
+      lappend output $member
+    }
+  }
+  set file [open $target w]
+  puts -nonewline $file [join $output "\n"]
+  close $file
+  return $moved
+}
+
+# Take the database's checksum
+# The layout step records it and the corners compare it, so that all views
+# and the hand-off name one database.
+set source_file [file join $views source.sha256]
+set checksum "[lindex [exec sha256sum $::env(VIEWS_DB)] 0]  [file normalize $::env(VIEWS_DB)]"
+
 # layout views
 if {$step eq "layout"} {
+  set file [open $source_file w]
+  puts $file $checksum
+  close $file
   read_db $::env(VIEWS_DB)
   set block [ord::get_db_block]
 
@@ -249,8 +413,15 @@ if {![dict exists $corner_libs $step]} {
   puts "Error: unknown step $step"
   exit 1
 }
-if {![file exists $spef_file]} {
-  puts "Error: $spef_file is missing, so run the layout step first"
+if {![file exists $spef_file] || ![file exists $source_file]} {
+  puts "Error: $spef_file or $source_file is missing, so run the layout step first"
+  exit 1
+}
+set file [open $source_file]
+set recorded [string trim [read $file]]
+close $file
+if {[lindex $recorded 0] ne [lindex $checksum 0]} {
+  puts "Error: the layout step read [lindex $recorded 1], which differs from $::env(VIEWS_DB)"
   exit 1
 }
 
@@ -279,6 +450,11 @@ read_spef $spef_file
 file mkdir [file join $views nominal]
 set nominal_file [file join $views nominal modinv_$step.lib]
 write_timing_model -library_name modinv_$step -cell_name modinv $nominal_file
+
+# Group the paths to outputs
+# A path from an input to an output would otherwise share a group with that
+# input's checks and hide them from the measurements below.
+group_path -name outputs -to [all_outputs]
 
 # Fold the derates into the checks
 # write_timing_model drops the SDC's derates. The level above derates the
@@ -312,7 +488,8 @@ puts "Wrote $lib_file with $arcs constraint tables"
 # Give tied outputs their value
 # write_timing_model gives an output that a tie cell drives no arc, so the
 # level above would see an unconstrained endpoint. A function of 0 or 1
-# makes it a constant there.
+# makes it a constant there. The same pass labels the file as the late
+# model.
 set constants {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
@@ -333,6 +510,7 @@ close $file
 set output {}
 set tied 0
 foreach line $lines {
+  regsub {^(\s*comment\s*:).*} $line "\\1 \"late delays, for read_liberty -max\";" line
   lappend output $line
   if {[regexp {^(\s*)pin\("([^"]+)"\)} $line -> indent name] && [dict exists $constants $name]} {
     lappend output "$indent  function : \"[dict get $constants $name]\";"
@@ -347,3 +525,37 @@ set file [open $lib_file w]
 puts -nonewline $file [join $output "\n"]
 close $file
 puts "Tied outputs: [lsort [dict keys $constants]]"
+
+# Write the early model
+# write_timing_model builds each delay table from the latest arrival, while
+# the early paths of flat timing are faster than the derates alone make
+# them, because the kit's pin capacitances and slews are lower for them.
+# The early model moves each table to an output by the difference of the
+# earliest and latest delay, both without derates, and keeps the checks. A
+# parallel arc in the same cell cannot carry these tables, because OpenSTA
+# times both arcs with the first one's. The level above must read both
+# files of each corner:
+#   read_liberty -max modinv_CORNER.lib
+#   read_liberty -min modinv_CORNER_early.lib
+set delays [through_delays [combinational_arcs $lib_file]]
+
+# Clocked delays are measured without input delays, so that no path from an
+# input reaches an output with a clock.
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock [all_inputs -no_clocks]
+}
+set delays [dict merge $delays [output_arrivals]]
+set shifts {}
+dict for {key pair} $delays {
+  lassign $pair early late
+  if {$early eq "" || $late eq ""} {
+    puts "Error: [join $key] has only one of its earliest and latest delays"
+    exit 1
+  }
+  dict set shifts $key [expr {$early - $late}]
+}
+set early_file [file join $views modinv_${step}_early.lib]
+set tables [write_early_model $lib_file $early_file modinv_${step}_early $shifts]
+set moved [dict values $shifts]
+puts [format "Wrote %s with %d delay tables moved by %.1f to %.1f ps" $early_file $tables \
+  [tcl::mathfunc::min {*}$moved] [tcl::mathfunc::max {*}$moved]]

@@ -13,11 +13,14 @@ FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 TOLERANCE_PS = 10.0
 TOLERANCE_SHARE = 0.03
 
-# Liberty holds one delay table for each arc. It serves the late paths,
-# and the early paths of flat timing are faster than its early derate
-# gives, because the kit's pin capacitances are lower for them. Those
-# errors are printed but do not fail the check.
-EARLY = {"output_min", "through_min"}
+# verdict side of each arc kind
+SIDES = {"setup": "checks", "hold": "checks", "output_max": "late", "through_max": "late",
+         "output_min": "early", "through_min": "early"}
+
+# The views are written with the test pins free, so these arc groups must
+# be present in both sessions.
+SCAN_ARCS = [("setup", "scan_in[*]"), ("hold", "scan_in[*]"), ("setup", "scan_en"), ("hold", "scan_en"),
+             ("setup", "test_mode"), ("hold", "test_mode"), ("output_max", "scan_out[*]"), ("output_min", "scan_out[*]")]
 
 # Both sessions measure alike. A check's value is its setup or hold time
 # seen at the port, with the clock at the clock port. An output's value is
@@ -46,6 +49,10 @@ if {[llength [all_clocks]] == 0} {
   error "the SDC creates no clock"
 }
 
+# A path from an input to an output would otherwise share a group with that
+# input's checks and hide them.
+group_path -name outputs -to [all_outputs]
+
 # checks from inputs
 foreach port [all_inputs -no_clocks] {
   foreach edge {rise fall} {
@@ -69,7 +76,26 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 
+# paths through from inputs to outputs
+foreach port [all_outputs] {
+  foreach edge {rise fall} {
+    foreach delay {max min} {
+      foreach end [find_timing_paths -from [all_inputs -no_clocks] -${edge}_to $port -path_delay $delay \
+                     -group_path_count 1000 -endpoint_path_count 1000] {
+        set start [[$end path] start_path]
+        set value [expr {[$end data_arrival_time] - [$start arrival]}]
+        puts "ARC through_$delay [get_full_name [$start pin]]>[get_full_name $port] - $edge [ps $value]"
+      }
+    }
+  }
+}
+
 # delays to outputs
+# Input delays are removed first, so that no path from an input reaches an
+# output with a clock and hides the clocked paths.
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock [all_inputs -no_clocks]
+}
 foreach port [all_outputs] {
   foreach edge {rise fall} {
     foreach delay {max min} {
@@ -81,20 +107,6 @@ foreach port [all_outputs] {
           set value [expr {$arrival - [launch_time $arrival $clock]}]
           puts "ARC output_$delay [get_full_name $port] $clock $edge [ps $value]"
         }
-      }
-    }
-  }
-}
-
-# paths through from inputs to outputs
-foreach port [all_outputs] {
-  foreach edge {rise fall} {
-    foreach delay {max min} {
-      foreach end [find_timing_paths -from [all_inputs -no_clocks] -${edge}_to $port -path_delay $delay \
-                     -group_path_count 1000 -endpoint_path_count 1000] {
-        set start [[$end path] start_path]
-        set value [expr {[$end data_arrival_time] - [$start arrival]}]
-        puts "ARC through_$delay [get_full_name [$start pin]]>[get_full_name $port] - $edge [ps $value]"
       }
     }
   }
@@ -149,7 +161,8 @@ if {[catch {
   foreach lib {%(libs)s} {
     read_liberty $lib
   }
-  read_liberty %(model)s
+  read_liberty -max %(model)s
+  read_liberty -min %(early)s
   read_verilog %(wrapper)s
   link_design modinv_view
   read_sdc %(sdc)s
@@ -245,15 +258,16 @@ def group_of(key):
 
 
 def compare(corner, flat, model):
-    """Prints a line for each arc group. Returns the arcs of each kind, the failures and the worst errors."""
+    """Prints a line for each arc group. Returns the arcs of each kind, the failures, the count beyond the
+    tolerance and the worst error of checks, late and early delays, and the Liberty's count of each scan arc group."""
     groups = {}
     for key in sorted(set(flat) | set(model)):
         groups.setdefault(group_of(key), []).append(key)
-    failed, beyond = 0, 0
-    worst = {"judged": (0.0, None), "early": (0.0, None)}
+    failed = 0
+    sides = {side: [0, (0.0, None)] for side in ("checks", "late", "early")}
     for group, keys in sorted(groups.items()):
         kind, pin, clock, edge = group
-        side = "early" if kind in EARLY else "judged"
+        side = sides[SIDES[kind]]
         missing, off, largest = [], [], (0.0, None)
         for key in keys:
             if key not in model or key not in flat:
@@ -264,29 +278,36 @@ def compare(corner, flat, model):
                 largest = (error, key)
             if abs(error) > max(TOLERANCE_PS, TOLERANCE_SHARE * abs(flat[key])):
                 off.append(f"{key[1]} off by {error:+.1f} ps")
-        if abs(largest[0]) >= abs(worst[side][0]):
-            worst[side] = largest
-        if side == "early":
-            bad = missing
-            beyond += len(off)
-            verdict = f"FAIL {len(bad)}: {bad[0]}" if bad else f"not judged, {len(off)} beyond" if off else "not judged"
-        else:
-            bad = missing + off
-            verdict = f"FAIL {len(bad)}: {bad[0]}" if bad else "ok"
+        if abs(largest[0]) >= abs(side[1][0]):
+            side[1] = largest
+        side[0] += len(off)
+        bad = missing + off
+        verdict = f"FAIL {len(bad)}: {bad[0]}" if bad else "ok"
         values = [flat[key] for key in keys if key in flat]
         span = f"{min(values):8.1f} to {max(values):8.1f} ps" if values else "       none"
         where = f" at {largest[1][1]}" if largest[1] else ""
         print(f"{corner.upper()} {kind:12} {pin:22} {clock:10} {edge:4} {len(keys):4} arcs  flat {span}  worst {largest[0]:+6.1f} ps{where}  {verdict}")
         failed += len(bad)
+
+    # scan arcs
+    scan = {}
+    for kind, pin in SCAN_ARCS:
+        for name, found in (("flat timing", flat), ("Liberty", model)):
+            count = sum(1 for key in found if group_of(key)[:2] == (kind, pin))
+            if count == 0:
+                print(f"{corner.upper()} {kind:12} {pin:22} FAIL: no arc in {name}")
+                failed += 1
+        scan[kind, pin] = count
+
     kinds = {}
     for key in flat.keys() | model.keys():
         kinds[key[0]] = kinds.get(key[0], 0) + 1
-    return kinds, failed, beyond, worst
+    return kinds, failed, sides, scan
 
 
 def check_corner(corner, views, work):
     names = {"netlist": views / "modinv.v", "spef": views / "modinv.spef", "sdc": views / "modinv.sdc",
-             "model": views / f"modinv_{corner}.lib"}
+             "model": views / f"modinv_{corner}.lib", "early": views / f"modinv_{corner}_early.lib"}
     for path in names.values():
         if not path.is_file():
             raise Failure(f"{path} is missing")
@@ -300,7 +321,7 @@ def check_corner(corner, views, work):
         count = unannotated[1] if unannotated else "an unknown number of"
         raise Failure(f"{count} drivers with loads have no parasitics from {names['spef'].name}; see {work / f'flat_{corner}.log'}")
 
-    print(f"{corner.upper()}: timing of {names['model'].name}", flush=True)
+    print(f"{corner.upper()}: timing of {names['model'].name} and {names['early'].name}", flush=True)
     wrapper(names["model"], work / f"wrapper_{corner}.v")
     values["wrapper"] = str(work / f"wrapper_{corner}.v")
     model_text = run_sta(MODEL % values, work / f"model_{corner}.tcl", work / f"model_{corner}.log")
@@ -312,8 +333,8 @@ def check_corner(corner, views, work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare each corner's Liberty view with flat timing of the netlist view.")
-    parser.add_argument("views", type=Path, help="folder with modinv.v, modinv.spef, modinv.sdc and modinv_CORNER.lib")
+    parser = argparse.ArgumentParser(description="Compare each corner's Liberty views with flat timing of the netlist view.")
+    parser.add_argument("views", type=Path, help="folder with modinv.v, modinv.spef, modinv.sdc, modinv_CORNER.lib and modinv_CORNER_early.lib")
     parser.add_argument("--corners", default="ss,tt,ff")
     parser.add_argument("--work", type=Path, default=Path("build/views/check"))
     options = parser.parse_args()
@@ -338,15 +359,15 @@ def main():
             print(f"{corner.upper()}: FAIL, not compared")
             failed = True
             continue
-        kinds, errors, beyond, worst = result
-        counted = ", ".join(f"{kind} {kinds.get(kind, 0)}" for kind in ("setup", "hold", "output_max", "through_max"))
-        error, key = worst["judged"]
-        where = f" ({key[0]} {key[1]} {key[3]})" if key else ""
-        print(f"{corner.upper()}: {'FAIL' if errors else 'PASS'}, {sum(kinds.get(kind, 0) for kind in kinds if kind not in EARLY)} arcs ({counted}), "
-              f"{errors} outside {TOLERANCE_PS:g} ps or {TOLERANCE_SHARE:.0%}, worst {error:+.1f} ps{where}")
-        error, key = worst["early"]
-        where = f" ({key[1]} {key[3]})" if key else ""
-        print(f"{corner.upper()}: early delays not judged, {sum(kinds.get(kind, 0) for kind in EARLY)} arcs, {beyond} beyond the tolerance, worst {error:+.1f} ps{where}")
+        kinds, errors, sides, scan = result
+        counted = ", ".join(f"{kind} {kinds.get(kind, 0)}" for kind in ("setup", "hold", "output_max", "output_min", "through_max", "through_min"))
+        print(f"{corner.upper()}: {'FAIL' if errors else 'PASS'}, {sum(kinds.values())} arcs ({counted}), "
+              f"{errors} failures, tolerance {TOLERANCE_PS:g} ps or {TOLERANCE_SHARE:.0%}")
+        for side, (beyond, (error, key)) in sides.items():
+            total = sum(count for kind, count in kinds.items() if SIDES.get(kind) == side)
+            where = f" ({key[0]} {key[1]} {key[3]})" if key else ""
+            print(f"{corner.upper()}: {side:6} {total:4} arcs, {beyond} beyond the tolerance, worst {error:+.1f} ps{where}")
+        print(f"{corner.upper()}: scan arcs in Liberty: " + ", ".join(f"{kind} {pin} {scan[kind, pin]}" for kind, pin in SCAN_ARCS))
         failed |= errors > 0
     return 1 if failed else 0
 

@@ -8,14 +8,15 @@ from pathlib import Path
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy the views with one clock-to-output arc of the slow Liberty moved.")
+    parser = argparse.ArgumentParser(description="Copy the views with one clock-to-output arc of a slow Liberty view moved.")
     parser.add_argument("views", type=Path)
     parser.add_argument("faulty", type=Path)
     parser.add_argument("--pin", default="job_out_valid")
     parser.add_argument("--shift", type=float, default=50.0, help="ps")
+    parser.add_argument("--early", action="store_true", help="move the arc of the early model instead of the late one")
     options = parser.parse_args()
 
-    source = options.views / "modinv_ss.lib"
+    source = options.views / ("modinv_ss_early.lib" if options.early else "modinv_ss.lib")
     if not source.is_file():
         print(f"FAIL: {source} is missing")
         return 1
@@ -40,7 +41,7 @@ def main():
     values = ",".join(f"{float(value) + options.shift:.5f}" for value in table[2].split(","))
     text = text[:table.start(2)] + values + text[table.end(2):]
     (options.faulty / source.name).write_text(text)
-    print(f"Planted: {options.pin} rising clock-to-output moved by {options.shift:+g} ps in {options.faulty / source.name}")
+    print(f"Planted: {options.pin} rising clock-to-output of {source.name} moved by {options.shift:+g} ps in {options.faulty}")
     return 0
 
 

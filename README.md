@@ -49,7 +49,7 @@ parasitics and 5% OCV.
 | Power at SS | none | 47.6 mW in the workload | signoff-4e72a17 |
 | Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | signoff-dd2e2e5, pin check |
 | Scan | 8 chains, full scan | 8 chains of 660 to 661 flops (5,283), one lock-up latch; shift simulation passes | signoff-dd2e2e5, scan shift |
-| Liberty against flat timing | 10 ps or 3% | all 1,266 setup, hold and clock-to-output arcs within tolerance at SS, TT and FF (worst -1.3 ps); the early clock-to-output is not judged | signoff-4e72a17, Liberty check |
+| Liberty against flat timing | 10 ps or 3% | all 1,720 arcs within tolerance at SS, TT and FF: setup, hold, late and early delays to outputs, with the scan arcs (worst -1.3 ps) | views written from the signoff-4e72a17 database, Liberty check |
 | Flat pair timing, 40 ps offsets | no violation at SS and FF | links between the instances: setup +651.5 ps and hold +173.7 ps at SS, setup +930.0 ps and hold +58.4 ps at FF; inside the instances hold **-2.3 ps at FF (miss)**, where signoff-dd2e2e5 kept +4.0 ps | signoff-4e72a17, pair timing |
 | Coverage | 90% of lines and branches | 99.1% and 97.6% | signoff-4e72a17 |
 | Mutants | 85% of 30, 70% of 20 in control | macro 93.3% and 90%; pair 86.7% and 95% with the extended pair bench (83.3% and 90% before it) | signoff-4e72a17; pair-mutants, the pair's function checks with the extended bench at 5da2f0a |
@@ -105,9 +105,10 @@ Open (each with its row in `signoff/pending`):
 - the matrix entries are 34 bits wide, one more than the requirements'
   33, because no 33-bit code holds both -2^32 and +2^32 and the plan's wrap
   left the divstep bound unproved (design review row A1);
-- the macro's Liberty carries one clock-to-output table for each arc, so
-  its early clock-to-output is 8 to 29 ps late against flat timing, and a
-  level above reads hold at the macro's outputs that much too well;
+- sign-off of the pair reads one Liberty file for each corner, the late
+  model, so it reads hold at the macro's outputs up to 17.6 ps too well;
+  the early model (`read_liberty -min`) and flat timing of the pair give
+  the real figure;
 - four mutants of the macro survive: two need test_mode high, which the
   functional benches hold low; two change internal state that no output
   shows (a capture of d and e low words that the next DE pass overwrites,
@@ -158,7 +159,8 @@ placed-layout checks and the early sign-off run. CI runs it.
 | `make placed-checks` | `signoff run` on placement, macros and grid of the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make route`, `make finish` | the macro's later stages, to GDS |
-| `make views` | the macro's LEF, Liberty at SS, TT and FF (each in a session of its own), netlist, SPEF and SDC in `build/views` |
+| `make views` | the macro's LEF, late and early Liberty at SS, TT and FF (each corner in a session of its own), netlist, SPEF and SDC in `build/views` |
+| `make handoff RUN=signoff-COMMIT` | the LEF, Liberty, GDS, netlist, SPEF and each mode's SDC of the judged database in `build/handoff`, with a manifest of sizes, SHA-256, commit and the database's checksum |
 | `make pair-finish` | the pair's flow to GDS, from the macro's views and GDS |
 | `make check-pins`, `make check-clocks` | the pin match of two abutted instances; insertion delay, skew, utilization and Vt share at SS |
 | `make scan-shift`, `make reset-sim` | the scan shift through all eight chains of the final netlist; the four-state reset simulation in Icarus |
