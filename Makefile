@@ -315,16 +315,20 @@ include flow/pair/flow.mk
 # then runs, even after one fails, and the summary lists each result.
 SIGNOFF_STEPS := signoff-modinv signoff-pair check-floorplan check-floorplan-routed check-pins-faults \
 	check-clocks check-clocks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
-	check-liberty check-liberty-fault pair-timing pair-timing-fault
+	check-liberty check-liberty-fault pair-timing pair-timing-fault handoff
 
-.PHONY: signoff signoff-modinv signoff-pair
+# The run is named after the commit, and the hand-off folder carries that
+# name in its manifest.
+RUN ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null)
+
+.PHONY: signoff signoff-modinv signoff-pair release
 
 signoff: finish views pair-finish
 	@mkdir -p build/signoff
 	@: > build/signoff/summary.txt
 	@status=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step RUN=$(RUN) > build/signoff/$$step.log 2>&1; then \
 	    result=pass; \
 	  else \
 	    result=FAIL; status=1; \
@@ -340,3 +344,18 @@ signoff-modinv:
 
 signoff-pair:
 	signoff run signoff/modinv_pair.toml -j 8 --record --out build/signoff/modinv_pair
+
+# release
+# Both levels are judged again against the release bars after make signoff,
+# whose hand-off folder is the release's. The release bars allow no open
+# item, so each level's verdict is recorded whether it passes or not.
+release:
+	-$(MAKE) --no-print-directory signoff
+	@mkdir -p build/signoff
+	@status=0; \
+	for level in modinv modinv_pair; do \
+	  signoff run signoff/$$level.toml -j 8 --release --out build/signoff/release-$$level \
+	    > build/signoff/release-$$level.log 2>&1 || status=1; \
+	  echo "release $$level: $$(tail -n 1 build/signoff/release-$$level.log)" | tee -a build/signoff/summary.txt; \
+	done; \
+	exit $$status

@@ -399,12 +399,15 @@ proc first_registers {net depth} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^SDF} $master_name]} {
       lappend found $inst
     } elseif {$depth > 0} {
+      # Hold buffers and delay cells cost no depth.
+      set next [expr {[regexp {^(BUF|HB)} $master_name] ? $depth : $depth - 1}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[first_registers [$output getNet] [expr {$depth - 1}]]
+          lappend found {*}[first_registers [$output getNet] $next]
         }
       }
     }
@@ -413,7 +416,7 @@ proc first_registers {net depth} {
 }
 
 proc source_register {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < 32} {incr depth} {
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
