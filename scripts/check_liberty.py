@@ -23,11 +23,14 @@ SCAN_ARCS = [("setup", "scan_in[*]"), ("hold", "scan_in[*]"), ("setup", "scan_en
              ("setup", "test_mode"), ("hold", "test_mode"), ("output_max", "scan_out[*]"), ("output_min", "scan_out[*]")]
 
 # Both sessions measure alike. A check's value is its setup or hold time
-# seen at the port, with the clock at the clock port. An output's value is
-# its delay from the launching clock edge at the clock port. The start of a
-# path counts from the launching clock's first edge, so every delay is taken
-# modulo that clock's period, which assumes delays under a period. The SDC
-# is read ahead of the parasitics, so that its loads take.
+# seen at the port, with the clock at the clock port. Its data delay is
+# counted from the input's own arrival, which holds the launching edge, so
+# it may exceed a period (scan_en reaches every flop through a long buffer
+# tree). An output's value is its delay from the launching clock edge at the
+# clock port. The start of that path counts from the launching clock's first
+# edge, so the delay is taken modulo that clock's period, which assumes
+# delays under a period. The SDC is read ahead of the parasitics, so that
+# its loads take.
 MEASURE = r"""
 proc ps {seconds} {
   return [format %.3f [expr {$seconds * 1e12}]]
@@ -63,7 +66,6 @@ foreach port [all_inputs -no_clocks] {
         }
         set path [$end path]
         set data [expr {[$end data_arrival_time] - [[$path start_path] arrival]}]
-        set data [expr {$data - [launch_time $data [clock_of $path]]}]
         set clock_delay [$end target_clk_delay]
         if {$check eq "setup"} {
           set value [expr {$data + [$end margin] - $clock_delay}]
