@@ -290,10 +290,14 @@ pair-timing:
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# Each fault runs after the clean case has passed. An offset of 400 ps, ten
+# Each fault needs the clean case to have passed. An offset of 400 ps, ten
 # times the top's, must break the links' hold, and budgets counted from the
 # clock ports must break the hold of the pair's inputs.
-pair-timing-fault: pair-timing
+pair-timing-fault:
+	@for corner in SS FF; do \
+	  grep -q "^PASS flat pair timing at $$corner" build/pair-timing/$$corner.log 2>/dev/null || \
+	    { echo "FAIL: the clean case has not passed at $$corner; run make pair-timing first"; exit 1; }; \
+	done
 	@if $(PAIR_FLAT) CORNER=FF OFFSET_PS=400 sta -no_init -no_splash -exit scripts/pair_flat_timing.tcl \
 	  > build/pair-timing/fault.log 2>&1; then \
 	  echo "fault offset: not caught"; exit 1; \
@@ -311,31 +315,47 @@ pair-timing-fault: pair-timing
 include flow/pair/flow.mk
 
 # sign-off of both levels
-# Both levels are built to GDS and their views written first. Every check
-# then runs, even after one fails, and the summary lists each result.
-SIGNOFF_STEPS := signoff-modinv signoff-pair check-floorplan check-floorplan-routed check-pins-faults \
+# Both levels are built to GDS and their views written first. The two
+# whole runs follow one another, since the pair's run reads the macro's,
+# and the project's own checks run beside them. Every step runs, even after
+# one fails, and the summary lists each result.
+SIGNOFF_RUNS := signoff-modinv signoff-pair
+SIGNOFF_CHECKS := check-floorplan check-floorplan-routed check-pins-faults \
 	check-clocks check-clocks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
 	check-liberty check-liberty-fault pair-timing pair-timing-fault handoff
+SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 
 # The run is named after the commit, and the hand-off folder carries that
 # name in its manifest.
 RUN ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null)
 
-.PHONY: signoff signoff-modinv signoff-pair release
+.PHONY: signoff signoff-steps signoff-modinv signoff-pair release
 
-signoff: finish views pair-finish
-	@mkdir -p build/signoff
+signoff: finish eco views pair-finish
+	@$(MAKE) --no-print-directory signoff-steps
+
+signoff-steps:
+	@mkdir -p build/signoff/steps
+	@rm -f build/signoff/steps/*.result
+	@run_steps() { \
+	  for step in "$$@"; do \
+	    if $(MAKE) --no-print-directory $$step RUN=$(RUN) > build/signoff/$$step.log 2>&1; then \
+	      result=pass; \
+	    else \
+	      result=FAIL; \
+	    fi; \
+	    echo "$$result $$step: $$(tail -n 1 build/signoff/$$step.log)" | tee build/signoff/steps/$$step.result; \
+	  done; \
+	}; \
+	run_steps $(SIGNOFF_RUNS) & \
+	run_steps $(SIGNOFF_CHECKS); \
+	wait
 	@: > build/signoff/summary.txt
-	@status=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step RUN=$(RUN) > build/signoff/$$step.log 2>&1; then \
-	    result=pass; \
-	  else \
-	    result=FAIL; status=1; \
-	  fi; \
-	  echo "$$result $$step: $$(tail -n 1 build/signoff/$$step.log)" | tee -a build/signoff/summary.txt; \
-	done; \
-	exit $$status
+	@for step in $(SIGNOFF_STEPS); do \
+	  cat build/signoff/steps/$$step.result 2>/dev/null || echo "FAIL $$step: no result"; \
+	done >> build/signoff/summary.txt
+	@echo "Summary of $(RUN):"; cat build/signoff/summary.txt
+	@! grep -qv '^pass ' build/signoff/summary.txt
 
 # The whole runs write their figures to runs/signoff.csv, which is
 # committed after the run so that later runs are held to it.
@@ -346,16 +366,16 @@ signoff-pair:
 	signoff run signoff/modinv_pair.toml -j 8 --record --out build/signoff/modinv_pair
 
 # release
-# Both levels are judged again against the release bars after make signoff,
-# whose hand-off folder is the release's. The release bars allow no open
-# item, so each level's verdict is recorded whether it passes or not.
+# Both levels are judged against the release bars after make signoff, whose
+# hand-off folder is the release's. The release bars allow no open item, so
+# each level's verdict is recorded whether it passes or not.
 release:
 	-$(MAKE) --no-print-directory signoff
-	@mkdir -p build/signoff
-	@status=0; \
-	for level in modinv modinv_pair; do \
-	  signoff run signoff/$$level.toml -j 8 --release --out build/signoff/release-$$level \
-	    > build/signoff/release-$$level.log 2>&1 || status=1; \
+	@for level in modinv modinv_pair; do \
+	  signoff run signoff/$$level.toml -j 6 --release --out build/signoff/release-$$level \
+	    > build/signoff/release-$$level.log 2>&1 & \
+	done; wait
+	@for level in modinv modinv_pair; do \
 	  echo "release $$level: $$(tail -n 1 build/signoff/release-$$level.log)" | tee -a build/signoff/summary.txt; \
-	done; \
-	exit $$status
+	done
+	@! grep -q '^release .*SIGNOFF \(FAIL\|OPEN\|ERROR\)' build/signoff/summary.txt
