@@ -379,3 +379,15 @@ release:
 	  echo "release $$level: $$(tail -n 1 build/signoff/release-$$level.log)" | tee -a build/signoff/summary.txt; \
 	done
 	@! grep -q '^release .*SIGNOFF \(FAIL\|OPEN\|ERROR\)' build/signoff/summary.txt
+
+# layout pictures
+# The pair is drawn with its signal layers M5 to M7, the cells' active
+# layer and the outlines, without the supply layers above. The macro's
+# picture is the flow's final routing image.
+PAIR_PICTURE_LAYERS := 11/0:\#d9d9d9,50/0:\#9ecae1,60/0:\#3182bd,70/0:\#e6550d,50/251:\#d62728,60/251:\#d62728,235:frame
+
+.PHONY: pictures
+pictures:
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PAIR_RESULTS)/6_final.gds runs/modinv_pair-layout.png \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --show '$(PAIR_PICTURE_LAYERS)' --width 1400
+	convert $(REPORTS)/final_routing.webp.png -resize 60% -colors 128 runs/modinv-route.png
