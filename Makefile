@@ -331,7 +331,7 @@ RUN ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null)
 
 .PHONY: signoff signoff-steps signoff-modinv signoff-pair release
 
-signoff: finish eco views pair-finish
+signoff: finish views pair-finish
 	@$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:
