@@ -23,8 +23,9 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.11
 
 # memories
 # Their supply pins are M4 bars across the macro, reached from M9 alone.
-# The stacks fill the whole width of each strap, because a memory crossed by
-# one strap of a net dropped 2.84% on two-column stacks.
+# Their stacks have four columns, because a memory crossed by one strap of
+# a net dropped 2.84% on two, and stacks across the whole strap width left
+# M7 pads wider than the 640 nm that M7.W.2 allows.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeregfile_64x64 fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid memories -layers {M4 M9} -max_columns 4 -cut_pitch {0.114 0.114}
