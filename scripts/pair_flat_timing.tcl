@@ -174,7 +174,15 @@ proc worst_slack {limit {pins {}}} {
   if {$worst eq "none"} {
     return none
   }
-  return [format %.1f $worst]
+  return $worst
+}
+
+# Print a slack in ps to one decimal. The verdicts use the unrounded value.
+proc show {slack} {
+  if {$slack eq "none"} {
+    return none
+  }
+  return [format %.1f $slack]
 }
 
 # Return the pair's inputs, clocks aside.
@@ -209,7 +217,7 @@ proc port_slack {limit} {
   if {$worst eq "none"} {
     return none
   }
-  return [format %.1f $worst]
+  return $worst
 }
 
 # time the pair's ports
@@ -225,7 +233,7 @@ foreach slack [list $port_setup $port_hold] {
   }
 }
 puts [format "%s ports with budgets from the %s: setup %s hold %s" $port_verdict \
-  [expr {$reference eq "registers" ? "registers' mean arrival" : "clock ports"}] $port_setup $port_hold]
+  [expr {$reference eq "registers" ? "registers' mean arrival" : "clock ports"}] [show $port_setup] [show $port_hold]]
 report_checks -from [data_inputs] -path_delay min -format full_clock_expanded -digits 1
 
 # time each case
@@ -251,7 +259,7 @@ foreach late {none u_west u_east} {
     incr failures
   }
   puts [format "%s %s late by %s ps: links setup %s hold %s, between registers setup %s hold %s" \
-    $verdict $late $offset $link_setup $link_hold $all_setup $all_hold]
+    $verdict $late $offset [show $link_setup] [show $link_hold] [show $all_setup] [show $all_hold]]
 }
 
 # show the worst link paths with the offsets on
