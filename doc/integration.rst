@@ -120,6 +120,11 @@ FF      fabric_clk  153.0 ps  8.0 ps   139.4 ps
 
 The budget is 350 ps of insertion delay and 80 ps of skew for each clock
 at SS.
+In the release run signoff-4067796 the clock check gave core_clk 286.8 ps
+of insertion delay and 77.4 ps of skew, and fabric_clk 279.3 ps and
+6.8 ps, at SS.
+Sign-off's mean arrivals in that run were 239.2, 178.6 and 144.1 ps for
+core_clk and 258.7, 190.2 and 150.3 ps for fabric_clk at SS, TT and FF.
 The Liberty views also carry each tree as a minimum and maximum clock
 tree path at the clock pin.
 
@@ -298,10 +303,13 @@ Open items
   If the process monitor needs its supply from the mesh through a via
   stack, the macro must keep that spot free on M5 to M8, which it does not
   yet do.
-- The pair's SDC does not yet carry budgets that count from the macros'
-  internal arrival, so the pair's hold at its inputs missed by up to
-  232 ps at SS in run signoff-4e72a17.
-- Flat timing of the pair at FF missed hold by 2.3 ps between registers
-  inside an instance in run signoff-4e72a17.
-  The flow now repairs hold with a 20 ps margin and a hold ECO, which a
-  new run must confirm.
+- Release 1.0 (run signoff-4067796) has 48 M7.W.2 markers over the
+  memories and misses hold by 5.1 ps at FF on the path from scan_in[6].
+  The flow was changed after it, and the change has not been through a
+  whole run.
+- The sign-off command times the pair's ports from its clock ports, so at
+  your level count the port budgets of each instance from its internal
+  mean register arrival (the clock table above), not from its clock pins.
+  Flat timing of the pair does so and passes at SS.
+- Drop along the M9 straps is not in the macro's figures: plan the feed of
+  every strap in the top's 0.5%.

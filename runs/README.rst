@@ -189,6 +189,36 @@ The record of each run that decided something is beside this table.
      - 0
      - 41.5
      - Sign-off of both levels from a clean checkout
+   * - r2
+     - 16708b6
+     - GDS, sign-off
+     - +24.9
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 7,076.5
+     - Route r2: the 117.6 x 146.88 um outline
+   * - signoff-4067796
+     - 4067796
+     - GDS, sign-off
+     - +23.1
+     - 0
+     - -5.1
+     - 0
+     - 48
+     - 7,063.1
+     - Release 1.0
+   * - signoff-4067796, pair
+     - 4067796
+     - GDS, sign-off
+     - -135.0
+     - -664.2
+     - -234.9
+     - 0
+     - 139
+     - 41.5
+     - Release 1.0
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).
@@ -198,6 +228,13 @@ markers of the rules that sign-off judges.
 The pair's cell area is that of its own 560 cells; its hold miss is at
 its inputs (record "Sign-off of both levels from a clean checkout").
 
-The layout pictures ``modinv-route.png`` and ``modinv_pair-route.png``
-are the flow's final routing images of run signoff-dd2e2e5, scaled with
-ImageMagick (``convert IMAGE -resize 60% -colors 128``, 70% for the pair).
+The layout pictures come from run signoff-4067796 and are written by
+``make pictures``: ``modinv-route.png`` is the flow's final routing image
+of the macro, scaled with ImageMagick (``convert IMAGE -resize 60%
+-colors 128``), and ``modinv_pair-layout.png`` draws the pair's GDS with
+KLayout on the cells' active layer, M5 to M7, the pins and the outlines,
+without the supply layers (``scripts/layout_picture.py``).
+The pair's WNS and TNS in the signoff-4067796 row are at its scan outputs,
+and its hold at its inputs, all from budgets that count from its clock
+ports (record "Pair port budgets against the registers' arrival").
+DRC counts are the markers of the rules that sign-off judges.

@@ -3,7 +3,7 @@ Pair port budgets against the registers' arrival
 
 The pair's whole run signoff-4e72a17 missed hold by 232.3 ps at SS at the
 pair's inputs.
-The pair has no register of its own, and the SDC helper that sign-off
+The pair has no register of its own, and the SDC procedure that sign-off
 provides (``at_mean_arrival`` in its sdc.tcl) leaves out every instance of
 a block master when it looks for the mean register arrival.
 At the pair it therefore returns ``-clock core_clk`` with no reference pin,

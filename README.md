@@ -11,111 +11,154 @@ AXI4-Lite. Sixteen identical instances are abutted east to west in two
 rows of eight.
 
 <img src="runs/modinv-route.png" width="320" alt="Routed macro: job queue north-west, result queue north-east, f and g memories west and d and e memories east of the multiply-add unit, ring pins on M6 west and east, keep-out south-east">
-<img src="runs/modinv_pair-route.png" width="560" alt="Routed pair: two abutted macros with their port buffers in narrow west, east and south margins">
 
-The design is **not signed off**. Both levels have been built from a clean
-checkout to GDS by `make signoff`, and each has a whole `signoff run` on
-record. The macro passes every sign-off check but rtl; the pair has five
-open checks. Every miss is listed below and in `signoff/pending`.
+The design is **not signed off**. Release 1.0 was built from a clean
+checkout by `make release` (run signoff-4067796, below). Both levels
+reached GDS, every own check passed, and the macro failed two sign-off
+checks: 48 M7 width markers over its memories and a hold miss of 5.1 ps
+at FF on one scan input path. Both misses come from the release's own
+power-grid change, which was fixed after it (commit fb23a7e) and has not
+yet been through a whole run. The pair fails the same DRC markers inside
+its macros, its levels check (the macro's run fails), and three checks
+where the sign-off command cannot serve the pair (`tool:` rows). Every
+miss is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Sign-off figures of the macro come from run signoff-4e72a17: `make
-signoff` from a clean checkout of commit 737d89b, brought to commit
-4e72a17 (which changes only the Makefile's sign-off steps) before those
-steps ran. The macro's flow files at that commit are those of the current
-one. The other own checks' figures come from run signoff-dd2e2e5, the
-first such run, one commit before the scan output buffer and the -nofsm
-synthesis. Each row names its run, and runs/README.rst gives every run. Slacks are sign-off's, with extracted
-parasitics and 5% OCV.
+Figures come from run signoff-4067796: `make finish` from a clean
+checkout of commit 6d485f8, then `make release` in the same clone brought
+to commit 4067796, which changes no file that the flow reads (only the
+Makefile's sign-off steps, a picture script and run records). Slacks are
+sign-off's, with extracted parasitics and 5% OCV. runs/README.rst gives
+every run.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Check |
 | --- | --- | --- | --- |
-| Core clock at SS | 1,250 ps | setup +41.5 ps (TT +311.7, FF +377.0) | signoff-4e72a17 |
-| Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same analysis, no violation | signoff-4e72a17 |
-| Hold, SS and FF | 8 ps uncertainty | +11.4 ps at SS, +3.6 ps at FF | signoff-4e72a17 |
-| Scan shift | 10 ns | setup +4,552 ps at SS, hold +3.6 ps at FF | signoff-4e72a17 |
+| Core clock at SS | 1,250 ps | setup +23.1 ps (TT +316.8, FF +382.9) | sign-off slack |
+| Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same analysis, no violation | sign-off slack |
+| Hold, SS and FF | 8 ps uncertainty | +13.7 ps at SS; **-5.1 ps at FF (miss)**, one endpoint, scan_in[6] into u_result_mem's read_data[60] | sign-off slack |
+| Scan shift | 10 ns | setup +4,499.7 ps at SS; hold as in func | sign-off slack |
 | Throughput | one 384-bit inversion per 2,000 cycles | 1,258 cycles, two in flight | bench, run workload |
 | Constant time | run time independent of data | 2,488 cycles for every lone job | bench, run latency |
 | Flit crossing an idle instance | 3 cycles at most | 2 cycles | bench, run ring |
-| Cells | about 50,000 placed; synthesis cap 99,000 | 46,569 placed; 43,307 synthesized (40,003 logic) | signoff-4e72a17 |
-| Limb width | 24 to 48 after trial synthesis | 32 | synth-widths |
-| Utilization | 52% (within 2 points) | 52.5% placed, 55.2% routed | place-w32b, signoff-4e72a17 |
-| Height to width | 1.25 | 1.27 (112.0 x 142.56 um die) | signoff-4e72a17 |
-| SLVT share | 35% at most | 0% | signoff-4e72a17, clock check |
-| Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 285.9 ps and 63.7 ps, fabric_clk 262.6 ps and 13.2 ps; mean arrivals of the two clocks 0.2 ps apart | signoff-4e72a17, clock check |
-| Routing | no DRC, signals M1 to M7 | 0 router violations, 0 judged DRC markers, LVS clean | signoff-4e72a17 |
-| Static IR drop | 2.5% in the macro | 1.99% (estimate: memories at 2 mW each) | signoff-4e72a17 |
-| Power at SS | none | 47.6 mW in the workload | signoff-4e72a17 |
-| Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | signoff-dd2e2e5, pin check |
-| Scan | 8 chains, full scan | 8 chains of 660 to 661 flops (5,283), one lock-up latch; shift simulation passes | signoff-dd2e2e5, scan shift |
-| Liberty against flat timing | 10 ps or 3% | all 1,720 arcs within tolerance at SS, TT and FF: setup, hold, late and early delays to outputs, with the scan arcs (worst -1.3 ps) | views written from the signoff-4e72a17 database, Liberty check |
-| Flat pair timing, 40 ps offsets | no violation at SS and FF | links between the instances: setup +651.5 ps and hold +173.7 ps at SS, setup +930.0 ps and hold +58.4 ps at FF; inside the instances hold **-2.3 ps at FF (miss)**, where signoff-dd2e2e5 kept +4.0 ps | signoff-4e72a17, pair timing |
-| Coverage | 90% of lines and branches | 99.1% and 97.6% | signoff-4e72a17 |
-| Mutants | 85% of 30, 70% of 20 in control | macro 93.3% and 90%; pair 86.7% and 95% with the extended pair bench (83.3% and 90% before it) | signoff-4e72a17; pair-mutants, the pair's function checks with the extended bench at 5da2f0a |
+| Cells | about 50,000 placed; synthesis cap 99,000 | 47,950 placed; 42,530 synthesized (39,336 logic) | sign-off size |
+| Limb width | 24 to 48 after trial synthesis | 32 | run synth-widths |
+| Utilization | 52% (within 2 points) | 52.4% routed, 48.1% placed | floorplan check |
+| Height to width | 1.25 | 1.249 (117.6 x 146.88 um, 17,273 um2) | floorplan check, sign-off goals |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; 21 VDD and 21 VSS M9 straps | floorplan check, sign-off routing |
+| SLVT share | 35% at most | 0% | clock check |
+| Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 286.8 ps and 77.4 ps, fabric_clk 279.3 ps and 6.8 ps | clock check |
+| Routing and layout | no DRC | 0 router violations, LVS clean; **48 M7.W.2 markers (miss)** over the memories | sign-off routing, drc, lvs |
+| Static IR drop | 2.5% in the macro | 2.24% (estimate: memories at 2 mW each) | sign-off ir |
+| Power at SS | none | 47.5 mW in the workload | sign-off power |
+| Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | pin check |
+| Scan | 8 chains, full scan | 8 chains of 659 to 660 flops (5,279), one lock-up latch; shift simulation passes | scan shift |
+| Reset | no control output unknown after reset | passes on the RTL and the final netlist | reset simulation |
+| Liberty against flat timing | 10 ps or 3% | all 1,720 arcs of each corner within tolerance at SS, TT and FF, late and early (worst -1.6 ps) | Liberty check |
+| Flat pair timing, 40 ps offsets | no violation at SS and FF | links: hold +198.7 ps at SS and +73.3 ps at FF; inside an instance hold +8.9 ps at FF; the pair's ports from the registers' arrival: hold +32.0 ps at SS, **-0.0x ps at FF (miss)**, the same endpoint as the macro's | pair timing |
+| Coverage | 90% of lines and branches | 99.2% and 97.6% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | macro 29 of 30 and 18 of 20; pair 26 and 19 | sign-off mutants |
+
+The flat pair timing printed PASS at FF in that run, because it judged
+slacks rounded to 0.1 ps; judged unrounded (commit bda9db2) on the same
+databases, it fails there.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model and its
-vectors, the RTL of both levels, the testbenches of both levels, the
-constraints of both modes, the flow of both levels to GDS with scan,
-designed clock trees, floorplan, pins and power grid, the hand-off views
-of the macro (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), and the
-project's own checks: floorplan and scan, pin match, clock trees and Vt
-share, scan shift, four-state reset simulation, Liberty accuracy and flat
-timing of the pair. Each own check is seen to fail on planted faults.
-
-RTL freeze is declared at LIMB_BITS = 32. The RTL has not changed since
-commit e7d0460, and the runs of this pass called for no RTL change.
+Closed: the specification, interface and integration notes, the reference
+model and its vectors, the RTL of both levels (frozen at LIMB_BITS = 32;
+the one change since freeze made r's constant bit 0 and lane B's constant
+digit bits wires, for the rtl check, which now pairs every register), the
+testbenches of both levels with one shared package, the constraints of
+both modes, the flow of both levels to GDS with scan, designed clock
+trees, floorplan, pins and power grid, the hand-off views and folder, and
+the project's own checks. Each own check is seen to fail on planted
+faults.
 
 Open (each with its row in `signoff/pending`):
 
-- macro, rtl: three RTL registers have no partner in the netlist
-  (`u_engine.matrix_r[0]` and the lane b `second_digits[1:0]`, which
-  synthesis folded), and 106 of 5,875 registers that read them are left
-  unmatched. Gate simulation of every bench run on both netlists passes and
-  equiv proves the final netlist against the synthesized one, so the gap
-  lies between the RTL and synthesis. Keeping the RTL's state encoding
-  (-nofsm) took the count from 172 to 106.
-- pair, slack: hold at the pair's inputs misses by up to 232 ps at SS
-  (run signoff-4e72a17). The shared SDC counts the port budgets from the
-  mean clock arrival at the pair's registers, which are the macros' clock
-  pins, while the macros' Liberty arcs include their own trees of about
-  280 ps. The pair needs budgets that count from the macros' internal
-  arrival.
-- pair, parasitics: the 148 ring links join by abutment and have no wire,
-  so extraction annotates nothing on them. Flat timing of the pair with
-  both levels' parasitics times them instead and passes. This row's reason
-  starts with `tool:`.
-- pair, crossings and constrained: the macro's views are written in
-  functional mode with test_mode held low, so scan_out and the two tied
-  responses have no arc. The pair sees 20 asynchronous outputs, 16 of them
-  (scan_out) unconstrained; the tied responses have a function of 0 in the
-  views. scan_out needs arcs from a view written with the test pins free.
-- pair, levels: the macro's whole run does not pass yet.
-- flat pair timing (own check): at FF, hold between registers inside an
-  instance misses by 2.3 ps in run signoff-4e72a17. The macro alone keeps
-  +3.6 ps, and flat timing of the pair loses about 6 ps there, so the
-  macro needs more hold margin or a hold ECO. The links between the
-  instances pass at both corners.
-- height to width is 1.27, not 1.25: the outline keeps the width at 20
-  pitches of the M9 grid and took rows to hold 52% utilization;
-- the cell count is 7% under the estimate of 50,000, by choice of limb
+- macro, drc: 48 M7.W.2 markers (M7 wider than 640 nm) over the memories.
+  The release run drew the memories' via stacks across the whole strap
+  width to bring IR drop under 2.5%, and their M7 pads became too wide.
+  Commit fb23a7e draws four-column stacks; redrawn so on the release
+  database, IR reads 2.01% on VDD and 1.76% on VSS (run ir-c4). No whole
+  run has judged the change yet.
+- macro, slack: hold misses by 5.1 ps at FF on one endpoint, scan_in[6]
+  into the SI pin of a flop beside u_result_mem. The flow repairs hold
+  with a 20 ps margin before routing; routing took that path below zero.
+  A scripted hold ECO on the routed database is written (`flow/eco.tcl`)
+  but is not yet part of `make signoff`.
+- pair, drc: the same markers inside both macros (117 of M7.W.2) and 22
+  of M4.S.2 beside u_east's result memory, from the same stacks.
+- pair, levels: the macro's whole run fails.
+- pair, slack (`tool:`): the pair has no register of its own, and the
+  SDC procedure at_mean_arrival of the sign-off command leaves out block masters when it
+  looks for the mean register arrival, so every port budget of the pair
+  counts from its clock ports while the macros' arcs include their own
+  trees of about 260 ps. Hold at the pair's inputs reads -234.9 ps at SS
+  and the scan outputs' setup -135.0 ps at SS. Flat timing of the pair
+  (`make pair-timing`) stands in and times the ports from the instances'
+  mean register arrival (record "Pair port budgets against the registers'
+  arrival").
+- pair, parasitics (`tool:`): the 148 ring links join by abutment and
+  have no wire, so extraction annotates nothing on them. Flat timing of
+  the pair times them with both levels' parasitics.
+- flat pair timing (own check): the pair's ports miss hold by a few
+  hundredths of a picosecond at FF, through the macro's -5.1 ps endpoint.
+
+Other known limits:
+
+- sign-off of the pair reads one Liberty file for each corner, the late
+  model, so it reads hold at the macro's outputs up to 17.6 ps too well
+  at SS; the early model (`read_liberty -min`) and flat timing of the
+  pair give the real figure;
+- drop along the M9 straps is left to the top: sign-off feeds each net
+  over the whole of its M9 pins (design review row B2);
+- placed cells are 4% under the estimate of 50,000, by choice of limb
   width (run record "Trial synthesis at four limb widths");
 - the matrix entries are 34 bits wide, one more than the requirements'
-  33, because no 33-bit code holds both -2^32 and +2^32 and the plan's wrap
-  left the divstep bound unproved (design review row A1);
-- sign-off of the pair reads one Liberty file for each corner, the late
-  model, so it reads hold at the macro's outputs up to 17.6 ps too well;
-  the early model (`read_liberty -min`) and flat timing of the pair give
-  the real figure;
-- four mutants of the macro survive: two need test_mode high, which the
-  functional benches hold low; two change internal state that no output
-  shows (a capture of d and e low words that the next DE pass overwrites,
-  and a start pulse out of reset whose spurious batch ends before any job
-  reaches its slot); none has a test that can tell;
-- the pair's testbench repeats much of the macro's instead of sharing it
-  in a package.
+  33, because no 33-bit code holds both -2^32 and +2^32 (design review
+  row A1);
+- three mutants of the macro survive: one takes the test enable off the
+  response registers' clock gate, which no port shows with the clocks at
+  2:1 or 1:1; two change internal state that no output shows (the
+  arguments are in the testbench's notes, Open items);
+- sign-off's DRC ran on 36 of the macro's 180 windows.
+
+## Release 1.0
+
+Version 1.0 is commit 4067796, built and judged by run signoff-4067796
+(`make release` from a clean checkout; record "Release 1.0" in runs/).
+**It is not signed off**: `signoff run --release` gives SIGNOFF FAIL at
+both levels, for the open items above. The release goes on from that run's
+routed database, which is the best whole run on record; the fixes made
+after it (commits fb23a7e and bda9db2) have not been through a whole run.
+
+The hand-off folder (`make handoff`, from the database that sign-off
+judged, SHA-256 of its 6_final.odb 9d3773a6...4ba38158):
+
+| File | Bytes | SHA-256 |
+| --- | --- | --- |
+| modinv.lef | 71,879 | 512b493074bcfbdca349ae55e58d4cd90c5e44fab63d1e01b5c7132a423d4242 |
+| modinv_ss.lib | 359,098 | 73ac216411d450c452d7a7243e9896f7c91f5bd3d650433cc5f86895b4361c2f |
+| modinv_ss_early.lib | 359,105 | bfc0f6c247ace1b9f5112ffbbb61af2e8d56ef148e59ef703a43d40e76243e2d |
+| modinv_tt.lib | 358,500 | 7963531506cf52b247023c81f84755b56d3bf74e1d13b642def2818870db4b3c |
+| modinv_tt_early.lib | 358,507 | 0f02c52a93b70a23abc66f00ca5a01ddce007ea7a28fae06d31cb400093b4c82 |
+| modinv_ff.lib | 357,887 | 290e828c85c436ca60c4feb930aa705511a277ccb0e615b52c1e484ddf82a319 |
+| modinv_ff_early.lib | 357,894 | 2fdf2ecaebb7990607c61d2be99062f9ca09e189ea580b68dea871cf53ab557f |
+| modinv.gds | 66,619,808 | 95aca0dffd293242b486c1fbd70c7a7cb806b9502fb85b23816cdd9353b45f1a |
+| modinv.v | 5,659,274 | 647474c0864641010a129e25f9e817c44637b8eecd8c809a92069d7f9dc3bb7c |
+| modinv.spef | 72,879,309 | 76757a30b569f49ea262af99da7d7c9273556a5e83cb88cf276eaacfe040efe1 |
+| constraints/modinv_func.sdc | 344 | 1298e42ec27ff1320cdb07e7bc2200529c9b1868276c065a5f37467243a3787d |
+| constraints/modinv_shift.sdc | 337 | cea4db7662078b66e24377d8c46539b8aca7eed8ca2118dab2eeb071476b56ae |
+| constraints/modinv_common.sdc | 4,082 | 8cacea8597a8c07bdbda66a331477046d3c04dabe74a38d2fe9297daffd7eaff |
+
+Open at release, with their figures from that run: the macro's DRC (48
+M7.W.2 markers) and hold at FF (-5.1 ps); the pair's DRC (139 markers
+inside the macros) and levels; the pair's slack and parasitics (`tool:`
+rows; hold -234.9 ps at the inputs and setup -135.0 ps at the scan outputs
+at SS, both counted from the clock ports); flat pair timing at FF (a few
+hundredths of a picosecond at the pair's ports).
 
 ## Repository
 
@@ -123,50 +166,65 @@ Open (each with its row in `signoff/pending`):
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `modinv_pkg.sv` holds LIMB_BITS; `rtl/pair/` the pair level |
 | `sim/` | simulation models of the two register-file macros, written from their LEF pins |
-| `tb/` | the testbench of the macro, of the pair in `tb/pair/`, and unit benches in `tb/unit/` |
+| `tb/` | the testbench of the macro and its shared package, the pair's in `tb/pair/`, and unit benches in `tb/unit/` |
 | `model/` | the Python reference model, its self-test and the vector generator |
 | `tests/cases/` | vectors written by `model/gen_vectors.py` |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | OpenROAD-flow-scripts settings and the project's Tcl hooks; `flow/pair/` the pair's flow; `flow/views.tcl` the hand-off views |
-| `scripts/` | the project's own checks: floorplan and scan, pins, clock trees, scan shift, reset simulation, Liberty accuracy, flat pair timing |
+| `scripts/` | the project's own checks (floorplan and scan, pins, clock trees, scan shift, reset simulation, Liberty accuracy, flat pair timing), the hand-off script and the layout picture |
 | `tests/faults/` | the planted faults that each own check must catch |
 | `designs/` | the design descriptions of both levels |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `signoff/` | sign-off configuration, the specification's limits and the list of open items (`signoff/pending`) |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs, run records, `signoff.csv` and the layout pictures |
 
 ## Tools
 
-The project needs these installed tools: `signoff`, the sign-off command,
-which judges the checks configured in `signoff/modinv.toml` and
-`signoff/modinv_pair.toml`; OpenROAD-flow-scripts with its ASAP7 platform
-in `$FLOW_HOME`; Yosys with the slang front end; OpenROAD and OpenSTA
-(`sta`); KLayout; Verilator; Icarus Verilog; GNU Make and Python 3.11.
+The project needs these installed tools:
 
-## Commands
+- `signoff`, the sign-off command, which judges the checks configured in
+  `signoff/modinv.toml` and `signoff/modinv_pair.toml`; only its SIGNOFF
+  PASS is signed off;
+- OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`;
+- Yosys with the slang front end, OpenROAD and OpenSTA (`sta`);
+- KLayout with its Python module (`$PYTHON_EXE`), Verilator and Icarus
+  Verilog;
+- GNU Make, Python 3.11 and ImageMagick (`convert`, for `make pictures`).
+
+## Build and hand-off
 
 The test command is `make test`. It runs the model's self-test, then the
 function checks of `signoff run` (lock, design, bench, coverage, mutants)
 beside the flow through placement, the floorplan and scan check, the
-placed-layout checks and the early sign-off run. CI runs it.
+placed-layout checks and the early sign-off run, and then the pair's bench
+and early run with the macro as a black box. CI runs it.
 
 | Command | What it does |
 | --- | --- |
 | `make model-test` | the reference model's self-test |
 | `make bench` | `signoff run` on lock, design, bench, coverage and mutants |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, each saving its database under `build/flow` |
-| `make check-floorplan` | the floorplan and scan check on the placed database |
-| `make placed-checks` | `signoff run` on placement, macros and grid of the placed database |
-| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | the floorplan and scan check on the placed database (`check-floorplan-routed` on the routed one) |
+| `make placed-checks`, `make early` | `signoff run` on placement, macros and grid, and `signoff run --early`, on the placed database |
 | `make cts`, `make route`, `make finish` | the macro's later stages, to GDS |
 | `make views` | the macro's LEF, late and early Liberty at SS, TT and FF (each corner in a session of its own), netlist, SPEF and SDC in `build/views` |
-| `make handoff RUN=signoff-COMMIT` | the LEF, Liberty, GDS, netlist, SPEF and each mode's SDC of the judged database in `build/handoff`, with a manifest of sizes, SHA-256, commit and the database's checksum |
 | `make pair-finish` | the pair's flow to GDS, from the macro's views and GDS |
 | `make check-pins`, `make check-clocks` | the pin match of two abutted instances; insertion delay, skew, utilization and Vt share at SS |
 | `make scan-shift`, `make reset-sim` | the scan shift through all eight chains of the final netlist; the four-state reset simulation in Icarus |
-| `make check-liberty`, `make pair-timing` | the Liberty models against flat timing at SS, TT and FF; flat timing of the pair at SS and FF with 40 ps clock offsets |
-| `make signoff` | both levels from a clean checkout to GDS, the views, both whole `signoff run`s and every own check with its planted faults; the results in `build/signoff/summary.txt` |
+| `make check-liberty`, `make pair-timing` | the Liberty models against flat timing at SS, TT and FF; flat timing of the pair at SS and FF with 40 ps clock offsets and the pair's ports at their budgets |
+| `make handoff RUN=NAME` | the hand-off folder `build/handoff` (below) |
+| `make signoff` | both levels from a clean checkout to GDS, the views, both whole `signoff run`s beside every own check with its planted faults, and the hand-off folder; the results in `build/signoff/summary.txt` |
+| `make release` | `make signoff`, then `signoff run --release` at both levels |
+| `make pictures` | the layout pictures in `runs/` |
 
 Each own check has a target with `-fault` or `-faults` that plants its
-faults and fails if one is not caught. `make signoff` takes about three
-hours on 8 threads.
+faults and fails if one is not caught.
+
+The hand-off folder holds, from the database that sign-off judged, the LEF
+abstract, the late and early Liberty of SS, TT and FF, the GDS, the final
+netlist, the SPEF, the SDC of each mode, and `manifest.txt` with each
+file's size and SHA-256, the commit, the run and the checksum of the
+database that the views were written from. The level above reads each
+corner as `read_liberty -max modinv_ss.lib` and `read_liberty -min
+modinv_ss_early.lib`. The integration notes give what the top provides
+and may rely on.
