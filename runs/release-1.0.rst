@@ -54,6 +54,14 @@ The pair's whole run::
           fail modinv: build/signoff/modinv/report.json says FAIL
   SIGNOFF FAIL modinv_pair (not signed off): 23 passed; failed: drc, levels; open: parasitics, slack
 
+The release bars (``signoff run --release``), last lines::
+
+  release modinv: SIGNOFF FAIL modinv (not signed off): 26 passed; failed: drc, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  release modinv_pair: SIGNOFF FAIL modinv_pair (not signed off): 24 passed; failed: drc, parasitics, slack, levels; not applicable: lock, frozen, antenna, rebuilt, goals, faults
+
+Under the release bars the pair's ``tool:`` rows count as failures, since
+nothing may be open.
+
 Diagnosis
 ---------
 
@@ -161,6 +169,5 @@ Liberty agreement (check-liberty)::
   FF: early   406 arcs, 0 beyond the tolerance, worst -1.4 ps (output_min axi_bvalid rise)
   SS, TT, FF: checks 908 arcs each, 0 beyond the tolerance
 
-Not run or not judged: lock (no lock folder beside the clone), the
-release bars of the pair beyond what its whole run shows, DRC outside the
-36 of 180 windows that sign-off's deck ran on.
+Not run or not judged: lock (no lock folder beside the clone), and DRC
+outside the 36 of 180 windows that sign-off's deck ran on.
