@@ -261,9 +261,11 @@ the changed specification.
      - The target margin of the hold ECO after routing was not given. An ECO
        to 0 ps would leave the pair about 6 ps short inside an instance.
      - medium
-     - The ECO repairs hold at SS and FF with extracted parasitics to the
-       flow's margin (specification, Hold margin).
-     - sign-off slack of the macro and ``make pair-timing`` at FF
+     - The flow repairs hold to 20 ps before routing (specification, Hold
+       margin). A hold ECO after routing is not yet a step of the flow, and
+       the release run missed by 5.1 ps on one path.
+     - sign-off slack of the macro and ``make pair-timing`` at FF, which
+       both fail in run signoff-4067796
    * - B6
      - The power grid section still described M8 straps and their
        restoration.

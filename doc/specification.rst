@@ -835,7 +835,7 @@ Other ports in func               50% of their clock, minimum 0 ps, BUFx2_ASAP7_
                                   load
 Every port in shift               3,000 ps (30% of 10 ns), BUFx2_ASAP7_75t_R driver, 10 fF load
 Port budget reference             the mean clock arrival at the registers of the port's clock
-Hold repair margin                20 ps in the flow, then a hold ECO on the routed database
+Hold repair margin                20 ps in the flow
 Insertion delay and skew          350 ps and 80 ps for each clock, at SS
 Utilization                       52% within 2 points when routed, counting standard cells (taps,
                                   buffers and clock cells, no fill or decap) and macros over the core
@@ -873,14 +873,17 @@ period on each side of the slave, whose ports are registered.
 Hold margin
 ~~~~~~~~~~~
 
-Hold is repaired until every hold slack is at least 20 ps, and a hold ECO
-on the routed database repairs hold again after routing.
+Hold is repaired until every hold slack is at least 20 ps.
 With a 10 ps margin, the routed macro of run signoff-4e72a17 kept 3.6 ps
 at FF.
 Flat timing of two abutted instances in the same run found -2.3 ps
 between registers inside an instance at FF, in each of its three offset
 cases, so the pair loses about 6 ps against the macro alone.
-The larger margin and the ECO cover both losses.
+With 20 ps, route r2 kept +14.2 ps at FF and the pair +6.3 ps inside an
+instance, while the release run signoff-4067796 missed by 5.1 ps on one
+path from scan_in[6] after its routing changed.
+A hold ECO on the routed database, which would repair such a path after
+routing, is not yet a step of the flow.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
