@@ -219,6 +219,16 @@ The record of each run that decided something is beside this table.
      - 139
      - 41.5
      - Release 1.0
+   * - r3
+     - fb23a7e
+     - GDS, sign-off subset
+     - +17.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - -
+     - Release 1.0 (section Fix)
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).

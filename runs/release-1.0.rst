@@ -86,10 +86,26 @@ Commit fb23a7e draws four-column stacks, whose pads stay under 640 nm.
 With the grid of the release database redrawn so (``pdngen -ripup`` and
 the new grid on a copy, sign-off's ir alone, run ir-c4), the drop reads
 2.01% on VDD and 1.76% on VSS.
-The hold miss needs either a new route with the narrower stacks or the
-hold ECO on the routed database (``flow/eco.tcl``), which is not yet a
-step of ``make signoff``.
-Neither fix has been through a whole run.
+The hold miss needs either a new route with the narrower stacks or a
+hold ECO on the routed database, which is not in the repository.
+Run r3 is the flow of commit fb23a7e to GDS in the working tree, judged by
+sign-off's slack, drc, ir, routing, lvs, grid and clocks alone
+(build/signoff/r3-modinv)::
+
+  PASS  grid         7 of 7 items passed, 51 s
+  PASS  lvs          7 of 7 items passed, 115 s
+  PASS  clocks       16 of 16 items passed, 283 s
+  PASS  routing      6 of 6 items passed, 429 s
+  PASS  ir           2 of 2 items passed, 542 s
+  FAIL  slack        36 of 37 items passed, 97 s
+          fail pending/hold/*: nothing fails under the pending row modinv:slack:hold/*: remove the row
+  FAIL  drc          3 of 4 items passed, 468 s
+          fail pending/rule/M7.W.2: nothing fails under the pending row modinv:drc:rule/M7.W.2: remove the row
+
+Its figures: setup +17.9 ps at SS, hold +25.1 ps at SS and +12.5 ps at
+FF, 0 judged DRC markers, IR drop 2.01% on VDD and 1.76% on VSS, routed
+utilization 52.4%.
+No whole run, and no pair level, has judged that flow yet.
 
 The own check of flat pair timing printed PASS at FF in this run with the
 pair's ports at hold "-0.0" ps, because it judged slacks after rounding

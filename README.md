@@ -17,8 +17,8 @@ checkout by `make release` (run signoff-4067796, below). Both levels
 reached GDS, every own check passed, and the macro failed two sign-off
 checks: 48 M7 width markers over its memories and a hold miss of 5.1 ps
 at FF on one scan input path. Both misses come from the release's own
-power-grid change, which was fixed after it (commit fb23a7e) and has not
-yet been through a whole run. The pair fails the same DRC markers inside
+power-grid change, which was fixed after it (commit fb23a7e); run r3 of
+that flow passes the failed checks, but no whole run has judged it. The pair fails the same DRC markers inside
 its macros, its levels check (the macro's run fails), and three checks
 where the sign-off command cannot serve the pair (`tool:` rows). Every
 miss is listed below and in `signoff/pending`.
@@ -77,20 +77,24 @@ faults.
 
 Open (each with its row in `signoff/pending`):
 
-- macro, drc: 48 M7.W.2 markers (M7 wider than 640 nm) over the memories.
-  The release run drew the memories' via stacks across the whole strap
-  width to bring IR drop under 2.5%, and their M7 pads became too wide.
-  Commit fb23a7e draws four-column stacks; redrawn so on the release
-  database, IR reads 2.01% on VDD and 1.76% on VSS (run ir-c4). No whole
-  run has judged the change yet.
-- macro, slack: hold misses by 5.1 ps at FF on one endpoint, scan_in[6]
-  into the SI pin of a flop beside u_result_mem. The flow repairs hold
-  with a 20 ps margin before routing; routing took that path below zero.
-  A scripted hold ECO on the routed database is written (`flow/eco.tcl`)
-  but is not yet part of `make signoff`.
-- pair, drc: the same markers inside both macros (117 of M7.W.2) and 22
-  of M4.S.2 beside u_east's result memory, from the same stacks.
-- pair, levels: the macro's whole run fails.
+- macro, drc and slack, at release: 48 M7.W.2 markers (M7 wider than
+  640 nm) over the memories, and hold 5.1 ps short at FF on the path from
+  scan_in[6] to a flop beside u_result_mem. The release run drew the
+  memories' via stacks across the whole strap width to bring IR drop
+  under 2.5%, and their M7 pads became too wide; the new routing also took
+  that one path below zero. Commit fb23a7e draws four-column stacks. Run
+  r3, the flow of that commit to GDS with sign-off's slack, drc, ir,
+  routing, lvs, grid and clocks, passes them all: setup +17.9 ps at SS,
+  hold +25.1 ps at SS and +12.5 ps at FF, 0 judged DRC markers, IR 2.01%
+  on VDD and 1.76% on VSS. No whole run has judged that flow yet, so these
+  rows have left `signoff/pending` but the release keeps the misses. A
+  hold ECO on the routed database was tried on an earlier database and is
+  not in the repository.
+- pair, drc, at release: the same markers inside both macros (117 of
+  M7.W.2) and 22 of M4.S.2 beside u_east's result memory, from the same
+  stacks; the pair has not been rebuilt on r3.
+- pair, levels: the macro's whole run failed at release; r3 passes the
+  failed checks, but no whole run has judged it.
 - pair, slack (`tool:`): the pair has no register of its own, and the
   SDC procedure at_mean_arrival of the sign-off command leaves out block masters when it
   looks for the mean register arrival, so every port budget of the pair
@@ -103,8 +107,9 @@ Open (each with its row in `signoff/pending`):
 - pair, parasitics (`tool:`): the 148 ring links join by abutment and
   have no wire, so extraction annotates nothing on them. Flat timing of
   the pair times them with both levels' parasitics.
-- flat pair timing (own check): the pair's ports miss hold by a few
-  hundredths of a picosecond at FF, through the macro's -5.1 ps endpoint.
+- flat pair timing (own check): at release the pair's ports missed hold
+  by a few hundredths of a picosecond at FF, through the macro's -5.1 ps
+  endpoint; it has not been run on r3.
 
 Other known limits:
 
