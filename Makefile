@@ -73,6 +73,53 @@ route: grt
 finish: route
 	$(ORFS) finish
 
+# hold ECO on the routed macro
+# The ECO repairs hold on the extracted parasitics of 6_final, routes the
+# changed nets, and writes the fill stage of a variant of its own, which the
+# flow's report and GDS steps then finish. Each step is a session of its
+# own. The check step fails on a router violation, on a violation around a
+# rerouted net, or on a hold or setup miss.
+ECO_RESULTS := $(WORK_HOME)/results/asap7/modinv/eco
+ECO_STEP_RUN := $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=$(RESULTS)
+
+.PHONY: eco eco-fault
+
+eco: finish
+	$(ECO_STEP_RUN) ECO_STEP=repair RUN_LOG_NAME_STEM=6_eco_repair
+	$(ECO_STEP_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=6_eco_route
+	$(ECO_STEP_RUN) ECO_STEP=check RUN_LOG_NAME_STEM=6_eco_check
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# Check the ECO's result as it stands, then with 52 ps more hold uncertainty
+# in a copy of the constraints, then with a rerouted net shorted to VSS in a
+# copy of the database. Each fault must add a failure of its own: a hold
+# miss that the clean check does not show, and more violations around the
+# rerouted nets than it counts.
+ECO_FAULTS := $(WORK_HOME)/results/asap7/modinv/eco-fault
+ECO_FAULT_CHECK := $(ORFS) FLOW_VARIANT=eco-fault run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STEP=check RUN_LOG_NAME_STEM=6_eco_check
+ECO_VIOLATIONS = sed -n 's/^ECO: layout checked in [0-9]* boxes, \([0-9]*\) violations.*/\1/p' $(1)
+
+eco-fault:
+	$(ORFS) FLOW_VARIANT=eco-fault run RUN_SCRIPT=$(CURDIR)/flow/eco_fault.tcl RUN_LOG_NAME_STEM=6_eco_fault \
+	  ECO_ROUTED=$(ECO_RESULTS)/6_eco_routed.odb ECO_FAULT_DIR=$(ECO_FAULTS)
+	-$(ECO_FAULT_CHECK) ECO_CHECK_DB=$(ECO_RESULTS)/6_eco_routed.odb > $(ECO_FAULTS)/clean.log 2>&1
+	@grep -q '^ECO: after' $(ECO_FAULTS)/clean.log || { echo "clean check: the check stopped"; exit 1; }
+	@if $(ECO_FAULT_CHECK) ECO_CHECK_DB=$(ECO_RESULTS)/6_eco_routed.odb MODINV_SDC=$(ECO_FAULTS)/hold.sdc \
+	  > $(ECO_FAULTS)/hold.log 2>&1; then \
+	  echo "fault hold: not caught"; exit 1; \
+	fi
+	@if grep -q '^ECO: FAIL, .*hold slack' $(ECO_FAULTS)/clean.log || ! grep -q '^ECO: FAIL, .*hold slack' $(ECO_FAULTS)/hold.log; then \
+	  echo "fault hold: not caught by its own failure"; exit 1; \
+	fi
+	@echo "fault hold: caught, $$(grep -m1 '^ECO: FAIL' $(ECO_FAULTS)/hold.log)"
+	@if $(ECO_FAULT_CHECK) ECO_CHECK_DB=$(ECO_FAULTS)/short.odb > $(ECO_FAULTS)/short.log 2>&1; then \
+	  echo "fault short: not caught"; exit 1; \
+	fi
+	@clean=$$($(call ECO_VIOLATIONS,$(ECO_FAULTS)/clean.log)); short=$$($(call ECO_VIOLATIONS,$(ECO_FAULTS)/short.log)); \
+	test -n "$$clean" && test -n "$$short" && test $$short -gt $$clean || { echo "fault short: not caught by its own failure"; exit 1; }; \
+	echo "fault short: caught, $$short violations against $$clean in the clean check"
+
 place-report:
 	QT_QPA_PLATFORM=offscreen PLACE_STAGE=3_6_place_repair_timing \
 	  PLACE_IMAGE=$(REPORTS)/3_place.png PLACE_UNITS=$(REPORTS)/3_place_registers.txt \

@@ -87,7 +87,8 @@ With the grid of the release database redrawn so (``pdngen -ripup`` and
 the new grid on a copy, sign-off's ir alone, run ir-c4), the drop reads
 2.01% on VDD and 1.76% on VSS.
 The hold miss needs either a new route with the narrower stacks or a
-hold ECO on the routed database, which is not in the repository.
+hold ECO on the routed database, which fails its own check (record
+"Hold ECO trial").
 Run r3 is the flow of commit fb23a7e to GDS in the working tree, judged by
 sign-off's slack, drc, ir, routing, lvs, grid and clocks alone
 (build/signoff/r3-modinv)::

@@ -1,0 +1,329 @@
+# Hold ECO on the routed macro
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(FLOW_DIR)/eco_wires.tcl
+set started [clock seconds]
+set step [expr {[env_var_exists_and_non_empty ECO_STEP] ? $::env(ECO_STEP) : "repair"}]
+set spef_file [file join $::env(RESULTS_DIR) 6_eco.spef]
+set routed_db [file join $::env(RESULTS_DIR) 6_eco_routed.odb]
+set record_file [file join $::env(RESULTS_DIR) 6_eco_routed.txt]
+puts "ECO: $step step"
+
+# Time the routed macro at every corner
+# OpenRCX runs in a session of its own, because it rewrites every wire of
+# the database it extracts (it orders them for the RC network), and a
+# database written after that showed shorts and spacing violations
+# throughout. Its rules have one corner for ASAP7, so the one SPEF serves
+# both. It is read for each by name, because a single read_spef leaves the
+# fast corner 0.5 ps off at its worst hold path.
+# The flow's SDC counts the port budgets from registers picked on the
+# estimated tree at CTS. Sourced again, they count from the mean arrival of
+# the routed tree at each corner, as at sign-off. The SPEF is read once more
+# because set_load in the SDC is not timed until it is.
+proc time_routed_macro {database spef_file} {
+  exec env ECO_EXTRACT_DB=$database ECO_EXTRACT_SPEF=$spef_file \
+    $::env(OPENROAD_EXE) -no_init -no_splash -exit [file join $::env(FLOW_DIR) eco_wires.tcl] \
+    > "[file rootname $spef_file].log" 2>@1
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+  }
+  set ::clock_tree_built 1
+  uplevel #0 {source $::env(MODINV_SDC)}
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef_file
+  }
+  return [corner_slacks]
+}
+
+# Find the worst slack of each corner, in ps
+proc corner_slacks {} {
+  set slacks {}
+  foreach corner $::env(CORNERS) {
+    foreach check {min max} {
+      set worst 1e30
+      foreach path_end [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+      }
+      dict set slacks $corner $check $worst
+    }
+  }
+  return $slacks
+}
+
+proc slack_line {slacks} {
+  set parts {}
+  foreach corner $::env(CORNERS) {
+    lappend parts [format "%s hold %.2f setup %.2f" $corner [dict get $slacks $corner min] [dict get $slacks $corner max]]
+  }
+  return "[join $parts {, }] ps"
+}
+
+# Route in rounds
+# Each round and each check runs in an openroad session of its own, and this
+# one loads no design, so that their memory does not add up. In a round
+# every routed net but those to route is held as fixed shapes (see
+# eco_route.tcl). The router does not weigh every rule against those: it
+# left corner spacings to held wires on the routed macro of run
+# signoff-4e72a17. So after each round the layout around the routed nets is
+# checked, and in the next round one net of each violation is routed again,
+# kept clear of the spot.
+if {$step eq "route"} {
+  set file [open $record_file]
+  set record [read $file]
+  close $file
+  set new_cells [dict get $record cells]
+  set to_route [dict get $record nets]
+  set places {}
+  set rerouted {}
+  set router_violations 0
+  set round_list [file join $::env(RESULTS_DIR) 6_eco_round.list]
+  for {set round 1} {$round <= 3 && [llength $to_route] + [llength $places]} {incr round} {
+    set file [open $round_list w]
+    puts $file [list $to_route $places $rerouted]
+    close $file
+    set route_report [file join $::env(REPORTS_DIR) 6_eco_route$round.rpt]
+    puts "ECO: round $round, routing [llength $to_route] nets and one at each of [llength $places] violations"
+    exec env ECO_ROUTE_DB=$routed_db ECO_ROUTE_LIST=$round_list ECO_ROUTE_REPORT=$route_report \
+      $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit [file join $::env(FLOW_DIR) eco_route.tcl] \
+      > [file join $::env(LOG_DIR) 6_eco_route$round.log] 2>@1
+    set file [open "[file rootname $route_report].result"]
+    lassign [read $file] count routed
+    close $file
+    incr router_violations $count
+    foreach name $routed {
+      if {$name ni $rerouted} {
+        lappend rerouted $name
+      }
+    }
+    puts "ECO: round $round, [llength $routed] nets routed, $count router violations"
+    if {![llength $routed]} break
+
+    # Check the layout around the routed nets
+    set around_report [file join $::env(REPORTS_DIR) 6_eco_around$round.rpt]
+    set file [open $round_list w]
+    puts $file [list $routed $new_cells]
+    close $file
+    exec env ECO_AROUND_DB=$routed_db ECO_AROUND_LIST=$round_list ECO_AROUND_REPORT=$around_report \
+      $::env(OPENROAD_EXE) -no_init -no_splash -exit [file join $::env(FLOW_DIR) eco_wires.tcl] \
+      > [file join $::env(LOG_DIR) 6_eco_around$round.log] 2>@1
+    set file [open "[file rootname $around_report].nets"]
+    lassign [read $file] count places
+    close $file
+    puts "ECO: round $round, $count violations around the routed nets"
+    if {$count == 0} break
+    set to_route {}
+  }
+  dict set record router_violations $router_violations
+  dict set record nets $rerouted
+  set file [open $record_file w]
+  puts $file $record
+  close $file
+  puts [format "ECO: %d nets routed, %d of them neighbours, in %.1f minutes" [llength $rerouted] \
+    [expr {[llength $rerouted] - [llength [dict get $record touched]]}] [expr {([clock seconds] - $started) / 60.0}]]
+  exit 0
+}
+
+# Load the routed macro at both corners
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+if {$step eq "repair"} {
+  set database [file join $::env(ECO_SOURCE) 6_final.odb]
+} elseif {[env_var_exists_and_non_empty ECO_CHECK_DB]} {
+  set database $::env(ECO_CHECK_DB)
+} else {
+  set database $routed_db
+}
+puts "ECO: reading $database"
+read_db $database
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+if {$step eq "repair"} {
+  set before [time_routed_macro $database $spef_file]
+  puts "ECO: before, [slack_line $before]"
+  set margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+  puts "ECO: hold margin $margin ps"
+
+  # Record every cell before repair
+  remove_fillers
+  set original {}
+  foreach inst [$block getInsts] {
+    dict set original [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  # Repair hold at both corners
+  # The platform bars the HB delay cells with every *xp* cell. They are
+  # freed, as after the tree, so that each short path takes one cell.
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  global_route -start_incremental
+
+  # Estimate the nets that repair changes without wire
+  # Repair drops the extracted parasitics of every net it changes and
+  # estimates the net from its global route, which runs high. On the routed
+  # macro of run signoff-4e72a17 that took a flop output from 35 to 41 ps at
+  # FF, and repair passed a hold path that was at 4.3 ps once routed.
+  # Without wire a changed net is timed at its fastest, which is safe for
+  # hold. Setup is timed on the routed wires in the check step.
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      set_layer_rc -layer [$layer getName] -resistance 1e-6 -capacitance 1e-6
+    }
+  }
+  set_wire_rc -signal -resistance 1e-6 -capacitance 1e-6
+
+  log_cmd repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+
+  # Mend the endpoints that repair left below the margin
+  # repair_timing -hold can leave a few endpoints (RSZ-0064). A delay cell
+  # goes in front of each such pin, up to three times.
+  set mended 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set pins {}
+    foreach corner $::env(CORNERS) {
+      foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+          -endpoint_path_count 1 -slack_max $margin] {
+        dict set pins [get_full_name [$path_end pin]] 1
+      }
+    }
+    if {![dict size $pins]} break
+    foreach pin [dict keys $pins] {
+      incr mended
+      insert_buffer -buffer_cell [get_lib_cells */HB1xp67_ASAP7_75t_R] -load_pins [get_pins $pin] \
+        -buffer_name eco_hold$mended -net_name eco_hold_net$mended
+      puts "ECO: delay cell eco_hold$mended in front of $pin"
+    }
+  }
+
+  # Legalize only the new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $original $name]} continue
+    if {[lindex [dict get $original $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Collect the nets of every new, resized or moved cell
+  set added {}
+  set new_cells {}
+  set resized 0
+  set moved 0
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $original $name]} {
+      dict incr added $master
+      lappend new_cells $name
+    } elseif {[lindex [dict get $original $name] 0] ne $master} {
+      incr resized
+    } elseif {[dict get $original $name] ne [list $master [$inst getLocation] [$inst getOrient]]} {
+      incr moved
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set added_count [tcl::mathop::+ 0 {*}[dict values $added]]
+  puts "ECO: $added_count cells added, $resized resized, $moved moved, [dict size $touched] nets to route again"
+  dict for {master count} $added {
+    puts "ECO:   $count $master"
+  }
+
+  # Route the touched nets again
+  # Their old wires are destroyed, so the router starts them afresh from
+  # the new guides.
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  log_cmd global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt]
+  dict for {name net} $touched {
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      puts "ECO: FAIL, global route left $name without guides"
+      exit 1
+    }
+  }
+
+  # Find the access points of the new cells
+  # The rounds route without the router's own pin access, which crashes on
+  # held nets. This session must not route: the router would take over the
+  # design that pin access loaded, with every net in it.
+  log_cmd pin_access
+  write_db $routed_db
+  set file [open $record_file w]
+  puts $file [list touched [dict keys $touched] nets [dict keys $touched] cells $new_cells]
+  close $file
+  puts [format "ECO: repaired in %.1f minutes, written to %s" [expr {([clock seconds] - $started) / 60.0}] $routed_db]
+  exit 0
+}
+
+# Read the record of the route
+set file [open "[file rootname $database].txt"]
+set record [read $file]
+close $file
+set router_violations [dict get $record router_violations]
+set rerouted [dict get $record nets]
+set new_cells [dict get $record cells]
+puts "ECO: $router_violations router violations, [llength $rerouted] rerouted nets, [llength $new_cells] new cells"
+
+# Fill and tie the supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+check_antennas -report_file [file join $::env(REPORTS_DIR) 6_eco_antennas.log]
+
+# Check the layout around every rerouted net and new cell
+lassign [check_around $rerouted $new_cells [file join $::env(REPORTS_DIR) 6_eco_check_drc.rpt]] drc_count
+
+# Time the routed macro
+set checked_db [file join $::env(RESULTS_DIR) 6_eco_checked.odb]
+write_db $checked_db
+set after [time_routed_macro $checked_db $spef_file]
+set failures {}
+if {$router_violations > 0} {
+  lappend failures "$router_violations router violations"
+}
+if {$drc_count > 0} {
+  lappend failures "$drc_count violations around the rerouted nets"
+}
+foreach corner $::env(CORNERS) {
+  foreach check {min max} name {hold setup} {
+    if {[dict get $after $corner $check] < 0} {
+      lappend failures [format "%s %s slack %.2f ps" $corner $name [dict get $after $corner $check]]
+    }
+  }
+}
+puts "ECO: after, [slack_line $after]"
+set margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+foreach corner $::env(CORNERS) {
+  if {[dict get $after $corner min] < $margin} {
+    puts [format "ECO: note, %s hold %.2f ps is below the margin of %s ps" $corner [dict get $after $corner min] $margin]
+  }
+}
+puts [format "ECO: took %.1f minutes" [expr {([clock seconds] - $started) / 60.0}]]
+
+if {[llength $failures]} {
+  puts "ECO: FAIL, [join $failures {; }]"
+  exit 1
+}
+
+# Hand the macro to the flow's report and GDS steps
+file rename -force $checked_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+write_sdc -no_timestamp [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+puts "ECO: PASS"

@@ -88,8 +88,10 @@ Open (each with its row in `signoff/pending`):
   hold +25.1 ps at SS and +12.5 ps at FF, 0 judged DRC markers, IR 2.01%
   on VDD and 1.76% on VSS. No whole run has judged that flow yet, so these
   rows have left `signoff/pending` but the release keeps the misses. A
-  hold ECO on the routed database was tried on an earlier database and is
-  not in the repository.
+  hold ECO on the routed database (`make eco`) reached the margin on an
+  earlier database but left 5 spacing violations at rerouted nets, so it
+  fails its own check and is not a step of `make signoff` (record "Hold
+  ECO trial").
 - pair, drc, at release: the same markers inside both macros (117 of
   M7.W.2) and 22 of M4.S.2 beside u_east's result memory, from the same
   stacks; the pair has not been rebuilt on r3.
