@@ -1,28 +1,28 @@
 name,figure,value
 modinv,bench_cycles_per_inversion,1258
 modinv,bench_job_latency_cycles,2488
-modinv,cell_area_um2,7063.09
+modinv,cell_area_um2,7071.04
 modinv,core_area_um2,16708.2
 modinv,die_area_um2,17273.1
 modinv,excepted_endpoints,0
 modinv,exceptions,2
-modinv,hold_slack_ns,-0.005122
+modinv,hold_slack_ns,0.012546
 modinv,period_ns,1.25
-modinv,power_mw,47.5035
-modinv,setup_slack_ns,0.02313
+modinv,power_mw,47.5266
+modinv,setup_slack_ns,0.017867
 modinv,synth_cells,42530
 modinv,timed_endpoints,22556
-modinv,wire_length_um,258859
+modinv,wire_length_um,259034
 modinv_pair,bench_cycles_per_inversion,1258
 modinv_pair,cell_area_um2,41.4947
 modinv_pair,core_area_um2,36915.2
 modinv_pair,die_area_um2,37255.7
 modinv_pair,excepted_endpoints,0
 modinv_pair,exceptions,2
-modinv_pair,hold_slack_ns,-0.234901
+modinv_pair,hold_slack_ns,-0.219414
 modinv_pair,period_ns,1.25
-modinv_pair,power_mw,95.0518
-modinv_pair,setup_slack_ns,-0.134957
+modinv_pair,power_mw,95.0976
+modinv_pair,setup_slack_ns,-0.110488
 modinv_pair,synth_cells,0
 modinv_pair,timed_endpoints,1376
 modinv_pair,wire_length_um,3323.03
