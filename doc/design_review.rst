@@ -262,10 +262,13 @@ the changed specification.
        to 0 ps would leave the pair about 6 ps short inside an instance.
      - medium
      - The flow repairs hold to 20 ps before routing (specification, Hold
-       margin). A hold ECO after routing is not yet a step of the flow, and
-       the release run missed by 5.1 ps on one path.
+       margin). The release run missed by 5.1 ps on one path; run
+       signoff-a977423, with four-column via stacks, keeps +12.5 ps at FF
+       in the macro and +5.6 ps inside an instance of the pair. A hold ECO
+       after routing (``make eco``) is a scripted stage outside
+       ``make signoff`` (record "Hold ECO trial").
      - sign-off slack of the macro and ``make pair-timing`` at FF, which
-       both fail in run signoff-4067796
+       both fail in run signoff-4067796 and pass in run signoff-a977423
    * - B6
      - The power grid section still described M8 straps and their
        restoration.

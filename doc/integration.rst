@@ -120,11 +120,11 @@ FF      fabric_clk  153.0 ps  8.0 ps   139.4 ps
 
 The budget is 350 ps of insertion delay and 80 ps of skew for each clock
 at SS.
-In the release run signoff-4067796 the clock check gave core_clk 286.8 ps
-of insertion delay and 77.4 ps of skew, and fabric_clk 279.3 ps and
-6.8 ps, at SS.
-Sign-off's mean arrivals in that run were 239.2, 178.6 and 144.1 ps for
-core_clk and 258.7, 190.2 and 150.3 ps for fabric_clk at SS, TT and FF.
+In run signoff-a977423 the clock check gave core_clk 281.3 ps of
+insertion delay and 54.6 ps of skew, and fabric_clk 277.0 ps and 6.2 ps,
+at SS.
+Sign-off's mean arrivals in that run were 233.6, 174.0 and 140.1 ps for
+core_clk and 257.5, 189.4 and 149.8 ps for fabric_clk at SS, TT and FF.
 The Liberty views also carry each tree as a minimum and maximum clock
 tree path at the clock pin.
 
@@ -305,8 +305,13 @@ Open items
   yet do.
 - Release 1.0 (run signoff-4067796) has 48 M7.W.2 markers over the
   memories and misses hold by 5.1 ps at FF on the path from scan_in[6].
-  The flow was changed after it, and the change has not been through a
-  whole run.
+  The flow was changed after it; run signoff-a977423 of the new flow
+  passes sign-off at the macro (hold +12.5 ps at FF, 0 judged DRC
+  markers), but no release has been cut from it yet.
+- Inside an instance, flat timing of two abutted macros keeps +5.6 ps of
+  hold at FF (run signoff-a977423), 6.9 ps less than the macro alone.
+  A top with more load on the macros' clock pins than the pair should
+  time the array flat at FF.
 - The sign-off command times the pair's ports from its clock ports, so at
   your level count the port budgets of each instance from its internal
   mean register arrival (the clock table above), not from its clock pins.

@@ -882,6 +882,8 @@ cases, so the pair loses about 6 ps against the macro alone.
 With 20 ps, route r2 kept +14.2 ps at FF and the pair +6.3 ps inside an
 instance, while the release run signoff-4067796 missed by 5.1 ps on one
 path from scan_in[6] after its routing changed.
+Run signoff-a977423, with four-column via stacks, keeps +12.5 ps at FF in
+the macro and +5.6 ps inside an instance in flat timing of the pair.
 A hold ECO on the routed database, which would repair such a path after
 routing, is not yet a step of the flow.
 

@@ -12,56 +12,51 @@ rows of eight.
 
 <img src="runs/modinv-route.png" width="320" alt="Routed macro: job queue north-west, result queue north-east, f and g memories west and d and e memories east of the multiply-add unit, ring pins on M6 west and east, keep-out south-east">
 
-The design is **not signed off**. Release 1.0 was built from a clean
-checkout by `make release` (run signoff-4067796, below). Both levels
-reached GDS, every own check passed, and the macro failed two sign-off
-checks: 48 M7 width markers over its memories and a hold miss of 5.1 ps
-at FF on one scan input path. Both misses come from the release's own
-power-grid change, which was fixed after it (commit fb23a7e); run r3 of
-that flow passes the failed checks, but no whole run has judged it. The pair fails the same DRC markers inside
-its macros, its levels check (the macro's run fails), and three checks
-where the sign-off command cannot serve the pair (`tool:` rows). Every
-miss is listed below and in `signoff/pending`.
+The macro `modinv` is **signed off**: run signoff-a977423 (`make
+signoff` in a clean clone, below) gives SIGNOFF PASS for it, and every
+own check passes. The pair `modinv_pair` is **not signed off**: its only
+misses are three checks where the sign-off command cannot serve the pair
+(`tool:` rows in `signoff/pending`, each with the own check that stands
+in and passes). Release 1.0 (run signoff-4067796) is older and failed at
+both levels; the section on it below keeps its figures.
 
 ## Targets and results
 
-Figures come from run signoff-4067796: `make finish` from a clean
-checkout of commit 6d485f8, then `make release` in the same clone brought
-to commit 4067796, which changes no file that the flow reads (only the
-Makefile's sign-off steps, a picture script and run records). Slacks are
-sign-off's, with extracted parasitics and 5% OCV. runs/README.rst gives
-every run.
+Figures come from run signoff-a977423: `make signoff` in a clean clone of
+commit 90135e1 (run signoff-90135e1: the flow of both levels to GDS and
+every sign-off step), then `make signoff` again in the same clone brought
+to commit a977423, which changes only `signoff/pending` and
+`runs/signoff.csv`; the make found every stage up to date and ran every
+sign-off step again. Slacks are sign-off's, with extracted parasitics and
+5% OCV. runs/README.rst gives every run, and the record "Closure run"
+this one.
 
 | Target | Specification | Measured | Check |
 | --- | --- | --- | --- |
-| Core clock at SS | 1,250 ps | setup +23.1 ps (TT +316.8, FF +382.9) | sign-off slack |
+| Core clock at SS | 1,250 ps | setup +17.9 ps (TT +325.0, FF +387.9) | sign-off slack |
 | Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same analysis, no violation | sign-off slack |
-| Hold, SS and FF | 8 ps uncertainty | +13.7 ps at SS; **-5.1 ps at FF (miss)**, one endpoint, scan_in[6] into u_result_mem's read_data[60] | sign-off slack |
-| Scan shift | 10 ns | setup +4,499.7 ps at SS; hold as in func | sign-off slack |
+| Hold, SS and FF | 8 ps uncertainty | +25.1 ps at SS (scan_in[7] into a lane A flop), +12.5 ps at FF (u_sequencer's result_start into a batch-unit flop's SI) | sign-off slack |
+| Scan shift | 10 ns | setup +4,523.7 ps at SS; hold as in func | sign-off slack |
 | Throughput | one 384-bit inversion per 2,000 cycles | 1,258 cycles, two in flight | bench, run workload |
 | Constant time | run time independent of data | 2,488 cycles for every lone job | bench, run latency |
 | Flit crossing an idle instance | 3 cycles at most | 2 cycles | bench, run ring |
-| Cells | about 50,000 placed; synthesis cap 99,000 | 47,950 placed; 42,530 synthesized (39,336 logic) | sign-off size |
+| Cells | about 50,000 placed; synthesis cap 99,000 | 47,995 placed; 42,530 synthesized (39,336 logic) | sign-off size |
 | Limb width | 24 to 48 after trial synthesis | 32 | run synth-widths |
 | Utilization | 52% (within 2 points) | 52.4% routed, 48.1% placed | floorplan check |
 | Height to width | 1.25 | 1.249 (117.6 x 146.88 um, 17,273 um2) | floorplan check, sign-off goals |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; 21 VDD and 21 VSS M9 straps | floorplan check, sign-off routing |
 | SLVT share | 35% at most | 0% | clock check |
-| Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 286.8 ps and 77.4 ps, fabric_clk 279.3 ps and 6.8 ps | clock check |
-| Routing and layout | no DRC | 0 router violations, LVS clean; **48 M7.W.2 markers (miss)** over the memories | sign-off routing, drc, lvs |
-| Static IR drop | 2.5% in the macro | 2.24% (estimate: memories at 2 mW each) | sign-off ir |
+| Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 281.3 ps and 54.6 ps, fabric_clk 277.0 ps and 6.2 ps | clock check |
+| Routing and layout | no DRC | 0 router violations, LVS clean, 0 judged DRC markers in the 36 of 180 windows that sign-off's deck drew (the pair: 0 in 80 of 400) | sign-off routing, drc, lvs |
+| Static IR drop | 2.5% in the macro | 2.01% on VDD, 1.76% on VSS (estimate: memories at 2 mW each) | sign-off ir |
 | Power at SS | none | 47.5 mW in the workload | sign-off power |
 | Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | pin check |
 | Scan | 8 chains, full scan | 8 chains of 659 to 660 flops (5,279), one lock-up latch; shift simulation passes | scan shift |
 | Reset | no control output unknown after reset | passes on the RTL and the final netlist | reset simulation |
-| Liberty against flat timing | 10 ps or 3% | all 1,720 arcs of each corner within tolerance at SS, TT and FF, late and early (worst -1.6 ps) | Liberty check |
-| Flat pair timing, 40 ps offsets | no violation at SS and FF | links: hold +198.7 ps at SS and +73.3 ps at FF; inside an instance hold +8.9 ps at FF; the pair's ports from the registers' arrival: hold +32.0 ps at SS, **-0.0x ps at FF (miss)**, the same endpoint as the macro's | pair timing |
+| Liberty against flat timing | 10 ps or 3% | all 1,720 arcs of each corner within tolerance at SS, TT and FF, late and early (worst -1.8 ps) | Liberty check |
+| Flat pair timing, 40 ps offsets | no violation at SS and FF | links: hold +199.5 ps at SS and +69.6 ps at FF; inside an instance hold +35.3 ps at SS and +5.6 ps at FF; the pair's ports from the registers' arrival: hold +42.0 ps at SS and +19.4 ps at FF | pair timing |
 | Coverage | 90% of lines and branches | 99.2% and 97.6% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | macro 29 of 30 and 18 of 20; pair 26 and 19 | sign-off mutants |
-
-The flat pair timing printed PASS at FF in that run, because it judged
-slacks rounded to 0.1 ps; judged unrounded (commit bda9db2) on the same
-databases, it fails there.
 
 ## What is closed and what is open
 
@@ -75,43 +70,32 @@ trees, floorplan, pins and power grid, the hand-off views and folder, and
 the project's own checks. Each own check is seen to fail on planted
 faults.
 
+Closed since release 1.0, in run signoff-a977423: the macro's DRC (the
+48 M7.W.2 markers came from via stacks drawn across the whole strap;
+commit fb23a7e draws four-column stacks) and its hold at FF (+12.5 ps,
+from -5.1 ps), the pair's DRC (0 judged markers, from 139), the pair's
+levels check, and flat pair timing at FF (ports +19.4 ps, inside an
+instance +5.6 ps).
+
 Open (each with its row in `signoff/pending`):
 
-- macro, drc and slack, at release: 48 M7.W.2 markers (M7 wider than
-  640 nm) over the memories, and hold 5.1 ps short at FF on the path from
-  scan_in[6] to a flop beside u_result_mem. The release run drew the
-  memories' via stacks across the whole strap width to bring IR drop
-  under 2.5%, and their M7 pads became too wide; the new routing also took
-  that one path below zero. Commit fb23a7e draws four-column stacks. Run
-  r3, the flow of that commit to GDS with sign-off's slack, drc, ir,
-  routing, lvs, grid and clocks, passes them all: setup +17.9 ps at SS,
-  hold +25.1 ps at SS and +12.5 ps at FF, 0 judged DRC markers, IR 2.01%
-  on VDD and 1.76% on VSS. No whole run has judged that flow yet, so these
-  rows have left `signoff/pending` but the release keeps the misses. A
-  hold ECO on the routed database (`make eco`) reached the margin on an
-  earlier database but left 5 spacing violations at rerouted nets, so it
-  fails its own check and is not a step of `make signoff` (record "Hold
-  ECO trial").
-- pair, drc, at release: the same markers inside both macros (117 of
-  M7.W.2) and 22 of M4.S.2 beside u_east's result memory, from the same
-  stacks; the pair has not been rebuilt on r3.
-- pair, levels: the macro's whole run failed at release; r3 passes the
-  failed checks, but no whole run has judged it.
 - pair, slack (`tool:`): the pair has no register of its own, and the
-  SDC procedure at_mean_arrival of the sign-off command leaves out block masters when it
-  looks for the mean register arrival, so every port budget of the pair
-  counts from its clock ports while the macros' arcs include their own
-  trees of about 260 ps. Hold at the pair's inputs reads -234.9 ps at SS
-  and the scan outputs' setup -135.0 ps at SS. Flat timing of the pair
-  (`make pair-timing`) stands in and times the ports from the instances'
-  mean register arrival (record "Pair port budgets against the registers'
-  arrival").
+  SDC procedure at_mean_arrival of the sign-off command leaves out block
+  masters when it looks for the mean register arrival, so every port
+  budget of the pair counts from its clock ports while the macros' arcs
+  include their own trees of about 260 ps. Hold at the pair's inputs
+  reads -219.4 ps at SS and the scan outputs' setup -110.5 ps at SS (run
+  signoff-a977423). Flat timing of the pair (`make pair-timing`) stands
+  in, times the ports from the instances' mean register arrival and
+  passes (record "Pair port budgets against the registers' arrival").
 - pair, parasitics (`tool:`): the 148 ring links join by abutment and
   have no wire, so extraction annotates nothing on them. Flat timing of
-  the pair times them with both levels' parasitics.
-- flat pair timing (own check): at release the pair's ports missed hold
-  by a few hundredths of a picosecond at FF, through the macro's -5.1 ps
-  endpoint; it has not been run on r3.
+  the pair times them with both levels' parasitics, and passes.
+- hold ECO (`make eco`, own stage): a scripted stage on the routed
+  database, outside `make signoff`, which the macro does not need for
+  sign-off (hold +12.5 ps at FF). On its trial database it reached the
+  margin but left 5 spacing violations at rerouted nets, so it fails its
+  own check (record "Hold ECO trial").
 
 Other known limits:
 
@@ -130,18 +114,23 @@ Other known limits:
   response registers' clock gate, which no port shows with the clocks at
   2:1 or 1:1; two change internal state that no output shows (the
   arguments are in the testbench's notes, Open items);
-- sign-off's DRC ran on 36 of the macro's 180 windows.
+- sign-off's DRC ran on 36 of the macro's 180 windows and on 80 of the
+  pair's 400; the rest of the layout is not judged by it;
+- inside an instance, flat timing of the pair keeps +5.6 ps of hold at
+  FF, 6.9 ps less than the macro alone (+12.5 ps): a smaller hold figure
+  of the macro would not hold in the array.
 
 ## Release 1.0
 
 Version 1.0 is commit 4067796, built and judged by run signoff-4067796
 (`make release` from a clean checkout; record "Release 1.0" in runs/).
 **It is not signed off**: `signoff run --release` gives SIGNOFF FAIL at
-both levels, for the open items above. The release goes on from that run's
-routed database, which is the best whole run on record; the fixes made
-after it (commits fb23a7e and bda9db2) have not been through a whole run.
+both levels, for the items that were open then (listed at the end of
+this section). The fixes made after it (commits fb23a7e and bda9db2) went
+through the whole run signoff-a977423, whose figures are in the table
+above; no release has been cut from it.
 
-The hand-off folder (`make handoff`, from the database that sign-off
+The hand-off folder of release 1.0 (`make handoff`, from the database that sign-off
 judged, SHA-256 of its 6_final.odb 9d3773a6...4ba38158):
 
 | File | Bytes | SHA-256 |
