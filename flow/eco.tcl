@@ -68,6 +68,38 @@ proc slack_line {slacks} {
 # signoff-4e72a17. So after each round the layout around the routed nets is
 # checked, and in the next round one net of each violation is routed again,
 # kept clear of the spot.
+# Route with every net open to the router (ECO_ROUTE_MODE = plain)
+# The router may move other nets to clear a rule, and its own check then
+# covers the whole layout. The held way below (the default) keeps every
+# other wire as it was, but the router misses corner spacings to held
+# wires. On the routed macro the plain way reroutes the whole block, about
+# 40 minutes an iteration at 4 threads (record "Hold ECO trial").
+set route_mode [expr {[env_var_exists_and_non_empty ECO_ROUTE_MODE] ? $::env(ECO_ROUTE_MODE) : "held"}]
+if {$route_mode ni {plain held}} {
+  puts "ECO: FAIL, ECO_ROUTE_MODE is plain or held, not $route_mode"
+  exit 1
+}
+if {$step eq "route" && $route_mode eq "plain"} {
+  set file [open $record_file]
+  set record [read $file]
+  close $file
+  set route_report [file join $::env(REPORTS_DIR) 6_eco_route.rpt]
+  puts "ECO: routing [llength [dict get $record nets]] nets with every net open to the router"
+  exec env ECO_ROUTE_DB=$routed_db ECO_ROUTE_REPORT=$route_report \
+    $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit [file join $::env(FLOW_DIR) eco_route_plain.tcl] \
+    > [file join $::env(LOG_DIR) 6_eco_route_plain.log] 2>@1
+  set file [open "[file rootname $route_report].result"]
+  lassign [read $file] count released
+  close $file
+  dict set record router_violations $count
+  dict set record nets [lsort -unique [concat [dict get $record nets] $released]]
+  set file [open $record_file w]
+  puts $file $record
+  close $file
+  puts [format "ECO: routed, %d router violations, %d nets released after DRT-1231, in %.1f minutes" \
+    $count [llength $released] [expr {([clock seconds] - $started) / 60.0}]]
+  exit 0
+}
 if {$step eq "route"} {
   set file [open $record_file]
   set record [read $file]

@@ -95,7 +95,11 @@ Open (each with its row in `signoff/pending`):
   database, outside `make signoff`, which the macro does not need for
   sign-off (hold +12.5 ps at FF). On its trial database it reached the
   margin but left 5 spacing violations at rerouted nets, so it fails its
-  own check (record "Hold ECO trial").
+  own check. A second way of routing it, with every net open to the
+  router (`ECO_ROUTE_MODE=plain`), rerouted the whole block at about 40
+  minutes an iteration on the database of signoff-a977423, was stopped
+  by DRT-1231 once and was itself stopped unfinished (record "Hold ECO
+  trial").
 
 Other known limits:
 
