@@ -179,6 +179,10 @@ Before and after
      - 139 (117 M7.W.2, 22 M4.S.2)
      - not run
      - 0
+   * - DRC markers judged, pair, another draw (``--seed 2``)
+     - not run
+     - not run
+     - 40 (16 M4.S.2, 24 M4.W.3), inside u_east at u_job_mem
    * - IR drop, VDD and VSS
      - 1.51% and 2.24%
      - 2.01% and 1.76%
@@ -216,6 +220,41 @@ Before and after
 The macro's figures equal r3's to the tenth of a picosecond: the flow
 repeats exactly at 8 threads.
 
+Other draws of the DRC windows
+------------------------------
+
+Sign-off's deck runs on a sample of windows, so each level's DRC was run
+again with other draws on the databases of signoff-a977423 (``signoff run
+CONFIG --only drc --seed N -j 4``, each with its own ``--out``)::
+
+  modinv --seed 2:       PASS  drc  3 of 3 items passed, 692 s   (36 of 180 windows)
+  modinv --seed 3:       PASS  drc  3 of 3 items passed, 807 s   (36 of 180 windows)
+  modinv_pair --seed 2:  FAIL  drc  3 of 5 items passed, 2056 s  (80 of 400 windows)
+    fail rule/M4.S.2: 16 of 'Min. horizontal spacing between M4 : 40nm' at (144.04, 123.32) in modinv_pair, ...
+    fail rule/M4.W.3: 24 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (143.68, 128.74) in modinv_pair, ...
+
+They lie at x 143.7 to 144.1 um and y 123.3 to 131.8 um of the pair.
+u_east stands at x 123.2 um, so in the macro they lie at x 20.5 to
+20.9 um, the east edge of u_job_queue.u_job_mem (fakeregfile_128x64,
+placed FN at 12.528, 110.16 um).
+The DRC deck that sign-off wrote for the macro's run, run by KLayout on a
+clip of the macro's own GDS (x 12 to 30, y 112 to 134 um), gives 36
+M4.S.2 and 58 M4.W.3 markers on the edges x = 20.48, 20.84 and 20.876 um
+between y 123.6 and 133 um, away from the clip's border (it also gives markers of other rules where
+the clip cuts shapes, which were not read).
+The shapes there: the M4 landing pad of each power via stack (V4 cuts at
+x 20.534, 20.648 and 20.762 um) spans x 20.48 to 20.84 um and is 96 nm
+tall, four times M4's 24 nm minimum width, which M4.W.3 forbids; and it
+ends 36 nm from the memory's M4 pin shapes, which start at x 20.876 um,
+under M4.S.2's 40 nm. The memory is mirrored, so its pins face the
+stacks; the release run's M4.S.2 markers at u_result_mem (placed N) were
+cleared by the four-column stacks, but this memory's were only outside
+the windows drawn by default.
+
+So the macro's SIGNOFF PASS does not mean that its layout is DRC clean.
+The fix, pads of an odd multiple of the width kept 40 nm clear of a
+mirrored memory's pin edge, needs a new route and a whole run.
+
 What stays open
 ---------------
 
@@ -227,5 +266,10 @@ still measures register arrival without block masters (``latencies
 clock ports. Both were tried again in this run and fail as before; flat
 pair timing stands in for both and passes at SS and FF.
 
+The macro's and the pair's DRC at u_job_mem (section "Other draws of the
+DRC windows") stays open, with no row in ``signoff/pending``: the
+default draw passes, and a row would fail as covering nothing.
+
 Not run or not judged: lock (no lock folder beside the clone), and DRC
-outside the windows that sign-off's deck drew.
+outside the windows that the three draws of the macro and the two draws
+of the pair took; how far the draws overlap was not counted.

@@ -12,9 +12,12 @@ rows of eight.
 
 <img src="runs/modinv-route.png" width="320" alt="Routed macro: job queue north-west, result queue north-east, f and g memories west and d and e memories east of the multiply-add unit, ring pins on M6 west and east, keep-out south-east">
 
-The macro `modinv` is **signed off**: run signoff-a977423 (`make
-signoff` in a clean clone, below) gives SIGNOFF PASS for it, and every
-own check passes. The pair `modinv_pair` is **not signed off**: its only
+The macro `modinv` gets SIGNOFF PASS in run signoff-a977423 (`make
+signoff` in a clean clone, below), and every own check passes, but it is
+**not DRC clean**: sign-off's deck runs on a sample of windows, and
+another draw of the pair's windows (`--seed 2`) found 40 M4 markers
+beside the job memory of u_east, which the macro alone has too (listed
+under Open below). The pair `modinv_pair` is **not signed off**: its only
 misses are three checks where the sign-off command cannot serve the pair
 (`tool:` rows in `signoff/pending`, each with the own check that stands
 in and passes). Release 1.0 (run signoff-4067796) is older and failed at
@@ -47,7 +50,7 @@ this one.
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; 21 VDD and 21 VSS M9 straps | floorplan check, sign-off routing |
 | SLVT share | 35% at most | 0% | clock check |
 | Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 281.3 ps and 54.6 ps, fabric_clk 277.0 ps and 6.2 ps | clock check |
-| Routing and layout | no DRC | 0 router violations, LVS clean, 0 judged DRC markers in the 36 of 180 windows that sign-off's deck drew (the pair: 0 in 80 of 400) | sign-off routing, drc, lvs |
+| Routing and layout | no DRC | 0 router violations, LVS clean, 0 judged DRC markers in the 36 of 180 windows that sign-off's deck drew (the pair: 0 in 80 of 400); **another draw of the pair's windows: 16 M4.S.2 and 24 M4.W.3 markers (miss)** at u_east's job memory, the macro's own | sign-off routing, drc, lvs; `--seed 2` | sign-off routing, drc, lvs |
 | Static IR drop | 2.5% in the macro | 2.01% on VDD, 1.76% on VSS (estimate: memories at 2 mW each) | sign-off ir |
 | Power at SS | none | 47.5 mW in the workload | sign-off power |
 | Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | pin check |
@@ -77,7 +80,27 @@ from -5.1 ps), the pair's DRC (0 judged markers, from 139), the pair's
 levels check, and flat pair timing at FF (ports +19.4 ps, inside an
 instance +5.6 ps).
 
-Open (each with its row in `signoff/pending`):
+Open:
+
+- macro and pair, DRC outside the default draw (no row in
+  `signoff/pending`, since the default draw of sign-off passes and a row
+  would fail as covering nothing): `signoff run --only drc --seed 2` on
+  the pair's database of signoff-a977423 fails with 16 M4.S.2 markers
+  (M4 spacing under 40 nm) and 24 M4.W.3 markers (M4 width an even
+  multiple of the minimum) at x 143.7 to 144.1 um, y 123.3 to 131.8 um of
+  the pair, inside u_east. The deck that sign-off wrote, run by KLayout on a clip of the
+  macro's own GDS (x 12 to 30 um, y 112 to 134 um), shows the same
+  markers at x 20.48 to 20.88 um: the M4 landing pads of the power via
+  stacks at u_job_mem, which is mirrored (FN), are 96 nm tall (four times
+  M4's minimum width) and end 36 nm from the memory's M4 pin shapes at
+  its east edge. The other memories were not probed outside the drawn
+  windows. The
+  fix (pads of an odd multiple of the width, kept clear of the pin edge
+  of a mirrored memory) needs a new route and a whole run, which this
+  record does not have. Draws with `--seed 2` and `--seed 3` on the
+  macro alone passed; they did not land on that window.
+
+Open with a row in `signoff/pending`:
 
 - pair, slack (`tool:`): the pair has no register of its own, and the
   SDC procedure at_mean_arrival of the sign-off command leaves out block
@@ -119,7 +142,9 @@ Other known limits:
   2:1 or 1:1; two change internal state that no output shows (the
   arguments are in the testbench's notes, Open items);
 - sign-off's DRC ran on 36 of the macro's 180 windows and on 80 of the
-  pair's 400; the rest of the layout is not judged by it;
+  pair's 400 in each draw (default, `--seed 2`, and `--seed 3` on the
+  macro); the rest of the layout is not judged by it, and how far the
+  draws overlap was not counted;
 - inside an instance, flat timing of the pair keeps +5.6 ps of hold at
   FF, 6.9 ps less than the macro alone (+12.5 ps): a smaller hold figure
   of the macro would not hold in the array.
