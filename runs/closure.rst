@@ -220,6 +220,21 @@ Before and after
 The macro's figures equal r3's to the tenth of a picosecond: the flow
 repeats exactly at 8 threads.
 
+The release bars
+----------------
+
+``signoff run signoff/modinv.toml -j 4 --release`` on the same clone and
+databases, after the run::
+
+  PASS  drc          3 of 3 items passed, 1736 s
+  PASS  mutants      2 of 2 items passed, 1804 s
+  PASS  rtl          7 of 7 items passed, 1857 s
+  SIGNOFF PASS modinv: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its drc ran on the default draw of windows, so the markers of the next
+section are not in it. The pair was not run under the release bars: its
+``tool:`` rows count as failures there.
+
 Other draws of the DRC windows
 ------------------------------
 

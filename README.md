@@ -13,7 +13,8 @@ rows of eight.
 <img src="runs/modinv-route.png" width="320" alt="Routed macro: job queue north-west, result queue north-east, f and g memories west and d and e memories east of the multiply-add unit, ring pins on M6 west and east, keep-out south-east">
 
 The macro `modinv` gets SIGNOFF PASS in run signoff-a977423 (`make
-signoff` in a clean clone, below), and every own check passes, but it is
+signoff` in a clean clone, below), and under the release bars on the
+same databases, and every own check passes, but it is
 **not DRC clean**: sign-off's deck runs on a sample of windows, and
 another draw of the pair's windows (`--seed 2`) found 40 M4 markers
 beside the job memory of u_east, which the macro alone has too (listed
