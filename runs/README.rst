@@ -267,4 +267,7 @@ without the supply layers (``scripts/layout_picture.py``).
 The pair's WNS and TNS in the signoff-4067796 and signoff-a977423 rows
 are at its scan outputs, and its hold at its inputs, all from budgets that count from its clock
 ports (record "Pair port budgets against the registers' arrival").
-DRC counts are the markers of the rules that sign-off judges.
+DRC counts are the markers of the rules that sign-off judges, in its
+default draw of windows; another draw found 40 markers in the pair of
+signoff-a977423 (record "Closure run", section "Other draws of the DRC
+windows").
