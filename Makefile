@@ -173,7 +173,7 @@ CHECK_SPEF ?= $(shell test $(CHECK_DB:.odb=.spef) -nt $(CHECK_DB) 2>/dev/null &&
 CHECK_LEF ?= $(wildcard build/views/modinv.lef)
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: check-pins check-pins-faults check-clocks check-clocks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault
+.PHONY: check-pins check-pins-faults check-clocks check-clocks-fault check-stacks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault
 
 check-pins:
 	PINS_DB=$(CHECK_DB) PINS_LEF=$(CHECK_LEF) \
@@ -236,6 +236,32 @@ check-clocks-fault:
 	    echo "fault $$fault: not caught by its own failure"; exit 1; \
 	  fi; \
 	  echo "fault $$fault: caught, $$(grep -m1 "$$pattern" build/checks/faults/$$fault.check.log)"; \
+	done
+
+# memory supply stacks
+# The final stage drops the stacks that a strap's end cuts short (see
+# flow/memory_stacks.tcl). The check passes on the routed database first,
+# and must then fail on a copy with a narrow stack next to the job memory's
+# pins, and on one whose VSS bar has lost its stacks.
+STACKS_FAULTS := pad:M4.W.3 bar:has_no_stack
+
+.PHONY: check-stacks check-stacks-fault
+
+check-stacks:
+	STACKS_DB=$(CHECK_DB) openroad -no_init -no_splash -exit scripts/check_stacks.tcl
+
+check-stacks-fault: check-stacks
+	mkdir -p build/checks/faults
+	@for item in $(STACKS_FAULTS); do \
+	  fault=$${item%%:*}; pattern="$$(echo $${item#*:} | tr _ ' ')"; \
+	  STACKS_DB=$(CHECK_DB) FAULT=$$fault FAULTY_DB=build/checks/faults/stacks_$$fault.odb \
+	    openroad -no_init -no_splash -exit tests/faults/stacks.tcl > build/checks/faults/stacks_$$fault.plant.log || exit 1; \
+	  if STACKS_DB=build/checks/faults/stacks_$$fault.odb \
+	    openroad -no_init -no_splash -exit scripts/check_stacks.tcl > build/checks/faults/stacks_$$fault.check.log; then \
+	    echo "fault $$fault: not caught"; exit 1; \
+	  fi; \
+	  grep -q "^Memory stacks: FAIL.*$$pattern" build/checks/faults/stacks_$$fault.check.log || { echo "fault $$fault: the check stopped"; exit 1; }; \
+	  echo "fault $$fault: caught, $$(grep -m1 '^Memory stacks: FAIL' build/checks/faults/stacks_$$fault.check.log)"; \
 	done
 
 # scan and reset simulation
@@ -368,7 +394,7 @@ include flow/pair/flow.mk
 # one fails, and the summary lists each result.
 SIGNOFF_RUNS := signoff-modinv signoff-pair
 SIGNOFF_CHECKS := check-floorplan check-floorplan-routed check-pins-faults \
-	check-clocks check-clocks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
+	check-clocks check-clocks-fault check-stacks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
 	check-liberty check-liberty-fault pair-timing pair-timing-fault handoff
 SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 

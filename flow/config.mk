@@ -99,3 +99,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final stage
+# Memory stacks that a strap's end cuts short break M4's rules; they are
+# dropped on the routed database before the final one is written.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/memory_stacks.tcl

@@ -1,0 +1,98 @@
+# Faults for the memory supply stack check
+#
+# Each run reads STACKS_DB, plants the fault named by FAULT and writes the
+# damaged copy to FAULTY_DB.
+#   pad: a two-column stack (the core grid's via from M4 to M5, 160 nm wide)
+#        on the job memory's first VDD bar, 20 nm from its pins
+#   bar: every stack on the job memory's first VSS bar removed
+read_db $::env(STACKS_DB)
+set block [ord::get_db_block]
+set fault $::env(FAULT)
+puts "Planting fault $fault"
+
+set memory [$block findInst u_job_queue.u_job_mem.u_macro]
+if {$memory eq "NULL"} {
+  error "no job memory"
+}
+set master [$memory getMaster]
+set origin [$memory getLocation]
+
+# the first bar of a net, {yMin yMax} in the database's units
+proc first_bar {master origin type} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne $type} continue
+    set best ""
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} continue
+        if {$best eq "" || [$box yMin] < [lindex $best 0]} {
+          set best [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    return [list [expr {[lindex $origin 1] + [lindex $best 0]}] [expr {[lindex $origin 1] + [lindex $best 1]}]]
+  }
+  error "no $type pin"
+}
+
+# the memory's signal pins' x range
+proc pin_edge {memory} {
+  set x0 ""
+  set x1 ""
+  foreach iterm [$memory getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {$x0 eq "" || [$box xMin] < $x0} { set x0 [$box xMin] }
+    if {$x1 eq "" || [$box xMax] > $x1} { set x1 [$box xMax] }
+  }
+  return [list $x0 $x1]
+}
+
+if {$fault eq "pad"} {
+  set via ""
+  foreach candidate [$block getVias] {
+    if {[[$candidate getBottomLayer] getName] eq "M4" && [string match VIA45_1_2_* [$candidate getName]]} {
+      set via $candidate
+      break
+    }
+  }
+  if {$via eq ""} {
+    error "no two-column via from M4 in the database"
+  }
+  set bbox [$via getBBox]
+  set half [expr {([$bbox xMax] - [$bbox xMin]) / 2}]
+  lassign [first_bar $master $origin POWER] y0 y1
+  lassign [pin_edge $memory] px0 px1
+  # The job memory is mirrored, so its pins are on its east edge.
+  set x [expr {$px0 - [ord::microns_to_dbu 0.020] - $half}]
+  set swire [lindex [[$block findNet VDD] getSWires] 0]
+  odb::dbSBox_create $swire $via $x [expr {($y0 + $y1) / 2}] STRIPE
+  puts "Placed [$via getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]"
+} elseif {$fault eq "bar"} {
+  lassign [first_bar $master $origin GROUND] y0 y1
+  set box [$memory getBBox]
+  set removed 0
+  foreach swire [[$block findNet VSS] getSWires] {
+    set doomed {}
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} { set via [$sbox getTechVia] }
+      if {[[$via getBottomLayer] getName] ne "M4"} continue
+      if {[$sbox xMin] < [$box xMin] || [$sbox xMax] > [$box xMax]} continue
+      if {[$sbox yMax] <= $y0 || [$sbox yMin] >= $y1} continue
+      lappend doomed $sbox
+    }
+    foreach sbox $doomed {
+      odb::dbSBox_destroy $sbox
+      incr removed
+    }
+  }
+  if {!$removed} {
+    error "no stack on the first VSS bar"
+  }
+  puts "Removed $removed stacks from the VSS bar at [ord::dbu_to_microns $y0]"
+} else {
+  error "unknown fault $fault"
+}
+write_db $::env(FAULTY_DB)
