@@ -241,9 +241,10 @@ check-clocks-fault:
 # memory supply stacks
 # The final stage drops the stacks that a strap's end cuts short (see
 # flow/memory_stacks.tcl). The check passes on the routed database first,
-# and must then fail on a copy with a narrow stack next to the job memory's
-# pins, and on one whose VSS bar has lost its stacks.
-STACKS_FAULTS := pad:M4.W.3 bar:has_no_stack
+# and must then fail on a copy with a two-column stack next to the job
+# memory's pins, on one whose VSS bar has lost its stacks, and on one whose
+# stack has lost its M4 via.
+STACKS_FAULTS := pad:partial bar:has_no_stack stub:no_stack_under
 
 .PHONY: check-stacks check-stacks-fault
 
@@ -260,8 +261,9 @@ check-stacks-fault: check-stacks
 	    openroad -no_init -no_splash -exit scripts/check_stacks.tcl > build/checks/faults/stacks_$$fault.check.log; then \
 	    echo "fault $$fault: not caught"; exit 1; \
 	  fi; \
-	  grep -q "^Memory stacks: FAIL.*$$pattern" build/checks/faults/stacks_$$fault.check.log || { echo "fault $$fault: the check stopped"; exit 1; }; \
-	  echo "fault $$fault: caught, $$(grep -m1 '^Memory stacks: FAIL' build/checks/faults/stacks_$$fault.check.log)"; \
+	  grep -q "^Memory stacks: FAIL" build/checks/faults/stacks_$$fault.check.log && \
+	    grep -q "$$pattern" build/checks/faults/stacks_$$fault.check.log || { echo "fault $$fault: the check stopped"; exit 1; }; \
+	  echo "fault $$fault: caught, $$(grep -m1 "$$pattern" build/checks/faults/stacks_$$fault.check.log | sed 's/^ *//')"; \
 	done
 
 # scan and reset simulation

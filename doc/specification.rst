@@ -800,6 +800,24 @@ stacks (0.114 um cut pitch) at every rail that they cross, and no straps
 stand on M3 to M7.
 The memories take their supply from M9 through via stacks to their M4
 supply pins.
+Each stack has four columns at the 0.114 um cut pitch, on an M4 pad
+1.104 um wide.
+The supply bars are 8.264 um long in the 128-word memories and 8.168 um
+in the 64-word ones, longer than the strap pitch and one strap width
+(7.2 um), so every bar holds a whole strap of each net wherever the
+memory is placed.
+Where a strap ends over the end of the bars, pdngen cuts the stack short.
+On the layout of run signoff-a977423 the job memory's east end got
+three-column stacks on 360 x 96 nm pads, which M4.W.3 forbids and which
+ended 36 nm from the memory's pins (M4.S.2 needs 40 nm), and the result
+memory's east end got two-column stacks on 160 nm pads.
+The final stage of the flow drops every memory stack with fewer than four
+columns on the routed database, together with every shape of its net on
+M5 to M8 that overlaps its pad.
+It stops unless every remaining stack has four columns, no supply shape
+above a memory stands off a stack, and every bar keeps a stack of its net.
+On that layout it dropped 88 stacks, and the job and result memories keep
+one full VDD stack on each bar (record "Memory supply stacks").
 
 M8 carries only the landing pads of the via stacks.
 An earlier grid with horizontal M8 straps to join abutted instances drew

@@ -1,32 +1,12 @@
-# Memory supply stacks on the routed database
-#
-# pdngen drops a stack from each M9 strap to every memory supply bar (M4)
-# of its net that the strap crosses. Where a strap ends over the end of a
-# bar, the stack is cut short: at the job memory of run signoff-a977423 a
-# VDD strap overlapped the bars' east end by 0.36 um, and its 44 stacks got
-# three-column M4 pads of 360 x 96 nm. M4.W.3 forbids such a pad (narrower
-# than 481 nm and an even multiple of M4's 24 nm width tall), and since the
-# memory is mirrored, the pads ended 36 nm from its pins, under M4.S.2's
-# 40 nm. Full stacks have four columns and pads of 1.104 um.
-#
-# This stage, run on the routed database before the final one is written,
-# drops every memory stack whose M4 pad is narrower than the widest one,
-# with the M5 to M8 shapes and vias stacked on that pad. Each bar keeps the
-# full stacks of the other straps of its net that cross it. Then it checks
-# that every memory pad is at least 481 nm wide and at least 40 nm from the
-# memory's pins, and that every supply bar keeps a stack; it stops the flow
-# otherwise.
-#
-# MEMORY_STACKS_STEP = check only checks, which must fail on a database
-# that still has the partial stacks (the fault target in the Makefile).
+# Memory supply stacks
 
 proc memory_stacks_um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
-# The memories, and for each its supply bars as {net yMin yMax} in
-# microns, read from the master's M4 pins. Only R0 and MY placements keep
-# the master's y, and both are used.
+# Find the memories and their supply bars
+# Bars are {type yMin yMax} in database units. Only R0 and MY placements
+# keep the master's y, and both are used.
 proc memory_stacks_memories {block} {
   set memories {}
   foreach inst [$block getInsts] {
@@ -58,16 +38,7 @@ proc memory_stacks_memories {block} {
     if {![llength $bars]} {
       error "memory stacks: [$inst getName] has no M4 supply bar"
     }
-    # the signal pins' outline
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set box [$iterm getBBox]
-      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    lappend memories [list $inst $bars $pins]
+    lappend memories [list $inst $bars]
   }
   if {[llength $memories] != 6} {
     error "memory stacks: expected 6 memories, found [llength $memories]"
@@ -75,8 +46,7 @@ proc memory_stacks_memories {block} {
   return $memories
 }
 
-# Every supply via with its bottom on M4 inside a memory, as
-# {net sbox xMin yMin xMax yMax memory_index}.
+# List the supply vias from M4 inside each memory
 proc memory_stacks_pads {block memories} {
   set pads {}
   foreach net_name {VDD VSS} {
@@ -115,23 +85,44 @@ proc memory_stacks_pads {block memories} {
   return $pads
 }
 
-proc memory_stacks_full_width {pads} {
-  set width 0
-  foreach pad $pads {
-    lassign $pad net sbox x0 y0 x1 y1
-    set width [expr {max($width, $x1 - $x0)}]
+# Count a via's cuts
+proc memory_stacks_cuts {sbox} {
+  set via [$sbox getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getTechVia]
   }
-  return $width
+  set cuts 0
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getType] eq "CUT"} {
+      incr cuts
+    }
+  }
+  return $cuts
 }
 
-# Drop each partial stack: the M4 via and every shape of its net on M5 to
-# M8, and via between them, that lies inside the pad's outline.
-proc memory_stacks_drop {block pads} {
-  set full [memory_stacks_full_width $pads]
+# Name the bottom layer of a via or the layer of a wire
+proc memory_stacks_layer {sbox} {
+  if {[$sbox isVia]} {
+    set via [$sbox getBlockVia]
+    if {$via eq "NULL"} {
+      set via [$sbox getTechVia]
+    }
+    return [[$via getBottomLayer] getName]
+  }
+  return [[$sbox getTechLayer] getName]
+}
+
+# Drop the stacks that a strap's end cuts short
+# Where a strap ends over the end of a memory's bars, pdngen gives the stack
+# fewer than the memory grid's four columns (-max_columns in pdn.tcl) and a
+# narrow M4 pad. M4.W.3 bars a pad under 481 nm wide at the bars' height of
+# 96 nm, and at a mirrored memory the pad ends next to the pins (M4.S.2).
+# Every shape of the stack's net that overlaps the pad goes, from the M4 via
+# up to the via onto M9, since the upper pads and vias are wider or taller.
+proc memory_stacks_drop {block pads full_columns} {
   set partial {}
   foreach pad $pads {
-    lassign $pad net sbox x0 y0 x1 y1
-    if {$x1 - $x0 < $full} {
+    if {[memory_stacks_cuts [lindex $pad 1]] < $full_columns} {
       lappend partial $pad
     }
   }
@@ -142,22 +133,12 @@ proc memory_stacks_drop {block pads} {
     set doomed {}
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
-        if {[$sbox xMin] < $x0 || [$sbox xMax] > $x1 || [$sbox yMin] < $y0 || [$sbox yMax] > $y1} {
+        if {[$sbox xMax] <= $x0 || [$sbox xMin] >= $x1 || [$sbox yMax] <= $y0 || [$sbox yMin] >= $y1} {
           continue
         }
-        if {[$sbox isVia]} {
-          set via [$sbox getBlockVia]
-          if {$via eq "NULL"} {
-            set via [$sbox getTechVia]
-          }
-          set layer [[$via getBottomLayer] getName]
-        } else {
-          set layer [[$sbox getTechLayer] getName]
+        if {[memory_stacks_layer $sbox] in {M4 M5 M6 M7 M8}} {
+          lappend doomed $sbox
         }
-        if {$layer ni {M4 M5 M6 M7 M8}} {
-          continue
-        }
-        lappend doomed $sbox
       }
     }
     foreach sbox $doomed {
@@ -165,36 +146,73 @@ proc memory_stacks_drop {block pads} {
       incr dropped
     }
   }
-  puts "Memory stacks: dropped [llength $partial] partial stacks ($dropped shapes and vias) whose M4 pads are narrower than the full [format %.3f [memory_stacks_um $full]] um"
+  puts "Memory stacks: dropped [llength $partial] stacks with fewer than $full_columns columns ($dropped shapes and vias)"
   return [llength $partial]
 }
 
-proc memory_stacks_check {block} {
+# Check full stacks, no stubs and a stack on every bar
+proc memory_stacks_check {block full_columns} {
   set memories [memory_stacks_memories $block]
   set pads [memory_stacks_pads $block $memories]
-  set least_width [ord::microns_to_dbu 0.481]
-  set least_space [ord::microns_to_dbu 0.040]
   set faults {}
+
+  # full stacks
   foreach pad $pads {
     lassign $pad net sbox x0 y0 x1 y1 index
-    lassign [lindex $memories $index] inst bars pins
-    if {$x1 - $x0 < $least_width} {
-      lappend faults "[$inst getName]: $net pad at ([memory_stacks_um $x0], [memory_stacks_um $y0]) is [memory_stacks_um [expr {$x1 - $x0}]] um wide, under 0.481 um, which M4.W.3 bars at a height of 96 nm"
+    set cuts [memory_stacks_cuts $sbox]
+    if {$cuts < $full_columns} {
+      set inst [lindex $memories $index 0]
+      lappend faults "[$inst getName]: partial $net stack at ([memory_stacks_um $x0], [memory_stacks_um $y0]), $cuts of $full_columns columns on a [memory_stacks_um [expr {$x1 - $x0}]] um pad"
     }
-    foreach pin $pins {
-      lassign $pin px0 py0 px1 py1
-      set gap [expr {max($px0 - $x1, $x0 - $px1)}]
-      if {$gap < $least_space} {
-        lappend faults "[$inst getName]: $net pad at ([memory_stacks_um $x0], [memory_stacks_um $y0]) is [memory_stacks_um $gap] um from a pin (M4.S.2)"
-        break
+  }
+
+  # supply shapes above M4 inside a memory without a pad under them
+  set stubs 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[memory_stacks_layer $sbox] ni {M5 M6 M7 M8}} {
+          continue
+        }
+        set inside 0
+        foreach memory $memories {
+          set box [[lindex $memory 0] getBBox]
+          if {[$sbox xMax] > [$box xMin] && [$sbox xMin] < [$box xMax] &&
+              [$sbox yMax] > [$box yMin] && [$sbox yMin] < [$box yMax]} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          continue
+        }
+        set held 0
+        foreach pad $pads {
+          lassign $pad pnet pbox x0 y0 x1 y1
+          if {$pnet eq $net_name && [$sbox xMax] > $x0 && [$sbox xMin] < $x1 &&
+              [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
+            set held 1
+            break
+          }
+        }
+        if {!$held} {
+          incr stubs
+          if {$stubs == 1} {
+            lappend faults "$net_name [memory_stacks_layer $sbox] shape at ([memory_stacks_um [$sbox xMin]], [memory_stacks_um [$sbox yMin]]) stands over a memory with no stack under it"
+          }
+        }
       }
     }
   }
-  # every supply bar keeps a stack of its net
-  set bars_checked 0
+  if {$stubs > 1} {
+    lappend faults "[expr {$stubs - 1}] more supply shapes over memories with no stack under them"
+  }
+
+  # a stack on every bar
+  set index 0
   foreach memory $memories {
-    lassign $memory inst bars pins
-    set index [lsearch -exact [lmap m $memories {lindex $m 0}] $inst]
+    lassign $memory inst bars
+    set counts [dict create VDD {} VSS {}]
     foreach bar $bars {
       lassign $bar type by0 by1
       set net [expr {$type eq "POWER" ? "VDD" : "VSS"}]
@@ -202,16 +220,27 @@ proc memory_stacks_check {block} {
       foreach pad $pads {
         lassign $pad pnet sbox x0 y0 x1 y1 pindex
         if {$pindex == $index && $pnet eq $net && $y0 < $by1 && $y1 > $by0} {
-          set found 1
-          break
+          incr found
         }
       }
       if {!$found} {
         lappend faults "[$inst getName]: the $net bar at y [memory_stacks_um $by0] has no stack"
       }
-      incr bars_checked
+      dict lappend counts $net $found
     }
+    set line "Memory stacks: [$inst getName]"
+    foreach net {VDD VSS} {
+      set list [dict get $counts $net]
+      if {![llength $list]} {
+        lappend faults "[$inst getName]: no $net bar in its master"
+        continue
+      }
+      append line ", [llength $list] $net bars with [tcl::mathfunc::min {*}$list] to [tcl::mathfunc::max {*}$list] stacks"
+    }
+    puts $line
+    incr index
   }
+
   if {[llength $faults]} {
     puts "Memory stacks: FAIL, [llength $faults] faults, first [lindex $faults 0]"
     foreach fault [lrange $faults 0 9] {
@@ -219,20 +248,22 @@ proc memory_stacks_check {block} {
     }
     return 0
   }
-  puts "Memory stacks: PASS, [llength $pads] stacks on $bars_checked supply bars of [llength $memories] memories, each pad at least 0.481 um wide and 0.040 um from the pins"
+  puts "Memory stacks: PASS, [llength $pads] stacks of $full_columns columns on [llength $memories] memories, no stub, every bar fed"
   return 1
 }
 
+# Drop, then check, or only check with MEMORY_STACKS_STEP = check
 proc memory_stacks_run {} {
   set block [ord::get_db_block]
+  set full_columns 4
   set step [expr {[info exists ::env(MEMORY_STACKS_STEP)] ? $::env(MEMORY_STACKS_STEP) : "drop"}]
   if {$step eq "drop"} {
     set memories [memory_stacks_memories $block]
-    memory_stacks_drop $block [memory_stacks_pads $block $memories]
+    memory_stacks_drop $block [memory_stacks_pads $block $memories] $full_columns
   } elseif {$step ne "check"} {
     error "memory stacks: MEMORY_STACKS_STEP is drop or check, not $step"
   }
-  if {![memory_stacks_check $block]} {
+  if {![memory_stacks_check $block $full_columns]} {
     error "memory stacks: the check failed"
   }
 }

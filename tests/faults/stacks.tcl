@@ -1,10 +1,5 @@
 # Faults for the memory supply stack check
-#
-# Each run reads STACKS_DB, plants the fault named by FAULT and writes the
-# damaged copy to FAULTY_DB.
-#   pad: a two-column stack (the core grid's via from M4 to M5, 160 nm wide)
-#        on the job memory's first VDD bar, 20 nm from its pins
-#   bar: every stack on the job memory's first VSS bar removed
+
 read_db $::env(STACKS_DB)
 set block [ord::get_db_block]
 set fault $::env(FAULT)
@@ -48,6 +43,7 @@ proc pin_edge {memory} {
   return [list $x0 $x1]
 }
 
+# place a two-column stack 20 nm from the job memory's pins
 if {$fault eq "pad"} {
   set via ""
   foreach candidate [$block getVias] {
@@ -69,6 +65,7 @@ if {$fault eq "pad"} {
   odb::dbSBox_create $swire $via $x [expr {($y0 + $y1) / 2}] STRIPE
   puts "Placed [$via getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]"
 } elseif {$fault eq "bar"} {
+  # remove every stack from the job memory's first VSS bar
   lassign [first_bar $master $origin GROUND] y0 y1
   set box [$memory getBBox]
   set removed 0
@@ -92,6 +89,29 @@ if {$fault eq "pad"} {
     error "no stack on the first VSS bar"
   }
   puts "Removed $removed stacks from the VSS bar at [ord::dbu_to_microns $y0]"
+} elseif {$fault eq "stub"} {
+  # remove the M4 via of one stack on the job memory's first VSS bar
+  lassign [first_bar $master $origin GROUND] y0 y1
+  set box [$memory getBBox]
+  set target ""
+  foreach swire [[$block findNet VSS] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} { set via [$sbox getTechVia] }
+      if {[[$via getBottomLayer] getName] ne "M4"} continue
+      if {[$sbox xMin] < [$box xMin] || [$sbox xMax] > [$box xMax]} continue
+      if {[$sbox yMax] <= $y0 || [$sbox yMin] >= $y1} continue
+      set target $sbox
+      break
+    }
+    if {$target ne ""} break
+  }
+  if {$target eq ""} {
+    error "no stack on the first VSS bar"
+  }
+  puts "Removed the M4 via at [ord::dbu_to_microns [$target xMin]] [ord::dbu_to_microns [$target yMin]]"
+  odb::dbSBox_destroy $target
 } else {
   error "unknown fault $fault"
 }
