@@ -14,6 +14,8 @@ read only the requirements and the changed specification.
 Rows B1 to B8 come from the review of the changed outline, power grid,
 hold margin and matrix entry r, which also read only the requirements and
 the changed specification.
+Rows C1 to C8 come from the review of the memory supply stacks in the
+power grid section, which read only the requirements and that section.
 
 .. list-table::
    :header-rows: 1
@@ -294,6 +296,86 @@ the changed specification.
        memory script rounds each column to the 0.432 um grid (specification,
        Floorplan).
      - ``make check-floorplan``
+   * - C1
+     - That every memory bar keeps a stack of each net rests on the length
+       of the bars, not on the memory's width, and the plan gave neither
+       the length nor the overlap that a full stack needs.
+     - medium
+     - The specification (Power grid) gives the bars' lengths, 8.264 and
+       8.168 um, against the strap pitch and one strap width, 7.2 um, so a
+       whole strap of each net crosses every bar wherever the memory is
+       placed. The final stage stops if a bar has no stack.
+     - the final stage's counts of stacks on each bar in run
+       signoff-e80378a; ``make check-stacks-fault`` (a bar without stacks)
+   * - C2
+     - Placing each memory so that both ends of its bars lie between
+       straps removes the cause, so that nothing is dropped and the job
+       and result memories keep two VDD crossings.
+     - high
+     - Not done in this run. Moving the memories changes placement and
+       routing of the whole macro, whose hold inside an instance of the
+       pair keeps only +5.6 ps at FF, while the drop leaves cells and
+       signal wires as routed. It stays a proposal for the next layout.
+     - none; the drop is covered by sign-off drc and ir in run
+       signoff-e80378a
+   * - C3
+     - The stacks are dropped after routing, so the router worked against
+       shapes that are not shipped, and CI, which stops after global
+       placement, never runs the drop or its check.
+     - medium
+     - The router's count covers the shipped wires, since dropping metal
+       leaves only more space, and sign-off's drc and lvs judge the GDS
+       after the drop. The drop and its check run in ``make signoff``
+       only; dropping at the power grid step would move the whole layout,
+       as in C2.
+     - sign-off drc and lvs in run signoff-e80378a
+   * - C4
+     - The plan did not say that the whole stack goes. A stack cut at its
+       M4 via leaves floating pads and vias on M5 to M8.
+     - medium
+     - The stage drops every shape of the net that overlaps the pad, from
+       M4 to the V8 vias, and the check stops on a supply shape above a
+       memory with no stack under it. The first version, which took only
+       the shapes inside the M4 pad, left 308 (record "Memory supply
+       stacks").
+     - ``make check-stacks-fault`` (a stack without its M4 via); sign-off
+       drc and lvs in run signoff-e80378a
+   * - C5
+     - After the drop each VDD bar of the job and result memories is fed
+       by one stack, and the plan gives no current for a stack and no
+       electromigration limit.
+     - medium
+     - The 2 mW that the IR estimate adds to each memory's Liberty figure
+       alone draws 3.2 mA at 0.63 V, about 72 uA for each of the 44 VDD
+       bars of a 128-word memory (estimates). ASAP7's technology LEF gives
+       no current limits, so electromigration is not checked, and the
+       README lists it.
+     - sign-off ir in run signoff-e80378a for the drop; electromigration
+       is not covered
+   * - C6
+     - The plan gave no drop figure for the memories before and after the
+       change, and did not mark it as an estimate.
+     - medium
+     - The record "Memory supply stacks" gives each memory's drop before
+       and after, as estimates, against the macro's share of 2.5% of the
+       3% budget.
+     - sign-off ir in run signoff-e80378a
+   * - C7
+     - Testing pad widths and pin spacing in the stage restates rules of
+       sign-off's DRC deck.
+     - low
+     - The check holds every stack to the grid's four columns, finds stubs
+       and counts stacks on each bar. Widths and spacings are left to
+       sign-off's drc, with other draws of its windows.
+     - sign-off drc in run signoff-e80378a, with ``--seed 2``
+   * - C8
+     - The bar check would pass vacuously if it found no bars.
+     - low
+     - The bars come from each memory master's M4 supply pins, the stage
+       stops on a memory without them or on other than six memories, and
+       it prints each memory's bars and stacks on each bar.
+     - ``make check-stacks-fault``; the final stage's log in run
+       signoff-e80378a
 
 The first review also corrected the batch unit's throughput bound from 1,120 to
 1,190 cycles per inversion (35 batches of 34 cycles).

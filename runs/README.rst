@@ -249,6 +249,26 @@ The record of each run that decided something is beside this table.
      - 0
      - 41.5
      - Closure run
+   * - signoff-e80378a
+     - e80378a
+     - GDS, sign-off
+     - +17.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 7,071.0
+     - Memory supply stacks
+   * - signoff-e80378a, pair
+     - e80378a
+     - GDS, sign-off
+     - -110.5
+     - -556.4
+     - -219.4
+     - 0
+     - 0
+     - 41.5
+     - Memory supply stacks
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).
@@ -258,16 +278,18 @@ markers of the rules that sign-off judges.
 The pair's cell area is that of its own 560 cells; its hold miss is at
 its inputs (record "Sign-off of both levels from a clean checkout").
 
-The layout pictures come from run signoff-a977423 and are written by
+The layout pictures come from run signoff-e80378a and are written by
 ``make pictures``: ``modinv-route.png`` is the flow's final routing image
 of the macro, scaled with ImageMagick (``convert IMAGE -resize 60%
 -colors 128``), and ``modinv_pair-layout.png`` draws the pair's GDS with
 KLayout on the cells' active layer, M5 to M7, the pins and the outlines,
 without the supply layers (``scripts/layout_picture.py``).
-The pair's WNS and TNS in the signoff-4067796 and signoff-a977423 rows
+The pair's WNS and TNS in the signoff-4067796, signoff-a977423 and
+signoff-e80378a rows
 are at its scan outputs, and its hold at its inputs, all from budgets that count from its clock
 ports (record "Pair port budgets against the registers' arrival").
 DRC counts are the markers of the rules that sign-off judges, in its
-default draw of windows; another draw found 40 markers in the pair of
+default draw of windows. Another draw found 40 markers in the pair of
 signoff-a977423 (record "Closure run", section "Other draws of the DRC
-windows").
+windows"); in run signoff-e80378a the draws ``--seed 2`` and ``--seed 3``
+found none at either level (record "Memory supply stacks").

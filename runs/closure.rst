@@ -269,6 +269,8 @@ the windows drawn by default.
 So the macro's SIGNOFF PASS does not mean that its layout is DRC clean.
 The fix, pads of an odd multiple of the width kept 40 nm clear of a
 mirrored memory's pin edge, needs a new route and a whole run.
+The fix that followed drops the cut-short stacks on the routed database
+instead, in run signoff-e80378a (record "Memory supply stacks").
 
 What stays open
 ---------------

@@ -12,28 +12,29 @@ rows of eight.
 
 <img src="runs/modinv-route.png" width="320" alt="Routed macro: job queue north-west, result queue north-east, f and g memories west and d and e memories east of the multiply-add unit, ring pins on M6 west and east, keep-out south-east">
 
-The macro `modinv` gets SIGNOFF PASS in run signoff-a977423 (`make
-signoff` in a clean clone, below), and under the release bars on the
-same databases, and every own check passes, but it is
-**not DRC clean**: sign-off's deck runs on a sample of windows, and
-another draw of the pair's windows (`--seed 2`) found 40 M4 markers
-beside the job memory of u_east, which the macro alone has too (listed
-under Open below). The pair `modinv_pair` is **not signed off**: its only
-misses are three checks where the sign-off command cannot serve the pair
-(`tool:` rows in `signoff/pending`, each with the own check that stands
-in and passes). Release 1.0 (run signoff-4067796) is older and failed at
-both levels; the section on it below keeps its figures.
+The macro `modinv` gets SIGNOFF PASS in run signoff-e80378a (`make
+signoff` in a clean clone, below), and every own check passes. The M4
+markers that another draw of DRC windows found beside the job memory in
+run signoff-a977423 are gone: the flow's final stage now drops the memory
+supply stacks that a strap's end cuts short, and the draws `--seed 2`
+and `--seed 3` pass at both levels. The pair `modinv_pair` is **not
+signed off**: its only misses are three checks where the sign-off
+command cannot serve the pair (`tool:` rows in `signoff/pending`, each
+with the own check that stands in and passes). Release 1.0 (run
+signoff-4067796) is older and failed at both levels; the section on it
+below keeps its figures.
 
 ## Targets and results
 
-Figures come from run signoff-a977423: `make signoff` in a clean clone of
-commit 90135e1 (run signoff-90135e1: the flow of both levels to GDS and
-every sign-off step), then `make signoff` again in the same clone brought
-to commit a977423, which changes only `signoff/pending` and
-`runs/signoff.csv`; the make found every stage up to date and ran every
-sign-off step again. Slacks are sign-off's, with extracted parasitics and
-5% OCV. runs/README.rst gives every run, and the record "Closure run"
-this one.
+Figures come from run signoff-e80378a: `make signoff` in a clean clone
+of commit e80378a, which built both levels to GDS and ran every sign-off
+step and own check. Its flow matches that of run signoff-a977423 up to
+the routed database, which it repeated (the same placement and tree
+databases, the same router log), and adds the final stage that drops the
+memory stacks. Later commits change only documents and records. Slacks
+are sign-off's, with extracted parasitics and 5% OCV. runs/README.rst
+gives every run, the record "Memory supply stacks" this one, and the
+record "Closure run" the one before.
 
 | Target | Specification | Measured | Check |
 | --- | --- | --- | --- |
@@ -51,8 +52,8 @@ this one.
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; 21 VDD and 21 VSS M9 straps | floorplan check, sign-off routing |
 | SLVT share | 35% at most | 0% | clock check |
 | Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 281.3 ps and 54.6 ps, fabric_clk 277.0 ps and 6.2 ps | clock check |
-| Routing and layout | no DRC | 0 router violations, LVS clean, 0 judged DRC markers in the 36 of 180 windows that sign-off's deck drew (the pair: 0 in 80 of 400); **another draw of the pair's windows: 16 M4.S.2 and 24 M4.W.3 markers (miss)** at u_east's job memory, the macro's own | sign-off routing, drc, lvs; `--seed 2` | sign-off routing, drc, lvs |
-| Static IR drop | 2.5% in the macro | 2.01% on VDD, 1.76% on VSS (estimate: memories at 2 mW each) | sign-off ir |
+| Routing and layout | no DRC | 0 router violations, LVS clean, 0 judged DRC markers in the 36 of 180 windows that sign-off's deck drew (the pair: 0 in 80 of 400), and 0 in the draws `--seed 2` and `--seed 3` at both levels | sign-off routing, drc, lvs |
+| Static IR drop | 2.5% in the macro | 2.01% on VDD, 1.76% on VSS (estimate: memories at 2 mW each); the job and result memories 0.95% and 0.92% on VDD after the stack drop | sign-off ir |
 | Power at SS | none | 47.5 mW in the workload | sign-off power |
 | Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | pin check |
 | Scan | 8 chains, full scan | 8 chains of 659 to 660 flops (5,279), one lock-up latch; shift simulation passes | scan shift |
@@ -81,25 +82,18 @@ from -5.1 ps), the pair's DRC (0 judged markers, from 139), the pair's
 levels check, and flat pair timing at FF (ports +19.4 ps, inside an
 instance +5.6 ps).
 
-Open:
-
-- macro and pair, DRC outside the default draw (no row in
-  `signoff/pending`, since the default draw of sign-off passes and a row
-  would fail as covering nothing): `signoff run --only drc --seed 2` on
-  the pair's database of signoff-a977423 fails with 16 M4.S.2 markers
-  (M4 spacing under 40 nm) and 24 M4.W.3 markers (M4 width an even
-  multiple of the minimum) at x 143.7 to 144.1 um, y 123.3 to 131.8 um of
-  the pair, inside u_east. The deck that sign-off wrote, run by KLayout on a clip of the
-  macro's own GDS (x 12 to 30 um, y 112 to 134 um), shows the same
-  markers at x 20.48 to 20.88 um: the M4 landing pads of the power via
-  stacks at u_job_mem, which is mirrored (FN), are 96 nm tall (four times
-  M4's minimum width) and end 36 nm from the memory's M4 pin shapes at
-  its east edge. The other memories were not probed outside the drawn
-  windows. The
-  fix (pads of an odd multiple of the width, kept clear of the pin edge
-  of a mirrored memory) needs a new route and a whole run, which this
-  record does not have. Draws with `--seed 2` and `--seed 3` on the
-  macro alone passed; they did not land on that window.
+Closed in run signoff-e80378a: DRC outside the default draw of windows.
+`signoff run --only drc --seed 2` on the pair of run signoff-a977423
+failed with 16 M4.S.2 and 24 M4.W.3 markers inside u_east, at the east
+edge of the mirrored job memory, where a VDD strap ended over the ends of
+the memory's supply bars and pdngen cut the via stacks short
+(three-column stacks on 360 x 96 nm pads, 36 nm from the memory's pins).
+The flow's final stage drops every memory stack with fewer than four
+columns on the routed database (88 on this layout, 44 of them two-column
+stacks at the result memory), and its check, `make check-stacks-fault`,
+holds the rest to four columns, finds stubs and counts the stacks of
+every bar. The draws `--seed 2` and `--seed 3` then pass at both levels
+(record "Memory supply stacks").
 
 Open with a row in `signoff/pending`:
 
@@ -115,6 +109,8 @@ Open with a row in `signoff/pending`:
 - pair, parasitics (`tool:`): the 148 ring links join by abutment and
   have no wire, so extraction annotates nothing on them. Flat timing of
   the pair times them with both levels' parasitics, and passes.
+Open without a row:
+
 - hold ECO (`make eco`, own stage): a scripted stage on the routed
   database, outside `make signoff`, which the macro does not need for
   sign-off (hold +12.5 ps at FF). On its trial database it reached the
@@ -143,9 +139,19 @@ Other known limits:
   2:1 or 1:1; two change internal state that no output shows (the
   arguments are in the testbench's notes, Open items);
 - sign-off's DRC ran on 36 of the macro's 180 windows and on 80 of the
-  pair's 400 in each draw (default, `--seed 2`, and `--seed 3` on the
-  macro); the rest of the layout is not judged by it, and how far the
+  pair's 400 in each draw (default, `--seed 2` and `--seed 3` at both
+  levels); the rest of the layout is not judged by it, and how far the
   draws overlap was not counted;
+- after the stack drop, each VDD bar of the job and result memories is
+  fed by one four-column stack. Electromigration is not checked, because
+  ASAP7's technology LEF gives no current limits (design review row C5).
+  Placing the memories so that no strap ends over a bar would keep two
+  VDD crossings, but moves the whole layout (row C2);
+- a four-column stack can still reach a bar's end where a strap overlaps
+  the bar by 1.104 to 1.136 um, which at a memory's pin edge would stand
+  closer than M4.S.2's 40 nm. The stage leaves spacing to sign-off's DRC.
+  On this layout the nearest memory stack pad is 0.12 um from the
+  memory's pins (a query of the routed database);
 - inside an instance, flat timing of the pair keeps +5.6 ps of hold at
   FF, 6.9 ps less than the macro alone (+12.5 ps): a smaller hold figure
   of the macro would not hold in the array.
@@ -157,8 +163,9 @@ Version 1.0 is commit 4067796, built and judged by run signoff-4067796
 **It is not signed off**: `signoff run --release` gives SIGNOFF FAIL at
 both levels, for the items that were open then (listed at the end of
 this section). The fixes made after it (commits fb23a7e and bda9db2) went
-through the whole run signoff-a977423, whose figures are in the table
-above; no release has been cut from it.
+through the whole run signoff-a977423, and the stack drop (commits
+40122cb and e80378a) through run signoff-e80378a, whose figures are in
+the table above; no release has been cut from either.
 
 The hand-off folder of release 1.0 (`make handoff`, from the database that sign-off
 judged, SHA-256 of its 6_final.odb 9d3773a6...4ba38158):
@@ -197,7 +204,7 @@ hundredths of a picosecond at the pair's ports).
 | `tests/cases/` | vectors written by `model/gen_vectors.py` |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | OpenROAD-flow-scripts settings and the project's Tcl hooks; `flow/pair/` the pair's flow; `flow/views.tcl` the hand-off views |
-| `scripts/` | the project's own checks (floorplan and scan, pins, clock trees, scan shift, reset simulation, Liberty accuracy, flat pair timing), the hand-off script and the layout picture |
+| `scripts/` | the project's own checks (floorplan and scan, pins, clock trees, memory supply stacks, scan shift, reset simulation, Liberty accuracy, flat pair timing), the hand-off script and the layout picture |
 | `tests/faults/` | the planted faults that each own check must catch |
 | `designs/` | the design descriptions of both levels |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items (`signoff/pending`) |
@@ -236,6 +243,7 @@ and early run with the macro as a black box. CI runs it.
 | `make views` | the macro's LEF, late and early Liberty at SS, TT and FF (each corner in a session of its own), netlist, SPEF and SDC in `build/views` |
 | `make pair-finish` | the pair's flow to GDS, from the macro's views and GDS |
 | `make check-pins`, `make check-clocks` | the pin match of two abutted instances; insertion delay, skew, utilization and Vt share at SS |
+| `make check-stacks` | the memory supply stacks of the routed database: four columns each, no stub, a stack on every bar |
 | `make scan-shift`, `make reset-sim` | the scan shift through all eight chains of the final netlist; the four-state reset simulation in Icarus |
 | `make check-liberty`, `make pair-timing` | the Liberty models against flat timing at SS, TT and FF; flat timing of the pair at SS and FF with 40 ps clock offsets and the pair's ports at their budgets |
 | `make handoff RUN=NAME` | the hand-off folder `build/handoff` (below) |
