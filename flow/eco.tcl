@@ -122,7 +122,12 @@ if {$step eq "route"} {
     set file [open "[file rootname $route_report].result"]
     lassign [read $file] count routed
     close $file
-    incr router_violations $count
+    # A round's router sees only the nets that it routes, and the layout
+    # check after it covers them; the violations of an earlier round stand
+    # in that round's check, whose places the next round routes again, and
+    # the check step looks at every rerouted net. So the record keeps the
+    # router's count of the last round.
+    set router_violations $count
     foreach name $routed {
       if {$name ni $rerouted} {
         lappend rerouted $name
@@ -229,6 +234,20 @@ if {$step eq "repair"} {
   }
 
   # Legalize only the new and resized cells
+  # A new cell keeps one site clear on each side. Abutted, its pin stood
+  # 36 nm from a neighbour's pin across the cell edge on the routed macro of
+  # run signoff-e80378a, and the routes into the two met there (an M2 short
+  # and a corner spacing that the rounds could not clear, since both nets
+  # have a pin at the spot).
+  set new_names {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $original [$inst getName]]} {
+      lappend new_names [$inst getName]
+    }
+  }
+  if {[llength $new_names]} {
+    set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -321,11 +340,11 @@ global_connect
 check_antennas -report_file [file join $::env(REPORTS_DIR) 6_eco_antennas.log]
 
 # Check the layout around every rerouted net and new cell
-lassign [check_around $rerouted $new_cells [file join $::env(REPORTS_DIR) 6_eco_check_drc.rpt]] drc_count
-
-# Time the routed macro
 set checked_db [file join $::env(RESULTS_DIR) 6_eco_checked.odb]
 write_db $checked_db
+lassign [check_around $rerouted $new_cells [file join $::env(REPORTS_DIR) 6_eco_check_drc.rpt] $checked_db] drc_count
+
+# Time the routed macro
 set after [time_routed_macro $checked_db $spef_file]
 set failures {}
 if {$router_violations > 0} {

@@ -74,13 +74,19 @@ proc restore_guides {net guides} {
 # Check the layout around the named nets and cells
 # A check of the whole macro (drt::check_drc) ran past 46 GB, so only boxes
 # around the nets and cells are checked. Each bounds a net's wire or a cell,
-# 2 um wider, and boxes are merged while they overlap, up to 20 um a side,
-# because each check costs about 3 s to start. Violations that name one of
-# the nets or cells are written to the report and returned with their
-# count, each as its nets, layer and box; the others name only nets that
-# the ECO left alone. drt::check_drc must run in a session that has not
-# routed, or it sees the wires as the router left them.
-proc check_around {nets cells report_file} {
+# 2 um wider, and boxes are merged while they overlap, up to 20 um a side.
+# Each check loads the whole block into the checker again, about 30 s on
+# the routed macro in a session of one thread (67 boxes took 36 minutes),
+# so the boxes are shared among ECO_CHECK_JOBS sessions (4 by default),
+# which split NUM_CORES threads between them and each read the database;
+# it must hold the layout of this session. Three boxes took 266 s in a
+# session of one thread and 80 s in one of four. Violations
+# that name one of the nets or cells are written to the report and
+# returned with their count, each as its nets, layer and box; the others
+# name only nets that the ECO left alone. drt::check_drc must run in a
+# session that has not routed, or it sees the wires as the router left
+# them; the checking sessions only read the database.
+proc check_around {nets cells report_file database} {
   set block [ord::get_db_block]
   set margin [ord::microns_to_dbu 2]
   set largest [ord::microns_to_dbu 20]
@@ -131,19 +137,47 @@ proc check_around {nets cells report_file} {
     lappend merged_boxes $box
   }
 
-  # Check each box
+  # Check the boxes in sessions side by side
+  # Each session writes the checker's report of every box in turn to a
+  # file of its own and ends with a line that counts them, so that a
+  # session that stopped early is not read as a clean one.
+  set jobs [expr {[info exists ::env(ECO_CHECK_JOBS)] && $::env(ECO_CHECK_JOBS) ne "" ? $::env(ECO_CHECK_JOBS) : 4}]
+  set cores [expr {[info exists ::env(NUM_CORES)] && $::env(NUM_CORES) ne "" ? $::env(NUM_CORES) : 1}]
+  set threads [expr {max(1, $cores / $jobs)}]
+  set stem [file rootname $report_file]
+  set sessions {}
+  for {set job 0} {$job < $jobs} {incr job} {
+    set list_file "$stem.boxes$job"
+    set part {}
+    for {set i $job} {$i < [llength $merged_boxes]} {incr i $jobs} {
+      lappend part [lindex $merged_boxes $i]
+    }
+    if {![llength $part]} continue
+    set file [open $list_file w]
+    puts $file $part
+    close $file
+    file delete "$stem.found$job"
+    set channel [open [list | env -u ECO_AROUND_DB -u ECO_EXTRACT_DB ECO_BOXES_DB=$database ECO_BOXES_LIST=$list_file ECO_BOXES_OUT=$stem.found$job \
+      $::env(OPENROAD_EXE) -no_init -no_splash -threads $threads -exit [file join $::env(FLOW_DIR) eco_wires.tcl] \
+      > $stem.check$job.log 2>@1] w]
+    lappend sessions $job [llength $part] $channel
+  }
   set found {}
-  set box_file "[file rootname $report_file].box"
-  foreach box $merged_boxes {
-    drt::check_drc -box $box -output_file $box_file
-    set file [open $box_file]
+  foreach {job count channel} $sessions {
+    if {[catch {close $channel} message]} {
+      error "layout check session $job stopped: $message (see $stem.check$job.log)"
+    }
+    set file [open "$stem.found$job"]
     set text [read $file]
     close $file
+    if {![regexp "\nchecked $count boxes\n\$" $text]} {
+      error "layout check session $job did not check its $count boxes (see $stem.check$job.log)"
+    }
     foreach violation [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+      regsub "\nchecked $count boxes\n\$" $violation "\n" violation
       dict set found "violation type:$violation" 1
     }
   }
-  file delete $box_file
 
   # Keep the violations at the named nets and cells
   set file [open $report_file w]
@@ -190,13 +224,31 @@ if {[info exists ::env(ECO_EXTRACT_DB)]} {
   write_spef $::env(ECO_EXTRACT_SPEF)
 }
 
-# Run the check alone on a database, for a routing round of eco.tcl
-if {[info exists ::env(ECO_AROUND_DB)]} {
+# Check a list of boxes, for check_around (ECO_BOXES_DB), or run the check
+# alone on a database, for a routing round of eco.tcl (ECO_AROUND_DB)
+if {[info exists ::env(ECO_BOXES_DB)]} {
+  read_db $::env(ECO_BOXES_DB)
+  set file [open $::env(ECO_BOXES_LIST)]
+  set boxes [read $file]
+  close $file
+  set out [open $::env(ECO_BOXES_OUT) w]
+  set box_file "$::env(ECO_BOXES_OUT).box"
+  foreach box $boxes {
+    file delete $box_file
+    drt::check_drc -box $box -output_file $box_file
+    set file [open $box_file]
+    puts -nonewline $out [read $file]
+    close $file
+  }
+  file delete $box_file
+  puts $out "\nchecked [llength $boxes] boxes"
+  close $out
+} elseif {[info exists ::env(ECO_AROUND_DB)]} {
   read_db $::env(ECO_AROUND_DB)
   set file [open $::env(ECO_AROUND_LIST)]
   lassign [read $file] nets cells
   close $file
-  set result [check_around $nets $cells $::env(ECO_AROUND_REPORT)]
+  set result [check_around $nets $cells $::env(ECO_AROUND_REPORT) $::env(ECO_AROUND_DB)]
   set file [open "[file rootname $::env(ECO_AROUND_REPORT)].nets" w]
   puts $file $result
   close $file

@@ -6,7 +6,9 @@ The hold ECO (``flow/eco.tcl`` with ``eco_route.tcl``, ``eco_wires.tcl``;
 signoff-4e72a17 at 4 threads, with that run's 10 ps margin, and a second
 time, with another way of routing, on that of run signoff-90135e1
 (section "Second trial: routing with every net open").
-It is not a step of ``make signoff``, and it fails its own check.
+Three more trials ran on the routed database of run signoff-e80378a at 8
+threads with the flow's 20 ps margin (sections "Third trial" to "Fifth
+trial"). It is not a step of ``make signoff``, and it fails its own check.
 
 Where the margin goes
 ---------------------
@@ -142,3 +144,97 @@ to it, so the plain way costs a whole detailed route (at 4 threads, about
 can stop it. Not tried: 8 threads, and the held way on this database.
 The macro of run signoff-a977423 passes hold without the ECO (+12.5 ps
 at FF).
+
+Third trial: the held way at 8 threads
+--------------------------------------
+
+The held way, unchanged, on a copy of the routed database of run
+signoff-e80378a, at 8 threads, with the flow's 20 ps margin. Lines of
+the run::
+
+  ECO: before, slow hold 25.27 setup 17.87, fast hold 12.55 setup 388.59 ps
+  ECO: 126 cells added, 0 resized, 0 moved, 237 nets to route again
+  ECO: repaired in 6.0 minutes
+  ECO: round 1, 237 nets routed, 1 router violations
+  ECO: round 1, 12 violations around the routed nets
+  ECO: round 2, 9 nets routed, 0 router violations
+  ECO: round 2, 2 violations around the routed nets
+  ECO: round 3, 1 nets routed, 0 router violations
+  ECO: round 3, 2 violations around the routed nets
+  ECO: layout checked in 70 boxes, 6 violations at the rerouted nets or new cells, 206 elsewhere
+  ECO: after, slow hold 38.45 setup 17.72, fast hold 19.82 setup 387.77 ps
+  ECO: FAIL, 1 router violations; 6 violations around the rerouted nets
+
+Hold reached +19.8 ps at FF and +38.5 ps at SS, and setup kept +17.7 ps.
+The six violations left (all corner spacing, on M2 and M3):
+
+- three where the rounds found no net to route again, because both nets
+  have a pin at the spot: two where a new delay cell abutted a cell whose
+  pin stood 36 nm from its own (hold10975 beside a clock buffer,
+  hold10968 beside a port buffer), and one at two pins of one cell, whose
+  input B2 the ECO had given a new net;
+- three that rerouting a neighbour in rounds 2 and 3 made anew, since the
+  router does not see a corner spacing to a held wire.
+
+The router's one violation was a short on M2 at hold10968's input, which
+the rounds' own check also found. The route step summed the router's
+counts over the rounds, so a violation that a later round clears still
+failed the check.
+
+Fourth trial: padding, pinned spots and the last round's count
+--------------------------------------------------------------
+
+Four changes from what the third trial showed:
+
+- a new cell keeps one site clear on each side when it is legalised
+  (``set_placement_padding -instances``), so that no new pin stands 36 nm
+  from a neighbour's across the cell edge;
+- where every net of a violation has a pin at the spot, each of them but
+  a clock net is routed again in the next round, so that the router weighs
+  them against each other;
+- the record keeps the router's count of the last round, since each
+  round's check covers the nets it routed and the check step covers every
+  rerouted net;
+- the check around the routed nets runs in four sessions side by side.
+
+The repair placed the same 126 cells (total displacement 67.7 um, at
+most 2.1 um). Lines of the run::
+
+  ECO: round 1, 237 nets routed, 1 router violations
+  ECO: round 1, 13 violations around the routed nets
+  ECO: routing net6098, net10970 again, each with a pin at (60904 52506) on M2
+  ECO: routing net6088 again clear of (88843 115398) on M2
+  ECO: round 2, 15 nets routed, 0 router violations
+  ECO: round 2, 13 violations around the routed nets
+  ECO: round 3, 15 nets routed, 1 router violations
+  ECO: round 3, 23 violations around the routed nets
+  ECO: layout checked in 80 boxes, 22 violations at the rerouted nets or new cells, 272 elsewhere
+  ECO: after, slow hold 38.32 setup 17.78, fast hold 19.83 setup 387.75 ps
+  ECO: FAIL, 1 router violations; 22 violations around the rerouted nets
+
+The padding cleared the two spots at abutted cells, but the rounds
+diverged: net6098, a held net of six pins that the rule for pinned spots
+sent to the router, met six new neighbours in round 2, and round 3 made
+23 violations where round 2 had left 13. The short at hold10968 came
+back: a held net's M2 wire (net6088) crosses the new cell's input, which
+the padding does not change. The 22 violations in the check: 13 corner
+spacings on M2 and M3, 6 end-of-line keep-outs on M2 and M5, one
+end-of-line spacing and one metal spacing on M5, one short on M2.
+
+What was learnt: on this block, any held net that is routed again meets
+new neighbours whose corner spacing the router does not weigh, so
+clearing spots one round at a time does not converge, and it gets worse
+the longer the net. The padding and the count of the last round stay in
+the stage. The rule for pinned spots was taken out again after this
+trial, since it sent net6098 to the router; without it such a spot stays
+unrouted, as in the third trial.
+
+The check around the routed nets took 12 minutes for a round of about 65
+boxes in four sessions, where the third trial's first round took 36
+minutes in one session. Its check step took 17 minutes for 80 boxes
+beside the fifth trial's route, where the third trial's, in the session
+of 8 threads, had taken less than 14 for 70. The checker's setup is
+faster with threads (three boxes: 266 s in a session of one thread, 80 s
+in one of four, a measurement outside the trials), so the sessions now
+share the stage's threads. That version ran only in the fifth trial's
+check step.

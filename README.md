@@ -113,13 +113,15 @@ Open without a row:
 
 - hold ECO (`make eco`, own stage): a scripted stage on the routed
   database, outside `make signoff`, which the macro does not need for
-  sign-off (hold +12.5 ps at FF). On its trial database it reached the
-  margin but left 5 spacing violations at rerouted nets, so it fails its
-  own check. A second way of routing it, with every net open to the
-  router (`ECO_ROUTE_MODE=plain`), rerouted the whole block at about 40
-  minutes an iteration on the database of signoff-a977423, was stopped
-  by DRT-1231 once and was itself stopped unfinished (record "Hold ECO
-  trial").
+  sign-off (hold +12.5 ps at FF). It reaches the margin (on the database
+  of run signoff-e80378a: FF hold +12.6 to +19.8 ps, SS +25.3 to +38.5
+  ps, setup +17.7 ps, 126 delay cells), but it fails its own check in
+  every trial: the router does not weigh corner spacing against the
+  wires that the held way keeps, so rerouted nets leave violations (5 on
+  the first trial's database; 6 and 22 in the third and fourth trials).
+  The plain way, with every net open to the router, costs a whole
+  detailed route; the second trial was stopped unfinished (record "Hold
+  ECO trial", five trials).
 
 Other known limits:
 
