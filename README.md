@@ -113,9 +113,10 @@ Open without a row:
 
 - hold ECO (`make eco`, own stage): a scripted stage on the routed
   database, outside `make signoff`, which the macro does not need for
-  sign-off (hold +12.5 ps at FF). It reaches the margin (on the database
-  of run signoff-e80378a: FF hold +12.6 to +19.8 ps, SS +25.3 to +38.5
-  ps, setup +17.7 ps, 126 delay cells), but it fails its own check in
+  sign-off (hold +12.5 ps at FF). It comes within 0.2 ps of its 20 ps
+  margin (on the database of run signoff-e80378a, with 126 delay cells:
+  FF hold from +12.6 to +19.8 ps, SS from +25.3 to +38.5 ps, setup +17.7
+  ps, in its own timing), but it fails its own check in
   every trial: the router does not weigh corner spacing against the
   wires that the held way keeps, so rerouted nets leave violations (5 on
   the first trial's database; 6 and 22 in the third and fourth trials).
