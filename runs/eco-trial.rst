@@ -238,3 +238,47 @@ faster with threads (three boxes: 266 s in a session of one thread, 80 s
 in one of four, a measurement outside the trials), so the sessions now
 share the stage's threads. That version ran only in the fifth trial's
 check step.
+
+Fifth trial: the plain way at 8 threads
+---------------------------------------
+
+The plain way (``ECO_ROUTE_MODE=plain``) on a copy of the routed database
+of run signoff-e80378a, at 8 threads, with the code of the fourth trial
+(new cells padded) and the 20 ps margin. The repair was the same as in
+the fourth trial (126 HB4xp67, 8.4 minutes). The route step, from the
+build log ``6_eco_route_plain.log``::
+
+  [INFO DRT-0267] pin access: elapsed time = 00:05:17
+  [INFO DRT-0199]   Number of violations = 759.      (0th iteration, 21:31)
+  [INFO DRT-0199]   Number of violations = 491.      (1st iteration, 20:44)
+  [ERROR DRT-1231] Pin u_engine.u_mau.u_lane_a.middle_rows\[483\]$_DFF_P_/SI does not have access point
+  ECO: DRT-1231 in 1 messages, 1 nets lose their wires
+  [INFO DRT-0199]   Number of violations = 1250.     (0th iteration, 20:05)
+
+It went as the second trial did at 4 threads, at about twice the speed:
+nearly the same counts (759 and 491, against 761 and 489; then 1,250
+in both), and DRT-1231 on the same flop pin in the 2nd iteration, whose
+net (net9709) the ECO does not touch, so the padding of the new cells
+does not bear on it. The run was stopped
+9 minutes into the 1st iteration of its second attempt, 1 hour 38
+minutes after the route step began, because at about 20 minutes an
+iteration from 1,250 violations it could not end within the session.
+No routed ECO database came of it, the check step did not run, and the
+layout check with the stage's threads in each session has therefore not
+run in a trial.
+
+Where the five trials leave the stage
+-------------------------------------
+
+- The repair itself works: 59 to 126 delay cells bring FF hold to within
+  0.2 ps of the margin at both margins tried, with setup unchanged.
+- The held way takes about 1.5 hours for its route step at 8 threads, but
+  leaves corner spacings and end-of-line violations against held wires,
+  which rounds of rerouting do not clear.
+- The plain way redoes the whole detailed route (about 20 minutes an
+  iteration at 8 threads) and is stopped by DRT-1231 on a flop pin that
+  the ECO does not touch; its second attempt starts from 1,250
+  violations.
+- Not tried: the plain way with that pin's net released before the first
+  attempt, and the plain way run to the end, which would take a session
+  of its own.

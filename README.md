@@ -121,8 +121,10 @@ Open without a row:
   wires that the held way keeps, so rerouted nets leave violations (5 on
   the first trial's database; 6 and 22 in the third and fourth trials).
   The plain way, with every net open to the router, costs a whole
-  detailed route; the second trial was stopped unfinished (record "Hold
-  ECO trial", five trials).
+  detailed route (about 20 minutes an iteration at 8 threads), and the
+  router stopped with DRT-1231 on the same untouched flop pin in both of
+  its trials; both were stopped unfinished (record "Hold ECO trial", five
+  trials).
 
 Other known limits:
 
