@@ -236,8 +236,15 @@ beside the fifth trial's route, where the third trial's, in the session
 of 8 threads, had taken less than 14 for 70. The checker's setup is
 faster with threads (three boxes: 266 s in a session of one thread, 80 s
 in one of four, a measurement outside the trials), so the sessions now
-share the stage's threads. That version ran only in the fifth trial's
-check step.
+share the stage's threads. That version's check step, run again on the
+fourth trial's routed database alone at 8 threads (two threads in each
+of four sessions), found the same 22 violations and the same slacks in
+10.8 minutes, the boxes in 8.6 of them::
+
+  ECO: layout checked in 80 boxes, 22 violations at the rerouted nets or new cells, 272 elsewhere
+  ECO: after, slow hold 38.32 setup 17.78, fast hold 19.83 setup 387.75 ps
+  ECO: took 10.8 minutes
+  ECO: FAIL, 1 router violations; 22 violations around the rerouted nets
 
 Fifth trial: the plain way at 8 threads
 ---------------------------------------
@@ -263,9 +270,7 @@ does not bear on it. The run was stopped
 9 minutes into the 1st iteration of its second attempt, 1 hour 38
 minutes after the route step began, because at about 20 minutes an
 iteration from 1,250 violations it could not end within the session.
-No routed ECO database came of it, the check step did not run, and the
-layout check with the stage's threads in each session has therefore not
-run in a trial.
+No routed ECO database came of it, and the check step did not run.
 
 Where the five trials leave the stage
 -------------------------------------
