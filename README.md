@@ -31,7 +31,8 @@ of commit e80378a, which built both levels to GDS and ran every sign-off
 step and own check. Its flow matches that of run signoff-a977423 up to
 the routed database, which it repeated (the same placement and tree
 databases, the same router log), and adds the final stage that drops the
-memory stacks. Later commits change only documents and records. Slacks
+memory stacks. Later commits change only documents, records and the
+hold ECO stage (`make eco`), which `make signoff` does not run. Slacks
 are sign-off's, with extracted parasitics and 5% OCV. runs/README.rst
 gives every run, the record "Memory supply stacks" this one, and the
 record "Closure run" the one before.
