@@ -179,7 +179,12 @@ CONFIG --only drc --seed N``, each with its own ``--out``)::
 The pair's two ``tool:`` rows were tried again in this run under signoff
 1.6d and still fail as before: hold at its inputs -219.4 ps at SS, scan
 output setup -110.5 ps at SS, and no parasitics on the abutted ring
-links.
+links. A later retry on the same databases, still under signoff 1.6d
+(``signoff run signoff/modinv_pair.toml --only slack,parasitics``, its
+own ``--out``), gave the same::
+
+  figures: period_ns=1.25 setup_slack_ns=-0.11049 hold_slack_ns=-0.21941
+  SIGNOFF PARTIAL modinv_pair (not signed off): 0 passed; open: parasitics, slack
 
 Not run or not checked: electromigration (ASAP7's technology LEF gives no
 current limits), and DRC beyond the three draws of windows at each level.
