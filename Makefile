@@ -91,11 +91,12 @@ eco: finish
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
-# Check the ECO's result as it stands, then with 52 ps more hold uncertainty
-# in a copy of the constraints, then with a rerouted net shorted to VSS in a
-# copy of the database. Each fault must add a failure of its own: a hold
-# miss that the clean check does not show, and more violations around the
-# rerouted nets than it counts.
+# Check the ECO's result as it stands, then with one fault at a time:
+# 52 ps more hold uncertainty in a copy of the constraints, a rerouted net
+# shorted to VSS in a copy of the database, and a swap recorded from a
+# master of another footprint. Each fault must add a failure of its own: a
+# hold miss that the clean check does not show, more violations around the
+# rerouted nets than it counts, and a swap to another footprint.
 ECO_FAULTS := $(WORK_HOME)/results/asap7/modinv/eco-fault
 ECO_FAULT_CHECK := $(ORFS) FLOW_VARIANT=eco-fault run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STEP=check RUN_LOG_NAME_STEM=6_eco_check
 ECO_VIOLATIONS = sed -n 's/^ECO: layout checked in [0-9]* boxes, \([0-9]*\) violations.*/\1/p' $(1)
@@ -119,6 +120,19 @@ eco-fault:
 	@clean=$$($(call ECO_VIOLATIONS,$(ECO_FAULTS)/clean.log)); short=$$($(call ECO_VIOLATIONS,$(ECO_FAULTS)/short.log)); \
 	test -n "$$clean" && test -n "$$short" && test $$short -gt $$clean || { echo "fault short: not caught by its own failure"; exit 1; }; \
 	echo "fault short: caught, $$short violations against $$clean in the clean check"
+	@if $(ECO_FAULT_CHECK) ECO_CHECK_DB=$(ECO_FAULTS)/swap.odb > $(ECO_FAULTS)/swap.log 2>&1; then \
+	  echo "fault swap: not caught"; exit 1; \
+	fi
+	@if grep -q '^ECO: FAIL, .*another footprint' $(ECO_FAULTS)/clean.log || ! grep -q '^ECO: FAIL, .*another footprint' $(ECO_FAULTS)/swap.log; then \
+	  echo "fault swap: not caught by its own failure"; exit 1; \
+	fi
+	@echo "fault swap: caught, $$(grep -m1 '^ECO: swap fault' $(ECO_FAULTS)/swap.log)"
+
+# Sign off the ECO's result in a configuration of its own, with the
+# macro's limits and a [frozen] table against the routed macro
+.PHONY: signoff-eco
+signoff-eco: eco eco-fault
+	signoff run signoff/modinv_eco.toml -j 8 --out build/signoff/modinv_eco
 
 place-report:
 	QT_QPA_PLATFORM=offscreen PLACE_STAGE=3_6_place_repair_timing \

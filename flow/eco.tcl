@@ -182,6 +182,69 @@ if {$step eq "repair"} {
   set margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
   puts "ECO: hold margin $margin ps"
 
+  # Swap launch registers for their twins of higher threshold voltage
+  # Most short paths start at LVT scan flops. The RVT twin has the same
+  # footprint and a slower clock-to-output, so a swap moves no cell or wire.
+  # A swap that costs a corner's worst setup is taken back. ECO_SWAP=0
+  # leaves the swaps out.
+  set swapped {}
+  set kept_out {}
+  set swap [expr {[env_var_exists_and_non_empty ECO_SWAP] ? $::env(ECO_SWAP) : 1}]
+  for {set pass 1} {$swap && $pass <= 3} {incr pass} {
+    set launches {}
+    foreach corner $::env(CORNERS) {
+      foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+          -endpoint_path_count 1 -slack_max $margin] {
+        set end_inst [[$path_end pin] instance]
+        foreach pin [[$path_end path] pins] {
+          set inst [$pin instance]
+          if {$inst eq "NULL" || $inst eq "" || $inst eq $end_inst} continue
+          set db_inst [sta::sta_to_db_inst $inst]
+          if {$db_inst eq "NULL"} continue
+          set master [$db_inst getMaster]
+          if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+          dict set launches [$db_inst getName] $db_inst
+        }
+      }
+    }
+    set count 0
+    dict for {name db_inst} $launches {
+      set master [$db_inst getMaster]
+      if {![string match *_ASAP7_75t_L [$master getName]] || [dict exists $kept_out $name]} continue
+      set twin [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_R} [$master getName]]]
+      if {$twin eq "NULL" || [footprint $twin] ne [footprint $master]} continue
+      replace_cell $name [$twin getName]
+      lappend swapped [list $name [$master getName] [$twin getName]]
+      incr count
+    }
+    if {!$count} break
+    foreach corner $::env(CORNERS) {
+      while {1} {
+        set path_end [lindex [find_timing_paths -path_delay max -scenes $corner -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path_end eq "" || [sta::time_sta_ui [$path_end slack]] >= [dict get $before $corner max]} break
+        set undone 0
+        foreach pin [[$path_end path] pins] {
+          set inst [$pin instance]
+          if {$inst eq "NULL" || $inst eq ""} continue
+          set db_inst [sta::sta_to_db_inst $inst]
+          if {$db_inst eq "NULL"} continue
+          set name [$db_inst getName]
+          set index [lsearch -index 0 -exact $swapped $name]
+          if {$index < 0} continue
+          lassign [lindex $swapped $index] name from to
+          replace_cell $name $from
+          set swapped [lreplace $swapped $index $index]
+          dict set kept_out $name 1
+          incr undone
+        }
+        if {!$undone} break
+        puts "ECO: $undone swaps taken back for setup at $corner"
+      }
+    }
+    puts "ECO: swap pass $pass, $count registers swapped, [slack_line [corner_slacks]]"
+  }
+  puts "ECO: [llength $swapped] registers swapped for their twins of higher threshold voltage"
+
   # Record every cell before repair
   remove_fillers
   set original {}
@@ -318,7 +381,7 @@ if {$step eq "repair"} {
   log_cmd pin_access
   write_db $routed_db
   set file [open $record_file w]
-  puts $file [list touched [dict keys $touched] nets [dict keys $touched] cells $new_cells]
+  puts $file [list touched [dict keys $touched] nets [dict keys $touched] cells $new_cells swapped $swapped]
   close $file
   puts [format "ECO: repaired in %.1f minutes, written to %s" [expr {([clock seconds] - $started) / 60.0}] $routed_db]
   exit 0
@@ -331,7 +394,26 @@ close $file
 set router_violations [dict get $record router_violations]
 set rerouted [dict get $record nets]
 set new_cells [dict get $record cells]
-puts "ECO: $router_violations router violations, [llength $rerouted] rerouted nets, [llength $new_cells] new cells"
+set swapped [expr {[dict exists $record swapped] ? [dict get $record swapped] : {}}]
+puts "ECO: $router_violations router violations, [llength $rerouted] rerouted nets, [llength $new_cells] new cells, [llength $swapped] swapped registers"
+
+# Check every swap: the cell has the twin's master, and the twin has the
+# footprint of the master it replaced, so no wire or neighbour sees a change
+set swap_faults {}
+foreach item $swapped {
+  lassign $item name from to
+  set inst [$block findInst $name]
+  set from_master [[ord::get_db] findMaster $from]
+  if {$inst eq "NULL" || $from_master eq "NULL" || [[$inst getMaster] getName] ne $to} {
+    lappend swap_faults "$name is not a $to"
+  } elseif {[footprint $from_master] ne [footprint [$inst getMaster]]} {
+    lappend swap_faults "$name: $to has not the footprint of $from"
+  }
+}
+foreach fault $swap_faults {
+  puts "ECO: swap fault, $fault"
+}
+puts "ECO: [llength $swapped] swaps checked, [llength $swap_faults] with a fault"
 
 # Fill and tie the supplies
 filler_placement $::env(FILL_CELLS)
@@ -352,6 +434,9 @@ if {$router_violations > 0} {
 }
 if {$drc_count > 0} {
   lappend failures "$drc_count violations around the rerouted nets"
+}
+if {[llength $swap_faults]} {
+  lappend failures "[llength $swap_faults] swaps to a master of another footprint"
 }
 foreach corner $::env(CORNERS) {
   foreach check {min max} name {hold setup} {

@@ -39,3 +39,28 @@ odb::dbSBox_create $swire $m2 $x1 $y1 $x2 $y2 NONE
 write_db [file join $faults short.odb]
 file copy -force "[file rootname $::env(ECO_ROUTED)].txt" [file join $faults short.txt]
 puts "Fault short: $victim to VSS on M2 at ($x1 $y1) ($x2 $y2), [file join $faults short.odb]"
+
+# Record a swap to a master of another footprint, on the same database
+set swaps [expr {[dict exists $record swapped] ? [dict get $record swapped] : {}}]
+if {![llength $swaps]} {
+  puts "Error: the ECO swapped no register"
+  exit 1
+}
+lassign [lindex $swaps 0] name from to
+set to_master [[ord::get_db] findMaster $to]
+set other ""
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {$other eq "" && [$master getType] eq "CORE" && [footprint $master] ne [footprint $to_master]} {
+      set other [$master getName]
+    }
+  }
+}
+set fault_record $record
+dict set fault_record swapped [lreplace $swaps 0 0 [list $name $other $to]]
+file delete [file join $faults swap.odb]
+file link -symbolic [file join $faults swap.odb] [file normalize $::env(ECO_ROUTED)]
+set file [open [file join $faults swap.txt] w]
+puts $file $fault_record
+close $file
+puts "Fault swap: $name recorded as swapped from $other to $to, [file join $faults swap.odb]"

@@ -61,6 +61,29 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
+# Describe a master's footprint: its size, and every pin and obstruction
+# shape on every layer but the threshold-voltage implants (layers named
+# *VT*), sorted, so that two masters whose layouts differ only in their
+# threshold voltage describe the same
+proc footprint {master} {
+  set shapes {}
+  foreach box [$master getObstructions] {
+    set layer [expr {[$box getTechLayer] eq "NULL" ? "" : [[$box getTechLayer] getName]}]
+    if {![string match *VT* $layer]} {
+      lappend shapes [list OBS $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [expr {[$box getTechLayer] eq "NULL" ? "" : [[$box getTechLayer] getName]}]
+        lappend shapes [list [$mterm getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
+
 # Create a net's guides again from their saved fields
 proc restore_guides {net guides} {
   foreach guide $guides {
