@@ -4,8 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/modinv/base
-# the database that sign-off judges and the views come from
-FINAL_RESULTS := $(RESULTS)
+# the hold ECO's variant, which sign-off judges and the views come from
+ECO_RESULTS := $(WORK_HOME)/results/asap7/modinv/eco
+FINAL_RESULTS := $(ECO_RESULTS)
 REPORTS := $(WORK_HOME)/reports/asap7/modinv/base
 
 # DFFHQx4 has no scan twin, so it is barred and flops map to DFFHQN. The
@@ -79,7 +80,6 @@ finish: route
 # flow's report and GDS steps then finish. Each step is a session of its
 # own. The check step fails on a router violation, on a violation around a
 # rerouted net, or on a hold or setup miss.
-ECO_RESULTS := $(WORK_HOME)/results/asap7/modinv/eco
 ECO_STEP_RUN := $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=$(RESULTS)
 
 .PHONY: eco eco-fault
@@ -182,7 +182,7 @@ clean-flow:
 # CHECK_DB can name another database, a globally routed one for the clocks.
 # A SPEF is read only when it is newer than its database, and a LEF abstract
 # only when it exists.
-CHECK_DB ?= $(RESULTS)/6_final.odb
+CHECK_DB ?= $(FINAL_RESULTS)/6_final.odb
 CHECK_SPEF ?= $(shell test $(CHECK_DB:.odb=.spef) -nt $(CHECK_DB) 2>/dev/null && echo $(CHECK_DB:.odb=.spef))
 CHECK_LEF ?= $(wildcard build/views/modinv.lef)
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -281,8 +281,9 @@ check-stacks-fault: check-stacks
 	done
 
 # scan and reset simulation
-# The final netlist is used once it exists, the placed database before.
-GATE_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/3_place.odb)
+# The final netlist, after the hold ECO, is used once it exists, the placed
+# database before.
+GATE_NETLIST ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.v) $(RESULTS)/3_place.odb)
 SCAN_BUILD := build/scan-sim
 SCAN_FAULTS := swap break enable latch
 
@@ -404,23 +405,24 @@ pair-timing-fault:
 include flow/pair/flow.mk
 
 # sign-off of both levels
-# Both levels are built to GDS and their views written first. The two
-# whole runs follow one another, since the pair's run reads the macro's,
-# and the project's own checks run beside them. Every step runs, even after
+# Both levels are built to GDS, the macro's hold ECO is made, and the views
+# are written from the ECO's result. The macro's runs before and after the
+# ECO and the pair's follow one another, since the pair's run reads the
+# ECO's, and the project's own checks run beside them. Every step runs, even after
 # one fails, and the summary lists each result.
-SIGNOFF_RUNS := signoff-modinv signoff-pair
+SIGNOFF_RUNS := signoff-modinv signoff-eco-run signoff-pair
 SIGNOFF_CHECKS := check-floorplan check-floorplan-routed check-pins-faults \
 	check-clocks check-clocks-fault check-stacks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
-	check-liberty check-liberty-fault pair-timing pair-timing-fault handoff
+	check-liberty check-liberty-fault pair-timing pair-timing-fault eco-fault handoff
 SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 
 # The run is named after the commit, and the hand-off folder carries that
 # name in its manifest.
 RUN ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null)
 
-.PHONY: signoff signoff-steps signoff-modinv signoff-pair release
+.PHONY: signoff signoff-steps signoff-modinv signoff-eco-run signoff-pair release
 
-signoff: finish views pair-finish
+signoff: finish eco views pair-finish
 	@$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:
@@ -451,6 +453,9 @@ signoff-steps:
 signoff-modinv:
 	signoff run signoff/modinv.toml -j 8 --record --out build/signoff/modinv
 
+signoff-eco-run:
+	signoff run signoff/modinv_eco.toml -j 8 --record --out build/signoff/modinv_eco
+
 signoff-pair:
 	signoff run signoff/modinv_pair.toml -j 8 --record --out build/signoff/modinv_pair
 
@@ -460,11 +465,11 @@ signoff-pair:
 # each level's verdict is recorded whether it passes or not.
 release:
 	-$(MAKE) --no-print-directory signoff
-	@for level in modinv modinv_pair; do \
+	@for level in modinv modinv_eco modinv_pair; do \
 	  signoff run signoff/$$level.toml -j 6 --release --out build/signoff/release-$$level \
 	    > build/signoff/release-$$level.log 2>&1 & \
 	done; wait
-	@for level in modinv modinv_pair; do \
+	@for level in modinv modinv_eco modinv_pair; do \
 	  echo "release $$level: $$(tail -n 1 build/signoff/release-$$level.log)" | tee -a build/signoff/summary.txt; \
 	done
 	@! grep -q '^release .*SIGNOFF \(FAIL\|OPEN\|ERROR\)' build/signoff/summary.txt

@@ -267,10 +267,12 @@ power grid section, which read only the requirements and that section.
        margin). The release run missed by 5.1 ps on one path; run
        signoff-a977423, with four-column via stacks, keeps +12.5 ps at FF
        in the macro and +5.6 ps inside an instance of the pair. A hold ECO
-       after routing (``make eco``) is a scripted stage outside
-       ``make signoff`` (record "Hold ECO trial").
+       after routing (``make eco``), outside ``make signoff``, brings the
+       macro back to +20.0 ps at FF (record "Hold ECO trial", seventh
+       trial).
      - sign-off slack of the macro and ``make pair-timing`` at FF, which
-       both fail in run signoff-4067796 and pass in run signoff-a977423
+       both fail in run signoff-4067796 and pass in run signoff-a977423;
+       the ECO's sign-off slack in run signoff-eco-7
    * - B6
      - The power grid section still described M8 straps and their
        restoration.

@@ -902,8 +902,15 @@ instance, while the release run signoff-4067796 missed by 5.1 ps on one
 path from scan_in[6] after its routing changed.
 Run signoff-a977423, with four-column via stacks, keeps +12.5 ps at FF in
 the macro and +5.6 ps inside an instance in flat timing of the pair.
-A hold ECO on the routed database, which would repair such a path after
-routing, is not yet a step of the flow.
+A hold ECO on the routed database (``make eco``) repairs such paths back
+to the margin after routing. It first swaps the LVT registers that launch
+the short paths for their RVT twins, which have the same footprint, so
+no wire moves, and then adds delay cells where no register launches the
+path (the input ports). On the routed macro of run signoff-e80378a it
+swapped 110 registers and added 2 delay cells. FF hold went from +12.5 to
++20.0 ps with setup unchanged (record "Hold ECO trial"). ``make signoff``
+makes the ECO before it writes the views, so the views and the pair come
+from the ECO's result.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~

@@ -269,6 +269,16 @@ The record of each run that decided something is beside this table.
      - 0
      - 41.5
      - Memory supply stacks
+   * - signoff-eco-7
+     - e4fc14e
+     - hold ECO, sign-off
+     - +17.9
+     - 0
+     - +20.0
+     - -
+     - 0
+     - 7,071.2
+     - Hold ECO trial
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).
@@ -277,6 +287,10 @@ Hold in the route-r1 row is sign-off's at FF, and its DRC count is the
 markers of the rules that sign-off judges.
 The pair's cell area is that of its own 560 cells; its hold miss is at
 its inputs (record "Sign-off of both levels from a clean checkout").
+
+Run signoff-eco-7 is the hold ECO on the routed database of run
+signoff-e80378a and the ECO's own sign-off configuration on its result;
+its hold is at FF.
 
 The layout pictures come from run signoff-e80378a and are written by
 ``make pictures``: ``modinv-route.png`` is the flow's final routing image

@@ -6,9 +6,15 @@ The hold ECO (``flow/eco.tcl`` with ``eco_route.tcl``, ``eco_wires.tcl``;
 signoff-4e72a17 at 4 threads, with that run's 10 ps margin, and a second
 time, with another way of routing, on that of run signoff-90135e1
 (section "Second trial: routing with every net open").
-Three more trials ran on the routed database of run signoff-e80378a at 8
-threads with the flow's 20 ps margin (sections "Third trial" to "Fifth
-trial"). It is not a step of ``make signoff``, and it fails its own check.
+Five more trials ran on the routed database of run signoff-e80378a at 6
+or 8 threads with the flow's 20 ps margin (sections "Third trial" to
+"Seventh trial"). None of the first six passed the stage's own check
+(two were stopped unfinished, and one did not reach its check step). The seventh,
+which swaps launch registers for their RVT twins before it adds delay
+cells, passed it, and sign-off's layout and timing checks were run on its
+result (section "Seventh trial"). The signed-off macro of run
+signoff-e80378a does not carry the ECO. ``make signoff`` makes it since
+the commit after e4fc14e, and no full run has done so yet.
 
 Where the margin goes
 ---------------------
@@ -44,7 +50,9 @@ What the ECO does
 It reads 6_final with OpenRCX parasitics for each corner (extraction in a
 session of its own, because extract_parasitics rewrites every wire),
 sources the SDC again so that the port budgets follow the routed tree,
-repairs hold to the margin, legalises only new cells, routes the touched
+repairs hold to the margin (since the seventh trial, first by swapping
+launch registers for RVT twins of the same footprint, then with delay
+cells), legalises only new cells, routes the touched
 nets with every other net held as special wiring, checks the layout
 around each rerouted net, and on a pass writes 6_1_fill of a variant
 ``eco`` for the flow's report and GDS steps.
@@ -272,18 +280,267 @@ minutes after the route step began, because at about 20 minutes an
 iteration from 1,250 violations it could not end within the session.
 No routed ECO database came of it, and the check step did not run.
 
-Where the five trials leave the stage
--------------------------------------
+Sixth trial: the held way with padded cells
+-------------------------------------------
 
-- The repair itself works: 59 to 126 delay cells bring FF hold to within
-  0.2 ps of the margin at both margins tried, with setup unchanged.
-- The held way takes about 1.5 hours for its route step at 8 threads, but
-  leaves corner spacings and end-of-line violations against held wires,
-  which rounds of rerouting do not clear.
-- The plain way redoes the whole detailed route (about 20 minutes an
-  iteration at 8 threads) and is stopped by DRT-1231 on a flop pin that
-  the ECO does not touch; its second attempt starts from 1,250
-  violations.
-- Not tried: the plain way with that pin's net released before the first
-  attempt, and the plain way run to the end, which would take a session
-  of its own.
+The held way with the code as it stood after the fourth trial (new cells
+padded, no rule for pinned spots), on a copy of the routed database of
+run signoff-e80378a, at 8 threads, from a snapshot of commit e8c465a.
+Lines of the run (repair and route steps)::
+
+  ECO: 126 cells added, 0 resized, 0 moved, 237 nets to route again
+  ECO: round 1, 237 nets routed, 1 router violations
+  ECO: round 1, 13 violations around the routed nets
+  ECO: round 2, 11 nets routed, 0 router violations
+  ECO: round 2, 7 violations around the routed nets
+  ECO: round 3, 3 nets routed, 0 router violations
+  ECO: round 3, 7 violations around the routed nets
+  ECO: 249 nets routed, 12 of them neighbours, in 42.2 minutes
+
+The rounds did not converge (13, 7, 7), so the check step was not run:
+it could only fail. The delay cells alone leave some 250 nets to route
+among held wires, and each round makes new spacing violations near the
+nets that it routes again.
+
+Seventh trial: register swaps first
+-----------------------------------
+
+A probe on the same database (``runs/probes/launch_swaps.tcl``, in a
+session of its own) listed the cells on the 115 short paths below 20 ps
+at FF. Most start at scan flops of the LVT library (SDFHx1_ASAP7_75t_L).
+Their RVT twins have the same LEF as the LVT cells, size, pins and
+obstructions, except for the implant layers (LVTN and LVTP against RVTN
+and RVTP). They also have a slower clock-to-output. A swap therefore
+moves no cell and no wire. The probe swapped 217 such flops, the launch
+and capture flops of those paths. FF hold went from +12.55 to +17.68 ps
+and the count of endpoints below 20 ps from 115 to 2, with SS setup
+unchanged at +17.87 ps.
+
+The repair step now does this first. For each path below the margin at
+either corner, it swaps the registers that launch the path (not the
+endpoint's own register) for their RVT twins. A twin is taken only where
+its footprint, every pin and obstruction shape on every layer but the
+implants, equals the LVT cell's (``footprint`` in ``eco_wires.tcl``).
+After each pass, a swap on a corner's worst setup path is taken back if
+that corner's worst setup has fallen below its value before the ECO.
+Delay cells then take what is left. The record lists each swap. The
+check step verifies each swapped cell: its master is the twin, and the
+twin has the footprint of the master it replaced. ``ECO_SWAP=0`` leaves
+the swaps out.
+
+Run on a copy of the routed database of run signoff-e80378a, at 6
+threads, from a snapshot of the working tree that became commit e4fc14e
+(only a comment in ``flow/eco.tcl`` and the make target ``signoff-eco``
+differ). Lines of the run::
+
+  ECO: before, slow hold 25.27 setup 17.87, fast hold 12.55 setup 388.59 ps
+  ECO: swap pass 1, 108 registers swapped, slow hold 25.27 setup 17.87, fast hold 13.84 setup 388.57 ps
+  ECO: swap pass 2, 2 registers swapped, slow hold 25.27 setup 17.87, fast hold 13.84 setup 388.57 ps
+  ECO: 110 registers swapped for their twins of higher threshold voltage
+  [INFO RSZ-0046] Found 2 endpoints with hold violations.
+  ECO: 2 cells added, 0 resized, 0 moved, 4 nets to route again
+  ECO:   2 HB4xp67_ASAP7_75t_R
+  ECO: round 1, 4 nets routed, 0 router violations
+  ECO: round 1, 0 violations around the routed nets
+  ECO: 4 nets routed, 0 of them neighbours, in 1.9 minutes
+  ECO: 0 router violations, 4 rerouted nets, 2 new cells, 110 swapped registers
+  ECO: 110 swaps checked, 0 with a fault
+  ECO: layout checked in 2 boxes, 0 violations at the rerouted nets or new cells, 0 elsewhere
+  ECO: after, slow hold 40.92 setup 17.87, fast hold 20.00 setup 388.57 ps
+  ECO: PASS
+
+The two endpoints that the swaps could not reach are port paths with no
+launch register: scan_in[7] into a lane A flop, and job_out_credit into
+u_job_stop's credit register. Each took one HB4xp67.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (the stage's own timing, OpenRCX)
+     - Before
+     - After the seventh trial
+   * - Hold at FF
+     - +12.55 ps
+     - +20.00 ps
+   * - Hold at SS
+     - +25.27 ps
+     - +40.92 ps
+   * - Setup at SS
+     - +17.87 ps
+     - +17.87 ps
+   * - Cells swapped, SDFHx1 LVT to RVT
+     - -
+     - 110
+   * - Cells added
+     - -
+     - 2 HB4xp67
+   * - Nets routed again, router violations, violations around them
+     - -
+     - 4, 0, 0
+   * - Route step
+     - -
+     - 1.9 minutes (the held way, sixth trial: 42.2)
+
+The planted faults of ``make eco-fault`` (now three, with a swap recorded
+from a master of another footprint) were run on this result, and each was
+caught::
+
+  fault hold: caught, ECO: FAIL, slow hold slack -11.08 ps; fast hold slack -32.00 ps
+  fault short: caught, 7 violations against 0 in the clean check
+  fault swap: caught, ECO: swap fault, u_engine.u_sequencer.result_start$_SDFF_PP0_: SDFHx1_ASAP7_75t_R has not the footprint of A2O1A1Ixp33_ASAP7_75t_L
+
+Sign-off of the result
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's report and GDS steps then finished the ECO variant, and the
+ECO's own sign-off configuration (``signoff/modinv_eco.toml``, ``make
+signoff-eco``) judged it. That configuration has the macro's settings and
+limits and reads the eco variant's files. It also has a [frozen] table
+that holds ports, logic, clock tree, placement, pins and outline to the
+routed macro of run signoff-e80378a. The run (signoff-eco-7) went from the
+snapshot's folder at ``-j 8``. There was no lock beside that folder, so
+the lock item was not compared (N/A). The limits file is the project's
+own, unchanged. A first run without ``--record`` failed only its record
+item, because ``runs/signoff.csv`` had no row for ``modinv_eco``. The run
+with ``--record`` wrote the rows that are now committed::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  slack        36 of 36 items passed, 199 s
+  PASS  frozen       7 of 7 items passed, 268 s
+  PASS  lvs          7 of 7 items passed, 363 s
+  PASS  routing      6 of 6 items passed, 720 s
+  PASS  drc          3 of 3 items passed, 964 s
+  figures: ... cell_area_um2=7071.2 ... power_mw=47.519 period_ns=1.25 setup_slack_ns=0.017867 hold_slack_ns=0.02 ...
+  SIGNOFF PASS modinv_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The lock item alone, run in the
+repository (``signoff run signoff/modinv_eco.toml --only lock``), passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - signoff-e80378a (no ECO)
+     - signoff-eco-7
+   * - Hold at FF
+     - +12.5 ps (result_start into a batch-unit SI)
+     - +20.0 ps (a lane B flop into another's SI)
+   * - Hold at TT
+     - +17.8 ps
+     - +30.1 ps
+   * - Hold at SS
+     - +25.1 ps (scan_in[7])
+     - +40.8 ps (scan_in[6])
+   * - Setup at SS
+     - +17.9 ps
+     - +17.9 ps
+   * - Frozen: cells added, resized, moved, nets rerouted
+     - -
+     - 2, 110, 0, 4
+   * - Router violations, judged DRC markers (36 of 180 windows)
+     - 0, 0
+     - 0, 0
+   * - Power in the workload, IR drop
+     - 47.53 mW, 2.01%
+     - 47.52 mW, 2.01%
+
+Flat timing of the pair (``scripts/pair_flat_timing.tcl``) was run with
+the ECO's netlist and SPEF in place of the macro's views. The pair's own
+netlist and SPEF came from run signoff-e80378a, whose macro has the same
+pins. At FF with 40 ps offsets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst hold at FF
+     - signoff-e80378a
+     - With the ECO's macro
+   * - Between registers inside an instance
+     - +5.6 ps
+     - +14.2 ps
+   * - Links between the instances
+     - +69.6 ps
+     - +83.1 ps
+   * - The pair's ports, from the registers' mean arrival
+     - +19.4 ps
+     - +26.6 ps
+
+At SS the same three are +44.6, +219.9 and +58.5 ps, and setup is
+unchanged. The same command with the macro's views gave the run's own
+figures (+5.6, +69.6 and +19.4 ps).
+
+Not run on the ECO's result: ``make signoff``, the views and a pair flow built from them, the other DRC draws
+(``--seed``), and the project's own checks other than the ECO's and flat
+pair timing (scan shift, reset simulation, Liberty accuracy, clock and
+pin checks).
+
+The router's checker outside the ECO's nets
+-------------------------------------------
+
+The check counts only markers that name a rerouted net or a new cell,
+and every trial also printed a few hundred markers elsewhere (206 in the
+third, 272 in the fourth). A probe (``runs/probes/checker_markers.sh``)
+ran the same checker, ``drt::check_drc`` in boxes, over the whole
+signed-off macro of run signoff-e80378a (6_final, 48 boxes of 19.6 x
+18.4 um in four sessions). It sorted the markers with
+``runs/probes/classify_markers.tcl``, which reads each net's wires,
+patches and via pads from the database::
+
+  PROBE: 403 markers
+  PROBE: 201 Lef58EolKeepOut | M2 | one net, box covered by its own metal
+  PROBE: 51 Metal Spacing | M2 | one net, box covered by its own metal
+  PROBE: 47 Lef58EolKeepOut | M3 | one net, box covered by its own metal
+  PROBE: 27 Lef58EolKeepOut | M4 | one net, box covered by its own metal
+  PROBE: 15 Metal Spacing | M3 | one net, box covered by its own metal
+  PROBE: 11 Corner Spacing | M3 | two nets
+  PROBE: 10 Lef58SpacingEndOfLine | M2 | one net, box covered by its own metal
+  PROBE: 9 Min Width | M3 | one net, box covered by its own metal
+  PROBE: 8 Lef58EolKeepOut | M3 | two nets
+  PROBE: 7 Lef58SpacingEndOfLine | M4 | one net, box covered by its own metal
+  PROBE: 6 Corner Spacing | M2 | two nets
+  PROBE: 4 Metal Spacing | M4 | one net, box covered by its own metal
+  PROBE: 4 Lef58SpacingEndOfLine | M3 | one net, box covered by its own metal
+  PROBE: 2 Corner Spacing | M4 | two nets
+  PROBE: 1 Lef58EolKeepOut | M2 | one net, box not covered
+
+Sign-off's routing check passed on the same database with 0 markers. It
+runs the same checker and leaves out the false markers that a bare
+``drt::check_drc`` reports at the edges of its tiles (``signoff help
+layout``). A further probe (``runs/probes/tile_edges.py``) found that all
+19 two-net corner spacings of the macro touch a multiple of 3.99 um (7
+gcells) in x or y. Of the 376 one-net markers, 375 lie where the net's
+own metal covers the marker's box in the database, for example a metal
+spacing between two via pads of net5662 that its own M2 wire joins.
+These are not gaps in the layout. The 8 two-net end-of-line keep-outs
+on M3 touch no tile edge. Sign-off's routing check did not report them
+either, and the probes did not find why. So most of the "elsewhere"
+counts of the trials are false markers, and so are 5 of the fourth
+trial's 22 markers at
+rerouted nets (one-net markers on M5 whose box the net's own metal
+covers). The other 17 of the fourth trial, and all 6 of the third
+trial's, name two nets and touch no tile edge. An example from the third
+trial: new net net10970 ends on M2 3 nm short, in x, of a via pad of the
+held net net6098 on the next track, 18 nm away in y. That is a corner
+spacing of 18.2 nm, under the technology LEF's 20 nm.
+
+The stage's check still counts every marker at its own nets and makes no
+allowance for false ones. The seventh trial had none.
+
+Where the trials leave the stage
+--------------------------------
+
+- Delay cells alone (trials 1 to 6) reach the margin in timing, within
+  0.2 ps, but 59 to 126 new cells leave about 120 to 250 nets to route.
+  The held way leaves spacing violations against held wires that rounds
+  of rerouting do not clear. The plain way redoes the whole detailed
+  route and was stopped twice by DRT-1231 on an untouched flop pin.
+- Swapping the launch registers of the short paths for RVT twins of the
+  same footprint (trial 7) moves no wire. Only two port paths are left
+  for delay cells, so 4 nets are routed in 1.9 minutes. The stage then
+  passes its own check: FF hold +20.00 ps, SS hold +40.92 ps, setup
+  +17.87 ps unchanged.
+- The signed-off macro and the hand-off views of run signoff-e80378a do
+  not carry the ECO. ``make signoff`` makes it since the commit after
+  e4fc14e, and no full run of the flow has taken it in yet.
+- Not tried: the plain way with the DRT-1231 pin's net released before
+  the first attempt, and the plain way run to the end.

@@ -13,6 +13,20 @@ modinv,setup_slack_ns,0.017867
 modinv,synth_cells,42530
 modinv,timed_endpoints,22556
 modinv,wire_length_um,259034
+modinv_eco,bench_cycles_per_inversion,1258
+modinv_eco,bench_job_latency_cycles,2488
+modinv_eco,cell_area_um2,7071.24
+modinv_eco,core_area_um2,16708.2
+modinv_eco,die_area_um2,17273.1
+modinv_eco,excepted_endpoints,0
+modinv_eco,exceptions,2
+modinv_eco,hold_slack_ns,0.02
+modinv_eco,period_ns,1.25
+modinv_eco,power_mw,47.5191
+modinv_eco,setup_slack_ns,0.017867
+modinv_eco,synth_cells,42530
+modinv_eco,timed_endpoints,22556
+modinv_eco,wire_length_um,259034
 modinv_pair,bench_cycles_per_inversion,1258
 modinv_pair,cell_area_um2,41.4947
 modinv_pair,core_area_um2,36915.2

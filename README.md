@@ -20,9 +20,16 @@ supply stacks that a strap's end cuts short, and the draws `--seed 2`
 and `--seed 3` pass at both levels. The pair `modinv_pair` is **not
 signed off**: its only misses are three checks where the sign-off
 command cannot serve the pair (`tool:` rows in `signoff/pending`, each
-with the own check that stands in and passes). Release 1.0 (run
-signoff-4067796) is older and failed at both levels; the section on it
-below keeps its figures.
+with the own check that stands in and passes). A hold ECO on the routed
+macro (`make eco`) brings hold at FF from +12.5 to +20.0 ps. It swaps 110
+launch registers for RVT twins of the same footprint and adds 2 delay
+cells, and the ECO's own sign-off configuration gives SIGNOFF PASS on its
+result (run signoff-eco-7). `make signoff` now makes the ECO and builds
+the views, the pair and the hand-off folder from its result, but no full
+run of it has been made yet. The figures below come from run
+signoff-e80378a, without the ECO, and from run signoff-eco-7. Release
+1.0 (run signoff-4067796) is older and failed at both levels. The section
+on it below keeps its figures.
 
 ## Targets and results
 
@@ -31,8 +38,9 @@ of commit e80378a, which built both levels to GDS and ran every sign-off
 step and own check. Its flow matches that of run signoff-a977423 up to
 the routed database, which it repeated (the same placement and tree
 databases, the same router log), and adds the final stage that drops the
-memory stacks. Later commits change only documents, records and the
-hold ECO stage (`make eco`), which `make signoff` does not run. Slacks
+memory stacks. Later commits change documents, records, the hold ECO
+stage (`make eco`) and its sign-off configuration, and add the ECO to
+`make signoff`, which no full run has done since. Slacks
 are sign-off's, with extracted parasitics and 5% OCV. runs/README.rst
 gives every run, the record "Memory supply stacks" this one, and the
 record "Closure run" the one before.
@@ -41,7 +49,7 @@ record "Closure run" the one before.
 | --- | --- | --- | --- |
 | Core clock at SS | 1,250 ps | setup +17.9 ps (TT +325.0, FF +387.9) | sign-off slack |
 | Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same analysis, no violation | sign-off slack |
-| Hold, SS and FF | 8 ps uncertainty | +25.1 ps at SS (scan_in[7] into a lane A flop), +12.5 ps at FF (u_sequencer's result_start into a batch-unit flop's SI) | sign-off slack |
+| Hold, SS and FF | 8 ps uncertainty | +25.1 ps at SS (scan_in[7] into a lane A flop), +12.5 ps at FF (u_sequencer's result_start into a batch-unit flop's SI); after the hold ECO (run signoff-eco-7) +40.8 and +20.0 ps | sign-off slack |
 | Scan shift | 10 ns | setup +4,523.7 ps at SS; hold as in func | sign-off slack |
 | Throughput | one 384-bit inversion per 2,000 cycles | 1,258 cycles, two in flight | bench, run workload |
 | Constant time | run time independent of data | 2,488 cycles for every lone job | bench, run latency |
@@ -110,22 +118,35 @@ Open with a row in `signoff/pending`:
 - pair, parasitics (`tool:`): the 148 ring links join by abutment and
   have no wire, so extraction annotates nothing on them. Flat timing of
   the pair times them with both levels' parasitics, and passes.
+Closed in run signoff-eco-7: the hold ECO (`make eco`). It failed its
+own layout check in six trials that added 59 to 126 delay cells and
+routed 120 to 250 nets among held wires. It now first swaps each LVT
+register that launches a path below the 20 ps margin for its RVT twin.
+The twin has the same size, pins and obstructions (checked for each
+swap), so no cell or wire moves. Delay cells then take the two port paths
+that are left. On the routed macro of run signoff-e80378a, 110 swaps and 2
+delay cells left 4 nets to route, with no violation around them. The
+planted faults of `make eco-fault` (a hold miss, a short, a swap to
+another footprint) were each caught. `signoff run signoff/modinv_eco.toml`
+passed on the result with the macro's limits, its [frozen] table against
+the routed macro, and every other check of the macro. Hold is +20.0 ps at
+FF, +30.1 ps at TT and +40.8 ps at SS, and setup is +17.9 ps unchanged
+(record "Hold ECO trial", seventh trial).
+
 Open without a row:
 
-- hold ECO (`make eco`, own stage): a scripted stage on the routed
-  database, outside `make signoff`, which the macro does not need for
-  sign-off (hold +12.5 ps at FF). It comes within 0.2 ps of its 20 ps
-  margin (on the database of run signoff-e80378a, with 126 delay cells:
-  FF hold from +12.6 to +19.8 ps, SS from +25.3 to +38.5 ps, setup +17.7
-  ps, in its own timing), but it fails its own check in
-  every trial: the router does not weigh corner spacing against the
-  wires that the held way keeps, so rerouted nets leave violations (5 on
-  the first trial's database; 6 and 22 in the third and fourth trials).
-  The plain way, with every net open to the router, costs a whole
-  detailed route (about 20 minutes an iteration at 8 threads), and the
-  router stopped with DRT-1231 on the same untouched flop pin in both of
-  its trials; both were stopped unfinished (record "Hold ECO trial", five
-  trials).
+- no full run of `make signoff` with the hold ECO. The ECO's result was
+  signed off on the routed database of run signoff-e80378a, from a
+  snapshot of the working tree that became commit e4fc14e (a comment and
+  the target `signoff-eco` differ), not in a run from a clean checkout.
+  `make signoff` now makes the ECO and takes the views, the pair, the own
+  checks on the routed macro and the hand-off folder from its result, but
+  the figures of those in this README (for example +5.6 ps inside an
+  instance at FF in flat pair timing) are still from the macro without
+  the ECO. Flat timing of the pair
+  with the ECO's netlist and SPEF in place of the views passes with +14.2
+  ps inside an instance, +83.1 ps on the links and +26.6 ps at the ports
+  at FF (record "Hold ECO trial").
 
 Other known limits:
 
@@ -160,7 +181,8 @@ Other known limits:
   memory's pins (a query of the routed database);
 - inside an instance, flat timing of the pair keeps +5.6 ps of hold at
   FF, 6.9 ps less than the macro alone (+12.5 ps): a smaller hold figure
-  of the macro would not hold in the array.
+  of the macro would not hold in the array. With the hold ECO the margin
+  is +14.2 ps, but no full run has built the pair from it yet.
 
 ## Release 1.0
 
@@ -253,8 +275,10 @@ and early run with the macro as a black box. CI runs it.
 | `make scan-shift`, `make reset-sim` | the scan shift through all eight chains of the final netlist; the four-state reset simulation in Icarus |
 | `make check-liberty`, `make pair-timing` | the Liberty models against flat timing at SS, TT and FF; flat timing of the pair at SS and FF with 40 ps clock offsets and the pair's ports at their budgets |
 | `make handoff RUN=NAME` | the hand-off folder `build/handoff` (below) |
-| `make signoff` | both levels from a clean checkout to GDS, the views, both whole `signoff run`s beside every own check with its planted faults, and the hand-off folder; the results in `build/signoff/summary.txt` |
-| `make release` | `make signoff`, then `signoff run --release` at both levels |
+| `make eco`, `make eco-fault` | the hold ECO on the routed macro, as the variant `eco`, and its check with each planted fault |
+| `make signoff-eco` | `make eco`, `make eco-fault` and `signoff run` on the ECO's result (`signoff/modinv_eco.toml`) |
+| `make signoff` | both levels from a clean checkout to GDS with the macro's hold ECO, the views from the ECO's result, the whole `signoff run`s of the macro before and after the ECO and of the pair beside every own check with its planted faults, and the hand-off folder; the results in `build/signoff/summary.txt` |
+| `make release` | `make signoff`, then `signoff run --release` on the macro, its ECO and the pair |
 | `make pictures` | the layout pictures in `runs/` |
 
 Each own check has a target with `-fault` or `-faults` that plants its
