@@ -104,20 +104,6 @@ holds the rest to four columns, finds stubs and counts the stacks of
 every bar. The draws `--seed 2` and `--seed 3` then pass at both levels
 (record "Memory supply stacks").
 
-Open with a row in `signoff/pending`:
-
-- pair, slack (`tool:`): the pair has no register of its own, and the
-  SDC procedure at_mean_arrival of the sign-off command leaves out block
-  masters when it looks for the mean register arrival, so every port
-  budget of the pair counts from its clock ports while the macros' arcs
-  include their own trees of about 260 ps. Hold at the pair's inputs
-  reads -219.4 ps at SS and the scan outputs' setup -110.5 ps at SS (run
-  signoff-a977423). Flat timing of the pair (`make pair-timing`) stands
-  in, times the ports from the instances' mean register arrival and
-  passes (record "Pair port budgets against the registers' arrival").
-- pair, parasitics (`tool:`): the 148 ring links join by abutment and
-  have no wire, so extraction annotates nothing on them. Flat timing of
-  the pair times them with both levels' parasitics, and passes.
 Closed in run signoff-eco-7: the hold ECO (`make eco`). It failed its
 own layout check in six trials that added 59 to 126 delay cells and
 routed 120 to 250 nets among held wires. It now first swaps each LVT
@@ -133,6 +119,21 @@ the routed macro, and every other check of the macro. Hold is +20.0 ps at
 FF, +30.1 ps at TT and +40.8 ps at SS, and setup is +17.9 ps unchanged
 (record "Hold ECO trial", seventh trial).
 
+Open with a row in `signoff/pending`:
+
+- pair, slack (`tool:`): the pair has no register of its own, and the
+  SDC procedure at_mean_arrival of the sign-off command leaves out block
+  masters when it looks for the mean register arrival, so every port
+  budget of the pair counts from its clock ports while the macros' arcs
+  include their own trees of about 260 ps. Hold at the pair's inputs
+  reads -219.4 ps at SS and the scan outputs' setup -110.5 ps at SS (run
+  signoff-a977423). Flat timing of the pair (`make pair-timing`) stands
+  in, times the ports from the instances' mean register arrival and
+  passes (record "Pair port budgets against the registers' arrival").
+- pair, parasitics (`tool:`): the 148 ring links join by abutment and
+  have no wire, so extraction annotates nothing on them. Flat timing of
+  the pair times them with both levels' parasitics, and passes.
+
 Open without a row:
 
 - no full run of `make signoff` with the hold ECO. The ECO's result was
@@ -143,10 +144,9 @@ Open without a row:
   checks on the routed macro and the hand-off folder from its result, but
   the figures of those in this README (for example +5.6 ps inside an
   instance at FF in flat pair timing) are still from the macro without
-  the ECO. Flat timing of the pair
-  with the ECO's netlist and SPEF in place of the views passes with +14.2
-  ps inside an instance, +83.1 ps on the links and +26.6 ps at the ports
-  at FF (record "Hold ECO trial").
+  the ECO. Flat timing of the pair with the ECO's netlist and SPEF in
+  place of the views passes with +14.2 ps inside an instance, +83.1 ps on
+  the links and +26.6 ps at the ports at FF (record "Hold ECO trial").
 
 Other known limits:
 
