@@ -115,7 +115,8 @@ delay cells left 4 nets to route, with no violation around them. The
 planted faults of `make eco-fault` (a hold miss, a short, a swap to
 another footprint) were each caught. `signoff run signoff/modinv_eco.toml`
 passed on the result with the macro's limits, its [frozen] table against
-the routed macro, and every other check of the macro. Hold is +20.0 ps at
+the routed macro, and every other check of the macro, and the DRC draws
+`--seed 2` and `--seed 3` passed on it too. Hold is +20.0 ps at
 FF, +30.1 ps at TT and +40.8 ps at SS, and setup is +17.9 ps unchanged
 (record "Hold ECO trial", seventh trial).
 
