@@ -279,6 +279,36 @@ The record of each run that decided something is beside this table.
      - 0
      - 7,071.2
      - Hold ECO trial
+   * - signoff-86bd712
+     - 86bd712
+     - GDS, sign-off
+     - +17.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 7,071.0
+     - Hold ECO trial
+   * - signoff-86bd712, ECO
+     - 86bd712
+     - hold ECO, sign-off
+     - +17.9
+     - 0
+     - +20.0
+     - -
+     - 0
+     - 7,071.2
+     - Hold ECO trial
+   * - signoff-86bd712, pair
+     - 86bd712
+     - GDS, sign-off
+     - -110.6
+     - -556.5
+     - -216.6
+     - 0
+     - 0
+     - 41.5
+     - Hold ECO trial
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).
@@ -290,7 +320,9 @@ its inputs (record "Sign-off of both levels from a clean checkout").
 
 Run signoff-eco-7 is the hold ECO on the routed database of run
 signoff-e80378a and the ECO's own sign-off configuration on its result;
-its hold is at FF.
+its hold is at FF. Run signoff-86bd712 is ``make signoff`` with the hold
+ECO in a clean clone; its macro rows are the routed macro and the ECO's
+result, and its pair is built from the ECO's views.
 
 The layout pictures come from run signoff-e80378a and are written by
 ``make pictures``: ``modinv-route.png`` is the flow's final routing image

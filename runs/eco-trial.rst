@@ -480,6 +480,36 @@ Not run on the ECO's result: ``make signoff``, the views and a pair flow built f
 pair timing (scan shift, reset simulation, Liberty accuracy, clock and
 pin checks).
 
+The full run
+~~~~~~~~~~~~
+
+Run signoff-86bd712 is ``make signoff`` in a clean clone of commit
+86bd712, at 8 threads. It routed the macro as run signoff-e80378a did
+(the same violation counts in every router iteration) and made the ECO
+with the same figures::
+
+  ECO: swap pass 1, 108 registers swapped, slow hold 25.27 setup 17.87, fast hold 13.84 setup 388.57 ps
+  ECO: 2 cells added, 0 resized, 0 moved, 4 nets to route again
+  ECO: 4 nets routed, 0 of them neighbours, in 1.4 minutes
+  ECO: layout checked in 2 boxes, 0 violations at the rerouted nets or new cells, 0 elsewhere
+  ECO: after, slow hold 40.92 setup 17.87, fast hold 20.00 setup 388.57 ps
+  ECO: PASS
+  pass signoff-modinv: SIGNOFF PASS modinv: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  pass signoff-eco-run: SIGNOFF PASS modinv_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+  pass signoff-pair: SIGNOFF OPEN modinv_pair (not signed off): 25 passed; open: parasitics, slack; ...
+  pass eco-fault: fault swap: caught, ECO: swap fault, u_engine.u_sequencer.result_start$_SDFF_PP0_: ...
+  pass handoff: PASS: 13 files and manifest.txt in build/handoff
+
+Every own check and its planted faults passed (``build/signoff/summary.txt``
+lists 19 steps, each ``pass``). The pair's two open checks are its
+``tool:`` rows (hold -216.6 ps and scan output setup -110.6 ps at SS,
+counted from its clock ports).
+
+The sign-off figures of ``modinv_eco`` equal those of run signoff-eco-7
+above. The views and the pair came from the ECO's result. Flat timing of
+the pair gave the figures of the table above: +14.2 ps inside an
+instance, +83.1 ps on the links and +26.6 ps at the ports at FF.
+
 The router's checker outside the ECO's nets
 -------------------------------------------
 

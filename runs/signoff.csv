@@ -33,10 +33,10 @@ modinv_pair,core_area_um2,36915.2
 modinv_pair,die_area_um2,37255.7
 modinv_pair,excepted_endpoints,0
 modinv_pair,exceptions,2
-modinv_pair,hold_slack_ns,-0.219414
+modinv_pair,hold_slack_ns,-0.216595
 modinv_pair,period_ns,1.25
-modinv_pair,power_mw,95.0976
-modinv_pair,setup_slack_ns,-0.110488
+modinv_pair,power_mw,95.0825
+modinv_pair,setup_slack_ns,-0.110552
 modinv_pair,synth_cells,0
 modinv_pair,timed_endpoints,1376
 modinv_pair,wire_length_um,3323.03

@@ -12,63 +12,55 @@ rows of eight.
 
 <img src="runs/modinv-route.png" width="320" alt="Routed macro: job queue north-west, result queue north-east, f and g memories west and d and e memories east of the multiply-add unit, ring pins on M6 west and east, keep-out south-east">
 
-The macro `modinv` gets SIGNOFF PASS in run signoff-e80378a (`make
-signoff` in a clean clone, below), and every own check passes. The M4
-markers that another draw of DRC windows found beside the job memory in
-run signoff-a977423 are gone: the flow's final stage now drops the memory
-supply stacks that a strap's end cuts short, and the draws `--seed 2`
-and `--seed 3` pass at both levels. The pair `modinv_pair` is **not
-signed off**: its only misses are three checks where the sign-off
-command cannot serve the pair (`tool:` rows in `signoff/pending`, each
-with the own check that stands in and passes). A hold ECO on the routed
-macro (`make eco`) brings hold at FF from +12.5 to +20.0 ps. It swaps 110
-launch registers for RVT twins of the same footprint and adds 2 delay
-cells, and the ECO's own sign-off configuration gives SIGNOFF PASS on its
-result (run signoff-eco-7). `make signoff` now makes the ECO and builds
-the views, the pair and the hand-off folder from its result, but no full
-run of it has been made yet. The figures below come from run
-signoff-e80378a, without the ECO, and from run signoff-eco-7. Release
-1.0 (run signoff-4067796) is older and failed at both levels. The section
-on it below keeps its figures.
+The macro gets SIGNOFF PASS in run signoff-86bd712 (`make signoff` in a
+clean clone, below), both as routed (`modinv`) and after its hold ECO
+(`modinv_eco`, the macro that is handed off), and every own check
+passes. The hold ECO swaps 110 launch registers for RVT twins of the
+same footprint and adds 2 delay cells, which brings hold at FF from +12.5
+to +20.0 ps with setup unchanged. The pair `modinv_pair`, built from the
+ECO's views, is **not signed off** (SIGNOFF OPEN): its only misses are
+three checks where the sign-off command cannot serve the pair (`tool:`
+rows in `signoff/pending`, each with the own check that stands in and
+passes). Release 1.0 (run
+signoff-4067796) is older and failed at both levels. The section on it
+below keeps its figures.
 
 ## Targets and results
 
-Figures come from run signoff-e80378a: `make signoff` in a clean clone
-of commit e80378a, which built both levels to GDS and ran every sign-off
-step and own check. Its flow matches that of run signoff-a977423 up to
-the routed database, which it repeated (the same placement and tree
-databases, the same router log), and adds the final stage that drops the
-memory stacks. Later commits change documents, records, the hold ECO
-stage (`make eco`) and its sign-off configuration, and add the ECO to
-`make signoff`, which no full run has done since. Slacks
-are sign-off's, with extracted parasitics and 5% OCV. runs/README.rst
-gives every run, the record "Memory supply stacks" this one, and the
-record "Closure run" the one before.
+Figures come from run signoff-86bd712: `make signoff` in a clean clone
+of commit 86bd712, which built both levels to GDS, made the hold ECO, and
+ran every sign-off step and own check. Up to the routed macro it repeated
+run signoff-e80378a (the same router log and the same sign-off figures of
+`modinv`). The views, the pair, the own checks on the routed macro and
+the hand-off folder come from the ECO's result. Later commits change only
+documents and records. Slacks are sign-off's, with extracted parasitics
+and 5% OCV. runs/README.rst gives every run, the record "Hold ECO trial"
+the ECO, and the record "Memory supply stacks" the routed macro.
 
 | Target | Specification | Measured | Check |
 | --- | --- | --- | --- |
 | Core clock at SS | 1,250 ps | setup +17.9 ps (TT +325.0, FF +387.9) | sign-off slack |
 | Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same analysis, no violation | sign-off slack |
-| Hold, SS and FF | 8 ps uncertainty | +25.1 ps at SS (scan_in[7] into a lane A flop), +12.5 ps at FF (u_sequencer's result_start into a batch-unit flop's SI); after the hold ECO (run signoff-eco-7) +40.8 and +20.0 ps | sign-off slack |
+| Hold, SS and FF | 8 ps uncertainty | after the hold ECO +40.8 ps at SS (scan_in[6] into a result memory flop's SI), +20.0 ps at FF (a lane B flop into another's SI); as routed +25.1 and +12.5 ps | sign-off slack |
 | Scan shift | 10 ns | setup +4,523.7 ps at SS; hold as in func | sign-off slack |
 | Throughput | one 384-bit inversion per 2,000 cycles | 1,258 cycles, two in flight | bench, run workload |
 | Constant time | run time independent of data | 2,488 cycles for every lone job | bench, run latency |
 | Flit crossing an idle instance | 3 cycles at most | 2 cycles | bench, run ring |
-| Cells | about 50,000 placed; synthesis cap 99,000 | 47,995 placed; 42,530 synthesized (39,336 logic) | sign-off size |
+| Cells | about 50,000 placed; synthesis cap 99,000 | 47,997 placed after the hold ECO (47,995 as routed); 42,530 synthesized (39,336 logic) | sign-off size |
 | Limb width | 24 to 48 after trial synthesis | 32 | run synth-widths |
 | Utilization | 52% (within 2 points) | 52.4% routed, 48.1% placed | floorplan check |
 | Height to width | 1.25 | 1.249 (117.6 x 146.88 um, 17,273 um2) | floorplan check, sign-off goals |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; 21 VDD and 21 VSS M9 straps | floorplan check, sign-off routing |
 | SLVT share | 35% at most | 0% | clock check |
 | Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 281.3 ps and 54.6 ps, fabric_clk 277.0 ps and 6.2 ps | clock check |
-| Routing and layout | no DRC | 0 router violations, LVS clean, 0 judged DRC markers in the 36 of 180 windows that sign-off's deck drew (the pair: 0 in 80 of 400), and 0 in the draws `--seed 2` and `--seed 3` at both levels | sign-off routing, drc, lvs |
+| Routing and layout | no DRC | 0 router violations, LVS clean, 0 judged DRC markers in the 36 of 180 windows that sign-off's deck drew (the pair: 0 in 80 of 400); 0 in the draws `--seed 2` and `--seed 3` on the macro before and after the ECO (runs signoff-e80378a and signoff-eco-7) and on the pair of run signoff-e80378a | sign-off routing, drc, lvs |
 | Static IR drop | 2.5% in the macro | 2.01% on VDD, 1.76% on VSS (estimate: memories at 2 mW each); the job and result memories 0.95% and 0.92% on VDD after the stack drop | sign-off ir |
 | Power at SS | none | 47.5 mW in the workload | sign-off power |
 | Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | pin check |
 | Scan | 8 chains, full scan | 8 chains of 659 to 660 flops (5,279), one lock-up latch; shift simulation passes | scan shift |
 | Reset | no control output unknown after reset | passes on the RTL and the final netlist | reset simulation |
 | Liberty against flat timing | 10 ps or 3% | all 1,720 arcs of each corner within tolerance at SS, TT and FF, late and early (worst -1.8 ps) | Liberty check |
-| Flat pair timing, 40 ps offsets | no violation at SS and FF | links: hold +199.5 ps at SS and +69.6 ps at FF; inside an instance hold +35.3 ps at SS and +5.6 ps at FF; the pair's ports from the registers' arrival: hold +42.0 ps at SS and +19.4 ps at FF | pair timing |
+| Flat pair timing, 40 ps offsets | no violation at SS and FF | links: hold +219.9 ps at SS and +83.1 ps at FF; inside an instance hold +44.6 ps at SS and +14.2 ps at FF; the pair's ports from the registers' arrival: hold +58.5 ps at SS and +26.6 ps at FF | pair timing |
 | Coverage | 90% of lines and branches | 99.2% and 97.6% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | macro 29 of 30 and 18 of 20; pair 26 and 19 | sign-off mutants |
 
@@ -104,7 +96,7 @@ holds the rest to four columns, finds stubs and counts the stacks of
 every bar. The draws `--seed 2` and `--seed 3` then pass at both levels
 (record "Memory supply stacks").
 
-Closed in run signoff-eco-7: the hold ECO (`make eco`). It failed its
+Closed in runs signoff-eco-7 and signoff-86bd712: the hold ECO (`make eco`). It failed its
 own layout check in six trials that added 59 to 126 delay cells and
 routed 120 to 250 nets among held wires. It now first swaps each LVT
 register that launches a path below the 20 ps margin for its RVT twin.
@@ -127,27 +119,13 @@ Open with a row in `signoff/pending`:
   masters when it looks for the mean register arrival, so every port
   budget of the pair counts from its clock ports while the macros' arcs
   include their own trees of about 260 ps. Hold at the pair's inputs
-  reads -219.4 ps at SS and the scan outputs' setup -110.5 ps at SS (run
-  signoff-a977423). Flat timing of the pair (`make pair-timing`) stands
+  reads -216.6 ps at SS and the scan outputs' setup -110.6 ps at SS (run
+  signoff-86bd712). Flat timing of the pair (`make pair-timing`) stands
   in, times the ports from the instances' mean register arrival and
   passes (record "Pair port budgets against the registers' arrival").
 - pair, parasitics (`tool:`): the 148 ring links join by abutment and
   have no wire, so extraction annotates nothing on them. Flat timing of
   the pair times them with both levels' parasitics, and passes.
-
-Open without a row:
-
-- no full run of `make signoff` with the hold ECO. The ECO's result was
-  signed off on the routed database of run signoff-e80378a, from a
-  snapshot of the working tree that became commit e4fc14e (a comment and
-  the target `signoff-eco` differ), not in a run from a clean checkout.
-  `make signoff` now makes the ECO and takes the views, the pair, the own
-  checks on the routed macro and the hand-off folder from its result, but
-  the figures of those in this README (for example +5.6 ps inside an
-  instance at FF in flat pair timing) are still from the macro without
-  the ECO. Flat timing of the pair with the ECO's netlist and SPEF in
-  place of the views passes with +14.2 ps inside an instance, +83.1 ps on
-  the links and +26.6 ps at the ports at FF (record "Hold ECO trial").
 
 Other known limits:
 
@@ -180,10 +158,11 @@ Other known limits:
   closer than M4.S.2's 40 nm. The stage leaves spacing to sign-off's DRC.
   On this layout the nearest memory stack pad is 0.12 um from the
   memory's pins (a query of the routed database);
-- inside an instance, flat timing of the pair keeps +5.6 ps of hold at
-  FF, 6.9 ps less than the macro alone (+12.5 ps): a smaller hold figure
-  of the macro would not hold in the array. With the hold ECO the margin
-  is +14.2 ps, but no full run has built the pair from it yet.
+- inside an instance, flat timing of the pair keeps +14.2 ps of hold at
+  FF, 5.8 ps less than the macro alone (+20.0 ps): a smaller hold figure
+  of the macro would not hold in the array;
+- the hold ECO's swaps change the cells' implant layers (LVT to RVT);
+  sign-off's DRC judged them only in its drawn windows.
 
 ## Release 1.0
 
