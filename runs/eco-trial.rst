@@ -14,7 +14,8 @@ which swaps launch registers for their RVT twins before it adds delay
 cells, passed it, and sign-off's layout and timing checks were run on its
 result (section "Seventh trial"). The signed-off macro of run
 signoff-e80378a does not carry the ECO. ``make signoff`` makes it since
-the commit after e4fc14e, and no full run has done so yet.
+commit 86bd712, and run signoff-86bd712 did so in a clean clone (section
+"The full run").
 
 Where the margin goes
 ---------------------
@@ -575,8 +576,8 @@ Where the trials leave the stage
   for delay cells, so 4 nets are routed in 1.9 minutes. The stage then
   passes its own check: FF hold +20.00 ps, SS hold +40.92 ps, setup
   +17.87 ps unchanged.
-- The signed-off macro and the hand-off views of run signoff-e80378a do
-  not carry the ECO. ``make signoff`` makes it since the commit after
-  e4fc14e, and no full run of the flow has taken it in yet.
+- ``make signoff`` makes the ECO since commit 86bd712. Run
+  signoff-86bd712 signed off its result in a clean clone, and the views,
+  the pair and the hand-off folder came from it.
 - Not tried: the plain way with the DRT-1231 pin's net released before
   the first attempt, and the plain way run to the end.
