@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import os
 import re
 import shutil
 import subprocess
@@ -30,6 +31,15 @@ def git(*arguments):
     if result.returncode != 0:
         raise Failure(f"git {' '.join(arguments)} failed: {result.stderr.strip()}")
     return result.stdout
+
+
+def in_checkout(path, root):
+    """Name a path by where it lies in the checkout, so that the manifest is
+    the same on every machine. build/ may be a link: links are not followed."""
+    relative = os.path.relpath(os.path.abspath(path), root)
+    if relative == ".." or relative.startswith(".." + os.sep):
+        raise Failure(f"{path} lies outside the checkout {root}")
+    return relative
 
 
 def main():
@@ -69,6 +79,9 @@ def main():
         print(f"Views: written from {database_digest[:12]}, the database that sign-off judged")
 
         # Record the commit
+        root = git("rev-parse", "--show-toplevel").strip()
+        database_name = in_checkout(database, root)
+        views_source = in_checkout(recorded[1], root)
         commit = git("rev-parse", "HEAD").strip()
         lines = git("status", "--porcelain").splitlines()
         changed = [line[3:] for line in lines if not line.startswith("??")]
@@ -95,8 +108,8 @@ def main():
         lines = [f"run          {options.run}",
                  f"commit       {commit}",
                  f"tree         {state}",
-                 f"database     {database_digest}  {database}",
-                 f"views        written from {recorded[0]}  {recorded[1]}",
+                 f"database     {database_digest}  {database_name}",
+                 f"views        written from {recorded[0]}  {views_source}",
                  "liberty      read_liberty -max modinv_CORNER.lib and read_liberty -min modinv_CORNER_early.lib",
                  f"constraints  each mode's SDC sources modinv_common.sdc beside it{' and ' + ', '.join(outside) if outside else ''}",
                  "",

@@ -22,6 +22,13 @@ gds = "build/flow/results/asap7/modinv/eco/6_final.gds"
 start = "build/flow/results/asap7/modinv/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
+# The ECO's target: the repair stage leaves every hold path at each corner
+# with at least its 20 ps margin (HOLD_SLACK_MARGIN in flow/config.mk), so sign-off
+# fails when the ECO leaves less.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.020
+
 [[mode]]
 name = "func"
 sdc = ["constraints/modinv_func.sdc"]

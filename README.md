@@ -37,32 +37,34 @@ documents and records. Slacks are sign-off's, with extracted parasitics
 and 5% OCV. runs/README.rst gives every run, the record "Hold ECO trial"
 the ECO, and the record "Memory supply stacks" the routed macro.
 
-| Target | Specification | Measured | Check |
-| --- | --- | --- | --- |
-| Core clock at SS | 1,250 ps | setup +17.9 ps (TT +325.0, FF +387.9) | sign-off slack |
-| Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same analysis, no violation | sign-off slack |
-| Hold, SS and FF | 8 ps uncertainty | after the hold ECO +40.8 ps at SS (scan_in[6] into a result memory flop's SI), +20.0 ps at FF (a lane B flop into another's SI); as routed +25.1 and +12.5 ps | sign-off slack |
-| Scan shift | 10 ns | setup +4,523.7 ps at SS; hold as in func | sign-off slack |
-| Throughput | one 384-bit inversion per 2,000 cycles | 1,258 cycles, two in flight | bench, run workload |
-| Constant time | run time independent of data | 2,488 cycles for every lone job | bench, run latency |
-| Flit crossing an idle instance | 3 cycles at most | 2 cycles | bench, run ring |
-| Cells | about 50,000 placed; synthesis cap 99,000 | 47,997 placed after the hold ECO (47,995 as routed); 42,530 synthesized (39,336 logic) | sign-off size |
-| Limb width | 24 to 48 after trial synthesis | 32 | run synth-widths |
-| Utilization | 52% (within 2 points) | 52.4% routed, 48.1% placed | floorplan check |
-| Height to width | 1.25 | 1.249 (117.6 x 146.88 um, 17,273 um2) | floorplan check, sign-off goals |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; 21 VDD and 21 VSS M9 straps | floorplan check, sign-off routing |
-| SLVT share | 35% at most | 0% | clock check |
-| Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 281.3 ps and 54.6 ps, fabric_clk 277.0 ps and 6.2 ps | clock check |
-| Routing and layout | no DRC | 0 router violations, LVS clean, 0 judged DRC markers in the 36 of 180 windows that sign-off's deck drew (the pair: 0 in 80 of 400); 0 in the draws `--seed 2` and `--seed 3` on the macro before and after the ECO (runs signoff-e80378a and signoff-eco-7) and on the pair of run signoff-e80378a | sign-off routing, drc, lvs |
-| Static IR drop | 2.5% in the macro | 2.01% on VDD, 1.76% on VSS (estimate: memories at 2 mW each); the job and result memories 0.95% and 0.92% on VDD after the stack drop | sign-off ir |
-| Power at SS | none | 47.5 mW in the workload | sign-off power |
-| Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | pin check |
-| Scan | 8 chains, full scan | 8 chains of 659 to 660 flops (5,279), one lock-up latch; shift simulation passes | scan shift |
-| Reset | no control output unknown after reset | passes on the RTL and the final netlist | reset simulation |
-| Liberty against flat timing | 10 ps or 3% | all 1,720 arcs of each corner within tolerance at SS, TT and FF, late and early (worst -1.8 ps) | Liberty check |
-| Flat pair timing, 40 ps offsets | no violation at SS and FF | links: hold +219.9 ps at SS and +83.1 ps at FF; inside an instance hold +44.6 ps at SS and +14.2 ps at FF; the pair's ports from the registers' arrival: hold +58.5 ps at SS and +26.6 ps at FF | pair timing |
-| Coverage | 90% of lines and branches | 99.2% and 97.6% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | macro 29 of 30 and 18 of 20; pair 26 and 19 | sign-off mutants |
+| Target | Specification | Measured | Check | Run |
+| --- | --- | --- | --- | --- |
+| Core clock at SS | 1,250 ps | setup +17.9 ps after the hold ECO (TT +324.9, FF +387.8); as routed +17.9 (TT +325.0, FF +387.9) | sign-off slack | signoff-86bd712 |
+| Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same analysis, no violation | sign-off slack | signoff-86bd712 |
+| Hold, SS and FF | 8 ps uncertainty | after the hold ECO +40.8 ps at SS (scan_in[6] into a result memory flop's SI), +20.0 ps at FF (a lane B flop into another's SI); as routed +25.1 and +12.5 ps | sign-off slack | signoff-86bd712 |
+| Hold ECO's margin | none; the ECO repairs hold to 20 ps, and a goal of the ECO's sign-off holds it there | +20.0 ps at FF, the worst corner | sign-off slack (the goal was added after this run) | signoff-86bd712 |
+| Scan shift | 10 ns | setup +4,523.7 ps at SS; hold as in func | sign-off slack | signoff-86bd712 |
+| Throughput | one 384-bit inversion per 2,000 cycles | 1,258 cycles, two in flight | bench, run workload | signoff-86bd712 |
+| Constant time | run time independent of data | 2,488 cycles for every lone job | bench, run latency | signoff-86bd712 |
+| Flit crossing an idle instance | 3 cycles at most | 2 cycles | bench, run ring | signoff-86bd712 |
+| Cells | about 50,000 placed; synthesis cap 99,000 | 47,997 placed after the hold ECO (47,995 as routed); 42,530 synthesized (39,336 logic) | sign-off size | signoff-86bd712 |
+| Limb width | 24 to 48 after trial synthesis | 32 | trial synthesis | record "Trial synthesis at four limb widths" |
+| Utilization | 52% (within 2 points) | 52.4% routed, 48.1% placed | floorplan check | signoff-86bd712 |
+| Height to width | 1.25 | 1.249 (117.6 x 146.88 um, 17,273 um2) | floorplan check, sign-off goals | signoff-86bd712 |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; 21 VDD and 21 VSS M9 straps | floorplan check, sign-off routing | signoff-86bd712 |
+| SLVT share | 35% at most | 0% | clock check | signoff-86bd712 |
+| Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 281.2 ps and 54.6 ps, fabric_clk 277.0 ps and 6.2 ps | clock check | signoff-86bd712 |
+| Routing and layout | no DRC | 0 router violations, LVS clean, 0 judged DRC markers in the 36 of 180 windows that sign-off's deck drew (the pair: 0 in 80 of 400) | sign-off routing, drc, lvs | signoff-86bd712 |
+| DRC in other windows | no DRC | 0 judged markers in the draws `--seed 2` and `--seed 3`: on the routed macro and the pair of run signoff-e80378a, and on the hold ECO's result (the same routed database) | sign-off drc `--seed` | signoff-e80378a, signoff-eco-7 |
+| Static IR drop | 2.5% in the macro | 2.01% on VDD, 1.76% on VSS (estimate: memories at 2 mW each); the job and result memories 0.95% and 0.92% on VDD after the stack drop | sign-off ir | signoff-86bd712 |
+| Power at SS | none | 47.5 mW in the workload | sign-off power | signoff-86bd712 |
+| Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | pin check | signoff-86bd712 |
+| Scan | 8 chains, full scan | 8 chains of 659 to 660 flops (5,279), one lock-up latch; shift simulation passes | scan shift | signoff-86bd712 |
+| Reset | no control output unknown after reset | passes on the RTL and the final netlist | reset simulation | signoff-86bd712 |
+| Liberty against flat timing | 10 ps or 3% | all 1,720 arcs of each corner within tolerance at SS, TT and FF, late and early (worst -1.8 ps) | Liberty check | signoff-86bd712 |
+| Flat pair timing, 40 ps offsets | no violation at SS and FF | links: hold +219.9 ps at SS and +83.1 ps at FF; inside an instance hold +44.6 ps at SS and +14.2 ps at FF; the pair's ports from the registers' arrival: hold +58.5 ps at SS and +26.6 ps at FF | pair timing | signoff-86bd712 |
+| Coverage | 90% of lines and branches | 99.2% and 97.6% | sign-off coverage | signoff-86bd712 |
+| Mutants | 26 of 30, 14 of 20 in control | macro 29 of 30 and 18 of 20; pair 26 and 19 | sign-off mutants | signoff-86bd712 |
 
 ## What is closed and what is open
 
