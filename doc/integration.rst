@@ -97,34 +97,29 @@ timing of two abutted instances checks them.
 Every instance has the same clock trees, so you can balance the sixteen
 core_clk pins, and the sixteen fabric_clk pins, as equal sinks.
 The delay inside then cancels on paths between neighbours.
-The table gives the trees of the routed macro of run signoff-4e72a17 with
-its SPEF and the 5% derate.
+The table gives the trees of the released macro (run signoff-6e5d8e4)
+with its SPEF and the 5% derate.
 Latest is the largest late arrival at a clock pin, which is the insertion
 delay, and skew is the spread of late arrivals over all clock pins, the
-memories' included.
-Mean is the mean of early and late arrival at the registers, from which
-the port budgets count.
-The SS figures come from the run's clock check, and the TT and FF figures
-were taken from the same database in the same way.
+memories' included, both from the run's clock check at SS.
+Mean is sign-off's mean of early and late arrival at the registers, from
+which the port budgets count.
 
 ======  ==========  ========  =======  ========
 Corner  Clock       Latest    Skew     Mean
 ======  ==========  ========  =======  ========
-SS      core_clk    285.9 ps  63.7 ps  236.7 ps
-SS      fabric_clk  262.6 ps  13.2 ps  239.5 ps
-TT      core_clk    218.5 ps  52.9 ps  176.8 ps
-TT      fabric_clk  193.1 ps  9.9 ps   176.0 ps
-FF      core_clk    180.3 ps  48.1 ps  143.0 ps
-FF      fabric_clk  153.0 ps  8.0 ps   139.4 ps
+SS      core_clk    281.2 ps  54.6 ps  233.6 ps
+SS      fabric_clk  277.0 ps  6.2 ps   257.5 ps
+TT      core_clk                       174.0 ps
+TT      fabric_clk                     189.4 ps
+FF      core_clk                       140.1 ps
+FF      fabric_clk                     149.8 ps
 ======  ==========  ========  =======  ========
 
 The budget is 350 ps of insertion delay and 80 ps of skew for each clock
 at SS.
-In run signoff-a977423 the clock check gave core_clk 281.3 ps of
-insertion delay and 54.6 ps of skew, and fabric_clk 277.0 ps and 6.2 ps,
-at SS.
-Sign-off's mean arrivals in that run were 233.6, 174.0 and 140.1 ps for
-core_clk and 257.5, 189.4 and 149.8 ps for fabric_clk at SS, TT and FF.
+The clock check reads SS only, so the table gives no latest arrival or
+skew at TT and FF.
 The Liberty views also carry each tree as a minimum and maximum clock
 tree path at the clock pin.
 
@@ -176,7 +171,7 @@ Connect every instance to the top's grid.
 The static IR drop budget is 3% of the supply on each rail.
 The macro takes 2.5% of it from its M9 pins down to the cells, and leaves
 0.5% to the top, from the chip's supply to the M9 pins.
-Run signoff-4e72a17 gave 1.99% on VDD and 1.82% on VSS in the macro.
+Run signoff-6e5d8e4 gave 2.01% on VDD and 1.76% on VSS in the macro.
 These figures count each of the six memories at 2 mW on top of its
 Liberty figure, and are estimates for that reason.
 
@@ -229,7 +224,7 @@ through a lock-up latch inside the macro.
 The chain lengths come with the netlist of each run.
 
 =======  ========================================  ========
-Chain    Flops in run signoff-4e72a17              Output
+Chain    Flops in run signoff-6e5d8e4              Output
 =======  ========================================  ========
 0        660 (91 on fabric_clk), 1 lock-up latch   true
 1 to 6   660 each                                  true
@@ -239,24 +234,48 @@ Chain    Flops in run signoff-4e72a17              Output
 Hand-off views
 --------------
 
-All views come from one routed run of the macro, and ``make views`` writes
-them into build/views.
+All views come from the database that sign-off judged, the macro after its
+hold ECO.
+``make views`` writes them into build/views, and ``make handoff RUN=NAME``
+collects them with the layout and constraints in build/handoff.
 
-============  ==============================================================
-View          Contents
-============  ==============================================================
-LEF           outline, pins and obstructions, with the keep-out free of
-              obstruction on M1 to M4
-Liberty       SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
-              each as a late model (modinv_ss.lib) and an early model
-              (modinv_ss_early.lib), written in a session with only that
-              corner loaded, from the functional SDC with the test pins
-              free and without a driving cell
-GDS           the routed macro
-Netlist       the final netlist with its scan chains
-SPEF          parasitics of the routed macro, from one set of RC rules
-SDC           the macro's functional constraints as the views read them
-============  ==============================================================
+====================================  ============================================
+File                                  Contents
+====================================  ============================================
+modinv.lef                            outline, pins and obstructions, with the
+                                      keep-out free of obstruction on M1 to M4
+modinv_ss.lib, modinv_ss_early.lib    SS (0.63 V, 100 C) late and early models,
+                                      each written in a session with only that
+                                      corner loaded, from the functional SDC with
+                                      the test pins free and without a driving
+                                      cell
+modinv_tt.lib, modinv_tt_early.lib    TT (0.70 V, 25 C), as for SS
+modinv_ff.lib, modinv_ff_early.lib    FF (0.77 V, 0 C), as for SS
+modinv.gds                            the routed macro
+modinv.v                              the final netlist with its scan chains
+modinv.spef                           parasitics of the routed macro, from one set
+                                      of RC rules
+constraints/modinv_func.sdc           the functional mode, which sources
+                                      modinv_common.sdc beside it
+constraints/modinv_shift.sdc          scan shift, which sources modinv_common.sdc
+                                      beside it
+constraints/modinv_common.sdc         clocks, port budgets and derates of both
+                                      modes
+manifest.txt                          the run, the commit and the state of the
+                                      tree, the SHA-256 of the database that the
+                                      views were written from, and each file's
+                                      size and SHA-256
+====================================  ============================================
+
+The manifest names the database by its path in the checkout
+(build/flow/results/asap7/modinv/eco/6_final.odb), so it is the same on
+every machine.
+Check each file against its SHA-256 before you read it.
+The SDC files also source the sign-off command's sdc.tcl from its
+installed path, so your timing run needs that file or the procedures that
+it defines.
+Release 1.1 is the folder of run signoff-6e5d8e4, whose sizes and
+SHA-256 the README lists.
 
 You must read both models of a corner, the late one for late paths and
 the early one for early paths::
@@ -281,8 +300,8 @@ setup and hold at scan_in, scan_en and test_mode, the clock to scan_out
 and the path from test_mode to scan_out.
 The Liberty check compares every arc, late and early, with flat timing of
 the same netlist, SPEF and SDC, and holds each to 10 ps or 3%.
-In the views written from the database of run signoff-4e72a17, all 1,720
-arcs passed at each corner, and no arc differed by more than 1.3 ps.
+In the views of run signoff-6e5d8e4, all 1,720 arcs passed at each corner,
+and no arc differed by more than 1.8 ps.
 
 The Liberty models have these known limits:
 
@@ -303,13 +322,8 @@ Open items
   If the process monitor needs its supply from the mesh through a via
   stack, the macro must keep that spot free on M5 to M8, which it does not
   yet do.
-- Release 1.0 (run signoff-4067796) has 48 M7.W.2 markers over the
-  memories and misses hold by 5.1 ps at FF on the path from scan_in[6].
-  The flow was changed after it; run signoff-a977423 of the new flow
-  passes sign-off at the macro (hold +12.5 ps at FF, 0 judged DRC
-  markers), but no release has been cut from it yet.
-- Inside an instance, flat timing of two abutted macros keeps +5.6 ps of
-  hold at FF (run signoff-a977423), 6.9 ps less than the macro alone.
+- Inside an instance, flat timing of two abutted macros keeps +14.2 ps of
+  hold at FF (run signoff-6e5d8e4), 5.8 ps less than the macro alone.
   A top with more load on the macros' clock pins than the pair should
   time the array flat at FF.
 - The sign-off command times the pair's ports from its clock ports, so at

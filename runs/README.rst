@@ -309,6 +309,36 @@ The record of each run that decided something is beside this table.
      - 0
      - 41.5
      - Hold ECO trial
+   * - signoff-6e5d8e4
+     - 6e5d8e4
+     - GDS, sign-off, release bars
+     - +17.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 7,071.0
+     - Release 1.1
+   * - signoff-6e5d8e4, ECO
+     - 6e5d8e4
+     - hold ECO, sign-off, release bars
+     - +17.9
+     - 0
+     - +20.0
+     - -
+     - 0
+     - 7,071.2
+     - Release 1.1
+   * - signoff-6e5d8e4, pair
+     - 6e5d8e4
+     - GDS, sign-off, release bars
+     - -110.6
+     - -556.5
+     - -216.6
+     - 0
+     - 0
+     - 41.5
+     - Release 1.1
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).
@@ -322,7 +352,9 @@ Run signoff-eco-7 is the hold ECO on the routed database of run
 signoff-e80378a and the ECO's own sign-off configuration on its result;
 its hold is at FF. Run signoff-86bd712 is ``make signoff`` with the hold
 ECO in a clean clone; its macro rows are the routed macro and the ECO's
-result, and its pair is built from the ECO's views.
+result, and its pair is built from the ECO's views. Run signoff-6e5d8e4
+is ``make release`` in a clean clone, the release run of release 1.1; it
+repeated run signoff-86bd712 figure for figure.
 
 The layout pictures come from run signoff-e80378a and are written by
 ``make pictures``: ``modinv-route.png`` is the flow's final routing image

@@ -12,59 +12,59 @@ rows of eight.
 
 <img src="runs/modinv-route.png" width="320" alt="Routed macro: job queue north-west, result queue north-east, f and g memories west and d and e memories east of the multiply-add unit, ring pins on M6 west and east, keep-out south-east">
 
-The macro gets SIGNOFF PASS in run signoff-86bd712 (`make signoff` in a
-clean clone, below), both as routed (`modinv`) and after its hold ECO
-(`modinv_eco`, the macro that is handed off), and every own check
-passes. The hold ECO swaps 110 launch registers for RVT twins of the
+Release 1.1 is the hand-off. It comes from run signoff-6e5d8e4, which is
+`make release` in a clean clone of commit 6e5d8e4 (below). The macro gets
+SIGNOFF PASS both as routed (`modinv`) and after its hold ECO
+(`modinv_eco`, the macro that is handed off), also under the release bars
+(`signoff run --release`), and every own
+check passes. The hold ECO swaps 110 launch registers for RVT twins of the
 same footprint and adds 2 delay cells, which brings hold at FF from +12.5
 to +20.0 ps with setup unchanged. The pair `modinv_pair`, built from the
-ECO's views, is **not signed off** (SIGNOFF OPEN): its only misses are
-three checks where the sign-off command cannot serve the pair (`tool:`
-rows in `signoff/pending`, each with the own check that stands in and
-passes). Release 1.0 (run
-signoff-4067796) is older and failed at both levels. The section on it
-below keeps its figures.
+ECO's views, is **not signed off**. Its whole run is SIGNOFF OPEN, and its
+only misses are two checks where the sign-off command cannot serve the
+pair (`tool:` rows in `signoff/pending`, each with the own check that
+stands in and passes).
 
 ## Targets and results
 
-Figures come from run signoff-86bd712: `make signoff` in a clean clone
-of commit 86bd712, which built both levels to GDS, made the hold ECO, and
-ran every sign-off step and own check. Up to the routed macro it repeated
-run signoff-e80378a (the same router log and the same sign-off figures of
-`modinv`). The views, the pair, the own checks on the routed macro and
-the hand-off folder come from the ECO's result. Later commits change only
-documents and records. Slacks are sign-off's, with extracted parasitics
-and 5% OCV. runs/README.rst gives every run, the record "Hold ECO trial"
-the ECO, and the record "Memory supply stacks" the routed macro.
+Figures come from run signoff-6e5d8e4, the release run of release 1.1:
+`make release` in a clean clone of commit 6e5d8e4, which built both levels
+to GDS, made the hold ECO, and ran every sign-off step, own check and
+planted fault. It repeated run signoff-86bd712: the ECO's database has the
+same SHA-256 and every sign-off figure is the same. Later commits change
+only documents and records. Slacks are sign-off's, with extracted
+parasitics and 5% OCV. runs/README.rst gives every run, the record
+"Release 1.1" the release run, "Hold ECO trial" the ECO, and "Memory
+supply stacks" the routed macro.
 
 | Target | Specification | Measured | Check | Run |
 | --- | --- | --- | --- | --- |
-| Core clock at SS | 1,250 ps | setup +17.9 ps after the hold ECO (TT +324.9, FF +387.8); as routed +17.9 (TT +325.0, FF +387.9) | sign-off slack | signoff-86bd712 |
-| Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same analysis, no violation | sign-off slack | signoff-86bd712 |
-| Hold, SS and FF | 8 ps uncertainty | after the hold ECO +40.8 ps at SS (scan_in[6] into a result memory flop's SI), +20.0 ps at FF (a lane B flop into another's SI); as routed +25.1 and +12.5 ps | sign-off slack | signoff-86bd712 |
-| Hold ECO's margin | none; the ECO repairs hold to 20 ps, and a goal of the ECO's sign-off holds it there | +20.0 ps at FF, the worst corner | sign-off slack (the goal was added after this run) | signoff-86bd712 |
-| Scan shift | 10 ns | setup +4,523.7 ps at SS; hold as in func | sign-off slack | signoff-86bd712 |
-| Throughput | one 384-bit inversion per 2,000 cycles | 1,258 cycles, two in flight | bench, run workload | signoff-86bd712 |
-| Constant time | run time independent of data | 2,488 cycles for every lone job | bench, run latency | signoff-86bd712 |
-| Flit crossing an idle instance | 3 cycles at most | 2 cycles | bench, run ring | signoff-86bd712 |
-| Cells | about 50,000 placed; synthesis cap 99,000 | 47,997 placed after the hold ECO (47,995 as routed); 42,530 synthesized (39,336 logic) | sign-off size | signoff-86bd712 |
+| Core clock at SS | 1,250 ps | setup +17.9 ps after the hold ECO (TT +324.9, FF +387.8); as routed +17.9 (TT +325.0, FF +387.9) | sign-off slack | signoff-6e5d8e4 |
+| Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same analysis, no violation | sign-off slack | signoff-6e5d8e4 |
+| Hold, SS and FF | 8 ps uncertainty | after the hold ECO +40.8 ps at SS (scan_in[6] into a result memory flop's SI), +20.0 ps at FF (a lane B flop into another's SI); as routed +25.1 and +12.5 ps | sign-off slack | signoff-6e5d8e4 |
+| Hold ECO's margin | none; the ECO repairs hold to 20 ps, and a goal of the ECO's sign-off holds it there | +20.0 ps at FF, the worst corner | sign-off goals | signoff-6e5d8e4 |
+| Scan shift | 10 ns | setup +4,523.7 ps at SS; hold as in func | sign-off slack | signoff-6e5d8e4 |
+| Throughput | one 384-bit inversion per 2,000 cycles | 1,258 cycles, two in flight | bench, run workload | signoff-6e5d8e4 |
+| Constant time | run time independent of data | 2,488 cycles for every lone job | bench, run latency | signoff-6e5d8e4 |
+| Flit crossing an idle instance | 3 cycles at most | 2 cycles | bench, run ring | signoff-6e5d8e4 |
+| Cells | about 50,000 placed; synthesis cap 99,000 | 47,997 placed after the hold ECO (47,995 as routed); 42,530 synthesized (39,336 logic) | sign-off size | signoff-6e5d8e4 |
 | Limb width | 24 to 48 after trial synthesis | 32 | trial synthesis | record "Trial synthesis at four limb widths" |
-| Utilization | 52% (within 2 points) | 52.4% routed, 48.1% placed | floorplan check | signoff-86bd712 |
-| Height to width | 1.25 | 1.249 (117.6 x 146.88 um, 17,273 um2) | floorplan check, sign-off goals | signoff-86bd712 |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; 21 VDD and 21 VSS M9 straps | floorplan check, sign-off routing | signoff-86bd712 |
-| SLVT share | 35% at most | 0% | clock check | signoff-86bd712 |
-| Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 281.2 ps and 54.6 ps, fabric_clk 277.0 ps and 6.2 ps | clock check | signoff-86bd712 |
-| Routing and layout | no DRC | 0 router violations, LVS clean, 0 judged DRC markers in the 36 of 180 windows that sign-off's deck drew (the pair: 0 in 80 of 400) | sign-off routing, drc, lvs | signoff-86bd712 |
-| DRC in other windows | no DRC | 0 judged markers in the draws `--seed 2` and `--seed 3`: on the routed macro and the pair of run signoff-e80378a, and on the hold ECO's result (the same routed database) | sign-off drc `--seed` | signoff-e80378a, signoff-eco-7 |
-| Static IR drop | 2.5% in the macro | 2.01% on VDD, 1.76% on VSS (estimate: memories at 2 mW each); the job and result memories 0.95% and 0.92% on VDD after the stack drop | sign-off ir | signoff-86bd712 |
-| Power at SS | none | 47.5 mW in the workload | sign-off power | signoff-86bd712 |
-| Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | pin check | signoff-86bd712 |
-| Scan | 8 chains, full scan | 8 chains of 659 to 660 flops (5,279), one lock-up latch; shift simulation passes | scan shift | signoff-86bd712 |
-| Reset | no control output unknown after reset | passes on the RTL and the final netlist | reset simulation | signoff-86bd712 |
-| Liberty against flat timing | 10 ps or 3% | all 1,720 arcs of each corner within tolerance at SS, TT and FF, late and early (worst -1.8 ps) | Liberty check | signoff-86bd712 |
-| Flat pair timing, 40 ps offsets | no violation at SS and FF | links: hold +219.9 ps at SS and +83.1 ps at FF; inside an instance hold +44.6 ps at SS and +14.2 ps at FF; the pair's ports from the registers' arrival: hold +58.5 ps at SS and +26.6 ps at FF | pair timing | signoff-86bd712 |
-| Coverage | 90% of lines and branches | 99.2% and 97.6% | sign-off coverage | signoff-86bd712 |
-| Mutants | 26 of 30, 14 of 20 in control | macro 29 of 30 and 18 of 20; pair 26 and 19 | sign-off mutants | signoff-86bd712 |
+| Utilization | 52% (within 2 points) | 52.4% routed, 48.1% placed | floorplan check | signoff-6e5d8e4 |
+| Height to width | 1.25 | 1.249 (117.6 x 146.88 um, 17,273 um2) | floorplan check, sign-off goals | signoff-6e5d8e4 |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; 21 VDD and 21 VSS M9 straps | floorplan check, sign-off routing | signoff-6e5d8e4 |
+| SLVT share | 35% at most | 0% | clock check | signoff-6e5d8e4 |
+| Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 281.2 ps and 54.6 ps, fabric_clk 277.0 ps and 6.2 ps | clock check | signoff-6e5d8e4 |
+| Routing and layout | no DRC | 0 router violations, LVS clean, 0 judged DRC markers in the 36 of 180 windows that sign-off's deck drew (the pair: 0 in 80 of 400) | sign-off routing, drc, lvs | signoff-6e5d8e4 |
+| DRC in other windows | no DRC | 0 judged markers in the draws `--seed 2` and `--seed 3`: on the routed macro and the pair of run signoff-e80378a, and on an ECO database with the same SHA-256 as the released one; not run in the release run | sign-off drc `--seed` | signoff-e80378a, signoff-eco-7 |
+| Static IR drop | 2.5% in the macro | 2.01% on VDD, 1.76% on VSS (estimate: memories at 2 mW each); the job and result memories 0.95% and 0.92% on VDD after the stack drop | sign-off ir | signoff-6e5d8e4 |
+| Power at SS | none | 47.5 mW in the workload | sign-off power | signoff-6e5d8e4 |
+| Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | pin check | signoff-6e5d8e4 |
+| Scan | 8 chains, full scan | 8 chains of 659 to 660 flops (5,279), one lock-up latch; shift simulation passes | scan shift | signoff-6e5d8e4 |
+| Reset | no control output unknown after reset | passes on the RTL and the final netlist | reset simulation | signoff-6e5d8e4 |
+| Liberty against flat timing | 10 ps or 3% | all 1,720 arcs of each corner within tolerance at SS, TT and FF, late and early (worst -1.8 ps) | Liberty check | signoff-6e5d8e4 |
+| Flat pair timing, 40 ps offsets | no violation at SS and FF | links: hold +219.9 ps at SS and +83.1 ps at FF; inside an instance hold +44.6 ps at SS and +14.2 ps at FF; the pair's ports from the registers' arrival: hold +58.5 ps at SS and +26.6 ps at FF | pair timing | signoff-6e5d8e4 |
+| Coverage | 90% of lines and branches | 99.2% and 97.6% | sign-off coverage | signoff-6e5d8e4 |
+| Mutants | 26 of 30, 14 of 20 in control | macro 29 of 30 and 18 of 20; pair 26 and 19 | sign-off mutants | signoff-6e5d8e4 |
 
 ## What is closed and what is open
 
@@ -122,7 +122,7 @@ Open with a row in `signoff/pending`:
   budget of the pair counts from its clock ports while the macros' arcs
   include their own trees of about 260 ps. Hold at the pair's inputs
   reads -216.6 ps at SS and the scan outputs' setup -110.6 ps at SS (run
-  signoff-86bd712). Flat timing of the pair (`make pair-timing`) stands
+  signoff-6e5d8e4). Flat timing of the pair (`make pair-timing`) stands
   in, times the ports from the instances' mean register arrival and
   passes (record "Pair port budgets against the registers' arrival").
 - pair, parasitics (`tool:`): the 148 ring links join by abutment and
@@ -166,42 +166,43 @@ Other known limits:
 - the hold ECO's swaps change the cells' implant layers (LVT to RVT);
   sign-off's DRC judged them only in its drawn windows.
 
-## Release 1.0
+## Releases
 
-Version 1.0 is commit 4067796, built and judged by run signoff-4067796
-(`make release` from a clean checkout; record "Release 1.0" in runs/).
-**It is not signed off**: `signoff run --release` gives SIGNOFF FAIL at
-both levels, for the items that were open then (listed at the end of
-this section). The fixes made after it (commits fb23a7e and bda9db2) went
-through the whole run signoff-a977423, and the stack drop (commits
-40122cb and e80378a) through run signoff-e80378a, whose figures are in
-the table above; no release has been cut from either.
+Release 1.1 is the hand-off: commit 6e5d8e4, built and judged by run
+signoff-6e5d8e4 (`make release` in a clean clone with an empty build
+folder; record "Release 1.1" in runs/). The macro is signed off as routed
+and after its hold ECO, and the ECO's result is what the hand-off folder
+holds. `signoff run --release` gives SIGNOFF PASS for `modinv` (28
+passed) and `modinv_eco` (29 passed), its record check included. The pair
+is not signed off: its whole run is SIGNOFF
+OPEN on the `tool:` rows slack and parasitics, for which flat timing of
+the pair (`make pair-timing`) stands in and passes at SS and FF in the
+same run. Under the release bars the pair's run is SIGNOFF FAIL on those
+two rows alone.
 
-The hand-off folder of release 1.0 (`make handoff`, from the database that sign-off
-judged, SHA-256 of its 6_final.odb 9d3773a6...4ba38158):
+The hand-off folder (`make handoff`), from the database that sign-off
+judged (SHA-256 of the ECO's 6_final.odb 12449267...9eb31a0e3):
 
 | File | Bytes | SHA-256 |
 | --- | --- | --- |
 | modinv.lef | 71,879 | 512b493074bcfbdca349ae55e58d4cd90c5e44fab63d1e01b5c7132a423d4242 |
-| modinv_ss.lib | 359,098 | 73ac216411d450c452d7a7243e9896f7c91f5bd3d650433cc5f86895b4361c2f |
-| modinv_ss_early.lib | 359,105 | bfc0f6c247ace1b9f5112ffbbb61af2e8d56ef148e59ef703a43d40e76243e2d |
-| modinv_tt.lib | 358,500 | 7963531506cf52b247023c81f84755b56d3bf74e1d13b642def2818870db4b3c |
-| modinv_tt_early.lib | 358,507 | 0f02c52a93b70a23abc66f00ca5a01ddce007ea7a28fae06d31cb400093b4c82 |
-| modinv_ff.lib | 357,887 | 290e828c85c436ca60c4feb930aa705511a277ccb0e615b52c1e484ddf82a319 |
-| modinv_ff_early.lib | 357,894 | 2fdf2ecaebb7990607c61d2be99062f9ca09e189ea580b68dea871cf53ab557f |
-| modinv.gds | 66,619,808 | 95aca0dffd293242b486c1fbd70c7a7cb806b9502fb85b23816cdd9353b45f1a |
-| modinv.v | 5,659,274 | 647474c0864641010a129e25f9e817c44637b8eecd8c809a92069d7f9dc3bb7c |
-| modinv.spef | 72,879,309 | 76757a30b569f49ea262af99da7d7c9273556a5e83cb88cf276eaacfe040efe1 |
+| modinv_ss.lib | 359,136 | bf122da52afcf7cdc89920da8ce5c3297fa7fe8309cdd67da907594cfd99695b |
+| modinv_ss_early.lib | 359,143 | 5f7facc650fe9c4a9c1b75909db00bd41d84ada0ee6cfa555d8da045d069b975 |
+| modinv_tt.lib | 358,541 | 02301bc55ca96384278264aba4653a12a7c96d9098547143abad48ed351b38f5 |
+| modinv_tt_early.lib | 358,548 | e7dcc247d1e5846a333088415b47bddb19898369b4b60b6f1eea64171498f9fc |
+| modinv_ff.lib | 357,881 | b07323b5c5e9bf828737803ab29fb00d971f417102fd117c59fdf925009c7fb8 |
+| modinv_ff_early.lib | 357,888 | b46f930e6673dc53e6632a4dd97c2b12b3d63b06d04cc9e7da0c91f6862a37a4 |
+| modinv.gds | 66,692,574 | 75da40114b715523fa57c602ff656f78fef4f1e447b57954fa717b200d7f4558 |
+| modinv.v | 5,662,831 | 43a8baa91c735d7bd16bee12eb1474a565a676e50f0e81920458c967cc6530b0 |
+| modinv.spef | 72,960,543 | 0f849494293beebf716264a7b1fdfad6125e9248409b5848c352daef30335a9b |
 | constraints/modinv_func.sdc | 344 | 1298e42ec27ff1320cdb07e7bc2200529c9b1868276c065a5f37467243a3787d |
 | constraints/modinv_shift.sdc | 337 | cea4db7662078b66e24377d8c46539b8aca7eed8ca2118dab2eeb071476b56ae |
 | constraints/modinv_common.sdc | 4,082 | 8cacea8597a8c07bdbda66a331477046d3c04dabe74a38d2fe9297daffd7eaff |
 
-Open at release, with their figures from that run: the macro's DRC (48
-M7.W.2 markers) and hold at FF (-5.1 ps); the pair's DRC (139 markers
-inside the macros) and levels; the pair's slack and parasitics (`tool:`
-rows; hold -234.9 ps at the inputs and setup -135.0 ps at the scan outputs
-at SS, both counted from the clock ports); flat pair timing at FF (a few
-hundredths of a picosecond at the pair's ports).
+Release 1.0 (commit 4067796, run signoff-4067796) was cut from a run that
+failed at both levels, on the macro's DRC (48 M7.W.2 markers) and hold at
+FF (-5.1 ps), and on the pair's DRC and levels. It is kept in runs/ as the
+record "Release 1.0".
 
 ## Repository
 
@@ -226,7 +227,8 @@ hundredths of a picosecond at the pair's ports).
 The project needs these installed tools:
 
 - `signoff`, the sign-off command, which judges the checks configured in
-  `signoff/modinv.toml` and `signoff/modinv_pair.toml`; only its SIGNOFF
+  `signoff/modinv.toml`, `signoff/modinv_eco.toml` and
+  `signoff/modinv_pair.toml`; only its SIGNOFF
   PASS is signed off;
 - OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`;
 - Yosys with the slang front end, OpenROAD and OpenSTA (`sta`);
