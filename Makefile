@@ -187,7 +187,7 @@ CHECK_SPEF ?= $(shell test $(CHECK_DB:.odb=.spef) -nt $(CHECK_DB) 2>/dev/null &&
 CHECK_LEF ?= $(wildcard build/views/modinv.lef)
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: check-pins check-pins-faults check-clocks check-clocks-fault check-stacks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault
+.PHONY: check-pins check-pins-faults check-clocks check-clocks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault
 
 check-pins:
 	PINS_DB=$(CHECK_DB) PINS_LEF=$(CHECK_LEF) \
@@ -253,32 +253,50 @@ check-clocks-fault:
 	done
 
 # memory supply stacks
-# The final stage drops the stacks that a strap's end cuts short (see
-# flow/memory_stacks.tcl). The check passes on the routed database first,
-# and must then fail on a copy with a two-column stack next to the job
+# The flow runs flow/memory_stacks.tcl after pdngen and again before it
+# writes 6_final. Here the check runs alone, on the final database first.
+# It must then fail on a copy with a two-column stack next to the job
 # memory's pins, on one whose VSS bar has lost its stacks, and on one whose
-# stack has lost its M4 via.
+# stack has lost its M4 via. It must also stop, rather than pass, when the
+# database is missing, when a copy has no memories, and when the memory's
+# master has no supply bars.
 STACKS_FAULTS := pad:partial bar:has_no_stack stub:no_stack_under
+STACKS_STOPS := none:expected_6_memories nobar:has_no_M4_supply_bar
+STACKS_FAULT_DIR ?= build/checks/faults
+STACKS_CHECK := openroad -no_init -no_splash -exit scripts/check_stacks.tcl
 
 .PHONY: check-stacks check-stacks-fault
 
 check-stacks:
-	STACKS_DB=$(CHECK_DB) openroad -no_init -no_splash -exit scripts/check_stacks.tcl
+	STACKS_DB=$(CHECK_DB) $(STACKS_CHECK)
 
 check-stacks-fault: check-stacks
-	mkdir -p build/checks/faults
-	@for item in $(STACKS_FAULTS); do \
+	mkdir -p $(STACKS_FAULT_DIR)
+	@for item in $(STACKS_FAULTS) $(STACKS_STOPS); do \
 	  fault=$${item%%:*}; pattern="$$(echo $${item#*:} | tr _ ' ')"; \
-	  STACKS_DB=$(CHECK_DB) FAULT=$$fault FAULTY_DB=build/checks/faults/stacks_$$fault.odb \
-	    openroad -no_init -no_splash -exit tests/faults/stacks.tcl > build/checks/faults/stacks_$$fault.plant.log || exit 1; \
-	  if STACKS_DB=build/checks/faults/stacks_$$fault.odb \
-	    openroad -no_init -no_splash -exit scripts/check_stacks.tcl > build/checks/faults/stacks_$$fault.check.log; then \
+	  log=$(STACKS_FAULT_DIR)/stacks_$$fault; \
+	  STACKS_DB=$(CHECK_DB) FAULT=$$fault FAULTY_DB=$$log.odb \
+	    openroad -no_init -no_splash -exit tests/faults/stacks.tcl > $$log.plant.log || exit 1; \
+	  if STACKS_DB=$$log.odb $(STACKS_CHECK) > $$log.check.log; then \
 	    echo "fault $$fault: not caught"; exit 1; \
 	  fi; \
-	  grep -q "^Memory stacks: FAIL" build/checks/faults/stacks_$$fault.check.log && \
-	    grep -q "$$pattern" build/checks/faults/stacks_$$fault.check.log || { echo "fault $$fault: the check stopped"; exit 1; }; \
-	  echo "fault $$fault: caught, $$(grep -m1 "$$pattern" build/checks/faults/stacks_$$fault.check.log | sed 's/^ *//')"; \
+	  case " $(STACKS_STOPS) " in *" $$item "*) verdict="^FAIL: memory stacks: .*$$pattern";; *) verdict="^Memory stacks: FAIL";; esac; \
+	  grep -q "$$verdict" $$log.check.log && grep -q "$$pattern" $$log.check.log || { echo "fault $$fault: the check stopped"; exit 1; }; \
+	  echo "fault $$fault: caught, $$(grep -m1 "$$pattern" $$log.check.log | sed 's/^ *//')"; \
 	done
+	@rm -f $(STACKS_FAULT_DIR)/stacks_missing.odb
+	@if STACKS_DB=$(STACKS_FAULT_DIR)/stacks_missing.odb $(STACKS_CHECK) > $(STACKS_FAULT_DIR)/stacks_missing.check.log; then \
+	  echo "fault missing: not caught"; exit 1; \
+	fi
+	@echo "fault missing: caught, $$(grep -m1 '^FAIL: ' $(STACKS_FAULT_DIR)/stacks_missing.check.log)"
+
+# memory IR drop
+# IR_RUN is a sign-off run folder, whose ir item holds the solver's voltages.
+IR_RUN ?= build/signoff/modinv_eco
+
+.PHONY: memory-ir
+memory-ir:
+	$${PYTHON_EXE:-python3} scripts/memory_ir.py $(IR_RUN)
 
 # scan and reset simulation
 # The final netlist, after the hold ECO, is used once it exists, the placed

@@ -715,9 +715,23 @@ South    register file and AXI slave in the south-west, sequencer in the
          south centre, keep-out in the south-east corner
 =======  ===================================================================
 
-The queues stand at 10.8% of the width from the west and east edges, and
-the operand memories at 21.6%, with x on a 0.432 um grid and y on the
-2.16 um grid.
+The queues are planned at 10.8% of the width from the west and east
+edges, and the operand memories at 21.6%, with x on a 0.432 um grid and y
+on the 2.16 um grid.
+Each memory then moves to the nearest x on that grid at which both ends
+of every supply bar lie in a gap between M9 straps, at least M4's minimum
+spacing (0.024 um) from a strap's edge, and every VDD bar crosses two VDD
+straps (Power grid, below).
+The flow stops when no such x lies within 3 um of the planned column.
+
+==============  ===========  =========  =========  ==========================
+Memory          Orientation  Planned x  Placed x   Supply bars in x
+==============  ===========  =========  =========  ==========================
+u_job_mem       MY           12.528 um  13.824 um  13.872 to 22.136 um
+u_mem_f, g      MY           25.488 um  25.488 um  25.584 to 33.752 um
+u_mem_d, e      R0           83.808 um  81.648 um  81.744 to 89.912 um
+u_result_mem    R0           96.336 um  98.064 um  98.112 to 106.376 um
+==============  ===========  =========  =========  ==========================
 The memories have their signal pins on M4 along the west edge in the R0
 orientation.
 A memory with its pins facing east is therefore placed mirrored (MY), and
@@ -803,21 +817,25 @@ supply pins.
 Each stack has four columns at the 0.114 um cut pitch, on an M4 pad
 1.104 um wide.
 The supply bars are 8.264 um long in the 128-word memories and 8.168 um
-in the 64-word ones, longer than the strap pitch and one strap width
-(7.2 um), so every bar holds a whole strap of each net wherever the
-memory is placed.
-Where a strap ends over the end of the bars, pdngen cuts the stack short.
+in the 64-word ones, and they run across the whole memory, 0.048 um and
+0.096 um in from its edges, in either orientation.
+Where a strap ends over the end of a bar, pdngen fits a stack of fewer
+columns into the overlap.
 On the layout of run signoff-a977423 the job memory's east end got
 three-column stacks on 360 x 96 nm pads, which M4.W.3 forbids and which
 ended 36 nm from the memory's pins (M4.S.2 needs 40 nm), and the result
 memory's east end got two-column stacks on 160 nm pads.
-The final stage of the flow drops every memory stack with fewer than four
-columns on the routed database, together with every shape of its net on
-M5 to M8 that overlaps its pad.
-It stops unless every remaining stack has four columns, no supply shape
-above a memory stands off a stack, and every bar keeps a stack of its net.
-On that layout it dropped 88 stacks, and the job and result memories keep
-one full VDD stack on each bar (record "Memory supply stacks").
+The memories are therefore placed so that both ends of every bar lie in a
+1.2 um gap between straps.
+Straps of either net stand 2.8 um apart, so a bar between two gaps
+crosses exactly three whole straps.
+The placement gives VDD two of them and VSS one on every memory, because
+VDD carries the larger drop at the memories.
+The flow checks the stacks right after the power grid is built and again
+on the final database, and it stops on a stack with fewer than four
+columns, a supply shape above a memory that stands off a stack, or a bar
+without a stack of its net.
+No supply metal is removed after routing.
 
 M8 carries only the landing pads of the via stacks.
 An earlier grid with horizontal M8 straps to join abutted instances drew

@@ -66,6 +66,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# The memory stack check stops the floorplan on a stack of fewer than four
+# columns, a stub or a bar without a stack, before anything is placed.
+export POST_PDN_TCL = $(FLOW_DIR)/memory_stacks.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # placement
@@ -101,6 +104,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # final stage
-# Memory stacks that a strap's end cuts short break M4's rules; they are
-# dropped on the routed database before the final one is written.
+# The memory stack check runs again on the routed database before 6_final
+# is written.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/memory_stacks.tcl

@@ -4,22 +4,52 @@ proc memory_stacks_um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
+proc memory_stacks_via {sbox} {
+  set via [$sbox getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getTechVia]
+  }
+  return $via
+}
+
+# Name the bottom layer of a via or the layer of a wire
+proc memory_stacks_layer {sbox} {
+  if {[$sbox isVia]} {
+    return [[[memory_stacks_via $sbox] getBottomLayer] getName]
+  }
+  return [[$sbox getTechLayer] getName]
+}
+
+# Count a via's cuts
+proc memory_stacks_cuts {sbox} {
+  set cuts 0
+  foreach box [[memory_stacks_via $sbox] getBoxes] {
+    if {[[$box getTechLayer] getType] eq "CUT"} {
+      incr cuts
+    }
+  }
+  return $cuts
+}
+
 # Find the memories and their supply bars
-# Bars are {type yMin yMax} in database units. Only R0 and MY placements
-# keep the master's y, and both are used.
+# Bars are {type yMin yMax} in database units. A turned memory would have
+# vertical bars, which the check does not handle, so it stops on one.
 proc memory_stacks_memories {block} {
   set memories {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![string match fakeregfile_* [$master getName]]} {
       continue
     }
-    set orient [$inst getOrient]
-    if {$orient ni {R0 MY}} {
-      error "memory stacks: [$inst getName] is placed $orient, and only R0 and MY are handled"
+    switch [$inst getOrient] {
+      R0 - MY { set flipped 0 }
+      MX - R180 { set flipped 1 }
+      default {
+        error "memory stacks: [$inst getName] is placed [$inst getOrient], and only R0, MY, MX and R180 are handled"
+      }
     }
-    set y0 [$inst getLocation]
-    set y0 [lindex $y0 1]
+    set bottom [[$inst getBBox] yMin]
+    set top [[$inst getBBox] yMax]
     set bars {}
     foreach mterm [$master getMTerms] {
       set type [$mterm getSigType]
@@ -31,7 +61,11 @@ proc memory_stacks_memories {block} {
           if {[[$box getTechLayer] getName] ne "M4"} {
             continue
           }
-          lappend bars [list $type [expr {$y0 + [$box yMin]}] [expr {$y0 + [$box yMax]}]]
+          if {$flipped} {
+            lappend bars [list $type [expr {$top - [$box yMax]}] [expr {$top - [$box yMin]}]]
+          } else {
+            lappend bars [list $type [expr {$bottom + [$box yMin]}] [expr {$bottom + [$box yMax]}]]
+          }
         }
       }
     }
@@ -47,6 +81,7 @@ proc memory_stacks_memories {block} {
 }
 
 # List the supply vias from M4 inside each memory
+# A pad is {net sbox xMin yMin xMax yMax memory_index}.
 proc memory_stacks_pads {block memories} {
   set pads {}
   foreach net_name {VDD VSS} {
@@ -56,14 +91,7 @@ proc memory_stacks_pads {block memories} {
     }
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
-        if {![$sbox isVia]} {
-          continue
-        }
-        set via [$sbox getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getTechVia]
-        }
-        if {[[$via getBottomLayer] getName] ne "M4"} {
+        if {![$sbox isVia] || [memory_stacks_layer $sbox] ne "M4"} {
           continue
         }
         set index 0
@@ -85,166 +113,115 @@ proc memory_stacks_pads {block memories} {
   return $pads
 }
 
-# Count a via's cuts
-proc memory_stacks_cuts {sbox} {
-  set via [$sbox getBlockVia]
-  if {$via eq "NULL"} {
-    set via [$sbox getTechVia]
-  }
-  set cuts 0
-  foreach box [$via getBoxes] {
-    if {[[$box getTechLayer] getType] eq "CUT"} {
-      incr cuts
-    }
-  }
-  return $cuts
-}
-
-# Name the bottom layer of a via or the layer of a wire
-proc memory_stacks_layer {sbox} {
-  if {[$sbox isVia]} {
-    set via [$sbox getBlockVia]
-    if {$via eq "NULL"} {
-      set via [$sbox getTechVia]
-    }
-    return [[$via getBottomLayer] getName]
-  }
-  return [[$sbox getTechLayer] getName]
-}
-
-# Drop the stacks that a strap's end cuts short
-# Where a strap ends over the end of a memory's bars, pdngen gives the stack
-# fewer than the memory grid's four columns (-max_columns in pdn.tcl) and a
-# narrow M4 pad. M4.W.3 bars a pad under 481 nm wide at the bars' height of
-# 96 nm, and at a mirrored memory the pad ends next to the pins (M4.S.2).
-# Every shape of the stack's net that overlaps the pad goes, from the M4 via
-# up to the via onto M9, since the upper pads and vias are wider or taller.
-proc memory_stacks_drop {block pads full_columns} {
-  set partial {}
-  foreach pad $pads {
-    if {[memory_stacks_cuts [lindex $pad 1]] < $full_columns} {
-      lappend partial $pad
-    }
-  }
-  set dropped 0
-  foreach pad $partial {
-    lassign $pad net_name pad_box x0 y0 x1 y1
-    set net [$block findNet $net_name]
-    set doomed {}
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox xMax] <= $x0 || [$sbox xMin] >= $x1 || [$sbox yMax] <= $y0 || [$sbox yMin] >= $y1} {
-          continue
-        }
-        if {[memory_stacks_layer $sbox] in {M4 M5 M6 M7 M8}} {
-          lappend doomed $sbox
-        }
-      }
-    }
-    foreach sbox $doomed {
-      odb::dbSBox_destroy $sbox
-      incr dropped
-    }
-  }
-  puts "Memory stacks: dropped [llength $partial] stacks with fewer than $full_columns columns ($dropped shapes and vias)"
-  return [llength $partial]
-}
-
 # Check full stacks, no stubs and a stack on every bar
 proc memory_stacks_check {block full_columns} {
   set memories [memory_stacks_memories $block]
   set pads [memory_stacks_pads $block $memories]
-  set faults {}
+  set partial {}
+  set stubs {}
+  set unfed {}
+  set memory_partial [lrepeat [llength $memories] 0]
+  set memory_stubs [lrepeat [llength $memories] 0]
 
-  # full stacks
+  # flag stacks with fewer columns than the grid's
   foreach pad $pads {
     lassign $pad net sbox x0 y0 x1 y1 index
     set cuts [memory_stacks_cuts $sbox]
     if {$cuts < $full_columns} {
       set inst [lindex $memories $index 0]
-      lappend faults "[$inst getName]: partial $net stack at ([memory_stacks_um $x0], [memory_stacks_um $y0]), $cuts of $full_columns columns on a [memory_stacks_um [expr {$x1 - $x0}]] um pad"
+      lappend partial "[$inst getName]: partial $net stack at ([memory_stacks_um $x0], [memory_stacks_um $y0]), $cuts of $full_columns columns on a [memory_stacks_um [expr {$x1 - $x0}]] um pad"
+      lset memory_partial $index [expr {[lindex $memory_partial $index] + 1}]
     }
   }
 
-  # supply shapes above M4 inside a memory without a pad under them
-  set stubs 0
+  # flag supply shapes above M4 over a memory without a pad of their net under them
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach sbox [$swire getWires] {
-        if {[memory_stacks_layer $sbox] ni {M5 M6 M7 M8}} {
+        set layer [memory_stacks_layer $sbox]
+        if {$layer ni {M5 M6 M7 M8}} {
           continue
         }
-        set inside 0
+        set over -1
+        set index 0
         foreach memory $memories {
           set box [[lindex $memory 0] getBBox]
           if {[$sbox xMax] > [$box xMin] && [$sbox xMin] < [$box xMax] &&
               [$sbox yMax] > [$box yMin] && [$sbox yMin] < [$box yMax]} {
-            set inside 1
+            set over $index
             break
           }
+          incr index
         }
-        if {!$inside} {
+        if {$over < 0} {
           continue
         }
         set held 0
         foreach pad $pads {
-          lassign $pad pnet pbox x0 y0 x1 y1
-          if {$pnet eq $net_name && [$sbox xMax] > $x0 && [$sbox xMin] < $x1 &&
+          lassign $pad pad_net pad_box x0 y0 x1 y1
+          if {$pad_net eq $net_name && [$sbox xMax] > $x0 && [$sbox xMin] < $x1 &&
               [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
             set held 1
             break
           }
         }
         if {!$held} {
-          incr stubs
-          if {$stubs == 1} {
-            lappend faults "$net_name [memory_stacks_layer $sbox] shape at ([memory_stacks_um [$sbox xMin]], [memory_stacks_um [$sbox yMin]]) stands over a memory with no stack under it"
-          }
+          set inst [lindex $memories $over 0]
+          lappend stubs "[$inst getName]: $net_name $layer shape at ([memory_stacks_um [$sbox xMin]], [memory_stacks_um [$sbox yMin]]) stands over the memory with no stack under it"
+          lset memory_stubs $over [expr {[lindex $memory_stubs $over] + 1}]
         }
       }
     }
   }
-  if {$stubs > 1} {
-    lappend faults "[expr {$stubs - 1}] more supply shapes over memories with no stack under them"
-  }
 
-  # a stack on every bar
+  # count the stacks of its net on every bar
   set index 0
   foreach memory $memories {
     lassign $memory inst bars
     set counts [dict create VDD {} VSS {}]
     foreach bar $bars {
-      lassign $bar type by0 by1
+      lassign $bar type bar_y0 bar_y1
       set net [expr {$type eq "POWER" ? "VDD" : "VSS"}]
       set found 0
       foreach pad $pads {
-        lassign $pad pnet sbox x0 y0 x1 y1 pindex
-        if {$pindex == $index && $pnet eq $net && $y0 < $by1 && $y1 > $by0} {
+        lassign $pad pad_net sbox x0 y0 x1 y1 pad_index
+        if {$pad_index == $index && $pad_net eq $net && $y0 < $bar_y1 && $y1 > $bar_y0} {
           incr found
         }
       }
       if {!$found} {
-        lappend faults "[$inst getName]: the $net bar at y [memory_stacks_um $by0] has no stack"
+        lappend unfed "[$inst getName]: the $net bar at y [memory_stacks_um $bar_y0] has no stack"
       }
       dict lappend counts $net $found
     }
     set line "Memory stacks: [$inst getName]"
     foreach net {VDD VSS} {
-      set list [dict get $counts $net]
-      if {![llength $list]} {
-        lappend faults "[$inst getName]: no $net bar in its master"
-        continue
+      set found [dict get $counts $net]
+      if {![llength $found]} {
+        error "memory stacks: [$inst getName] has no $net bar in its master"
       }
-      append line ", [llength $list] $net bars with [tcl::mathfunc::min {*}$list] to [tcl::mathfunc::max {*}$list] stacks"
+      append line ", [llength $found] $net bars with [tcl::mathfunc::min {*}$found] to [tcl::mathfunc::max {*}$found] stacks"
+    }
+    if {[lindex $memory_partial $index]} {
+      append line ", [lindex $memory_partial $index] stacks under $full_columns columns"
+    }
+    if {[lindex $memory_stubs $index]} {
+      append line ", [lindex $memory_stubs $index] stubs"
     }
     puts $line
     incr index
   }
 
-  if {[llength $faults]} {
-    puts "Memory stacks: FAIL, [llength $faults] faults, first [lindex $faults 0]"
-    foreach fault [lrange $faults 0 9] {
-      puts "  $fault"
+  # report
+  if {[llength $partial] || [llength $stubs] || [llength $unfed]} {
+    puts "Memory stacks: FAIL, [llength $partial] stacks under $full_columns columns, [llength $stubs] stubs, [llength $unfed] bars without a stack"
+    foreach faults [list $partial $stubs $unfed] {
+      foreach fault [lrange $faults 0 4] {
+        puts "  $fault"
+      }
+      if {[llength $faults] > 5} {
+        puts "  and [expr {[llength $faults] - 5}] more like it"
+      }
     }
     return 0
   }
@@ -252,20 +229,8 @@ proc memory_stacks_check {block full_columns} {
   return 1
 }
 
-# Drop, then check, or only check with MEMORY_STACKS_STEP = check
-proc memory_stacks_run {} {
-  set block [ord::get_db_block]
-  set full_columns 4
-  set step [expr {[info exists ::env(MEMORY_STACKS_STEP)] ? $::env(MEMORY_STACKS_STEP) : "drop"}]
-  if {$step eq "drop"} {
-    set memories [memory_stacks_memories $block]
-    memory_stacks_drop $block [memory_stacks_pads $block $memories] $full_columns
-  } elseif {$step ne "check"} {
-    error "memory stacks: MEMORY_STACKS_STEP is drop or check, not $step"
-  }
-  if {![memory_stacks_check $block $full_columns]} {
-    error "memory stacks: the check failed"
-  }
+# Stop on any fault
+# Four columns is the memory grid's -max_columns in pdn.tcl.
+if {![memory_stacks_check [ord::get_db_block] 4]} {
+  error "memory stacks: the check failed"
 }
-
-memory_stacks_run

@@ -140,6 +140,69 @@ while 1 {
 set arrivals [lsort -real [lmap pin $all_sinks {get_property [sta::find_pin $pin] arrival_max_rise}]]
 puts [format "Register arrival at SS after %d removals: %.1f to %.1f ps" $removed [lindex $arrivals 0] [lindex $arrivals end]]
 
+# Count the balancing buffers above a clock pin
+proc balancing_depth {iterm} {
+  set depth 0
+  set driver [[$iterm getNet] getFirstOutput]
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match delaybuf_* [$inst getName]] && [$inst getName] ni $::modinv_root_buffers} {
+      incr depth
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  }
+  return $depth
+}
+
+# Gather the copies of the batch unit's gate
+# The builder puts delaybuf_9_core_clk above six leaves of the gate tree, and
+# the trim keeps it for the 32-register gates of u_regs below it. Two of the
+# four batch copies were clustered on one of those leaves, so their registers
+# launched about 15 ps late into those of the other two, through trees that
+# met only at the root. A copy below more balancing buffers than its siblings
+# is moved onto the nearest leaf net among those of its least padded siblings.
+# The lane gate is left as built. Its copies lie on both halves of the tree,
+# 40 ps apart, and time to each other with 40 ps of setup slack or more.
+set gathered_gates {u_engine.u_batch_unit.u_unit_gate.u_icg}
+foreach gate_name $gathered_gates {
+  if {![dict exists $::modinv_gate_copies $gate_name]} continue
+  set copies [lmap name [dict get $::modinv_gate_copies $gate_name] {[$block findInst $name] findITerm CLK}]
+  set depths [lmap iterm $copies {balancing_depth $iterm}]
+  set least [tcl::mathfunc::min {*}$depths]
+  set leaf_nets {}
+  foreach iterm $copies depth $depths {
+    if {$depth == $least && [$iterm getNet] ni $leaf_nets} {
+      lappend leaf_nets [$iterm getNet]
+    }
+  }
+  foreach iterm $copies depth $depths {
+    if {$depth == $least} continue
+    set copy [$iterm getInst]
+    lassign [$copy getLocation] x y
+    set best_distance -1
+    foreach net $leaf_nets {
+      lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set best_net $net
+      }
+    }
+    set arrival [get_property [sta::find_pin [$copy getName]/CLK] arrival_max_rise]
+    puts [format "Clock gate %s at %.1f ps moved from %s onto %s, %.1f um from its buffer" [$copy getName] $arrival \
+            [[$iterm getNet] getName] [$best_net getName] [expr {$best_distance / 1000.0}]]
+    $iterm disconnect
+    $iterm connect $best_net
+  }
+  estimate_parasitics -placement
+  foreach iterm $copies {
+    set copy [[$iterm getInst] getName]
+    set registers [clock_sinks [[[$iterm getInst] findITerm GCLK] getNet]]
+    puts [format "Clock gate %s: clock at %.1f ps, registers at %.1f ps on average" $copy \
+            [get_property [sta::find_pin $copy/CLK] arrival_max_rise] [mean_arrival $registers]]
+  }
+}
+
 # Delay fabric_clk to the core tree
 # The AXI registers' small tree arrives 140 to 200 ps before the core tree,
 # which left every path from fabric_clk to core_clk short by that much on

@@ -92,12 +92,14 @@ proc split_clock_gate {gate_name parts} {
     }
     $copy setLocation $center_x $center_y
     $copy setPlacementStatus PLACED
+    dict lappend ::modinv_gate_copies $gate_name [$copy getName]
     puts "Clock gate [$copy getName] drives [llength $group] registers"
     incr index
   }
 }
 
 # Copy every gate above the limit
+set ::modinv_gate_copies {}
 set gate_limit 120
 foreach iterm [$clock_net getITerms] {
   set gate [$iterm getInst]

@@ -10,10 +10,12 @@ if {$memory eq "NULL"} {
   error "no job memory"
 }
 set master [$memory getMaster]
-set origin [$memory getLocation]
 
-# the first bar of a net, {yMin yMax} in the database's units
-proc first_bar {master origin type} {
+# the lowest bar of a net in the master, {yMin yMax} in the database's units
+proc first_bar {memory type} {
+  set master [$memory getMaster]
+  set bottom [[$memory getBBox] yMin]
+  set top [[$memory getBBox] yMax]
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ne $type} continue
     set best ""
@@ -25,7 +27,10 @@ proc first_bar {master origin type} {
         }
       }
     }
-    return [list [expr {[lindex $origin 1] + [lindex $best 0]}] [expr {[lindex $origin 1] + [lindex $best 1]}]]
+    if {[$memory getOrient] in {MX R180}} {
+      return [list [expr {$top - [lindex $best 1]}] [expr {$top - [lindex $best 0]}]]
+    }
+    return [list [expr {$bottom + [lindex $best 0]}] [expr {$bottom + [lindex $best 1]}]]
   }
   error "no $type pin"
 }
@@ -57,16 +62,22 @@ if {$fault eq "pad"} {
   }
   set bbox [$via getBBox]
   set half [expr {([$bbox xMax] - [$bbox xMin]) / 2}]
-  lassign [first_bar $master $origin POWER] y0 y1
+  lassign [first_bar $memory POWER] y0 y1
   lassign [pin_edge $memory] px0 px1
-  # The job memory is mirrored, so its pins are on its east edge.
-  set x [expr {$px0 - [ord::microns_to_dbu 0.020] - $half}]
+  set gap [ord::microns_to_dbu 0.020]
+  set box [$memory getBBox]
+  # Place it on the inner side of the pins, which face east when the memory is mirrored.
+  if {$px0 + $px1 > [$box xMin] + [$box xMax]} {
+    set x [expr {$px0 - $gap - $half}]
+  } else {
+    set x [expr {$px1 + $gap + $half}]
+  }
   set swire [lindex [[$block findNet VDD] getSWires] 0]
   odb::dbSBox_create $swire $via $x [expr {($y0 + $y1) / 2}] STRIPE
   puts "Placed [$via getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]"
 } elseif {$fault eq "bar"} {
   # remove every stack from the job memory's first VSS bar
-  lassign [first_bar $master $origin GROUND] y0 y1
+  lassign [first_bar $memory GROUND] y0 y1
   set box [$memory getBBox]
   set removed 0
   foreach swire [[$block findNet VSS] getSWires] {
@@ -91,7 +102,7 @@ if {$fault eq "pad"} {
   puts "Removed $removed stacks from the VSS bar at [ord::dbu_to_microns $y0]"
 } elseif {$fault eq "stub"} {
   # remove the M4 via of one stack on the job memory's first VSS bar
-  lassign [first_bar $master $origin GROUND] y0 y1
+  lassign [first_bar $memory GROUND] y0 y1
   set box [$memory getBBox]
   set target ""
   foreach swire [[$block findNet VSS] getSWires] {
@@ -112,6 +123,24 @@ if {$fault eq "pad"} {
   }
   puts "Removed the M4 via at [ord::dbu_to_microns [$target xMin]] [ord::dbu_to_microns [$target yMin]]"
   odb::dbSBox_destroy $target
+} elseif {$fault eq "none"} {
+  # remove every memory
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[string match fakeregfile_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "Removed $removed memories"
+} elseif {$fault eq "nobar"} {
+  # turn the job memory master's supply pins into signal pins
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      $mterm setSigType SIGNAL
+      puts "Made [$master getName] pin [$mterm getName] a signal pin"
+    }
+  }
 } else {
   error "unknown fault $fault"
 }
