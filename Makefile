@@ -256,11 +256,12 @@ check-clocks-fault:
 # The flow runs flow/memory_stacks.tcl after pdngen and again before it
 # writes 6_final. Here the check runs alone, on the final database first.
 # It must then fail on a copy with a two-column stack next to the job
-# memory's pins, on one whose VSS bar has lost its stacks, and on one whose
+# memory's pins, on one whose VSS bar has lost its stacks, on one whose VDD
+# bar has lost one of its two stacks, and on one whose
 # stack has lost its M4 via. It must also stop, rather than pass, when the
 # database is missing, when a copy has no memories, and when the memory's
 # master has no supply bars.
-STACKS_FAULTS := pad:partial bar:has_no_stack stub:no_stack_under
+STACKS_FAULTS := pad:partial bar:has_no_stack short:1_of_2_stacks stub:no_stack_under
 STACKS_STOPS := none:expected_6_memories nobar:has_no_M4_supply_bar
 STACKS_FAULT_DIR ?= build/checks/faults
 STACKS_CHECK := openroad -no_init -no_splash -exit scripts/check_stacks.tcl

@@ -32,7 +32,7 @@ proc memory_stacks_cuts {sbox} {
 }
 
 # Find the memories and their supply bars
-# Bars are {type yMin yMax} in database units. A turned memory would have
+# Bars are {type yMin yMax xMin xMax} in database units. A turned memory would have
 # vertical bars, which the check does not handle, so it stops on one.
 proc memory_stacks_memories {block} {
   set memories {}
@@ -42,14 +42,18 @@ proc memory_stacks_memories {block} {
       continue
     }
     switch [$inst getOrient] {
-      R0 - MY { set flipped 0 }
-      MX - R180 { set flipped 1 }
+      R0 { lassign {0 0} flipped mirrored }
+      MY { lassign {0 1} flipped mirrored }
+      MX { lassign {1 0} flipped mirrored }
+      R180 { lassign {1 1} flipped mirrored }
       default {
         error "memory stacks: [$inst getName] is placed [$inst getOrient], and only R0, MY, MX and R180 are handled"
       }
     }
     set bottom [[$inst getBBox] yMin]
     set top [[$inst getBBox] yMax]
+    set left [[$inst getBBox] xMin]
+    set right [[$inst getBBox] xMax]
     set bars {}
     foreach mterm [$master getMTerms] {
       set type [$mterm getSigType]
@@ -62,10 +66,16 @@ proc memory_stacks_memories {block} {
             continue
           }
           if {$flipped} {
-            lappend bars [list $type [expr {$top - [$box yMax]}] [expr {$top - [$box yMin]}]]
+            set y_range [list [expr {$top - [$box yMax]}] [expr {$top - [$box yMin]}]]
           } else {
-            lappend bars [list $type [expr {$bottom + [$box yMin]}] [expr {$bottom + [$box yMax]}]]
+            set y_range [list [expr {$bottom + [$box yMin]}] [expr {$bottom + [$box yMax]}]]
           }
+          if {$mirrored} {
+            set x_range [list [expr {$right - [$box xMax]}] [expr {$right - [$box xMin]}]]
+          } else {
+            set x_range [list [expr {$left + [$box xMin]}] [expr {$left + [$box xMax]}]]
+          }
+          lappend bars [list $type {*}$y_range {*}$x_range]
         }
       }
     }
@@ -174,14 +184,35 @@ proc memory_stacks_check {block full_columns} {
     }
   }
 
+  # collect the M9 straps of each net
+  set straps [dict create VDD {} VSS {}]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
+          dict lappend straps $net_name [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+
   # count the stacks of its net on every bar
+  # Each M9 strap of the bar's net that crosses the whole bar must land one
+  # stack on it.
   set index 0
   foreach memory $memories {
     lassign $memory inst bars
     set counts [dict create VDD {} VSS {}]
     foreach bar $bars {
-      lassign $bar type bar_y0 bar_y1
+      lassign $bar type bar_y0 bar_y1 bar_x0 bar_x1
       set net [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      set crossings 0
+      foreach strap [dict get $straps $net] {
+        lassign $strap x0 y0 x1 y1
+        if {$x0 >= $bar_x0 && $x1 <= $bar_x1 && $y0 < $bar_y1 && $y1 > $bar_y0} {
+          incr crossings
+        }
+      }
       set found 0
       foreach pad $pads {
         lassign $pad pad_net sbox x0 y0 x1 y1 pad_index
@@ -191,6 +222,8 @@ proc memory_stacks_check {block full_columns} {
       }
       if {!$found} {
         lappend unfed "[$inst getName]: the $net bar at y [memory_stacks_um $bar_y0] has no stack"
+      } elseif {$found < $crossings} {
+        lappend unfed "[$inst getName]: the $net bar at y [memory_stacks_um $bar_y0] has $found of $crossings stacks"
       }
       dict lappend counts $net $found
     }
@@ -214,7 +247,7 @@ proc memory_stacks_check {block full_columns} {
 
   # report
   if {[llength $partial] || [llength $stubs] || [llength $unfed]} {
-    puts "Memory stacks: FAIL, [llength $partial] stacks under $full_columns columns, [llength $stubs] stubs, [llength $unfed] bars without a stack"
+    puts "Memory stacks: FAIL, [llength $partial] stacks under $full_columns columns, [llength $stubs] stubs, [llength $unfed] bars short of stacks"
     foreach faults [list $partial $stubs $unfed] {
       foreach fault [lrange $faults 0 4] {
         puts "  $fault"
@@ -225,7 +258,7 @@ proc memory_stacks_check {block full_columns} {
     }
     return 0
   }
-  puts "Memory stacks: PASS, [llength $pads] stacks of $full_columns columns on [llength $memories] memories, no stub, every bar fed"
+  puts "Memory stacks: PASS, [llength $pads] stacks of $full_columns columns on [llength $memories] memories, no stub, a stack under every strap that crosses a bar"
   return 1
 }
 

@@ -100,6 +100,29 @@ if {$fault eq "pad"} {
     error "no stack on the first VSS bar"
   }
   puts "Removed $removed stacks from the VSS bar at [ord::dbu_to_microns $y0]"
+} elseif {$fault eq "short"} {
+  # remove one stack from the job memory's first VDD bar
+  lassign [first_bar $memory POWER] y0 y1
+  set box [$memory getBBox]
+  set target ""
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} { set via [$sbox getTechVia] }
+      if {[[$via getBottomLayer] getName] ne "M4"} continue
+      if {[$sbox xMin] < [$box xMin] || [$sbox xMax] > [$box xMax]} continue
+      if {[$sbox yMax] <= $y0 || [$sbox yMin] >= $y1} continue
+      set target $sbox
+      break
+    }
+    if {$target ne ""} break
+  }
+  if {$target eq ""} {
+    error "no stack on the first VDD bar"
+  }
+  puts "Removed the VDD stack's M4 via at [ord::dbu_to_microns [$target xMin]] [ord::dbu_to_microns [$target yMin]]"
+  odb::dbSBox_destroy $target
 } elseif {$fault eq "stub"} {
   # remove the M4 via of one stack on the job memory's first VSS bar
   lassign [first_bar $memory GROUND] y0 y1
