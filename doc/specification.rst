@@ -669,8 +669,8 @@ Four fakeregfile_64x64 (8.36 x 28.0 um each)           936 um^2
 Two fakeregfile_128x64 (8.36 x 33.6 um each)           562 um^2
 Cells, taps and memories                               8,505 um^2
 Core less the keep-out at 52%                          16,356 um^2
-Keep-out inside the core, 13.878 x 13.92 um            193 um^2
-Core needed                                            16,549 um^2
+Keep-out inside the core, 13.932 x 13.92 um            194 um^2
+Core needed                                            16,550 um^2
 =====================================================  ============
 
 The width is a whole number of M9 strap pitches (5.6 um), so that the
@@ -695,7 +695,7 @@ Pitches    Width     Height at 52%               Utilization at 1.25
 The height at 52% is the core needed divided by the core width, plus the
 two insets, rounded up to a whole step.
 With 21 pitches and 68 steps, the cells, taps and memories of run
-signoff-4e72a17 fill 51.5% of the 16,507 um^2 of core less the keep-out.
+signoff-4e72a17 fill 51.5% of the 16,514 um^2 of core less the keep-out.
 The die area is 17,273 um^2, inside the 16,500 to 17,800 um^2 that the
 sign-off limits allow.
 
@@ -719,19 +719,28 @@ The queues are planned at 10.8% of the width from the west and east
 edges, and the operand memories at 21.6%, with x on a 0.432 um grid and y
 on the 2.16 um grid.
 Each memory then moves to the nearest x on that grid at which both ends
-of every supply bar lie in a gap between M9 straps, at least M4's minimum
-spacing (0.024 um) from a strap's edge, and every VDD bar crosses two VDD
-straps (Power grid, below).
-The flow stops when no such x lies within 3 um of the planned column.
+of every supply bar lie in a gap between M9 straps and every VDD bar
+crosses two VDD straps (Power grid, below).
+Each end must stay 0.024 um (M4's minimum spacing, read from the
+technology) clear of a strap's edge, so that every strap covers a bar
+either fully or not at all.
+Of two positions at the same distance, the western one is taken.
+With the 2.8 um period of the straps of both nets and this grid, no memory
+moves by more than 2.592 um.
+The flow stops when no position lies within 3 um of the planned column,
+which can only follow a change of the strap pitch or of a memory's size,
+and the floorplan must then be derived again.
 
-==============  ===========  =========  =========  ==========================
-Memory          Orientation  Planned x  Placed x   Supply bars in x
-==============  ===========  =========  =========  ==========================
-u_job_mem       MY           12.528 um  13.824 um  13.872 to 22.136 um
-u_mem_f, g      MY           25.488 um  25.488 um  25.584 to 33.752 um
-u_mem_d, e      R0           83.808 um  81.648 um  81.744 to 89.912 um
-u_result_mem    R0           96.336 um  98.064 um  98.112 to 106.376 um
-==============  ===========  =========  =========  ==========================
+==============  ===========  =========  =========  ==============  ======================
+Memory          Orientation  Planned x  Placed x   y               Supply bars in x
+==============  ===========  =========  =========  ==============  ======================
+u_job_mem       MY           12.528 um  13.824 um  110.16 um       13.872 to 22.136 um
+u_mem_f         MY           25.488 um  25.488 um  73.44 um        25.584 to 33.752 um
+u_mem_g         MY           25.488 um  25.488 um  43.2 um         25.584 to 33.752 um
+u_mem_d         R0           83.808 um  81.648 um  73.44 um        81.744 to 89.912 um
+u_mem_e         R0           83.808 um  81.648 um  43.2 um         81.744 to 89.912 um
+u_result_mem    R0           96.336 um  98.064 um  110.16 um       98.112 to 106.376 um
+==============  ===========  =========  =========  ==============  ======================
 The memories have their signal pins on M4 along the west edge in the R0
 orientation.
 A memory with its pins facing east is therefore placed mirrored (MY), and
