@@ -8,9 +8,11 @@ lassign [read $file] to_route places ours
 close $file
 
 # Choose the net to route again at each violation of the last round
-# A held net goes before an ECO net and a smaller wire before a larger one,
-# because a long ECO net routed afresh met new neighbours each round. A net
-# with a pin at the spot is passed over, since the spot is blocked below.
+# The shortest wire goes first, whether the ECO routed it or not. A long ECO
+# net routed afresh met new neighbours each round, and a held net of 35 pins
+# moved clear of one spot broke corner spacing at a pin next to it, where no
+# net could move. A net with a pin at the spot is passed over, since the spot
+# is blocked below.
 set reach [ord::microns_to_dbu 0.05]
 set keepouts {}
 foreach place $places {
@@ -36,7 +38,7 @@ foreach place $places {
     puts "ECO: no net to route again at ($x1 $y1) on $layer: [join $nets {, }]"
     continue
   }
-  set name [lindex [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] 0 2]
+  set name [lindex [lsort -integer -index 1 $candidates] 0 2]
   if {$name ni $to_route} {
     lappend to_route $name
   }
