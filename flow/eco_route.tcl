@@ -11,8 +11,10 @@ close $file
 # The shortest wire goes first, whether the ECO routed it or not. A long ECO
 # net routed afresh met new neighbours each round, and a held net of 35 pins
 # moved clear of one spot broke corner spacing at a pin next to it, where no
-# net could move. A net with a pin at the spot is passed over, since the spot
-# is blocked below.
+# net could move. A net with a pin at the spot is passed over, since a
+# keep-out there would block its pin. When every net at the spot has a pin
+# there, the shortest is routed again without a keep-out, so that the router
+# can reach its pin another way.
 set reach [ord::microns_to_dbu 0.05]
 set keepouts {}
 foreach place $places {
@@ -20,6 +22,7 @@ foreach place $places {
   set box [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
   lassign $box u1 v1 u2 v2
   set candidates {}
+  set pinned_nets {}
   foreach name $nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
@@ -30,12 +33,22 @@ foreach place $places {
         set pinned 1
       }
     }
-    if {!$pinned} {
+    if {$pinned} {
+      lappend pinned_nets [list [expr {$name in $ours}] [[$net getWire] length] $name]
+    } else {
       lappend candidates [list [expr {$name in $ours}] [[$net getWire] length] $name]
     }
   }
   if {![llength $candidates]} {
-    puts "ECO: no net to route again at ($x1 $y1) on $layer: [join $nets {, }]"
+    if {![llength $pinned_nets]} {
+      puts "ECO: no net to route again at ($x1 $y1) on $layer: [join $nets {, }]"
+      continue
+    }
+    set name [lindex [lsort -integer -index 1 $pinned_nets] 0 2]
+    if {$name ni $to_route} {
+      lappend to_route $name
+    }
+    puts "ECO: routing $name again to its pin at ($x1 $y1) on $layer"
     continue
   }
   set name [lindex [lsort -integer -index 1 $candidates] 0 2]
