@@ -16,6 +16,9 @@ hold margin and matrix entry r, which also read only the requirements and
 the changed specification.
 Rows C1 to C8 come from the review of the memory supply stacks in the
 power grid section, which read only the requirements and that section.
+Rows D1 to D9 come from the review of the memory placement on the strap
+grid, which read only the requirements and the changed Floorplan and
+Power grid sections.
 
 .. list-table::
    :header-rows: 1
@@ -314,23 +317,24 @@ power grid section, which read only the requirements and that section.
        straps removes the cause, so that nothing is dropped and the job
        and result memories keep two VDD crossings.
      - high
-     - Not done in this run. Moving the memories changes placement and
-       routing of the whole macro, whose hold inside an instance of the
-       pair keeps only +5.6 ps at FF, while the drop leaves cells and
-       signal wires as routed. It stays a proposal for the next layout.
-     - none; the drop is covered by sign-off drc and ir in run
-       signoff-e80378a
+     - Done. The memory placement reads the straps from the grid that
+       pdngen draws and each bar from the master's pins, and moves each
+       memory to the nearest x on the 0.432 um grid at which both ends of
+       every bar lie between straps and every VDD bar crosses two VDD
+       straps (specification, Floorplan). The moves are -2.16 to
+       +1.728 um, and every memory keeps two VDD stacks and one VSS
+       stack on each bar.
+     - the stack check after the power grid and on the final database in
+       run signoff-15e9504 (record "Memories on the strap grid")
    * - C3
      - The stacks are dropped after routing, so the router worked against
        shapes that are not shipped, and CI, which stops after global
        placement, never runs the drop or its check.
      - medium
-     - The router's count covers the shipped wires, since dropping metal
-       leaves only more space, and sign-off's drc and lvs judge the GDS
-       after the drop. The drop and its check run in ``make signoff``
-       only; dropping at the power grid step would move the whole layout,
-       as in C2.
-     - sign-off drc and lvs in run signoff-e80378a
+     - Done. No metal is removed after routing. The check runs right
+       after pdngen, so CI's flow through placement runs it, and again
+       before 6_final is written.
+     - run signoff-15e9504; ``make check-stacks-fault``
    * - C4
      - The plan did not say that the whole stack goes. A stack cut at its
        M4 via leaves floating pads and vias on M5 to M8.
@@ -347,13 +351,14 @@ power grid section, which read only the requirements and that section.
        by one stack, and the plan gives no current for a stack and no
        electromigration limit.
      - medium
-     - The 2 mW that the IR estimate adds to each memory's Liberty figure
-       alone draws 3.2 mA at 0.63 V, about 72 uA for each of the 44 VDD
-       bars of a 128-word memory (estimates). ASAP7's technology LEF gives
-       no current limits, so electromigration is not checked, and the
+     - Each VDD bar now has two stacks and each VSS bar one. The 2 mW that
+       the IR estimate adds to each memory's Liberty figure alone draws
+       3.2 mA at 0.63 V, about 72 uA for each of the 44 bars of a net in
+       a 128-word memory (estimates). ASAP7's technology LEF gives no
+       current limits, so electromigration is not checked, and the
        README lists it.
-     - sign-off ir in run signoff-e80378a for the drop; electromigration
-       is not covered
+     - sign-off ir in run signoff-15e9504 (each memory's drop by
+       ``make memory-ir``); electromigration is not covered
    * - C6
      - The plan gave no drop figure for the memories before and after the
        change, and did not mark it as an estimate.
@@ -378,6 +383,76 @@ power grid section, which read only the requirements and that section.
        it prints each memory's bars and stacks on each bar.
      - ``make check-stacks-fault``; the final stage's log in run
        signoff-e80378a
+   * - D1
+     - Every VSS bar now has one stack, and the plan gives no drop figure
+       for either rail at the memories against the macro's share of the
+       budget.
+     - medium
+     - The record "Memories on the strap grid" gives each memory's drop on
+       VDD and VSS (``make memory-ir``) before and after, as estimates,
+       against the macro's 2.5% of the 3% budget.
+     - sign-off ir in run signoff-15e9504
+   * - D2
+     - The stack check caught a bar with no stack but passed a VDD bar that
+       had lost one of its two stacks.
+     - medium
+     - Every M9 strap of a bar's net that crosses the whole bar must now
+       land a stack on it, and a planted fault removes one of two.
+     - ``make check-stacks-fault`` (fault ``short``)
+   * - D3
+     - Spacing from a stack's M4 pad to the memory's pins is no longer
+       checked by the flow, and the plan does not give the pins' depth.
+     - medium
+     - None in the flow. The pads stand inside the straps, which now cover
+       every bar fully, and spacing is left to sign-off's drc, with the
+       draws ``--seed 2`` and ``--seed 3`` (design review row C7).
+     - sign-off drc in run signoff-15e9504
+   * - D4
+     - The effect of the moves on placement, channels and the memories'
+       paths is not assessed.
+     - medium
+     - The specification (Floorplan) gives each memory's y, which did not
+       change, and the record compares placement, global route and the
+       routed result with run signoff-86bd712.
+     - record "Memories on the strap grid"
+   * - D5
+     - The 3 um limit can never be reached with this grid, so the stop only
+       guards a later change.
+     - low
+     - The specification states the bound of 2.592 um and that a stop
+       calls for a new floorplan.
+     - none needed
+   * - D6
+     - Two positions at the same distance are not ordered.
+     - low
+     - The western one is taken, and the specification says so.
+     - none needed
+   * - D7
+     - The clearance is named after M4's spacing but measured to an M9
+       strap's edge.
+     - low
+     - The specification now says what it is for, that every strap covers a
+       bar fully or not at all.
+     - none needed
+   * - D8
+     - The keep-out inside the core is 13.932 um wide with the core edge at
+       116.532 um, not 13.878 um, and the core less the keep-out is
+       16,514 um^2.
+     - low
+     - The specification's table and the utilization figure are
+       recomputed. The outline does not change.
+     - none needed
+   * - D9
+     - A block owner would still ask for a run record with the stack
+       check's lines, DRC and IR per rail, the memories' read paths after
+       the moves, a placement check of each memory's x, and a note that the
+       top keeps the 5.6 um M9 pitch.
+     - medium
+     - The record gives the first two. The floorplan check does not check
+       each memory's x against the rule, and the stack check after the
+       power grid stands in for it. The integration notes give the pitch
+       (Power).
+     - record "Memories on the strap grid"; ``make check-stacks-fault``
 
 The first review also corrected the batch unit's throughput bound from 1,120 to
 1,190 cycles per inversion (35 batches of 34 cycles).

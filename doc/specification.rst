@@ -843,7 +843,7 @@ VDD carries the larger drop at the memories.
 The flow checks the stacks right after the power grid is built and again
 on the final database, and it stops on a stack with fewer than four
 columns, a supply shape above a memory that stands off a stack, or a bar
-without a stack of its net.
+with fewer stacks than straps of its net that cross it whole.
 No supply metal is removed after routing.
 
 M8 carries only the landing pads of the via stacks.

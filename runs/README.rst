@@ -339,6 +339,26 @@ The record of each run that decided something is beside this table.
      - 0
      - 41.5
      - Release 1.1
+   * - signoff-15e9504
+     - 15e9504
+     - GDS, sign-off
+     - +17.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 7,076.2
+     - Memories on the strap grid
+   * - signoff-15e9504, ECO
+     - 15e9504
+     - hold ECO, sign-off
+     - +17.3
+     - 0
+     - +20.0
+     - -
+     - 0
+     - 7,076.9
+     - Memories on the strap grid
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).
@@ -354,7 +374,10 @@ its hold is at FF. Run signoff-86bd712 is ``make signoff`` with the hold
 ECO in a clean clone; its macro rows are the routed macro and the ECO's
 result, and its pair is built from the ECO's views. Run signoff-6e5d8e4
 is ``make release`` in a clean clone, the release run of release 1.1; it
-repeated run signoff-86bd712 figure for figure.
+repeated run signoff-86bd712 figure for figure. Run signoff-15e9504 is
+``make signoff`` with the memories on the strap grid, in a build folder
+whose stages up to global route ran earlier on 4 threads, so it is not a
+clean run.
 
 The layout pictures come from run signoff-e80378a and are written by
 ``make pictures``: ``modinv-route.png`` is the flow's final routing image

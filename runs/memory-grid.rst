@@ -140,3 +140,121 @@ threads up to global route.
    * - Cells at global route
      - 47,995
      - 48,003
+
+Routed macro and hold ECO
+-------------------------
+
+Run signoff-15e9504 is ``make signoff`` in this branch's build folder at
+commit 15e9504, on 8 threads from the global route above.
+It is not a clean build, since placement, the tree and global route ran
+earlier on 4 threads at commit 651f5ef, whose flow files up to global
+route are those of commit 15e9504.
+Detailed route ended at 0 violations in 1 h 15 min.
+The stack check passed after the power grid, on the routed database and
+on the ECO's result, with the same lines as above and no metal removed.
+
+The hold ECO's first two attempts on the routed macro failed their own
+layout check with one M2 corner spacing (3 x 18 nm).
+Clearing a violation between an ECO net and a held net of 35 pins
+(net4686) had moved the held net into a spot where both it and net6959
+have a pin, and the ECO then found no net that it was allowed to move.
+Commit 2afe89a, which routes the shortest wire first whether held or not,
+chose net4686 again at the first spot and failed in the same way.
+Commit 15e9504 routes the shortest net again without a keep-out when
+every net at a spot has a pin there, and the third round then left no
+violation::
+
+  ECO: routing net4686 again clear of (64535 5220) on M2
+  ECO: routing net6959 again to its pin at (64535 5526) on M2
+  ECO: round 3, 0 violations around the routed nets
+  ECO: 0 router violations, 16 rerouted nets, 7 new cells, 114 swapped registers
+  ECO: layout checked in 1 boxes, 0 violations at the rerouted nets or new cells, 6 elsewhere
+  ECO: after, slow hold 33.19 setup 17.35, fast hold 20.02 setup 374.21 ps
+  ECO: PASS
+
+Sign-off of the routed macro::
+
+  SIGNOFF PASS modinv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS modinv_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The worst setup path at SS is now delta[7] to low_product_e[31], both
+below u_icg_part3, at +17.3 ps.
+Hold at FF as routed is 5.4 ps lower than before (+7.1 ps, scan_in[5] into
+a batch unit register's SI), so the ECO needed 114 swaps and 7 delay
+cells (HB4xp67, all on scan_in and scan_en paths) against 110 and 2.
+
+Static drop at each memory from sign-off's ir after the ECO (estimates,
+since each memory is an abstract with 2 mW added to its Liberty figure),
+by ``make memory-ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - VDD, signoff-86bd712
+     - VDD, signoff-15e9504
+     - VSS, signoff-86bd712
+     - VSS, signoff-15e9504
+   * - u_mem_d, u_mem_e
+     - 12.64 mV (2.01%)
+     - 9.76 mV (1.55%)
+     - 9.23 mV (1.46%)
+     - 11.56 mV (1.84%)
+   * - u_mem_f, u_mem_g
+     - 9.77 mV (1.55%)
+     - 9.77 mV (1.55%)
+     - 11.10 mV (1.76%)
+     - 11.10 mV (1.76%)
+   * - u_job_mem
+     - 6.01 mV (0.95%)
+     - 3.98 mV (0.63%)
+     - 3.84 mV (0.61%)
+     - 5.15 mV (0.82%)
+   * - u_result_mem
+     - 5.79 mV (0.92%)
+     - 3.99 mV (0.63%)
+     - 3.89 mV (0.62%)
+     - 4.85 mV (0.77%)
+
+The worst setup into and out of each memory at SS, from the probe
+runs/probes/memory_paths.tcl (OpenSTA with the platform's SS Liberty, the
+routed SPEF and the functional SDC), is 282.8 ps before and 285.0 ps
+after, into the write data of u_mem_d in both, and every memory's read
+path keeps at least 907 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-86bd712
+     - signoff-15e9504
+   * - Memory stacks after routing
+     - 486 of 4 columns, after 88 short ones were deleted
+     - 484 of 4 columns, none deleted
+   * - Stacks on each VDD and VSS bar, job and result memories
+     - 1 and 2
+     - 2 and 1
+   * - Static drop, VDD and VSS
+     - 2.01% and 1.76%
+     - 1.55% and 1.84%
+   * - Setup at SS
+     - +17.9 ps
+     - +17.3 ps
+   * - Hold at SS and FF as routed
+     - +25.1 and +12.5 ps
+     - +19.3 and +7.1 ps
+   * - Hold at SS, TT and FF after the ECO
+     - +40.8, +30.1 and +20.0 ps
+     - +30.9, +25.2 and +20.0 ps
+   * - ECO
+     - 110 swaps, 2 cells, 4 nets
+     - 114 swaps, 7 cells, 16 nets
+   * - Placed cells after the ECO
+     - 47,997
+     - 48,010
+   * - Wire length after the ECO
+     - 259,034 um
+     - 259,785 um
+   * - DRC, default draw, and draws ``--seed 2`` and ``--seed 3`` (macro)
+     - 0 judged markers in each
+     - 0 judged markers in each

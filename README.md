@@ -114,6 +114,26 @@ the routed macro, and every other check of the macro, and the DRC draws
 FF, +30.1 ps at TT and +40.8 ps at SS, and setup is +17.9 ps unchanged
 (record "Hold ECO trial", seventh trial).
 
+Closed since release 1.1, in run signoff-15e9504, but not yet released:
+the memory supply at its cause (design review rows C2, C3 and C5). The
+flow now moves each memory by at most 2.16 um to where both ends of every
+supply bar lie between M9 straps and every VDD bar crosses two VDD straps,
+so pdngen draws only four-column stacks and no metal is deleted after
+routing. The stack check runs right after the power grid, which CI's
+flow through placement reaches, and again on the final database, and it
+now also fails a bar with fewer stacks than whole straps crossing it. Run
+signoff-15e9504 is `make signoff` in a build folder whose placement, tree
+and global route ran earlier on 4 threads, so it is not a clean run. The
+macro gets SIGNOFF PASS as routed (setup +17.3 ps at SS, hold +7.1 ps at
+FF) and after its hold ECO (114 swaps and 7 delay cells, hold +20.0 ps
+at FF), with 484 stacks and none deleted, a drop of 1.55% on VDD and
+1.84% on VSS, and 0 judged DRC markers in the default draw and the draws
+`--seed 2` and `--seed 3`. The pair of this layout is not yet judged. The hold ECO needed two changes
+of its rerouting to pass its own layout check on this layout (record
+"Memories on the strap grid"). Release 1.2, from a clean clone of this
+layout, has not been cut, so the hand-off stays release 1.1, whose layout
+still has the stacks deleted after routing.
+
 Open with a row in `signoff/pending`:
 
 - pair, slack (`tool:`): the pair has no register of its own, and the
@@ -150,16 +170,15 @@ Other known limits:
   pair's 400 in each draw (default, `--seed 2` and `--seed 3` at both
   levels); the rest of the layout is not judged by it, and how far the
   draws overlap was not counted;
-- after the stack drop, each VDD bar of the job and result memories is
-  fed by one four-column stack. Electromigration is not checked, because
-  ASAP7's technology LEF gives no current limits (design review row C5).
-  Placing the memories so that no strap ends over a bar would keep two
-  VDD crossings, but moves the whole layout (row C2);
-- a four-column stack can still reach a bar's end where a strap overlaps
-  the bar by 1.104 to 1.136 um, which at a memory's pin edge would stand
-  closer than M4.S.2's 40 nm. The stage leaves spacing to sign-off's DRC.
-  On this layout the nearest memory stack pad is 0.12 um from the
-  memory's pins (a query of the routed database);
+- in release 1.1, after the stack drop, each VDD bar of the job and
+  result memories is fed by one four-column stack; on the layout of run
+  signoff-15e9504 every VDD bar has two stacks and every VSS bar one.
+  Electromigration is not checked, because ASAP7's technology LEF gives
+  no current limits (design review row C5);
+- the spacing from a memory stack's M4 pad to the memory's pins is left
+  to sign-off's DRC and its drawn windows (design review rows C7 and D3);
+- the floorplan check does not check each memory's x against the strap
+  rule; the stack check after the power grid stands in (row D9);
 - inside an instance, flat timing of the pair keeps +14.2 ps of hold at
   FF, 5.8 ps less than the macro alone (+20.0 ps): a smaller hold figure
   of the macro would not hold in the array;
@@ -255,7 +274,8 @@ and early run with the macro as a black box. CI runs it.
 | `make views` | the macro's LEF, late and early Liberty at SS, TT and FF (each corner in a session of its own), netlist, SPEF and SDC in `build/views` |
 | `make pair-finish` | the pair's flow to GDS, from the macro's views and GDS |
 | `make check-pins`, `make check-clocks` | the pin match of two abutted instances; insertion delay, skew, utilization and Vt share at SS |
-| `make check-stacks` | the memory supply stacks of the routed database: four columns each, no stub, a stack on every bar |
+| `make check-stacks` | the memory supply stacks of the routed database, as the flow checks them after the power grid and before 6_final: four columns each, no stub, a stack under every strap that crosses a bar |
+| `make memory-ir IR_RUN=FOLDER` | the worst static drop at each memory on VDD and VSS, from a sign-off run folder's ir results |
 | `make scan-shift`, `make reset-sim` | the scan shift through all eight chains of the final netlist; the four-state reset simulation in Icarus |
 | `make check-liberty`, `make pair-timing` | the Liberty models against flat timing at SS, TT and FF; flat timing of the pair at SS and FF with 40 ps clock offsets and the pair's ports at their budgets |
 | `make handoff RUN=NAME` | the hand-off folder `build/handoff` (below) |
