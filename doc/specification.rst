@@ -741,6 +741,7 @@ u_mem_d         R0           83.808 um  81.648 um  73.44 um        81.744 to 89.
 u_mem_e         R0           83.808 um  81.648 um  43.2 um         81.744 to 89.912 um
 u_result_mem    R0           96.336 um  98.064 um  110.16 um       98.112 to 106.376 um
 ==============  ===========  =========  =========  ==============  ======================
+
 The memories have their signal pins on M4 along the west edge in the R0
 orientation.
 A memory with its pins facing east is therefore placed mirrored (MY), and
