@@ -258,3 +258,24 @@ path keeps at least 907 ps.
    * - DRC, default draw, and draws ``--seed 2`` and ``--seed 3`` (macro)
      - 0 judged markers in each
      - 0 judged markers in each
+   * - Flat pair timing at FF, hold inside an instance, links and ports
+     - +14.2, +83.1 and +26.6 ps
+     - +11.6, +57.3 and +25.6 ps
+   * - Flat pair timing at SS, hold inside an instance, links and ports
+     - +44.6, +219.9 and +58.5 ps
+     - +46.7, +197.5 and +50.7 ps
+
+The pair built from the ECO's views gets the same verdict as before::
+
+  SIGNOFF OPEN modinv_pair (not signed off): 26 passed; open: parasitics, slack; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+Its ``tool:`` rows read hold -209.2 ps at the inputs and scan output setup
+-95.2 ps at SS, both counted from the clock ports, and its DRC passed in
+the default draw.
+
+Flat timing of the pair (``make pair-timing``) passes at SS and FF on the
+new layout::
+
+  pass u_east late by 40.0 ps: links setup 940.6 hold 57.3, between registers setup 561.6 hold 11.6
+  pass ports with budgets from the registers' mean arrival: setup 348.5 hold 25.6
+  PASS flat pair timing at FF

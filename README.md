@@ -128,7 +128,9 @@ macro gets SIGNOFF PASS as routed (setup +17.3 ps at SS, hold +7.1 ps at
 FF) and after its hold ECO (114 swaps and 7 delay cells, hold +20.0 ps
 at FF), with 484 stacks and none deleted, a drop of 1.55% on VDD and
 1.84% on VSS, and 0 judged DRC markers in the default draw and the draws
-`--seed 2` and `--seed 3`. The pair of this layout is not yet judged. The hold ECO needed two changes
+`--seed 2` and `--seed 3`. The pair built from it is SIGNOFF OPEN on the same
+`tool:` rows as before, and flat pair timing passes at SS and FF (hold
+inside an instance +11.6 ps at FF). The hold ECO needed two changes
 of its rerouting to pass its own layout check on this layout (record
 "Memories on the strap grid"). Release 1.2, from a clean clone of this
 layout, has not been cut, so the hand-off stays release 1.1, whose layout
