@@ -279,3 +279,27 @@ new layout::
   pass u_east late by 40.0 ps: links setup 940.6 hold 57.3, between registers setup 561.6 hold 11.6
   pass ports with budgets from the registers' mean arrival: setup 348.5 hold 25.6
   PASS flat pair timing at FF
+
+Checks of the run
+-----------------
+
+Every own check and planted fault of ``make signoff`` passed in run
+signoff-15e9504 except the hand-off step, which failed::
+
+  FAIL: /var/cache/wt17-build/flow/results/asap7/modinv/eco/6_final.odb lies outside the checkout /work/wt17
+
+The views record their database by its resolved path, and this build
+folder is a link out of the checkout, which the manifest's new naming by
+checkout path did not follow.
+``scripts/handoff.py`` now names such a path through the link, and on
+this run's views and results it then wrote the manifest with
+``build/flow/results/asap7/modinv/eco/6_final.odb`` (SHA-256 d1ed5a84...).
+The step was not run again inside ``make signoff``.
+The DRC draws ``--seed 2`` and ``--seed 3`` (``signoff run CONFIG --only
+drc --seed N``, each with its own ``--out``) passed on the ECO's result
+and on the pair (3 of 3 items each).
+``make test`` passed in a clean clone of commit 3b50ea9, which holds this
+flow.
+
+Not done: release 1.2, a clean run of this layout, and the memory
+placement check in the floorplan check (design review row D9).

@@ -33,13 +33,26 @@ def git(*arguments):
     return result.stdout
 
 
+def inside(path, folder):
+    relative = os.path.relpath(path, folder)
+    return None if relative == ".." or relative.startswith(".." + os.sep) else relative
+
+
 def in_checkout(path, root):
     """Name a path by where it lies in the checkout, so that the manifest is
-    the same on every machine. build/ may be a link: links are not followed."""
-    relative = os.path.relpath(os.path.abspath(path), root)
-    if relative == ".." or relative.startswith(".." + os.sep):
-        raise Failure(f"{path} lies outside the checkout {root}")
-    return relative
+    the same on every machine. A path that was resolved through a link in
+    the checkout, such as build/, is named through that link."""
+    relative = inside(os.path.abspath(path), root)
+    if relative is not None:
+        return relative
+    real = os.path.realpath(path)
+    for entry in sorted(os.listdir(root)):
+        link = os.path.join(root, entry)
+        if os.path.islink(link):
+            relative = inside(real, os.path.realpath(link))
+            if relative is not None:
+                return os.path.join(entry, relative)
+    raise Failure(f"{path} lies outside the checkout {root}")
 
 
 def main():

@@ -132,7 +132,9 @@ at FF), with 484 stacks and none deleted, a drop of 1.55% on VDD and
 `tool:` rows as before, and flat pair timing passes at SS and FF (hold
 inside an instance +11.6 ps at FF). The hold ECO needed two changes
 of its rerouting to pass its own layout check on this layout (record
-"Memories on the strap grid"). Release 1.2, from a clean clone of this
+"Memories on the strap grid"). The run's hand-off step failed on the
+build folder's link, which scripts/handoff.py now follows. Release 1.2,
+from a clean clone of this
 layout, has not been cut, so the hand-off stays release 1.1, whose layout
 still has the stacks deleted after routing.
 
