@@ -152,7 +152,7 @@ check-floorplan-routed:
 
 # Plant each fault in a copy of the placed database, and a routing layer
 # above M7 in a copy of the settings; the check must fail on every one.
-FLOORPLAN_FAULTS := pin macro wire chain cell flop outline strap
+FLOORPLAN_FAULTS := pin macro wire chain cell flop outline strap memory_x
 
 check-floorplan-faults:
 	mkdir -p build/faults

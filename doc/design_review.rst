@@ -448,11 +448,17 @@ Power grid sections.
        the moves, a placement check of each memory's x, and a note that the
        top keeps the 5.6 um M9 pitch.
      - medium
-     - The record gives the first two. The floorplan check does not check
-       each memory's x against the rule, and the stack check after the
-       power grid stands in for it. The integration notes give the pitch
-       (Power).
-     - record "Memories on the strap grid"; ``make check-stacks-fault``
+     - The record gives the first two. The floorplan check now holds each
+       memory's x to the rule on the placed and the routed database: both
+       ends of every M4 supply bar between M9 straps and clear of their
+       edges by the M4 spacing, two whole VDD straps and one whole VSS
+       strap across every bar. On the placed database of run
+       signoff-6e5d8e4 (the layout before the moves) it fails the four
+       memories that were moved, and its planted fault ``memory_x`` puts
+       the d memory back on its planned column. The integration notes give
+       the pitch (Power).
+     - record "Memories on the strap grid"; ``make check-stacks-fault``;
+       ``make check-floorplan-faults`` (fault ``memory_x``)
 
 The first review also corrected the batch unit's throughput bound from 1,120 to
 1,190 cycles per inversion (35 batches of 34 cycles).

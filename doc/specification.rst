@@ -841,6 +841,8 @@ Straps of either net stand 2.8 um apart, so a bar between two gaps
 crosses exactly three whole straps.
 The placement gives VDD two of them and VSS one on every memory, because
 VDD carries the larger drop at the memories.
+The floorplan check holds each memory's x to this rule on the placed and
+the routed database.
 The flow checks the stacks right after the power grid is built and again
 on the final database, and it stops on a stack with fewer than four
 columns, a supply shape above a memory that stands off a stack, or a bar

@@ -282,6 +282,110 @@ if {$macros != 6} {
   pass "6 macros"
 }
 
+# memories on the strap grid
+# Both ends of every M4 supply bar of each memory lie between M9 straps,
+# clear of each strap's edge by the M4 spacing, and every VDD bar crosses
+# two whole VDD straps and every VSS bar one whole VSS strap
+# (specification, Floorplan, Power grid). The bars come from the masters'
+# pins and the straps from the grid in this database.
+set clearance [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer M4] getSpacing]]
+set straps {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] $net_name]
+      }
+    }
+  }
+}
+set memory_faults 0
+set memories 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  incr memories
+  set name [$inst getName]
+  set x [ord::dbu_to_microns [[$inst getBBox] xMin]]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set orientation [$inst getOrient]
+  if {$orientation ni {R0 MY}} {
+    fail "$name is $orientation, for which the strap rule is not written"
+    incr memory_faults
+    continue
+  }
+  # Bars of one net that share their x extent are judged once.
+  set extents {}
+  foreach mterm [$master getMTerms] {
+    set net_name [$mterm getName]
+    if {$net_name ni {VDD VSS}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M4"} {
+          lappend extents [list $net_name [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+        }
+      }
+    }
+  }
+  set least {VDD 1000 VSS 1000}
+  set bars 0
+  foreach extent [lsort -unique $extents] {
+    lassign $extent net_name left right
+    incr bars
+    if {$orientation eq "MY"} {
+      lassign [list [expr {$width - $right}] [expr {$width - $left}]] left right
+    }
+    set left [expr {$x + $left}]
+    set right [expr {$x + $right}]
+    set crossings 0
+    set ends_clear 1
+    foreach strap $straps {
+      lassign $strap strap_left strap_right strap_net
+      foreach end [list $left $right] {
+        if {$end > $strap_left - $clearance && $end < $strap_right + $clearance} {
+          set ends_clear 0
+        }
+      }
+      if {$strap_net eq $net_name && $strap_left >= $left && $strap_right <= $right} {
+        incr crossings
+      }
+    }
+    if {!$ends_clear} {
+      fail [format "%s: an end of the %s bar from %.3f to %.3f um lies under an M9 strap or within %.3f um of its edge" \
+        $name $net_name $left $right $clearance]
+      incr memory_faults
+    }
+    dict set least $net_name [expr {min([dict get $least $net_name], $crossings)}]
+  }
+  if {$bars == 0} {
+    fail "$name has no M4 supply bar"
+    incr memory_faults
+    continue
+  }
+  foreach {net_name needed} {VDD 2 VSS 1} {
+    if {[dict get $least $net_name] < $needed} {
+      fail [format "%s at x %.3f um: a %s bar crosses %d whole %s straps, not %d" \
+        $name $x $net_name [dict get $least $net_name] $net_name $needed]
+      incr memory_faults
+    }
+  }
+}
+if {[llength $straps] == 0} {
+  fail "no M9 strap in the database"
+} elseif {$memories == 0} {
+  fail "no memory in the database"
+} elseif {$memory_faults == 0} {
+  pass "$memories memories on the strap grid: bar ends between straps, two VDD straps and one VSS strap across every bar"
+}
+
 # flops
 set plain_flops {}
 set scan_flops 0

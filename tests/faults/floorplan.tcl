@@ -61,6 +61,18 @@ if {$fault eq "strap"} {
   odb::dbSBox_destroy $last
 }
 
+# move an east memory back to its planned column, 2.16 um east, where an
+# end of its bars stands under a strap
+if {$fault eq "memory_x"} {
+  foreach inst [$block getInsts] {
+    if {[string match *u_mem_d* [$inst getName]] && [[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+      set box [$inst getBBox]
+      $inst setLocation [expr {[$box xMin] + [ord::microns_to_dbu 2.16]}] [$box yMin]
+    }
+  }
+}
+
 # break a scan chain
 if {$fault eq "chain"} {
   foreach inst [$block getInsts] {

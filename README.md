@@ -181,8 +181,6 @@ Other known limits:
   no current limits (design review row C5);
 - the spacing from a memory stack's M4 pad to the memory's pins is left
   to sign-off's DRC and its drawn windows (design review rows C7 and D3);
-- the floorplan check does not check each memory's x against the strap
-  rule; the stack check after the power grid stands in (row D9);
 - inside an instance, flat timing of the pair keeps +14.2 ps of hold at
   FF, 5.8 ps less than the macro alone (+20.0 ps): a smaller hold figure
   of the macro would not hold in the array;
