@@ -2,7 +2,7 @@
 # Usage: $PYTHON_EXE runs/probes/drc_windows.py COLUMNS,ROWS DIE_WIDTH,DIE_HEIGHT RUN_DRC_FOLDER...
 #   e.g. 12,15 117.6,146.88 for the macro and 25,16 246.4,151.2 for the pair
 # Each RUN_DRC_FOLDER is the drc folder of one sign-off run (default draw or
-# --seed N). The die is split into COLUMNS x ROWS equal windows, which gives
+# --seed N), in the order given. The die is split into COLUMNS x ROWS equal windows, which gives
 # the totals that sign-off's note names (180 and 400). A window's place is
 # read from its clipped GDS: the most common window cell among its layers'
 # bounding-box centres, the outline layer left out. This reads files that
@@ -38,9 +38,10 @@ for folder in sys.argv[3:]:
         sys.exit(f"{folder}: {len(places)} windows fall on {len(distinct)} places; the window grid is not {columns} x {rows}")
     draws.append(distinct)
     print(f"{folder}: {len(places)} windows")
-union = set().union(*draws)
-print(f"together {len(union)} of {columns * rows} windows ({100.0 * len(union) / (columns * rows):.0f}%)")
-for i in range(len(draws)):
-    for j in range(i + 1, len(draws)):
-        print(f"draws {i + 1} and {j + 1} share {len(draws[i] & draws[j])}")
-print(f"all draws share {len(set.intersection(*draws))}")
+total = columns * rows
+seen = set()
+for number, draw in enumerate(draws, 1):
+    seen |= draw
+    print(f"after draw {number}: {len(seen)} of {total} windows ({100.0 * len(seen) / total:.0f}%)")
+never = sorted(set((x, y) for x in range(columns) for y in range(rows)) - seen)
+print(f"in no draw: {len(never)} windows" + (f", first at column {never[0][0]}, row {never[0][1]} from the south-west" if never else ""))
