@@ -325,7 +325,8 @@ Power grid sections.
        +1.728 um, and every memory keeps two VDD stacks and one VSS
        stack on each bar.
      - the stack check after the power grid and on the final database in
-       run signoff-15e9504 (record "Memories on the strap grid")
+       run signoff-15e9504 (record "Memories on the strap grid") and in
+       the release run signoff-ef4adba (record "Release 1.2")
    * - C3
      - The stacks are dropped after routing, so the router worked against
        shapes that are not shipped, and CI, which stops after global
@@ -334,7 +335,7 @@ Power grid sections.
      - Done. No metal is removed after routing. The check runs right
        after pdngen, so CI's flow through placement runs it, and again
        before 6_final is written.
-     - run signoff-15e9504; ``make check-stacks-fault``
+     - runs signoff-15e9504 and signoff-ef4adba; ``make check-stacks-fault``
    * - C4
      - The plan did not say that the whole stack goes. A stack cut at its
        M4 via leaves floating pads and vias on M5 to M8.
@@ -357,8 +358,9 @@ Power grid sections.
        a 128-word memory (estimates). ASAP7's technology LEF gives no
        current limits, so electromigration is not checked, and the
        README lists it.
-     - sign-off ir in run signoff-15e9504 (each memory's drop by
-       ``make memory-ir``); electromigration is not covered
+     - sign-off ir in runs signoff-15e9504 and signoff-ef4adba (each
+       memory's drop by ``make memory-ir``); electromigration is not
+       covered
    * - C6
      - The plan gave no drop figure for the memories before and after the
        change, and did not mark it as an estimate.
@@ -405,8 +407,9 @@ Power grid sections.
      - medium
      - None in the flow. The pads stand inside the straps, which now cover
        every bar fully, and spacing is left to sign-off's drc, with the
-       draws ``--seed 2`` and ``--seed 3`` (design review row C7).
-     - sign-off drc in run signoff-15e9504
+       draws ``--seed 2`` to ``--seed 9`` (design review row C7), which
+       with the default draw judged 127 of the macro's 180 windows.
+     - sign-off drc in run signoff-15e9504 (record "Release 1.2")
    * - D4
      - The effect of the moves on placement, channels and the memories'
        paths is not assessed.

@@ -359,6 +359,36 @@ The record of each run that decided something is beside this table.
      - 0
      - 7,076.9
      - Memories on the strap grid
+   * - signoff-ef4adba
+     - ef4adba
+     - GDS, sign-off, release bars
+     - +17.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 7,076.2
+     - Release 1.2
+   * - signoff-ef4adba, ECO
+     - ef4adba
+     - hold ECO, sign-off, release bars
+     - +17.3
+     - 0
+     - +20.0
+     - -
+     - 0
+     - 7,076.9
+     - Release 1.2
+   * - signoff-ef4adba, pair
+     - ef4adba
+     - GDS, sign-off, release bars
+     - -95.2
+     - -655.3
+     - -209.2
+     - 0
+     - 0
+     - 41.5
+     - Release 1.2
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).
@@ -377,9 +407,11 @@ is ``make release`` in a clean clone, the release run of release 1.1; it
 repeated run signoff-86bd712 figure for figure. Run signoff-15e9504 is
 ``make signoff`` with the memories on the strap grid, in a build folder
 whose stages up to global route ran earlier on 4 threads, so it is not a
-clean run.
+clean run. Run signoff-ef4adba is ``make release`` in a clean clone, the
+release run of release 1.2; it repeated run signoff-15e9504 database for
+database.
 
-The layout pictures come from run signoff-e80378a and are written by
+The layout pictures come from run signoff-ef4adba and are written by
 ``make pictures``: ``modinv-route.png`` is the flow's final routing image
 of the macro, scaled with ImageMagick (``convert IMAGE -resize 60%
 -colors 128``), and ``modinv_pair-layout.png`` draws the pair's GDS with
@@ -394,3 +426,6 @@ default draw of windows. Another draw found 40 markers in the pair of
 signoff-a977423 (record "Closure run", section "Other draws of the DRC
 windows"); in run signoff-e80378a the draws ``--seed 2`` and ``--seed 3``
 found none at either level (record "Memory supply stacks").
+On the layout of runs signoff-15e9504 and signoff-ef4adba, the draws
+``--seed 2`` to ``--seed 9`` of the macro after its ECO and ``--seed 2`` to
+``--seed 6`` of the pair found none (record "Release 1.2").
