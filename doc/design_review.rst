@@ -19,6 +19,9 @@ power grid section, which read only the requirements and that section.
 Rows D1 to D9 come from the review of the memory placement on the strap
 grid, which read only the requirements and the changed Floorplan and
 Power grid sections.
+Rows E1 to E8 come from the review of the memory clock gates and the
+Power section, which read only the requirements and the changed
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -462,6 +465,84 @@ Power grid sections.
        the pitch (Power).
      - record "Memories on the strap grid"; ``make check-stacks-fault``;
        ``make check-floorplan-faults`` (fault ``memory_x``)
+   * - E1
+     - The Clocks section called the memory gates' clock pins sinks of the
+       core_clk tree and the Clock tree section called them branches. As
+       sinks balanced with the registers at latency L, the macro clock
+       pins arrive at L plus the gate's delay, which lands on hold at the
+       macro inputs, the read stage, insertion delay and skew.
+     - medium
+     - Branch structure. The tree is built without the memory gates, and
+       each gate's clock pin is then hung on the net ahead of the leaf
+       buffer of the nearest register, so the gate takes a leaf buffer's
+       place and the macro pin arrives with the registers (Clocks, Clock
+       gates).
+     - clock check (``make check-clocks``) at placement and on the routed
+       macro; record "Memory clock gates"
+   * - E2
+     - With the macro clocked one gate delay late, about 470 macro inputs
+       (64 data, the addresses and both enables of each memory) each need
+       about 1.05 times that delay more at FF hold, and the read stage
+       loses as much at SS. The hold ECO cannot add delay on a
+       register-to-macro path after routing.
+     - medium
+     - The branch structure of E1 keeps the macro pins with their
+       registers. The flow's hold repair after the tree covers the macro
+       inputs with its 20 ps margin.
+     - sign-off timing at SS and FF on the routed macro and after the ECO;
+       record "Memory clock gates"
+   * - E3
+     - With the gates as sinks, insertion delay at the macro pins is the
+       latest register arrival plus the gate delay against 350 ps, and the
+       skew includes the gate delay against 80 ps.
+     - medium
+     - As E1. The clock check counts the macro clock pins among the sinks
+       of core_clk.
+     - clock check on the routed macro; record "Memory clock gates"
+   * - E4
+     - The Memories section said that every memory enable is low during
+       reset. A core reset reaches the sequencer's mask and the queues'
+       ready levels only at the leaf stage, so in the first cycles of the
+       reset a pass in flight goes on reading and writing.
+     - low
+     - The specification now gives the cycle from which the enables are
+       low, and why the earlier accesses are harmless.
+     - reset simulation (``make reset-sim``), which also requires every
+       clock gate's enable to be known after reset
+   * - E5
+     - Nothing showed that the power check takes the gated clock nets'
+       activity from the workload. Taken from core_clk, the memories would
+       stay at 25.8 mW and the total near 47.6 mW.
+     - medium
+     - The Power section states where the activity comes from and the
+       toggle rate expected at each macro clock pin.
+     - the power check's activity for the twelve rclk and wclk pins in the
+       record "Memory clock gates"
+   * - E6
+     - The power goal of 29.5 mW was 4.6% over the expected 28.19 mW, not
+       5%.
+     - low
+     - The goal is 29.6 mW.
+     - power goal in both macro configurations
+   * - E7
+     - The power derivation left out the gates' own power, the changed
+       tree and hold repair, and the idle start and end of the workload
+       (0.1 mW less). The ungated register groups are each under 1% of the
+       total but together 1.2%.
+     - low
+     - The Power section names these items. None moves the figure by more
+       than about 0.1 mW.
+     - power check by instance; record "Memory clock gates"
+   * - E8
+     - The test enable of every clock gate is scan_en or test_mode, so in
+       the capture cycle the gates stay open, and the enable logic in
+       front of each gate is never observed by a capture.
+     - low
+     - None in this change. Every gate of the design works this way, the
+       memories see the same accesses in shift as before, and the
+       requirements ask for full scan, not for capture coverage of the
+       gate enables. It stays a known weakness.
+     - none
 
 The first review also corrected the batch unit's throughput bound from 1,120 to
 1,190 cycles per inversion (35 batches of 34 cycles).

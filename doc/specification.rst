@@ -491,6 +491,29 @@ is written.
 The kit's Verilog models of these macros have the wrong ports, so
 simulation uses models written from the LEF pins.
 
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each wrapper clocks its macro through two modinv_clock_gate instances:
+u_read_gate passes the clock to rclk in the cycles in which read_enable is
+high, and u_write_gate passes it to wclk in the cycles in which
+write_enable is high.
+The macro's ren_in and wen_in stay connected to the same enables, so the
+macro never depends on the gate alone to hold off an access.
+Like every other clock gate, both open while the wrapper's reset input is
+high and while its test_enable is high.
+An open gate with its enable low clocks the macro, which then neither reads
+nor writes.
+Once a core reset reaches the leaf registers (Core reset length), every
+memory enable is low, because the sequencer masks the operand memories'
+enables with its reset and the queues' enables wait for their ready level.
+In the cycles before that, a pass in flight goes on reading and writing.
+This is harmless, because a core reset loses every job and the next load
+pass writes every limb of its slot before any is read.
+The register that holds the read data beside the macro stays on the free
+clock (Power, Registers without an enable).
+The reason for the gates is the memories' clock energy (Power).
+
 Clocks
 ------
 
@@ -518,6 +541,29 @@ mode, carry 40 ps more uncertainty than the clocks' own, which gives 78 ps
 for setup and 48 ps for hold.
 The ring inputs have a minimum input delay of -40 ps, because a neighbour
 whose clock arrives 40 ps early launches its flits 40 ps earlier.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ICG cell behind modinv_clock_gate, an
+ICGx1_ASAP7_75t_L from synthesis.
+Its latch passes the enable while the clock is low, so the enable must
+settle before the rising edge at the gate's own clock pin, and sign-off
+times that as a clock-gating check.
+A gate's enable is the logical OR of its enable input and its reset input,
+and the cell's SE pin takes the test enable.
+The twelve memory clock gates sit beside the macros' clock pins and drive
+nothing else.
+The flow makes each of them an ICGx8DC_ASAP7_75t_L before placement,
+because into a memory clock pin (25 fF) an ICGx1 takes 131 ps at SS and
+an ICGx8DC 33 ps, about a leaf buffer's delay.
+Each one hangs on the core_clk tree as a branch at the level of the leaf
+buffers, on the net that feeds the leaf buffer of the nearest register.
+The gate thus takes the place of a leaf buffer, and the macro clock pin
+sees the clock about when the registers around it do.
+The gate itself sees the clock about one leaf-buffer delay earlier, and
+the enable, which is also the macro's ren_in or wen_in, is timed to that
+earlier edge.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -649,6 +695,72 @@ driven by scan_en or test_mode, so every register shifts.
 Each scan_out is the last flop of its chain gated with test_mode, because
 most chains end on a data register without reset, and the RTL holds
 scan_out low.
+
+Power
+-----
+
+The power figure is sign-off's at SS, 0.63 V and 100 C, with the activity
+of the macro testbench's sustained workload, in which jobs run back to back
+at 1,258 cycles per inversion.
+It includes the 2 mW for each memory that the IR analysis adds (Budgets).
+
+Release 1.2 (run signoff-ef4adba) was signed off at 47.6 mW, of which the
+six memories gave 38.6 mW: 25.8 mW of clock energy, 0.8 mW of leakage and
+the 12 mW added for IR.
+The memories' Liberty charges rclk and wclk 1.345 pJ on every rising and
+every falling edge, with no condition on ren_in or wen_in, so an ungated
+clock pin takes 2 x 1.345 pJ x 800 MHz = 2.152 mW, and each memory 4.3 mW,
+whether it is used or not.
+Clock gating is a requirement, and a gated pin takes 2.152 mW times the
+share of cycles in which its enable is high.
+
+The shares follow from the schedule.
+With jobs back to back a pair of jobs takes H + T + 3 = 34 + 2,479 + 3 =
+2,516 cycles (Throughput and limb width).
+In that time each of the two jobs makes 35 batches, each with 13 limb reads
+and 13 limb writes of the memories of its pass, a load pass that writes 13
+limbs of f, g, d and e, and a result pass that reads the 13 limbs of d
+twice.
+A queue entry is seven words, written once and read once for each job,
+and a job takes 1,258 cycles.
+
+=============  ===========================  ===========================  =============
+Memory         Read share                   Write share                  Clock power
+=============  ===========================  ===========================  =============
+u_mem_f, g, e  2 x 35 x 13 / 2,516 = 0.362  2 x 36 x 13 / 2,516 = 0.372  1.579 mW each
+u_mem_d        2 x 37 x 13 / 2,516 = 0.382  0.372                        1.623 mW
+u_job_mem      7 / 1,258 = 0.006            0.006                        0.024 mW
+u_result_mem   0.006                        0.006                        0.024 mW
+All six                                                                  6.41 mW
+=============  ===========================  ===========================  =============
+
+The clock energy falls from 25.8 to 6.4 mW, so the design is expected at
+47.6 - 25.8 + 6.4 = 28.2 mW in the same workload.
+The twelve gates add about 0.01 mW of their own, and the changed clock
+tree and hold repair move the figure by amounts that are not derived here.
+The power check takes the activity of the gated clock nets from the
+workload's simulation of the netlist, so each macro clock pin toggles at
+twice the clock rate times its enable's share.
+The workload of run signoff-ef4adba held the operand memories' read
+enables high in 35.6% of its cycles (37.7% for d) and their write enables
+in 36.6%, a little under the schedule's shares because the run starts and
+ends with the engine idle, and the queues' enables in 0.55%.
+The sign-off goal on power_mw is 29.6 mW, the expected 28.2 mW plus 5%.
+
+Registers without an enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No other gate is justified by run signoff-ef4adba's figures by instance.
+All 5,279 flip-flops take 2.96 mW together, clock pins included.
+The read data registers beside the six macros, which load every cycle,
+take 0.23 mW together (0.03 to 0.05 mW for each group of 33 or 64), and
+the two ring stops' input flit registers, which also load every cycle,
+0.12 mW.
+A gate would save at most those figures, each group under 1% of the
+expected total and all of them together 1.2%, and each gate would add a
+clock-gating check on a late enable.
+The largest registers, the MAU's partial-product rows (0.33 mW for each
+lane), are already behind the lane gate.
 
 Floorplan
 ---------
@@ -862,7 +974,11 @@ Clock tree
 ~~~~~~~~~~
 
 The clock roots are the core_clk and fabric_clk pins near the middle of the
-south edge, and the memories' clock pins hang on the register tree.
+south edge.
+The memory clock gates are placed beside the macros' clock pins.
+The tree is built without them, and each gate's clock pin is then hung on
+the net that feeds the leaf buffer of the nearest register, as a branch of
+the core_clk tree (Clock gates).
 
 Budgets
 -------
