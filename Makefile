@@ -325,7 +325,9 @@ reset-sim:
 	python3 scripts/reset_sim.py --rtl rtl --build $(SCAN_BUILD) --tag reset_rtl
 	python3 scripts/reset_sim.py --netlist $(GATE_NETLIST) --build $(SCAN_BUILD) --tag reset_netlist
 
-# Each copy loses the reset of axi_bvalid, and the run must name it.
+# Each copy loses the reset of axi_bvalid, and the run must name it. Then
+# each copy leaves the f memory's read gate enable unknown, and the run must
+# name that gate.
 reset-sim-fault:
 	mkdir -p $(SCAN_BUILD)/faults
 	python3 tests/faults/reset.py rtl rtl $(SCAN_BUILD)/faults/reset_rtl
@@ -337,6 +339,16 @@ reset-sim-fault:
 	  fi; \
 	  grep -q "ERROR.*axi_bvalid" $(SCAN_BUILD)/faults/reset_fault.log || { echo "fault $$copy: failed without naming axi_bvalid"; exit 1; }; \
 	  echo "fault $$copy: caught, $$(grep -m1 'ERROR.*axi_bvalid' $(SCAN_BUILD)/faults/reset_fault.log)"; \
+	done
+	python3 tests/faults/reset.py rtl rtl $(SCAN_BUILD)/faults/gate_rtl --fault gate
+	python3 tests/faults/reset.py netlist $(GATE_NETLIST) $(SCAN_BUILD)/faults/gate_netlist.v --fault gate
+	@for copy in "--rtl $(SCAN_BUILD)/faults/gate_rtl" "--netlist $(SCAN_BUILD)/faults/gate_netlist.v"; do \
+	  if python3 scripts/reset_sim.py $$copy --build $(SCAN_BUILD)/faults --tag gate_fault \
+	    > $(SCAN_BUILD)/faults/gate_fault.log; then \
+	    echo "fault gate $$copy: not caught"; exit 1; \
+	  fi; \
+	  grep -q "ERROR clock gate enable unknown: .*u_mem_f.u_read_gate" $(SCAN_BUILD)/faults/gate_fault.log || { echo "fault gate $$copy: failed without naming the f memory's read gate"; exit 1; }; \
+	  echo "fault gate $$copy: caught, $$(grep -m1 'ERROR clock gate enable unknown: .*u_mem_f.u_read_gate' $(SCAN_BUILD)/faults/gate_fault.log)"; \
 	done
 
 # hand-off views

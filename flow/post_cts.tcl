@@ -1,23 +1,19 @@
 # Clock tree completion and timing repair
 
-# Hang the memories on the register tree
-# Each memory clock pin gets a buffer of its own, fed from the net ahead of
-# the leaf buffer of the nearest free register. Its arrival then matches that
-# leaf, and no buffer carries more than one pin of 25 fF.
+# Hang the memory clock gates on the register tree
+# Each gate's clock pin is fed from the net ahead of the leaf buffer of the
+# nearest free register, so the gate takes the place of a leaf buffer and
+# the memory's clock pin arrives with the registers around it.
 set block [ord::get_db_block]
-set memory_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach pin $::modinv_memory_clock_pins {
-  lassign $pin inst_name pin_name
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+foreach entry $::modinv_memory_gates {
+  lassign $entry gate_name memory_name pin_name
+  set gate [$block findInst $gate_name]
+  lassign [$gate getLocation] gate_x gate_y
   set best_distance -1
   foreach register_name $::modinv_free_registers {
     set register [$block findInst $register_name]
     lassign [$register getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
       set best_distance $distance
       set best_net [[$register findITerm CLK] getNet]
@@ -25,15 +21,9 @@ foreach pin $::modinv_memory_clock_pins {
   }
   set leaf [[$best_net getFirstOutput] getInst]
   set feed_net [[$leaf findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $memory_buffer "${inst_name}_${pin_name}_buffer"]
-  set net [odb::dbNet_create $block "${inst_name}_${pin_name}"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {$pin_x - 4000}] $pin_y
-  $buffer setPlacementStatus PLACED
-  $iterm connect $net
-  puts "Memory clock $inst_name/$pin_name beside [$leaf getName] on [$feed_net getName], [expr {$best_distance / 1000.0}] um away"
+  [$gate findITerm CLK] connect $feed_net
+  puts "Memory clock gate $gate_name for $memory_name/$pin_name beside [$leaf getName] on [$feed_net getName],\
+ [expr {$best_distance / 1000.0}] um away"
 }
 
 # Move the root buffers to the clock pin

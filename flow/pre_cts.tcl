@@ -15,20 +15,39 @@ foreach iterm [$clock_net getITerms] {
     lappend ::modinv_free_registers [$inst getName]
   }
 }
+puts "Free registers on core_clk: [llength $::modinv_free_registers]"
 
-# Take the memories off the clock
-# The builder puts them on a tree of their own that arrives well before the
-# registers. Their pins are hung on the register tree once it is built.
-set ::modinv_memory_clock_pins {}
+# Take the memory clock gates off the clock
+# The builder balances a gate's clock pin with the registers, which would
+# clock the memory behind it one gate delay late. Each gate is hung on the
+# net ahead of a register leaf buffer once the tree is built.
 foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    lappend ::modinv_memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
-    $iterm disconnect
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    error "memory clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on core_clk without a gate"
   }
 }
-puts "Memory clock pins taken off core_clk: [llength $::modinv_memory_clock_pins]"
-puts "Free registers on core_clk: [llength $::modinv_free_registers]"
+set ::modinv_memory_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin_name {rclk wclk} {
+    set iterm [$inst findITerm $pin_name]
+    set gate [[[$iterm getNet] getFirstOutput] getInst]
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ne $clock_net} {
+      error "memory clock gate [$gate getName] is not on core_clk"
+    }
+    $clock_pin disconnect
+    [$iterm getNet] setSigType CLOCK
+    lappend ::modinv_memory_gates [list [$gate getName] [$inst getName] $pin_name]
+    set pin_box [$iterm getBBox]
+    set gate_box [$gate getBBox]
+    set distance [expr {abs(([$gate_box xMin] + [$gate_box xMax]) / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2) +
+                        abs(([$gate_box yMin] + [$gate_box yMax]) / 2 - ([$pin_box yMin] + [$pin_box yMax]) / 2)}]
+    puts [format "Memory clock gate %s taken off core_clk, %.2f um from %s/%s" [$gate getName] \
+            [ord::dbu_to_microns $distance] [$inst getName] $pin_name]
+  }
+}
+puts "Memory clock gates: [llength $::modinv_memory_gates]"
 
 # Split the large clock gates
 # The builder gives each gate's registers a tree of their own, which took

@@ -261,6 +261,8 @@ module modinv_engine
   // operand memories, 32 words a slot
   modinv_sram_64x64 u_mem_f (
     .clk           (clk),
+    .reset         (reset),
+    .test_enable   (test_enable),
     .read_enable   (f_read_enable),
     .read_address  (f_read_address),
     .read_data     (f_read_data),
@@ -271,6 +273,8 @@ module modinv_engine
 
   modinv_sram_64x64 u_mem_g (
     .clk           (clk),
+    .reset         (reset),
+    .test_enable   (test_enable),
     .read_enable   (g_read_enable),
     .read_address  (g_read_address),
     .read_data     (g_read_data),
@@ -281,6 +285,8 @@ module modinv_engine
 
   modinv_sram_64x64 u_mem_d (
     .clk           (clk),
+    .reset         (reset),
+    .test_enable   (test_enable),
     .read_enable   (d_read_enable),
     .read_address  (d_read_address),
     .read_data     (d_read_data),
@@ -291,6 +297,8 @@ module modinv_engine
 
   modinv_sram_64x64 u_mem_e (
     .clk           (clk),
+    .reset         (reset),
+    .test_enable   (test_enable),
     .read_enable   (e_read_enable),
     .read_address  (e_read_address),
     .read_data     (e_read_data),

@@ -92,6 +92,8 @@ module modinv_job_queue
   // reset arrives.
   modinv_sram_128x64 u_job_mem (
     .clk           (clk),
+    .reset         (reset),
+    .test_enable   (test_enable),
     .read_enable   (job_read_enable && ready),
     .read_address  (head_base + 7'(job_read_word)),
     .read_data     (job_read_data),

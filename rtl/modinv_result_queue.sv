@@ -129,6 +129,8 @@ module modinv_result_queue
   // reset arrives.
   modinv_sram_128x64 u_result_mem (
     .clk           (clk),
+    .reset         (reset),
+    .test_enable   (test_enable),
     .read_enable   (issue && ready),
     .read_address  (read_address),
     .read_data     (read_data),

@@ -2,6 +2,8 @@
 
 module modinv_sram_64x64 (
   input  logic        clk,
+  input  logic        reset,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
@@ -10,15 +12,34 @@ module modinv_sram_64x64 (
   input  logic [63:0] write_data
 );
 
+  logic        read_clk;
+  logic        write_clk;
   logic [63:0] macro_read_data;
+
+  // clock each port only in the cycles that use it
+  modinv_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  modinv_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
 
   // whole-word writes only, so the mask is tied high
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (macro_read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import time
@@ -23,6 +24,83 @@ def rtl_sources(directory):
     return [package] + others + MACRO_MODELS
 
 
+def gate_scopes(netlist_copy):
+    """Name every ICG instance of the netlist copy as the bench sees it."""
+    with open(netlist_copy) as handle:
+        text = handle.read()
+    names = re.findall(r"^\s*ICG\w+\s+(\\\S+|\w+)\s*\(", text, re.MULTILINE)
+    return [f"modinv_reset_tb.dut.{name} " if name.startswith("\\") else f"modinv_reset_tb.dut.{name}"
+            for name in names]
+
+
+def write_dump(path, vcd, scopes):
+    """Write a second top that dumps the bench's clocks and resets and the gates."""
+    lines = ["module reset_gate_dump;", "  initial begin", f'    $dumpfile("{vcd}");',
+             "    $dumpvars(1, modinv_reset_tb);"]
+    for scope, depth in scopes:
+        lines.append(f"    $dumpvars({depth}, {scope});")
+    lines += ["  end", "endmodule", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def check_gate_enables(vcd, rtl):
+    """Return the gate enables that are unknown at a rising core_clk edge after both resets."""
+    watched = {}
+    top = {}
+    scope = []
+    with open(vcd) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$scope":
+                scope.append(words[2])
+            elif words[0] == "$upscope":
+                scope.pop()
+            elif words[0] == "$var":
+                code, name = words[3], words[4]
+                if len(scope) == 1 and name in ("core_clk", "core_rst_n", "fabric_rst_n"):
+                    top[name] = code
+                elif len(scope) > 1 and ((rtl and name == "enable_latched") or (not rtl and name in ("ENA", "SE"))):
+                    watched.setdefault(code, []).append(".".join(scope[1:] + [name]))
+            elif words[0] == "$enddefinitions":
+                break
+        if set(top) != {"core_clk", "core_rst_n", "fabric_rst_n"}:
+            fail(f"the dump lacks {sorted({'core_clk', 'core_rst_n', 'fabric_rst_n'} - set(top))}")
+        if not watched:
+            fail("the dump holds no clock gate enable")
+        values = {}
+        released = False
+        edges = 0
+        unknown = {}
+        for line in handle:
+            line = line.strip()
+            if not line or line[0] in "#$":
+                continue
+            if line[0] in "01xzXZ":
+                value, code = line[0].lower(), line[1:]
+            elif line[0] == "b":
+                bits, code = line[1:].split()
+                value = "x" if re.search("[xzXZ]", bits) else "1" if "1" in bits else "0"
+            else:
+                continue
+            previous = values.get(code)
+            values[code] = value
+            if code == top["core_clk"] and value == "1" and previous == "0":
+                if not released and values.get(top["core_rst_n"]) == "1" and values.get(top["fabric_rst_n"]) == "1":
+                    released = True
+                if released:
+                    edges += 1
+                    for gate in watched:
+                        if values.get(gate, "x") in ("x", "z"):
+                            unknown.setdefault(gate, edges)
+    if not released:
+        fail("the resets were never both released in the dump")
+    names = sum(watched.values(), [])
+    return names, edges, {watched[code][0]: edge for code, edge in unknown.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Release both resets from an all-X start.")
     design = parser.add_mutually_exclusive_group(required=True)
@@ -41,9 +119,12 @@ def main():
     os.makedirs(arguments.build, exist_ok=True)
     if not os.path.isfile(BENCH):
         fail(f"no bench at {BENCH}")
+    vcd = os.path.join(arguments.build, f"{arguments.tag}_gates.vcd")
+    dump = os.path.join(arguments.build, f"{arguments.tag}_gate_dump.sv")
     if arguments.rtl:
         print(f"reset simulation of the RTL in {arguments.rtl}", flush=True)
         sources = rtl_sources(arguments.rtl)
+        write_dump(dump, vcd, [("modinv_reset_tb.dut", 0)])
     else:
         print(f"reset simulation of {arguments.netlist}", flush=True)
         try:
@@ -51,10 +132,17 @@ def main():
             sources = prepare_netlist(netlist, arguments.build, arguments.tag)
         except NetlistError as error:
             fail(str(error))
+        scopes = gate_scopes(sources[0])
+        if not scopes:
+            fail("the netlist has no ICG cell")
+        write_dump(dump, vcd, [(scope, 1) for scope in scopes])
+    if os.path.exists(vcd):
+        os.remove(vcd)
 
     # compile
     binary = os.path.join(arguments.build, f"{arguments.tag}.vvp")
-    command = ["iverilog", "-g2012", "-o", binary, "-s", "modinv_reset_tb", BENCH] + sources
+    command = ["iverilog", "-g2012", "-o", binary, "-s", "modinv_reset_tb", "-s", "reset_gate_dump",
+               BENCH, dump] + sources
     started = time.time()
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
@@ -85,6 +173,16 @@ def main():
         fail("the bench ended without a verdict")
     if not verdict.startswith("RESET PASS"):
         fail("reset simulation")
+
+    # every clock gate's enable known after reset
+    if not os.path.isfile(vcd):
+        fail(f"no dump at {vcd}")
+    names, edges, unknown = check_gate_enables(vcd, bool(arguments.rtl))
+    print(f"clock gate enables: {len(names)} watched over {edges} core_clk edges after both resets")
+    for name, edge in sorted(unknown.items(), key=lambda item: item[1])[:20]:
+        print(f"ERROR clock gate enable unknown: {name} at edge {edge} after both resets")
+    if unknown:
+        fail(f"{len(unknown)} clock gate enables unknown after reset")
     print("PASS reset simulation")
 
 

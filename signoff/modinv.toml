@@ -14,6 +14,12 @@ synth = "build/flow/results/asap7/modinv/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/modinv/base/$stage.odb"
 gds = "build/flow/results/asap7/modinv/base/6_final.gds"
 
+# The gated memory clocks' target: the power that the specification derives
+# for the sustained workload at SS (Power), 28.2 mW, plus 5%.
+[[goal]]
+figure = "power_mw"
+max = 29.6
+
 [[mode]]
 name = "func"
 sdc = ["constraints/modinv_func.sdc"]

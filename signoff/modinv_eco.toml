@@ -29,6 +29,12 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 figure = "hold_slack_ns"
 min = 0.020
 
+# The gated memory clocks' target: the power that the specification derives
+# for the sustained workload at SS (Power), 28.2 mW, plus 5%.
+[[goal]]
+figure = "power_mw"
+max = 29.6
+
 [[mode]]
 name = "func"
 sdc = ["constraints/modinv_func.sdc"]

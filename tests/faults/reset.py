@@ -83,18 +83,61 @@ def plant_netlist(source, output):
     print(f"D of {flop} held at its own value in {output}")
 
 
+GATE = "u_mem_f.u_read_gate"
+
+
+def plant_gate_rtl(source, output):
+    """Copy the RTL and leave the read gate's enable of every 64-word memory unknown."""
+    os.makedirs(output, exist_ok=True)
+    for name in sorted(os.listdir(source)):
+        if name.endswith(".sv"):
+            shutil.copy(os.path.join(source, name), os.path.join(output, name))
+    path = os.path.join(output, "modinv_sram_64x64.sv")
+    with open(path) as handle:
+        text = handle.read()
+    text, count = re.subn(r"\.enable(\s*)\(read_enable\)", r".enable\1(1'bx)", text)
+    if count != 1:
+        sys.exit(f"FAIL {count} read gate enables in modinv_sram_64x64.sv")
+    with open(path, "w") as handle:
+        handle.write(text)
+    print(f"read gate enable left unknown in {path}")
+
+
+def plant_gate_netlist(source, output):
+    """Leave the ENA pin of the f memory's read gate unconnected."""
+    with open(source) as handle:
+        text = handle.read()
+    start = re.search(r"^\s*ICG\w+\s+\\\S*" + re.escape(GATE) + r"\S*\s*\(", text, re.MULTILINE)
+    if start is None:
+        sys.exit(f"FAIL no clock gate {GATE} in the netlist")
+    end = text.index(");", start.end())
+    body, count = re.subn(r"\.ENA\([^()]*\)", ".ENA()", text[start.end():end])
+    if count != 1:
+        sys.exit(f"FAIL the clock gate {GATE} has no ENA pin")
+    with open(output, "w") as handle:
+        handle.write(text[:start.end()] + body + text[end:])
+    print(f"ENA of the clock gate {GATE} left open in {output}")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Remove the reset of one control output.")
+    parser = argparse.ArgumentParser(description="Remove the reset of one control output, or leave a clock gate's enable unknown.")
     parser.add_argument("kind", choices=("rtl", "netlist"))
     parser.add_argument("source")
     parser.add_argument("output")
+    parser.add_argument("--fault", choices=("reset", "gate"), default="reset")
     arguments = parser.parse_args()
 
     if not os.path.exists(arguments.source):
         sys.exit(f"FAIL no {arguments.source}")
-    print(f"planting a lost reset of {PORT} in the {arguments.kind}", flush=True)
+    if arguments.fault == "gate":
+        print(f"planting an unknown clock gate enable in the {arguments.kind}", flush=True)
+    else:
+        print(f"planting a lost reset of {PORT} in the {arguments.kind}", flush=True)
     if arguments.kind == "rtl":
-        plant_rtl(arguments.source, arguments.output)
+        if arguments.fault == "gate":
+            plant_gate_rtl(arguments.source, arguments.output)
+        else:
+            plant_rtl(arguments.source, arguments.output)
         return
 
     # write a netlist first when given a database
@@ -104,7 +147,10 @@ def main():
         source = netlist_file(arguments.source, build)
     except NetlistError as error:
         sys.exit(f"FAIL {error}")
-    plant_netlist(source, arguments.output)
+    if arguments.fault == "gate":
+        plant_gate_netlist(source, arguments.output)
+    else:
+        plant_netlist(source, arguments.output)
 
 
 if __name__ == "__main__":
