@@ -746,6 +746,9 @@ enables high in 35.6% of its cycles (37.7% for d) and their write enables
 in 36.6%, a little under the schedule's shares because the run starts and
 ends with the engine idle, and the queues' enables in 0.55%.
 The sign-off goal on power_mw is 29.6 mW, the expected 28.2 mW plus 5%.
+Run signoff-c0374ca measured 27.96 mW as routed and 27.95 mW after the
+hold ECO, with the memories' clock energy at 6.32 mW and the twelve gates
+at 0.04 mW.
 
 Registers without an enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

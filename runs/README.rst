@@ -389,9 +389,52 @@ The record of each run that decided something is beside this table.
      - 0
      - 41.5
      - Release 1.2
+   * - gates-icgx1
+     - c0374ca [#]_
+     - clock tree, stopped in hold repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Memory clock gates
+   * - signoff-c0374ca
+     - c0374ca
+     - GDS, sign-off
+     - +28.9
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 7,097.4
+     - Memory clock gates
+   * - signoff-c0374ca, ECO
+     - c0374ca
+     - hold ECO, sign-off
+     - +28.9
+     - 0
+     - +20.0
+     - -
+     - 0
+     - 7,098.0
+     - Memory clock gates
+   * - signoff-c0374ca, pair
+     - c0374ca
+     - GDS, sign-off
+     - -134.1
+     - -651.8
+     - -212.0
+     - 0
+     - 0
+     - 41.5
+     - Memory clock gates
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).
+.. [#] Run gates-icgx1 had the RTL of commit c0374ca with every memory
+   clock gate left as the ICGx1 of synthesis; it was stopped during hold
+   repair after the tree.
 
 Hold in the route-r1 row is sign-off's at FF, and its DRC count is the
 markers of the rules that sign-off judges.
@@ -410,8 +453,11 @@ whose stages up to global route ran earlier on 4 threads, so it is not a
 clean run. Run signoff-ef4adba is ``make release`` in a clean clone, the
 release run of release 1.2; it repeated run signoff-15e9504 database for
 database.
+Run signoff-c0374ca is ``make signoff`` with the memory clocks gated, in a
+build folder whose stages up to global route ran earlier in it at the same
+commit's flow files, so it is not a clean run.
 
-The layout pictures come from run signoff-ef4adba and are written by
+The layout pictures come from run signoff-c0374ca and are written by
 ``make pictures``: ``modinv-route.png`` is the flow's final routing image
 of the macro, scaled with ImageMagick (``convert IMAGE -resize 60%
 -colors 128``), and ``modinv_pair-layout.png`` draws the pair's GDS with
@@ -429,3 +475,80 @@ found none at either level (record "Memory supply stacks").
 On the layout of runs signoff-15e9504 and signoff-ef4adba, the draws
 ``--seed 2`` to ``--seed 9`` of the macro after its ECO and ``--seed 2`` to
 ``--seed 6`` of the pair found none (record "Release 1.2").
+
+Closed items by release
+-----------------------
+
+The README gives the state of the current release. What was closed before
+it, and in which run, is kept here.
+
+Closed: the specification, interface and integration notes, the reference
+model and its vectors, the RTL of both levels (frozen at LIMB_BITS = 32;
+the one change since freeze made r's constant bit 0 and lane B's constant
+digit bits wires, for the rtl check, which now pairs every register), the
+testbenches of both levels with one shared package, the constraints of
+both modes, the flow of both levels to GDS with scan, designed clock
+trees, floorplan, pins and power grid, the hand-off views and folder, and
+the project's own checks. Each own check is seen to fail on planted
+faults.
+
+Closed since release 1.0, in run signoff-a977423: the macro's DRC (the
+48 M7.W.2 markers came from via stacks drawn across the whole strap;
+commit fb23a7e draws four-column stacks) and its hold at FF (+12.5 ps,
+from -5.1 ps), the pair's DRC (0 judged markers, from 139), the pair's
+levels check, and flat pair timing at FF (ports +19.4 ps, inside an
+instance +5.6 ps).
+
+Closed in run signoff-e80378a: DRC outside the default draw of windows.
+``signoff run --only drc --seed 2`` on the pair of run signoff-a977423
+failed with 16 M4.S.2 and 24 M4.W.3 markers inside u_east, at the east
+edge of the mirrored job memory, where a VDD strap ended over the ends of
+the memory's supply bars and pdngen cut the via stacks short
+(three-column stacks on 360 x 96 nm pads, 36 nm from the memory's pins).
+The flow's final stage drops every memory stack with fewer than four
+columns on the routed database (88 on this layout, 44 of them two-column
+stacks at the result memory), and its check, ``make check-stacks-fault``,
+holds the rest to four columns, finds stubs and counts the stacks of
+every bar. The draws ``--seed 2`` and ``--seed 3`` then pass at both levels
+(record "Memory supply stacks"). Release 1.2 replaces the drop with
+memories placed on the strap grid (below).
+
+Closed in runs signoff-eco-7 and signoff-86bd712: the hold ECO (``make eco``). It failed its
+own layout check in six trials that added 59 to 126 delay cells and
+routed 120 to 250 nets among held wires. It now first swaps each LVT
+register that launches a path below the 20 ps margin for its RVT twin.
+The twin has the same size, pins and obstructions (checked for each
+swap), so no cell or wire moves. Delay cells then take the two port paths
+that are left. On the routed macro of run signoff-e80378a, 110 swaps and 2
+delay cells left 4 nets to route, with no violation around them. The
+planted faults of ``make eco-fault`` (a hold miss, a short, a swap to
+another footprint) were each caught. ``signoff run signoff/modinv_eco.toml``
+passed on the result with the macro's limits, its [frozen] table against
+the routed macro, and every other check of the macro, and the DRC draws
+``--seed 2`` and ``--seed 3`` passed on it too. Hold is +20.0 ps at
+FF, +30.1 ps at TT and +40.8 ps at SS, and setup is +17.9 ps unchanged
+(record "Hold ECO trial", seventh trial).
+
+Closed in release 1.2 (runs signoff-15e9504 and signoff-ef4adba): the
+memory supply at its cause (design review rows C2, C3 and C5). The flow
+moves each memory by at most 2.16 um to where both ends of every supply
+bar lie between M9 straps and every VDD bar crosses two VDD straps, so
+pdngen draws only four-column stacks and no metal is deleted after
+routing. The stack check runs right after the power grid, which CI's flow
+through placement reaches, and again on the final database, and it fails
+a bar with fewer stacks than whole straps crossing it. The macro gets
+SIGNOFF PASS as routed (setup +17.3 ps at SS, hold +7.1 ps at FF) and
+after its hold ECO (114 swaps and 7 delay cells, hold +20.0 ps at FF),
+with 484 stacks, a drop of 1.55% on VDD and 1.84% on VSS, and 0 judged
+DRC markers in the default draw and the draws ``--seed 2`` to ``--seed 9``. The hold ECO needed
+two changes of its rerouting to pass its own layout check on this layout
+(record "Memories on the strap grid"). Run signoff-15e9504 was not a clean
+run; the release run signoff-ef4adba, in a clean clone, repeated it
+database for database (record "Release 1.2").
+
+Closed after release 1.2: the floorplan check holds each memory's x to the
+strap rule on the placed and the routed database (design review row D9);
+it fails the four moved memories on release 1.1's placed database, and its
+planted fault ``memory_x`` is caught. It passes on the placed and routed
+databases of run signoff-ef4adba, and ``make test`` passed with it in a
+clean clone of commit 08511f4.

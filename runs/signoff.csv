@@ -1,42 +1,42 @@
 name,figure,value
 modinv,bench_cycles_per_inversion,1258
 modinv,bench_job_latency_cycles,2488
-modinv,cell_area_um2,7076.18
+modinv,cell_area_um2,7097.4
 modinv,core_area_um2,16708.2
 modinv,die_area_um2,17273.1
 modinv,excepted_endpoints,0
 modinv,exceptions,2
-modinv,hold_slack_ns,0.007064
+modinv,hold_slack_ns,0.012201
 modinv,period_ns,1.25
-modinv,power_mw,47.5784
-modinv,setup_slack_ns,0.017347
-modinv,synth_cells,42530
-modinv,timed_endpoints,22556
-modinv,wire_length_um,259770
+modinv,power_mw,27.9557
+modinv,setup_slack_ns,0.028884
+modinv,synth_cells,43071
+modinv,timed_endpoints,22580
+modinv,wire_length_um,257392
 modinv_eco,bench_cycles_per_inversion,1258
 modinv_eco,bench_job_latency_cycles,2488
-modinv_eco,cell_area_um2,7076.9
+modinv_eco,cell_area_um2,7098.01
 modinv_eco,core_area_um2,16708.2
 modinv_eco,die_area_um2,17273.1
 modinv_eco,excepted_endpoints,0
 modinv_eco,exceptions,2
-modinv_eco,hold_slack_ns,0.020019
+modinv_eco,hold_slack_ns,0.020009
 modinv_eco,period_ns,1.25
-modinv_eco,power_mw,47.5715
-modinv_eco,setup_slack_ns,0.017347
-modinv_eco,synth_cells,42530
-modinv_eco,timed_endpoints,22556
-modinv_eco,wire_length_um,259785
+modinv_eco,power_mw,27.9479
+modinv_eco,setup_slack_ns,0.028884
+modinv_eco,synth_cells,43071
+modinv_eco,timed_endpoints,22580
+modinv_eco,wire_length_um,257403
 modinv_pair,bench_cycles_per_inversion,1258
 modinv_pair,cell_area_um2,41.4947
 modinv_pair,core_area_um2,36915.2
 modinv_pair,die_area_um2,37255.7
 modinv_pair,excepted_endpoints,0
 modinv_pair,exceptions,2
-modinv_pair,hold_slack_ns,-0.209234
+modinv_pair,hold_slack_ns,-0.21197
 modinv_pair,period_ns,1.25
-modinv_pair,power_mw,95.1865
-modinv_pair,setup_slack_ns,-0.095196
+modinv_pair,power_mw,55.9499
+modinv_pair,setup_slack_ns,-0.134075
 modinv_pair,synth_cells,0
 modinv_pair,timed_endpoints,1376
 modinv_pair,wire_length_um,3323.03
