@@ -97,7 +97,7 @@ timing of two abutted instances checks them.
 Every instance has the same clock trees, so you can balance the sixteen
 core_clk pins, and the sixteen fabric_clk pins, as equal sinks.
 The delay inside then cancels on paths between neighbours.
-The table gives the trees of the released macro (run signoff-ef4adba)
+The table gives the trees of the released macro (run signoff-48ec0ff)
 with its SPEF and the 5% derate.
 Latest is the largest late arrival at a clock pin, which is the insertion
 delay, and skew is the spread of late arrivals over all clock pins, the
@@ -108,12 +108,12 @@ which the port budgets count.
 ======  ==========  ========  =======  ========
 Corner  Clock       Latest    Skew     Mean
 ======  ==========  ========  =======  ========
-SS      core_clk    280.0 ps  58.5 ps  232.3 ps
-SS      fabric_clk  263.0 ps  22.3 ps  236.9 ps
-TT      core_clk                       173.6 ps
-TT      fabric_clk                     174.6 ps
-FF      core_clk                       140.0 ps
-FF      fabric_clk                     138.6 ps
+SS      core_clk    284.8 ps  54.9 ps  239.6 ps
+SS      fabric_clk  280.0 ps  16.4 ps  256.0 ps
+TT      core_clk                       178.9 ps
+TT      fabric_clk                     188.6 ps
+FF      core_clk                       144.8 ps
+FF      fabric_clk                     149.4 ps
 ======  ==========  ========  =======  ========
 
 The budget is 350 ps of insertion delay and 80 ps of skew for each clock
@@ -171,9 +171,15 @@ Connect every instance to the top's grid.
 The static IR drop budget is 3% of the supply on each rail.
 The macro takes 2.5% of it from its M9 pins down to the cells, and leaves
 0.5% to the top, from the chip's supply to the M9 pins.
-Run signoff-ef4adba gave 1.55% on VDD and 1.84% on VSS in the macro.
+Run signoff-48ec0ff gave 0.90% on VDD and 1.06% on VSS in the macro.
 These figures count each of the six memories at 2 mW on top of its
 Liberty figure, and are estimates for that reason.
+
+In the sustained workload of Tifton-MODINV specification, Power, with two
+jobs in flight, one instance takes 27.95 mW at SS after its hold ECO (run
+signoff-48ec0ff), 19.1 mW of it in the six memories with the same 2 mW
+each.
+Sixteen instances in that workload take about 447 mW.
 
 Configuration
 -------------
@@ -224,7 +230,7 @@ through a lock-up latch inside the macro.
 The chain lengths come with the netlist of each run.
 
 =======  ========================================  ========
-Chain    Flops in run signoff-ef4adba              Output
+Chain    Flops in run signoff-48ec0ff              Output
 =======  ========================================  ========
 0        660 (91 on fabric_clk), 1 lock-up latch   true
 1 to 6   660 each                                  true
@@ -274,8 +280,8 @@ Check each file against its SHA-256 before you read it.
 The SDC files also source the sign-off command's sdc.tcl from its
 installed path, so your timing run needs that file or the procedures that
 it defines.
-Release 1.2 is the folder of run signoff-ef4adba, whose sizes and
-SHA-256 the README lists.
+Release 1.3 is the folder of run signoff-48ec0ff; the record "Release
+1.3" in the repository's runs folder gives each file's size and SHA-256.
 
 You must read both models of a corner, the late one for late paths and
 the early one for early paths::
@@ -288,7 +294,7 @@ write_timing_model builds each delay table from the latest arrival, and
 early paths inside the macro are faster than the early derate alone gives,
 because the kit's pin capacitances and slews are lower for them.
 The early model moves each table by the difference of the earliest and
-latest arrival without derates, 1.6 to 33.2 ps at SS (run signoff-ef4adba).
+latest arrival without derates, 1.5 to 30.0 ps at SS (run signoff-48ec0ff).
 One file cannot carry both tables, because OpenSTA times a second arc
 between the same pins with the first arc's tables.
 
@@ -300,15 +306,15 @@ setup and hold at scan_in, scan_en and test_mode, the clock to scan_out
 and the path from test_mode to scan_out.
 The Liberty check compares every arc, late and early, with flat timing of
 the same netlist, SPEF and SDC, and holds each to 10 ps or 3%.
-In the views of run signoff-ef4adba, all 1,720 arcs passed at each corner,
-and no arc differed by more than 4.4 ps.
+In the views of run signoff-48ec0ff, all 1,720 arcs passed at each corner,
+and no arc differed by more than 4.2 ps.
 
 The Liberty models have these known limits:
 
 - Sign-off of the pair reads one Liberty file for each corner and names
   the late model, so hold at the macro's outputs reads too well there, by
-  up to the early model's largest move of a delay table: 33.2 ps at SS,
-  22.6 ps at TT and 16.7 ps at FF (run signoff-ef4adba).
+  up to the early model's largest move of a delay table: 30.0 ps at SS,
+  22.3 ps at TT and 18.1 ps at FF (run signoff-48ec0ff).
   Flat timing of the pair shows the real figure.
 - Outputs that a tie cell drives (axi_bresp[0] and axi_rresp[0]) have a
   function of 0 in place of an arc.
@@ -323,8 +329,8 @@ Open items
   If the process monitor needs its supply from the mesh through a via
   stack, the macro must keep that spot free on M5 to M8, which it does not
   yet do.
-- Inside an instance, flat timing of two abutted macros keeps +11.6 ps of
-  hold at FF (run signoff-ef4adba), 8.4 ps less than the macro alone.
+- Inside an instance, flat timing of two abutted macros keeps +17.5 ps of
+  hold at FF (run signoff-48ec0ff), 2.5 ps less than the macro alone.
   A top with more load on the macros' clock pins than the pair should
   time the array flat at FF.
 - The sign-off command times the pair's ports from its clock ports, so at

@@ -429,6 +429,36 @@ The record of each run that decided something is beside this table.
      - 0
      - 41.5
      - Memory clock gates
+   * - signoff-48ec0ff
+     - 48ec0ff
+     - GDS, sign-off, release bars
+     - +28.9
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 7,097.4
+     - Release 1.3
+   * - signoff-48ec0ff, ECO
+     - 48ec0ff
+     - hold ECO, sign-off, release bars
+     - +28.9
+     - 0
+     - +20.0
+     - -
+     - 0
+     - 7,098.0
+     - Release 1.3
+   * - signoff-48ec0ff, pair
+     - 48ec0ff
+     - GDS, sign-off, release bars
+     - -134.1
+     - -651.8
+     - -212.0
+     - 0
+     - 0
+     - 41.5
+     - Release 1.3
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).
@@ -456,6 +486,9 @@ database.
 Run signoff-c0374ca is ``make signoff`` with the memory clocks gated, in a
 build folder whose stages up to global route ran earlier in it at the same
 commit's flow files, so it is not a clean run.
+Run signoff-48ec0ff is ``make release`` in a clean clone, the release run
+of release 1.3; it repeated run signoff-c0374ca database for database, except the
+macro's global-route database.
 
 The layout pictures come from run signoff-c0374ca and are written by
 ``make pictures``: ``modinv-route.png`` is the flow's final routing image
@@ -474,7 +507,9 @@ windows"); in run signoff-e80378a the draws ``--seed 2`` and ``--seed 3``
 found none at either level (record "Memory supply stacks").
 On the layout of runs signoff-15e9504 and signoff-ef4adba, the draws
 ``--seed 2`` to ``--seed 9`` of the macro after its ECO and ``--seed 2`` to
-``--seed 6`` of the pair found none (record "Release 1.2").
+``--seed 6`` of the pair found none (record "Release 1.2"), and on the
+layout of runs signoff-c0374ca and signoff-48ec0ff the draws ``--seed 2``
+to ``--seed 11`` found none at either level (record "Release 1.3").
 
 Closed items by release
 -----------------------
@@ -552,3 +587,17 @@ it fails the four moved memories on release 1.1's placed database, and its
 planted fault ``memory_x`` is caught. It passes on the placed and routed
 databases of run signoff-ef4adba, and ``make test`` passed with it in a
 clean clone of commit 08511f4.
+
+Closed in release 1.3 (runs signoff-c0374ca and signoff-48ec0ff): power.
+Each memory's read and write clocks are gated by the port's own enable,
+through an ICGx8DC that the flow places beside the memory's clock pin and
+hangs on the core tree after it is built; power in the sustained
+workload at SS fell from 47.6 to 27.95 mW against a goal of 29.6 mW
+(record "Memory clock gates"). The macro gets SIGNOFF PASS as routed
+(setup +28.9 ps at SS, hold +12.2 ps at FF) and after its hold ECO (112
+swaps and 6 delay cells, hold +20.0 ps at FF), also under the release
+bars, with a drop of 0.90% on VDD and 1.06% on VSS, and 0 judged DRC
+markers in the default draw and the draws ``--seed 2`` to ``--seed 11`` at
+both levels. The release run signoff-48ec0ff, in a clean clone, repeated
+run signoff-c0374ca database for database except the global-route
+database (record "Release 1.3").

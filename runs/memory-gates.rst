@@ -118,7 +118,9 @@ Routed macro and hold ECO
 Run signoff-c0374ca is ``make signoff`` at commit c0374ca in the working
 build folder, on 8 threads, from the global route above, which ran earlier
 in the same folder at the same commit's flow files on 8 threads.
-It is not a clean run, and release 1.3 is not cut from it.
+It is not a clean run, and release 1.3 is not cut from it; the release
+run signoff-48ec0ff, from a clean clone of the next commit, repeated it
+(record "Release 1.3").
 Detailed routing ended at 0 violations in 1 h 38 min, and ``make
 signoff`` ended with exit status 0 after 3 h 24 min, every step of its
 summary passed (build/signoff/summary.txt, shortened)::
@@ -335,7 +337,9 @@ What was not done or not checked
 - Release 1.3 is not cut. Run signoff-c0374ca ran in a working build
   folder whose stages up to global route ran before it, so it is not the
   clean-clone ``make release`` that a release needs, and the release bars
-  (``signoff run --release``) were not run on it.
+  (``signoff run --release``) were not run on it. Release 1.3 was cut
+  afterwards by run signoff-48ec0ff (record "Release 1.3"), which closes
+  this item.
 - The gates' enable slacks come from the probe with the flow's routed SPEF
   at one corner a session, not from sign-off's extraction; sign-off's slack
   check passed on every endpoint, the gates' included.

@@ -12,22 +12,23 @@ rows of eight.
 
 <img src="runs/modinv-route.png" width="320" alt="Routed macro: job queue north-west, result queue north-east, f and g memories west and d and e memories east of the multiply-add unit, ring pins on M6 west and east, keep-out south-east">
 
-The design at commit c0374ca gates each register-file memory's read and
-write clocks with the port's own enable, which brings the macro from 47.6
-to 27.95 mW in the sustained workload at SS. Run signoff-c0374ca (`make
-signoff` in a working build folder, not a clean clone) signs this macro
-off as routed (`modinv`) and after its hold ECO (`modinv_eco`), with the
-power goal met; the pair `modinv_pair` stays SIGNOFF OPEN on its two
-`tool:` rows. Release 1.2 (below) stays the hand-off until release 1.3 is
-cut from this design by `make release` in a clean clone.
+Release 1.3, from commit 48ec0ff, gates each register-file memory's read
+and write clocks with the port's own enable, which brings the macro from
+47.6 to 27.95 mW in the sustained workload at SS. Its release run
+signoff-48ec0ff (`make release` in a clean clone with an empty build
+folder) signs the macro off as routed (`modinv`) and after its hold ECO
+(`modinv_eco`), under the release bars too, with the power goal met; the
+pair `modinv_pair` stays SIGNOFF OPEN on its two `tool:` rows, and is
+SIGNOFF FAIL on those two rows alone under the release bars.
 
 ## Targets and results
 
-Figures come from run signoff-c0374ca at commit c0374ca unless the row names
-another run. Slacks are sign-off's, with extracted parasitics and 5% OCV.
-The record "Memory clock gates" in runs/ gives the change and its figures
-before and after, and runs/README.rst every run and the history of closed
-items since release 1.0.
+Figures come from run signoff-48ec0ff, the release run of commit 48ec0ff,
+unless the row names another run. Slacks are sign-off's, with extracted
+parasitics and 5% OCV. The record "Release 1.3" in runs/ gives that run's
+tool lines and hand-off folder, the record "Memory clock gates" the change
+and its figures before and after, and runs/README.rst every run and the
+history of closed items since release 1.0.
 
 | Target | Specification | Measured | Check |
 | --- | --- | --- | --- |
@@ -36,7 +37,7 @@ items since release 1.0.
 | Hold, SS and FF | 8 ps uncertainty | after the hold ECO +36.1 ps at SS and +20.0 ps at FF; as routed +23.8 and +12.2 ps (scan_in[7] into a result stage flop) | sign-off slack |
 | Hold ECO's margin | the ECO repairs hold to 20 ps, and a goal of the ECO's sign-off holds it there | +20.0 ps at FF (112 swaps, 6 delay cells) | sign-off goals |
 | Power at SS in the workload | at most 29.6 mW, the specification's derived 28.2 mW plus 5% | 27.96 mW as routed, 27.95 mW after the ECO (release 1.2: 47.6 mW); memories 19.1 mW with 2 mW each for IR | sign-off power and goals |
-| Memory clock gates | enables timed to the gate's clock | enables at least +618.6 ps setup at SS and +63.9 ps hold at FF; memory pins clocked at 263.6 to 284.9 ps at SS against a register mean of 259.2 ps | probe runs/probes/memory_gates.tcl |
+| Memory clock gates | enables timed to the gate's clock | enables at least +618.6 ps setup at SS and +63.9 ps hold at FF; memory pins clocked at 263.6 to 284.9 ps at SS against a register mean of 259.2 ps (run signoff-c0374ca, whose ECO result has this run's SHA-256) | probe runs/probes/memory_gates.tcl |
 | Scan shift | 10 ns | setup +4,536.6 ps at SS; hold as in func | sign-off slack |
 | Throughput | one 384-bit inversion per 2,000 cycles | 1,258 cycles, two in flight | bench, run workload |
 | Constant time | run time independent of data | 2,488 cycles for every lone job | bench, run latency |
@@ -49,7 +50,7 @@ items since release 1.0.
 | SLVT share | 35% at most | 0% | clock check |
 | Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 284.8 ps (at a memory clock pin) and 54.9 ps, fabric_clk 280.0 ps and 16.4 ps | clock check |
 | Routing and layout | no DRC | 0 router violations, LVS clean, 0 judged DRC markers in the default draw of 36 of the macro's 180 windows (the pair: 0 in 80 of 400) | sign-off routing, drc, lvs |
-| DRC in other windows | no DRC | 0 judged markers in the draws `--seed 2` and `--seed 3` of the macro after its ECO and of the pair, run on this layout beside the sign-off steps | sign-off drc `--seed` |
+| DRC in other windows | no DRC | 0 judged markers in the draws `--seed 2` to `--seed 11` of the macro after its ECO and of the pair, run on the databases of run signoff-c0374ca, which are this run's; 134 of the macro's 180 windows and 304 of the pair's 400 lie in at least one draw | sign-off drc `--seed` |
 | Static IR drop | 2.5% in the macro | 0.90% on VDD, 1.06% on VSS (estimate: memories at 2 mW each on top of their Liberty power) | sign-off ir, memory IR |
 | Memory supply stacks | four columns, none removed after routing | 484 stacks of 4 columns; every VDD bar 2, every VSS bar 1 | stack check |
 | Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | pin check |
@@ -68,7 +69,7 @@ Open with a row in `signoff/pending`, for the pair only:
   procedure at_mean_arrival of the sign-off command leaves out block
   masters when it looks for the mean register arrival, so every port
   budget of the pair counts from its clock ports while the macros' arcs
-  include their own trees. Hold at the pair's inputs reads -212.0 ps at SS and the scan outputs' setup -134.1 ps at SS (run signoff-c0374ca, where the rows were tried again). Flat timing of the pair (`make
+  include their own trees. Hold at the pair's inputs reads -212.0 ps at SS and the scan outputs' setup -134.1 ps at SS (run signoff-48ec0ff, where the rows were tried again). Flat timing of the pair (`make
   pair-timing`) stands in, times the ports from the instances' mean
   register arrival and passes.
 - parasitics (`tool:`): the 148 ring links join by abutment and have no
@@ -77,11 +78,12 @@ Open with a row in `signoff/pending`, for the pair only:
 
 Other known limits:
 
-- release 1.3 is not cut: the figures above come from a working build
-  folder, and the hand-off folder of release 1.2 is the one delivered;
 - sign-off's DRC judges 36 of the macro's 180 windows and 80 of the
-  pair's 400 in each draw; the draws `--seed 2` and `--seed 3` passed at both levels on this layout, and the draws of release 1.2's layout judged 127 of the macro's windows and 221 of the pair's. Windows that no draw reached are
-  not judged (the probe runs/probes/drc_windows.py counts them);
+  pair's 400 in each draw; the default draw and the draws `--seed 2` to
+  `--seed 11` of this layout judged 134 of the macro's windows and 304 of
+  the pair's, and each later draw added fewer new windows (3 or 4 at the
+  macro). The other 46 and 96 windows are not judged (the probe
+  runs/probes/drc_windows.py counts them);
 - electromigration is not checked, because ASAP7's technology LEF gives
   no current limits (design review row C5);
 - sign-off of the pair reads the late Liberty model alone, so it reads
@@ -100,20 +102,21 @@ Other known limits:
   enable logic in front of a gate is never observed by a capture (design
   review row E8);
 - inside an instance, flat timing of the pair keeps less hold at FF than
-  the macro alone (+17.5 ps against +20.0 ps, run signoff-c0374ca), so a smaller hold figure of the macro
+  the macro alone (+17.5 ps against +20.0 ps, run signoff-48ec0ff), so a smaller hold figure of the macro
   would not hold in the array;
 - the hold ECO's swaps change the cells' implant layers (LVT to RVT);
   sign-off's DRC judged them only in its drawn windows.
 
 ## Releases
 
-Release 1.2 is the hand-off: commit ef4adba, built and judged by run
-signoff-ef4adba (`make release` in a clean clone with an empty build
-folder; record "Release 1.2" in runs/, with its manifest). Its macro,
-with ungated memory clocks at 47.6 mW, is signed off as routed and after
-its hold ECO, also under the release bars (28 and 29 passed), and its
-pair is SIGNOFF FAIL under those bars on the two `tool:` rows alone.
-Releases 1.1 and 1.0 are kept in runs/ as records.
+Release 1.3 is the hand-off: commit 48ec0ff, built and judged by run
+signoff-48ec0ff (`make release` in a clean clone with an empty build
+folder; record "Release 1.3" in runs/, with its manifest). Its macro,
+with the memory clocks gated at 27.95 mW, is signed off as routed and
+after its hold ECO, also under the release bars (28 and 29 passed), and
+its pair is SIGNOFF FAIL under those bars on the two `tool:` rows alone.
+Release 1.2 (ungated memory clocks, 47.6 mW), 1.1 and 1.0 are kept in
+runs/ as records.
 
 ## Tools
 
