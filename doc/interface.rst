@@ -249,8 +249,8 @@ Address             Name           Access                      Reset  Contents
 0x008               BATCHES        read, write while idle      0x0    [5:0] batches of 32 divsteps
 0x00C               NINV           read, write while idle      0x0    -p^-1 mod 2^32
 0x010 + 4i          MODULUSi       read, write while idle      0x0    bits [32i + 31 : 32i] of p, for i = 0 to 11
-0x040               JOBS_DONE      read only                   0x0    results committed, modulo 2^32
-0x044               JOBS_FAILED    read only                   0x0    results committed with a status other than
+0x040               JOBS_DONE      read, cleared by a write    0x0    results committed, modulo 2^32
+0x044               JOBS_FAILED    read, cleared by a write    0x0    results committed with a status other than
                                                                       OK, modulo 2^32
 ==================  =============  ==========================  =====  ============================================
 
@@ -273,10 +273,15 @@ STATUS.idle does not look at the queues.
 Clearing CONTROL.enable stops new jobs from starting.
 Jobs in flight finish, and their results are injected.
 
+A write with wstrb = 1111 to JOBS_DONE or JOBS_FAILED sets that counter to
+zero, whatever the data, and gets OKAY.
+It needs no STATUS.idle, so software can restart the counts between
+batches of jobs without a core reset.
+
 A write gets SLVERR and changes nothing when any of these holds:
 
 - the address is not in the table, or its bits [1:0] are not zero,
-- the register is read only,
+- the register is STATUS, which is read only,
 - wstrb is not 1111,
 - the register is BATCHES, NINV or a MODULUS register and STATUS.idle is
   clear.
@@ -330,6 +335,12 @@ Requests that meet
        The job starts in the first half frame of its slot after that.
    * - A passing packet and a local result at one packet boundary
      - The one that did not go last goes first, as in Result ring stop.
+   * - A write that clears JOBS_DONE or JOBS_FAILED takes effect in the
+       core cycle in which a result is committed
+     - The result is counted after the clear, so JOBS_DONE then reads 1,
+       and JOBS_FAILED reads 1 if the result's status is not OK and 0 if
+       it is.
+       No commit is lost at a clear.
    * - A read of STATUS, JOBS_DONE or JOBS_FAILED while the engine updates
        it
      - The read returns the value before or after the update, and which
@@ -408,7 +419,9 @@ Part                                 With test_mode high and scan_en low
 CONTROL, BATCHES and STATUS          read and written as in functional operation, with the same
                                      SLVERR rules
 NINV, MODULUS0 to MODULUS11          lose their contents
-JOBS_DONE, JOBS_FAILED               advance by one in every core_clk cycle
+JOBS_DONE, JOBS_FAILED               advance by one in every core_clk cycle; a write with
+                                     wstrb = 1111 sets them to 0, or to 1 in the cycle of a
+                                     commit, and they advance from there
 AXI4-Lite handshakes                 as in functional operation, except that rdata holds the
                                      read data only in the first cycle of rvalid, so hold
                                      rready high

@@ -1152,3 +1152,99 @@ The west margin is not a whole number of M5 pitches (0.048 um), so the
 pair adds an M5 track grid at the offset of the macros' south pins.
 The macro width is 2,450 M5 pitches, so that one grid serves both
 macros.
+
+Counter clear ECO
+-----------------
+
+Release 1.3 answered a write to JOBS_DONE or JOBS_FAILED with SLVERR.
+Software of the array reads JOBS_FAILED for each batch of proofs and must
+restart the counts without a core reset, which would drop the jobs in
+flight and the ring's credits.
+The design now clears either counter on a write with wstrb = 1111, as
+Tifton-MODINV interface (Registers) states, and counts a result committed
+in the cycle of the clear after it.
+No register, port or pin is added.
+
+The change was made as an ECO on release 1.3's signed-off layout, with no
+new synthesis, placement or clock tree for the macro.
+Release 1.3's RTL, constraints and flow scripts are unchanged, so make
+still builds its routed database and its hold ECO from them.
+The RTL change and the matching testbench change are one patch,
+eco/counter_clear.patch.
+
+============================  ================================================================
+Make target                   Result
+============================  ================================================================
+``make counter-copy``         the released rtl/ and tb/ copied to build/eco/counter_clear and
+                              patched there
+``make counter-synth``        the copy synthesized with the flow's own settings, the netlist
+                              that equivalence checks the ECO against
+``make counter-eco``          flow/counter_eco.tcl on the hold ECO's 6_final.odb, then the
+                              hold ECO's route and check steps, report and GDS, in the results
+                              variant counter_eco
+============================  ================================================================
+
+The ECO's result is the hand-off, and the views, the project's checks and
+the pair all come from it.
+Its own sign-off configuration holds it to the macro's limits and to the
+hold ECO's result, with ports, clock tree, placement, pins, pin order and
+outline frozen.
+
+Derivation
+~~~~~~~~~~
+
+The script finds each object below by query, by the RTL's register and
+clock gate names, and stops when the structure differs from the one
+described here.
+Synthesis folded each counter's synchronous reset into the gate that
+drives each D pin, an AND of the reset's complement and the incremented
+bit.
+The reset's complement is the QN output of u_core_reset.stage[3], which
+reaches the counters through placement buffers.
+Bit 0's incremented value is the flop's own QN.
+Each counter's clock gate takes as its enable the RTL's enable ORed with
+the reset, on the nets u_regs.u_done_gate.open_enable and
+u_regs.u_failed_gate.open_enable.
+The write decode is merged by synthesis into the cone of
+u_regs.response_error, and no net of the start carries a decode of the two
+counter addresses alone, so the ECO decodes them afresh from the QN
+outputs of the slave's request registers.
+It takes the response gate's enable (serve or reset) in place of serve,
+since the counters load zero during the reset whatever the clear does.
+
+=================================  ==========================================  =====
+Function                           New cells                                   Cells
+=================================  ==========================================  =====
+Full write to 0x040 or 0x044       AND5 of address bits 11 to 7 low, AND5 of   4
+                                   bits 5, 4, 3, 1 and 0 low, NOR2 of bit 6
+                                   and the full strobe, NAND3 of the three
+Response error                     AND2 of the old next state and the decode   1
+                                   above, into the D pin of
+                                   u_regs.response_error
+Write and bit 2                    NOR2 of the decode and the write, INV of    2
+                                   bit 2
+Clear of each counter              AND3 and NAND3 of the write, serve and bit  4
+                                   2 (low for JOBS_DONE, high for
+                                   JOBS_FAILED)
+Next state of each counter         AND2x6 of the reset's complement and the    4
+                                   clear's, into the reset input of bits 1 to
+                                   31, and AO22 for bit 0 (on a clear the
+                                   gate's old enable, else the flop's QN)
+Gate enable of each counter        OR2 of the old enable and the clear         2
+Hold repair                        delay cells at the endpoints of the new     5
+                                   paths below the 20 ps margin
+=================================  ==========================================  =====
+
+On a clear, bit 0 loads the gate's old enable, the commit or the reset,
+and the bit's AND with the reset's complement stays as it was, so the bit
+loads the commit and every other bit loads zero.
+The 17 logic cells follow from the functions.
+The 5 delay cells are the count that the change step's hold repair
+inserted, timed with every changed net without wire, which is the fastest
+that a net can be.
+Four endpoints were below the margin at FF: the D pin of
+u_regs.response_error at 2.6 ps, the D pin of jobs_done[0] at 19.7 ps, and
+the scan inputs of request_address[4] and [6] at 16.5 and 17.6 ps, which
+follow request registers whose output nets the change reroutes.
+The sign-off goal on cells_added is these 22 cells.
+This is not a metal-only ECO, because release 1.3 holds no spare cells.
