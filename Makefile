@@ -4,9 +4,10 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/modinv/base
-# the hold ECO's variant, which sign-off judges and the views come from
+# the hold ECO's variant, and the counter ECO's, which starts from it and
+# which the project's checks and the views take
 ECO_RESULTS := $(WORK_HOME)/results/asap7/modinv/eco
-FINAL_RESULTS := $(ECO_RESULTS)
+FINAL_RESULTS := $(WORK_HOME)/results/asap7/modinv/counter_eco
 REPORTS := $(WORK_HOME)/reports/asap7/modinv/base
 
 # DFFHQx4 has no scan twin, so it is barred and flops map to DFFHQN. The
@@ -21,19 +22,26 @@ ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-directory
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: cts grt route finish check-floorplan-routed check-floorplan-faults test model-test bench bench-pair pair-synth pair-early flow-check placed-checks synth floorplan place place-report check-floorplan early clean-flow
+.PHONY: cts grt route finish check-floorplan-routed check-floorplan-faults test model-test bench bench-counter bench-pair pair-checks pair-synth pair-early flow-check placed-checks synth floorplan place place-report check-floorplan early clean-flow
 
 # test command
-# The function checks and the flow run side by side.
+# The function checks of both macro configurations, the pair's checks and
+# the flow run side by side.
 test: model-test
-	$(MAKE) --no-print-directory -j2 --output-sync=target bench flow-check
-	$(MAKE) --no-print-directory bench-pair pair-early
+	$(MAKE) --no-print-directory -j4 --output-sync=target bench bench-counter pair-checks flow-check
 
 model-test:
 	python3 model/test_model.py
 
 bench:
 	signoff run signoff/modinv.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+# the counter ECO's patched copy of the RTL and testbench
+bench-counter: counter-copy
+	signoff run signoff/modinv_counter_eco.toml --only lock,design,bench -j 4 --out build/signoff/counter-function
+
+pair-checks:
+	$(MAKE) --no-print-directory bench-pair pair-early
 
 bench-pair:
 	signoff run signoff/modinv_pair.toml --only lock,design,bench -j 6 -D macro=blackbox --out build/signoff/pair-function
@@ -47,7 +55,7 @@ pair-early: pair-synth
 	signoff run signoff/modinv_pair.toml --early build/pair/synth.v -D macro=blackbox --out build/signoff/pair-early
 
 flow-check: place
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-faults placed-checks early
+	$(MAKE) --no-print-directory -j4 --output-sync=target check-floorplan check-floorplan-faults placed-checks early
 
 placed-checks:
 	signoff run signoff/modinv.toml --only placement,macros,grid -D stage=3_place --out build/signoff/placed
@@ -127,6 +135,57 @@ eco-fault:
 	  echo "fault swap: not caught by its own failure"; exit 1; \
 	fi
 	@echo "fault swap: caught, $$(grep -m1 '^ECO: swap fault' $(ECO_FAULTS)/swap.log)"
+
+# counter ECO
+# The patch in eco/ changes a copy of the released RTL and testbench, and
+# the copy is synthesized with the flow's own settings. The copy and its
+# netlist are made again only when the patch or the released sources differ
+# from those that made them.
+COUNTER_COPY := build/eco/counter_clear
+COUNTER_SYNTH := $(WORK_HOME)/results/asap7/modinv/counter_synth
+COUNTER_RESULTS := $(FINAL_RESULTS)
+# The copy's sources are listed when the recipe runs, after the copy exists,
+# in the order of VERILOG_FILES in flow/config.mk.
+COUNTER_SOURCES = $(CURDIR)/$(COUNTER_COPY)/rtl/modinv_pkg.sv \
+	$$(ls $(CURDIR)/$(COUNTER_COPY)/rtl/*.sv | LC_ALL=C sort | grep -v -e /modinv_pkg.sv -e /modinv_clock_gate.sv | tr "\n" " ") \
+	$(CURDIR)/flow/cells/modinv_clock_gate.v
+COUNTER_INPUTS = cat eco/counter_clear.patch rtl/*.sv tb/*.sv | sha256sum
+COUNTER_SYNTH_INPUTS = cat $(COUNTER_COPY)/rtl/*.sv flow/config.mk flow/cells/modinv_clock_gate.v | sha256sum
+
+.PHONY: counter-copy counter-synth counter-eco
+
+counter-copy:
+	@if test "$$($(COUNTER_INPUTS))" != "$$(cat $(COUNTER_COPY)/inputs.sha256 2>/dev/null)"; then \
+	  echo "patching a copy of rtl/ and tb/ in $(COUNTER_COPY)"; \
+	  rm -rf $(COUNTER_COPY) && mkdir -p $(COUNTER_COPY) && cp -r rtl tb $(COUNTER_COPY)/ && \
+	  patch -p1 -d $(COUNTER_COPY) --no-backup-if-mismatch < eco/counter_clear.patch && \
+	  $(COUNTER_INPUTS) > $(COUNTER_COPY)/inputs.sha256; \
+	else \
+	  echo "$(COUNTER_COPY) is up to date"; \
+	fi
+
+counter-synth: counter-copy
+	@if test "$$($(COUNTER_SYNTH_INPUTS))" != "$$(cat $(COUNTER_SYNTH)/inputs.sha256 2>/dev/null)" || \
+	  ! test -s $(COUNTER_SYNTH)/1_2_yosys.v; then \
+	  rm -rf $(COUNTER_SYNTH) && \
+	  $(ORFS) FLOW_VARIANT=counter_synth VERILOG_FILES="$(COUNTER_SOURCES)" synth && \
+	  $(COUNTER_SYNTH_INPUTS) > $(COUNTER_SYNTH)/inputs.sha256; \
+	else \
+	  echo "$(COUNTER_SYNTH)/1_2_yosys.v is up to date"; \
+	fi
+
+# The counter ECO changes the hold ECO's result in three steps, each an
+# openroad session of its own: the change adds and places the new cells,
+# repairs hold on the new paths and routes them globally, and the hold ECO's
+# route and check steps finish it. Make eco must have run first.
+COUNTER_STEP_RUN := $(ORFS) FLOW_VARIANT=counter_eco run ECO_SOURCE=$(ECO_RESULTS)
+
+counter-eco:
+	$(COUNTER_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/counter_eco.tcl RUN_LOG_NAME_STEM=6_counter_change
+	$(COUNTER_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STEP=route RUN_LOG_NAME_STEM=6_counter_route
+	$(COUNTER_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STEP=check RUN_LOG_NAME_STEM=6_counter_check
+	$(ORFS) FLOW_VARIANT=counter_eco do-6_report do-gds
+	cp $(COUNTER_RESULTS)/6_1_fill.sdc $(COUNTER_RESULTS)/6_final.sdc
 
 # Sign off the ECO's result in a configuration of its own, with the
 # macro's limits and a [frozen] table against the routed macro
@@ -293,15 +352,15 @@ check-stacks-fault: check-stacks
 
 # memory IR drop
 # IR_RUN is a sign-off run folder, whose ir item holds the solver's voltages.
-IR_RUN ?= build/signoff/modinv_eco
+IR_RUN ?= build/signoff/modinv_counter_eco
 
 .PHONY: memory-ir
 memory-ir:
 	$${PYTHON_EXE:-python3} scripts/memory_ir.py $(IR_RUN)
 
 # scan and reset simulation
-# The final netlist, after the hold ECO, is used once it exists, the placed
-# database before.
+# The final netlist, after the counter ECO, is used once it exists, the
+# placed database before. The RTL run takes the patched copy.
 GATE_NETLIST ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.v) $(RESULTS)/3_place.odb)
 SCAN_BUILD := build/scan-sim
 SCAN_FAULTS := swap break enable latch
@@ -321,8 +380,8 @@ scan-shift-fault:
 	  echo "fault $$fault: caught, $$(grep -m1 -E '^chain .*(FAIL|reaches|ends|lock-up latch [^,]*$$)' $(SCAN_BUILD)/faults/scan_$$fault.log)"; \
 	done
 
-reset-sim:
-	python3 scripts/reset_sim.py --rtl rtl --build $(SCAN_BUILD) --tag reset_rtl
+reset-sim: counter-copy
+	python3 scripts/reset_sim.py --rtl $(COUNTER_COPY)/rtl --build $(SCAN_BUILD) --tag reset_rtl
 	python3 scripts/reset_sim.py --netlist $(GATE_NETLIST) --build $(SCAN_BUILD) --tag reset_netlist
 
 # Each copy loses the reset of axi_bvalid, and the run must name it. Then
@@ -441,7 +500,7 @@ include flow/pair/flow.mk
 # ECO and the pair's follow one another, since the pair's run reads the
 # ECO's, and the project's own checks run beside them. Every step runs, even after
 # one fails, and the summary lists each result.
-SIGNOFF_RUNS := signoff-modinv signoff-eco-run signoff-pair
+SIGNOFF_RUNS := signoff-modinv signoff-eco-run signoff-counter-run signoff-pair
 SIGNOFF_CHECKS := check-floorplan check-floorplan-routed check-pins-faults \
 	check-clocks check-clocks-fault check-stacks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
 	check-liberty check-liberty-fault pair-timing pair-timing-fault eco-fault handoff
@@ -451,9 +510,9 @@ SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 # name in its manifest.
 RUN ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null)
 
-.PHONY: signoff signoff-steps signoff-modinv signoff-eco-run signoff-pair release
+.PHONY: signoff signoff-steps signoff-modinv signoff-eco-run signoff-counter-run signoff-pair release
 
-signoff: finish eco views pair-finish
+signoff: finish eco counter-synth counter-eco views pair-finish
 	@$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:
@@ -487,6 +546,9 @@ signoff-modinv:
 signoff-eco-run:
 	signoff run signoff/modinv_eco.toml -j 8 --record --out build/signoff/modinv_eco
 
+signoff-counter-run:
+	signoff run signoff/modinv_counter_eco.toml -j 8 --record --out build/signoff/modinv_counter_eco
+
 signoff-pair:
 	signoff run signoff/modinv_pair.toml -j 8 --record --out build/signoff/modinv_pair
 
@@ -496,11 +558,11 @@ signoff-pair:
 # each level's verdict is recorded whether it passes or not.
 release:
 	-$(MAKE) --no-print-directory signoff
-	@for level in modinv modinv_eco modinv_pair; do \
-	  signoff run signoff/$$level.toml -j 6 --release --out build/signoff/release-$$level \
+	@for level in modinv modinv_eco modinv_counter_eco modinv_pair; do \
+	  signoff run signoff/$$level.toml -j 4 --release --out build/signoff/release-$$level \
 	    > build/signoff/release-$$level.log 2>&1 & \
 	done; wait
-	@for level in modinv modinv_eco modinv_pair; do \
+	@for level in modinv modinv_eco modinv_counter_eco modinv_pair; do \
 	  echo "release $$level: $$(tail -n 1 build/signoff/release-$$level.log)" | tee -a build/signoff/summary.txt; \
 	done
 	@! grep -q '^release .*SIGNOFF \(FAIL\|OPEN\|ERROR\)' build/signoff/summary.txt

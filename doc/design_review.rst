@@ -22,6 +22,8 @@ Power grid sections.
 Rows E1 to E8 come from the review of the memory clock gates and the
 Power section, which read only the requirements and the changed
 specification.
+Rows F1 to F5 come from the review of the counter clear ECO, which read
+only the requirements and the changed specification and interface.
 
 .. list-table::
    :header-rows: 1
@@ -543,6 +545,49 @@ specification.
        requirements ask for full scan, not for capture coverage of the
        gate enables. It stays a known weakness.
      - none
+   * - F1
+     - A result committed between the acceptance of a clear and its bvalid
+       had no stated outcome, so a testbench could not tell whether a read
+       after the response should return 0 or 1.
+     - medium
+     - The interface states that the clear takes effect in one core cycle
+       of that window, that results from that cycle on are counted, and
+       that which window commits count is free. A commit in the clear's own
+       cycle counts.
+     - testbench run counter_clear, which places a clear on a commit cycle
+       by cycle and predicts mid-traffic counts from the found cycle
+   * - F2
+     - The Test mode table said that a clear sets both counters to 1 in the
+       cycle of a commit, but JOBS_FAILED counts only a failed commit.
+     - low
+     - The table says that a clear restarts the counters from zero and
+       counts a commit in its cycle as in functional operation.
+     - testbench test-mode check in the registers run
+   * - F3
+     - Hold repair put delay cells on the scan inputs of two request
+       registers whose launching nets only gain a branch, because the
+       change step times every changed net without wire.
+     - low
+     - None in this ECO. Timing without wire is the safe bound for hold
+       before the route, and the two cells keep the chains' order and
+       lock-up latch. The Counter clear ECO section says that they may be
+       more than the routed layout needs.
+     - scan shift simulation and sign-off hold on the ECO's result
+   * - F4
+     - The derivation table named neither the nets nor their polarities,
+       and its clear row took serve where the text took serve or reset.
+     - note
+     - The table names each request register's QN output and the response
+       gate's enable.
+     - equivalence of the ECO's netlist with the patched copy's synthesis
+   * - F5
+     - The count of 22 rested on a single full-strobe register, and the
+       AND2x6 that drives 31 gates was not set against the fanout limit.
+     - note
+     - The table names request_strobe_full, and the script stops when the
+       structure differs. Sign-off's electrical check judges the AND2x6's
+       load.
+     - the change step's structure checks; sign-off electrical
 
 The first review also corrected the batch unit's throughput bound from 1,120 to
 1,190 cycles per inversion (35 batches of 34 cycles).

@@ -277,6 +277,10 @@ A write with wstrb = 1111 to JOBS_DONE or JOBS_FAILED sets that counter to
 zero, whatever the data, and gets OKAY.
 It needs no STATUS.idle, so software can restart the counts between
 batches of jobs without a core reset.
+The clear takes effect in one core cycle after the write is accepted
+(awready and wready high) and before bvalid rises.
+Results committed in that cycle and later are counted after the clear,
+and a read that follows the write's response returns them.
 
 A write gets SLVERR and changes nothing when any of these holds:
 
@@ -335,11 +339,14 @@ Requests that meet
        The job starts in the first half frame of its slot after that.
    * - A passing packet and a local result at one packet boundary
      - The one that did not go last goes first, as in Result ring stop.
-   * - A write that clears JOBS_DONE or JOBS_FAILED takes effect in the
-       core cycle in which a result is committed
-     - The result is counted after the clear, so JOBS_DONE then reads 1,
-       and JOBS_FAILED reads 1 if the result's status is not OK and 0 if
-       it is.
+   * - A result is committed between the acceptance of a write that
+       clears JOBS_DONE or JOBS_FAILED and its bvalid
+     - Whether the result is counted after the clear is free, because
+       the cycle in which the clear takes effect is not given at the
+       ports.
+       A result committed in that very cycle is counted after it, so
+       JOBS_DONE then reads 1, and JOBS_FAILED reads 1 if the result's
+       status is not OK and 0 if it is.
        No commit is lost at a clear.
    * - A read of STATUS, JOBS_DONE or JOBS_FAILED while the engine updates
        it
@@ -419,9 +426,9 @@ Part                                 With test_mode high and scan_en low
 CONTROL, BATCHES and STATUS          read and written as in functional operation, with the same
                                      SLVERR rules
 NINV, MODULUS0 to MODULUS11          lose their contents
-JOBS_DONE, JOBS_FAILED               advance by one in every core_clk cycle; a write with
-                                     wstrb = 1111 sets them to 0, or to 1 in the cycle of a
-                                     commit, and they advance from there
+JOBS_DONE, JOBS_FAILED               advance by one in every core_clk cycle, and a write with
+                                     wstrb = 1111 restarts them from zero, counting a commit
+                                     in its cycle as in functional operation
 AXI4-Lite handshakes                 as in functional operation, except that rdata holds the
                                      read data only in the first cycle of rvalid, so hold
                                      rready high

@@ -1215,24 +1215,27 @@ since the counters load zero during the reset whatever the clear does.
 =================================  ==========================================  =====
 Function                           New cells                                   Cells
 =================================  ==========================================  =====
-Full write to 0x040 or 0x044       AND5 of address bits 11 to 7 low, AND5 of   4
-                                   bits 5, 4, 3, 1 and 0 low, NOR2 of bit 6
-                                   and the full strobe, NAND3 of the three
-Response error                     AND2 of the old next state and the decode   1
-                                   above, into the D pin of
-                                   u_regs.response_error
-Write and bit 2                    NOR2 of the decode and the write, INV of    2
-                                   bit 2
-Clear of each counter              AND3 and NAND3 of the write, serve and bit  4
-                                   2 (low for JOBS_DONE, high for
+Full write to 0x040 or 0x044       AND5 of the QN outputs of request_address   4
+                                   bits 11 to 7, AND5 of those of bits 5, 4,
+                                   3, 1 and 0, NOR2 of those of bit 6 and of
+                                   request_strobe_full, and a NAND3 of the
+                                   three, low on a match
+Response error                     AND2 of the old next state and the NAND3,   1
+                                   into the D pin of u_regs.response_error
+Write and bit 2                    NOR2 of the NAND3 and the QN output of      2
+                                   request_write, high on a full write to
+                                   either address, and an INV of bit 2's QN
+Clear of each counter              AND3 and NAND3 of that write, the response  4
+                                   gate's enable (serve or reset) and bit 2
+                                   (its QN for JOBS_DONE, the INV for
                                    JOBS_FAILED)
 Next state of each counter         AND2x6 of the reset's complement and the    4
                                    clear's, into the reset input of bits 1 to
                                    31, and AO22 for bit 0 (on a clear the
                                    gate's old enable, else the flop's QN)
 Gate enable of each counter        OR2 of the old enable and the clear         2
-Hold repair                        delay cells at the endpoints of the new     5
-                                   paths below the 20 ps margin
+Hold repair                        delay cells at endpoints whose paths the    5
+                                   change reroutes, below the 20 ps margin
 =================================  ==========================================  =====
 
 On a clear, bit 0 loads the gate's old enable, the commit or the reset,
@@ -1246,5 +1249,11 @@ Four endpoints were below the margin at FF: the D pin of
 u_regs.response_error at 2.6 ps, the D pin of jobs_done[0] at 19.7 ps, and
 the scan inputs of request_address[4] and [6] at 16.5 and 17.6 ps, which
 follow request registers whose output nets the change reroutes.
+The paths to the two scan inputs are slower once routed, because the
+change only adds a branch to the nets that launch them, so their two
+delay cells may be more than the routed layout needs.
+The chains keep their order and their lock-up latch.
+Each AND2x6 drives the 31 gates of its counter without a buffer, and
+sign-off's electrical check judges its slew, load and fanout.
 The sign-off goal on cells_added is these 22 cells.
 This is not a metal-only ECO, because release 1.3 holds no spare cells.

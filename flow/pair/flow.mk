@@ -3,7 +3,7 @@
 PAIR_WORK_HOME := $(CURDIR)/build/pair-flow
 PAIR_RESULTS := $(PAIR_WORK_HOME)/results/asap7/modinv_pair/base
 PAIR_VIEWS ?= $(CURDIR)/build/views
-PAIR_MACRO_GDS ?= $(CURDIR)/build/flow/results/asap7/modinv/eco/6_final.gds
+PAIR_MACRO_GDS ?= $(CURDIR)/build/flow/results/asap7/modinv/counter_eco/6_final.gds
 PAIR_NETLIST := $(PAIR_WORK_HOME)/modinv_pair.v
 
 # The platform sets MAKE_TRACKS itself, so the pair's tracks go on the
