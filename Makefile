@@ -174,15 +174,17 @@ counter-synth: counter-copy
 	  echo "$(COUNTER_SYNTH)/1_2_yosys.v is up to date"; \
 	fi
 
-# The counter ECO changes the hold ECO's result in three steps, each an
-# openroad session of its own: the change adds and places the new cells,
-# repairs hold on the new paths and routes them globally, and the hold ECO's
-# route and check steps finish it. Make eco must have run first.
+# The counter ECO changes the hold ECO's result in steps, each an openroad
+# session of its own: the change adds and places the new cells, repairs
+# hold on the new paths and routes them globally, the hold ECO's route step
+# routes them, a mend step routes again at violations left around them, and
+# the hold ECO's check step finishes it. Make eco must have run first.
 COUNTER_STEP_RUN := $(ORFS) FLOW_VARIANT=counter_eco run ECO_SOURCE=$(ECO_RESULTS)
 
 counter-eco:
 	$(COUNTER_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/counter_eco.tcl RUN_LOG_NAME_STEM=6_counter_change
 	$(COUNTER_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STEP=route RUN_LOG_NAME_STEM=6_counter_route
+	$(COUNTER_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/counter_eco.tcl ECO_STEP=mend RUN_LOG_NAME_STEM=6_counter_mend
 	$(COUNTER_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STEP=check RUN_LOG_NAME_STEM=6_counter_check
 	$(ORFS) FLOW_VARIANT=counter_eco do-6_report do-gds
 	cp $(COUNTER_RESULTS)/6_1_fill.sdc $(COUNTER_RESULTS)/6_final.sdc

@@ -13,6 +13,74 @@ proc fail {message} {
   exit 1
 }
 
+# Route again at the violations left around the ECO's nets (ECO_STEP=mend)
+# The hold ECO's route step stops after three rounds. On the first trial of
+# this ECO one corner spacing to a held wire was left after them, so this
+# step runs up to three more rounds: a check around every rerouted net and
+# new cell, then a route of one net at each violation, kept clear of the
+# spot. That trial's spot lay between pins A and B of one OR3, and the
+# round routed the shorter net to its pin against the held one each time,
+# so a spot that an earlier round has tried is routed with all its nets
+# released.
+if {[env_var_exists_and_non_empty ECO_STEP] && $::env(ECO_STEP) eq "mend"} {
+  set file [open $record_file]
+  set record [read $file]
+  close $file
+  set rerouted [dict get $record nets]
+  set cells [dict get $record cells]
+  set round_list [file join $::env(RESULTS_DIR) 6_eco_round.list]
+  set tried {}
+  for {set round 4} {$round <= 6} {incr round} {
+    set around_report [file join $::env(REPORTS_DIR) 6_eco_around$round.rpt]
+    set file [open $round_list w]
+    puts $file [list $rerouted $cells]
+    close $file
+    exec env ECO_AROUND_DB=$routed_db ECO_AROUND_LIST=$round_list ECO_AROUND_REPORT=$around_report \
+      $::env(OPENROAD_EXE) -no_init -no_splash -exit [file join $::env(FLOW_DIR) eco_wires.tcl] \
+      > [file join $::env(LOG_DIR) 6_eco_around$round.log] 2>@1
+    set file [open "[file rootname $around_report].nets"]
+    lassign [read $file] count places
+    close $file
+    puts "ECO: round $round, $count violations around the rerouted nets"
+    if {$count == 0} break
+
+    set to_route {}
+    set new_places {}
+    foreach place $places {
+      set spot [lrange $place 1 end]
+      if {[dict exists $tried $spot]} {
+        lappend to_route {*}[lindex $place 0]
+        puts "ECO: routing [join [lindex $place 0] {, }] again together at [lrange $place 2 3] on [lindex $place 1]"
+      } else {
+        lappend new_places $place
+      }
+      dict set tried $spot 1
+    }
+    set route_report [file join $::env(REPORTS_DIR) 6_eco_route$round.rpt]
+    set file [open $round_list w]
+    puts $file [list [lsort -unique $to_route] $new_places $rerouted]
+    close $file
+    exec env ECO_ROUTE_DB=$routed_db ECO_ROUTE_LIST=$round_list ECO_ROUTE_REPORT=$route_report \
+      $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit [file join $::env(FLOW_DIR) eco_route.tcl] \
+      > [file join $::env(LOG_DIR) 6_eco_route$round.log] 2>@1
+    set file [open "[file rootname $route_report].result"]
+    lassign [read $file] violations routed
+    close $file
+    dict set record router_violations $violations
+    foreach name $routed {
+      if {$name ni $rerouted} {
+        lappend rerouted $name
+      }
+    }
+    puts "ECO: round $round, [llength $routed] nets routed, $violations router violations"
+  }
+  dict set record nets $rerouted
+  set file [open $record_file w]
+  puts $file $record
+  close $file
+  exit 0
+}
+
 # Load the hold ECO's result
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
