@@ -704,9 +704,8 @@ of the macro testbench's sustained workload, in which jobs run back to back
 at 1,258 cycles per inversion.
 It includes the 2 mW for each memory that the IR analysis adds (Budgets).
 
-Release 1.2 (run signoff-ef4adba) was signed off at 47.6 mW, of which the
-six memories gave 38.6 mW: 25.8 mW of clock energy, 0.8 mW of leakage and
-the 12 mW added for IR.
+With ungated memory clocks the macro took 47.6 mW, 25.8 mW of it the six
+memories' clock energy (release 1.2, record "Memory clock gates").
 The memories' Liberty charges rclk and wclk 1.345 pJ on every rising and
 every falling edge, with no condition on ren_in or wen_in, so an ungated
 clock pin takes 2 x 1.345 pJ x 800 MHz = 2.152 mW, and each memory 4.3 mW,
@@ -946,12 +945,9 @@ in the 64-word ones, and they run across the whole memory, 0.048 um and
 0.096 um in from its edges, in either orientation.
 Where a strap ends over the end of a bar, pdngen fits a stack of fewer
 columns into the overlap.
-On the layout of run signoff-a977423 the job memory's east end got
-three-column stacks on 360 x 96 nm pads, which M4.W.3 forbids and which
-ended 36 nm from the memory's pins (M4.S.2 needs 40 nm), and the result
-memory's east end got two-column stacks on 160 nm pads.
-The memories are therefore placed so that both ends of every bar lie in a
-1.2 um gap between straps.
+Such partial stacks break M4.W.3 and M4.S.2 next to the memory's pins
+(record "Memory supply stacks"), so the memories are placed so that both
+ends of every bar lie in a 1.2 um gap between straps.
 Straps of either net stand 2.8 um apart, so a bar between two gaps
 crosses exactly three whole straps.
 The placement gives VDD two of them and VSS one on every memory, because
