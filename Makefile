@@ -26,8 +26,9 @@ ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-directory
 
 # test command
 # The function checks of both macro configurations, the pair's checks and
-# the flow run side by side.
-test: model-test
+# the flow run side by side, after the patched copy that three of them read
+# has been made once.
+test: model-test counter-copy
 	$(MAKE) --no-print-directory -j4 --output-sync=target bench bench-counter pair-checks flow-check
 
 model-test:
@@ -43,7 +44,8 @@ bench-counter: counter-copy
 pair-checks:
 	$(MAKE) --no-print-directory bench-pair pair-early
 
-bench-pair:
+# The pair's instances run the counter ECO's patched RTL.
+bench-pair: counter-copy
 	signoff run signoff/modinv_pair.toml --only lock,design,bench -j 6 -D macro=blackbox --out build/signoff/pair-function
 
 # pair level
@@ -551,7 +553,7 @@ signoff-eco-run:
 signoff-counter-run:
 	signoff run signoff/modinv_counter_eco.toml -j 8 --record --out build/signoff/modinv_counter_eco
 
-signoff-pair:
+signoff-pair: counter-copy
 	signoff run signoff/modinv_pair.toml -j 8 --record --out build/signoff/modinv_pair
 
 # release

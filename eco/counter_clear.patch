@@ -685,3 +685,29 @@ diff -ru a/tb/modinv_tb_pkg.sv b/tb/modinv_tb_pkg.sv
          job_latencies.push_back(slot - slot_of(JOB_RING, result_current.tail_seq));
        end else begin
          expected = make_flit(1'b0, result_index == 6, KIND_RESULT, result_instance, flit[63:0]);
+diff -ru a/tb/pair/modinv_pair_tb.sv b/tb/pair/modinv_pair_tb.sv
+--- a/tb/pair/modinv_pair_tb.sv
++++ b/tb/pair/modinv_pair_tb.sv
+@@ -855,11 +855,11 @@
+         end
+       end
+ 
+-      progress("read-only registers on both ports");
++      progress("STATUS read only and the counters cleared on both ports");
+       for (int side = 0; side < 2; side++) begin
+         ports[side].write_expect(STATUS, 32'hffff_ffff, SLVERR);
+-        ports[side].write_expect(JOBS_DONE, 32'h0000_0007, SLVERR);
+-        ports[side].write_expect(JOBS_FAILED, 32'h0000_0007, SLVERR);
++        ports[side].write_expect(JOBS_DONE, 32'h0000_0007, OKAY);
++        ports[side].write_expect(JOBS_FAILED, 32'h0000_0007, OKAY);
+         ports[side].read_expect(STATUS, 32'h1, OKAY);
+         ports[side].read_model(JOBS_DONE);
+         ports[side].read_model(JOBS_FAILED);
+@@ -872,6 +872,7 @@
+           ports[side].write_strobe_expect(NINV, 32'h0bad_0000 + 32'(index), strobes[index], SLVERR);
+           ports[side].write_strobe_expect(MODULUS0 + 12'h014, 32'h0bad_0100 + 32'(index), strobes[index], SLVERR);
+           ports[side].write_strobe_expect(CONTROL, 32'h0000_00f1, strobes[index], SLVERR);
++          ports[side].write_strobe_expect(JOBS_DONE, 32'h0bad_0200 + 32'(index), strobes[index], SLVERR);
+         end
+       end
+       for (int side = 0; side < 2; side++) begin
