@@ -273,9 +273,14 @@ manifest.txt                          the run, the commit and the state of the
                                       size and SHA-256
 ====================================  ============================================
 
-The manifest names the database by its path in the checkout
-(build/flow/results/asap7/modinv/eco/6_final.odb), so it is the same on
-every machine.
+The manifest names the database by its path in the checkout, so it is
+the same on every machine.
+In release 1.3 that is the hold ECO's result
+(build/flow/results/asap7/modinv/eco/6_final.odb).
+Since the counter clear ECO, make writes the views from that ECO's result
+(build/flow/results/asap7/modinv/counter_eco/6_final.odb), which differs
+only in the register file's write decode and counters and has the same
+pins, outline and tree.
 Check each file against its SHA-256 before you read it.
 The SDC files also source the sign-off command's sdc.tcl from its
 installed path, so your timing run needs that file or the procedures that

@@ -1176,8 +1176,9 @@ Make target                   Result
 ``make counter-synth``        the copy synthesized with the flow's own settings, the netlist
                               that equivalence checks the ECO against
 ``make counter-eco``          flow/counter_eco.tcl on the hold ECO's 6_final.odb, then the
-                              hold ECO's route and check steps, report and GDS, in the results
-                              variant counter_eco
+                              hold ECO's route step, a mend step of flow/counter_eco.tcl, the
+                              hold ECO's check step, report and GDS, in the results variant
+                              counter_eco
 ============================  ================================================================
 
 The ECO's result is the hand-off, and the views, the project's checks and

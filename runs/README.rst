@@ -459,6 +459,26 @@ The record of each run that decided something is beside this table.
      - 0
      - 41.5
      - Release 1.3
+   * - signoff-409bec1, counter ECO
+     - 409bec1
+     - counter ECO, sign-off
+     - +28.9
+     - 0
+     - +20.0
+     - -
+     - 0
+     - 7,100.5
+     - Counter clear ECO
+   * - signoff-409bec1, pair
+     - 409bec1
+     - GDS, sign-off
+     - -134.3
+     - -654.1
+     - -211.9
+     - 0
+     - 0
+     - 41.5
+     - Counter clear ECO
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).
@@ -489,6 +509,13 @@ commit's flow files, so it is not a clean run.
 Run signoff-48ec0ff is ``make release`` in a clean clone, the release run
 of release 1.3; it repeated run signoff-c0374ca database for database, except the
 macro's global-route database.
+Run signoff-409bec1 is the counter clear ECO in the working build of run
+signoff-c0374ca, whose routed and hold ECO databases have release 1.3's
+SHA-256: ``make counter-eco`` in a clean clone with the hold ECO's results
+copied in, then ``make views pair-finish``, the counter ECO's whole
+``signoff run`` (``make signoff-counter-run``), and ``make signoff-steps``
+with the pair's whole run and every own check. It is not a clean run and
+not a release.
 
 The layout pictures come from run signoff-c0374ca and are written by
 ``make pictures``: ``modinv-route.png`` is the flow's final routing image

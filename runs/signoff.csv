@@ -13,6 +13,20 @@ modinv,setup_slack_ns,0.028884
 modinv,synth_cells,43071
 modinv,timed_endpoints,22580
 modinv,wire_length_um,257392
+modinv_counter_eco,bench_cycles_per_inversion,1258
+modinv_counter_eco,bench_job_latency_cycles,2488
+modinv_counter_eco,cell_area_um2,7100.5
+modinv_counter_eco,core_area_um2,16708.2
+modinv_counter_eco,die_area_um2,17273.1
+modinv_counter_eco,excepted_endpoints,0
+modinv_counter_eco,exceptions,2
+modinv_counter_eco,hold_slack_ns,0.020009
+modinv_counter_eco,period_ns,1.25
+modinv_counter_eco,power_mw,27.9481
+modinv_counter_eco,setup_slack_ns,0.028884
+modinv_counter_eco,synth_cells,42801
+modinv_counter_eco,timed_endpoints,22580
+modinv_counter_eco,wire_length_um,257761
 modinv_eco,bench_cycles_per_inversion,1258
 modinv_eco,bench_job_latency_cycles,2488
 modinv_eco,cell_area_um2,7098.01
@@ -33,10 +47,10 @@ modinv_pair,core_area_um2,36915.2
 modinv_pair,die_area_um2,37255.7
 modinv_pair,excepted_endpoints,0
 modinv_pair,exceptions,2
-modinv_pair,hold_slack_ns,-0.21197
+modinv_pair,hold_slack_ns,-0.21191
 modinv_pair,period_ns,1.25
-modinv_pair,power_mw,55.9499
-modinv_pair,setup_slack_ns,-0.134075
+modinv_pair,power_mw,55.9504
+modinv_pair,setup_slack_ns,-0.134275
 modinv_pair,synth_cells,0
 modinv_pair,timed_endpoints,1376
 modinv_pair,wire_length_um,3323.03

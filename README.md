@@ -21,6 +21,14 @@ folder) signs the macro off as routed (`modinv`) and after its hold ECO
 pair `modinv_pair` stays SIGNOFF OPEN on its two `tool:` rows, and is
 SIGNOFF FAIL on those two rows alone under the release bars.
 
+Since release 1.3, a write with wstrb 1111 to JOBS_DONE or JOBS_FAILED
+clears the counter, made as an ECO on release 1.3's signed-off layout that
+adds 22 cells and moves none (`make counter-eco`, record "Counter clear
+ECO"). Run signoff-409bec1 signs the ECO's result off in the working
+build (`modinv_counter_eco`, SIGNOFF PASS, figures below the table). It
+is not yet a release: release 1.4 needs `make release` from a clean
+clone, and until then release 1.3 stays the hand-off.
+
 ## Targets and results
 
 Figures come from run signoff-48ec0ff, the release run of commit 48ec0ff,
@@ -60,6 +68,21 @@ history of closed items since release 1.0.
 | Flat pair timing, 40 ps offsets | no violation at SS and FF | links: hold +221.4 ps at SS and +71.6 ps at FF; inside an instance hold +41.5 ps at SS and +17.5 ps at FF; the pair's ports from the registers' arrival: hold +54.3 ps at SS and +30.2 ps at FF | pair timing |
 | Coverage | 90% of lines and branches | 99.2% and 97.6% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | macro 29 of 30 and 17 of 20; pair 26 and 19 | sign-off mutants |
+
+The counter clear ECO's result in run signoff-409bec1, against release
+1.3's hold ECO result in run signoff-48ec0ff:
+
+| Figure | Release 1.3 | Counter clear ECO |
+| --- | --- | --- |
+| Cells placed | 48,297 | 48,319 (22 added, 0 moved, 0 removed) |
+| Setup at SS | +28.9 ps | +28.9 ps |
+| Hold at FF, TT, SS | +20.0, +27.9, +36.1 ps | +20.0, +27.9, +36.1 ps |
+| Power at SS in the workload | 27.95 mW | 27.95 mW |
+| IR drop, VDD and VSS | 0.90%, 1.06% | 0.90%, 1.06% |
+| Wire length | 257,392 um | 257,761 um (55 nets routed again) |
+| DRC, default draw and `--seed 2`, `--seed 3` | 0 | 0 in each |
+| Liberty against flat timing, worst | -4.2 ps | -4.2 ps |
+| Flat pair timing, inside an instance, hold at FF | +17.5 ps | +17.3 ps (links +71.6 ps, ports +30.3 ps) |
 
 ## Open items
 
@@ -105,7 +128,22 @@ Other known limits:
   the macro alone (+17.5 ps against +20.0 ps, run signoff-48ec0ff), so a smaller hold figure of the macro
   would not hold in the array;
 - the hold ECO's swaps change the cells' implant layers (LVT to RVT);
-  sign-off's DRC judged them only in its drawn windows.
+  sign-off's DRC judged them only in its drawn windows;
+- the counter clear ECO is signed off in run signoff-409bec1 in the
+  working build, not yet by `make release` from a clean clone, so release
+  1.4 is not cut and release 1.3 stays the hand-off;
+- the patched testbench finds the cycle in which a clear takes effect by
+  moving a lone job cycle by cycle, and then predicts the mid-traffic
+  counts from it; a fault that lost the commit at a clear in both
+  counters alike would look like a clear one cycle later and pass, and a
+  clear cut by a fabric reset always took effect in the runs, so the
+  other allowed outcome was never seen;
+- the counter ECO's hold repair timed every changed net without wire, so
+  two of its five delay cells (on the scan inputs of request_address[4]
+  and [6]) may be more than the routed layout needs (design review row
+  F3);
+- in a mutant draw with `--seed 2` the macro's testbench left mutant 90
+  of the result stage alive, which is not investigated yet.
 
 ## Releases
 
@@ -123,8 +161,9 @@ runs/ as records.
 The project needs these installed tools:
 
 - `signoff`, the sign-off command, which judges the checks configured in
-  `signoff/modinv.toml`, `signoff/modinv_eco.toml` and
-  `signoff/modinv_pair.toml`; only its SIGNOFF PASS is signed off;
+  `signoff/modinv.toml`, `signoff/modinv_eco.toml`,
+  `signoff/modinv_counter_eco.toml` and `signoff/modinv_pair.toml`; only
+  its SIGNOFF PASS is signed off;
 - OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`;
 - Yosys with the slang front end, OpenROAD and OpenSTA (`sta`);
 - KLayout with its Python module (`$PYTHON_EXE`), Verilator and Icarus
@@ -133,20 +172,24 @@ The project needs these installed tools:
 
 ## Build
 
-The test command is `make test`. It runs the model's self-test, then the
-function checks of `signoff run` (lock, design, bench, coverage, mutants)
-beside the flow through placement, the floorplan and scan check, the
-placed-layout checks and the early sign-off run, and then the pair's bench
-and early run with the macro as a black box. CI runs it.
+The test command is `make test`. It runs the model's self-test, then side
+by side the function checks of `signoff run` (lock, design, bench,
+coverage, mutants), the counter ECO's lock, design and bench on its
+patched copy, the pair's bench and early run with the macro as a black
+box, and the flow through placement with the floorplan and scan check, the
+placed-layout checks and the early sign-off run. CI runs it (20.4 min in a
+clean clone of commit 2702124, beside an ECO run on 8 threads).
 
 | Command | What it does |
 | --- | --- |
 | `make bench` | `signoff run` on lock, design, bench, coverage and mutants |
 | `make place`, `make cts`, `make route`, `make finish` | the macro's flow stages, each saving its database under `build/flow` |
 | `make eco` | the hold ECO on the routed macro, as the variant `eco` |
+| `make counter-copy`, `make counter-synth` | the released RTL and testbench copied to `build/eco/counter_clear` and patched with `eco/counter_clear.patch`; the copy synthesized with the flow's settings |
+| `make counter-eco` | the counter clear ECO on the hold ECO's result, as the variant `counter_eco`, whose result the views, the checks and the pair take |
 | `make views`, `make pair-finish` | the macro's hand-off views from the ECO's result (one corner a session); the pair to GDS from them |
-| `make signoff` | both levels to GDS with the hold ECO, the whole `signoff run`s of the macro before and after the ECO and of the pair beside every own check with its planted faults, and the hand-off folder; results in `build/signoff/summary.txt` |
-| `make release` | `make signoff`, then `signoff run --release` on the macro, its ECO and the pair |
+| `make signoff` | both levels to GDS with the hold ECO and the counter ECO, the whole `signoff run`s of the macro as routed, after each ECO and of the pair beside every own check with its planted faults, and the hand-off folder; results in `build/signoff/summary.txt` |
+| `make release` | `make signoff`, then `signoff run --release` on the macro, both ECOs and the pair |
 
 Each own check has a target with `-fault` or `-faults` that plants its
 faults and fails if one is not caught. The hand-off folder
