@@ -177,8 +177,9 @@ by side the function checks of `signoff run` (lock, design, bench,
 coverage, mutants), the counter ECO's lock, design and bench on its
 patched copy, the pair's bench and early run with the macro as a black
 box, and the flow through placement with the floorplan and scan check, the
-placed-layout checks and the early sign-off run. CI runs it (20.4 min in a
-clean clone of commit 2702124, beside an ECO run on 8 threads).
+placed-layout checks and the early sign-off run. CI runs it (22.9 min in a
+clean clone of commit d8e90d2 with an empty HOME, beside sign-off runs on
+8 threads, and 20.4 min at commit 2702124 beside an ECO run).
 
 | Command | What it does |
 | --- | --- |
