@@ -142,8 +142,11 @@ Other known limits:
   two of its five delay cells (on the scan inputs of request_address[4]
   and [6]) may be more than the routed layout needs (design review row
   F3);
-- in a mutant draw with `--seed 2` the macro's testbench left mutant 90
-  of the result stage alive, which is not investigated yet.
+- a mutant draw with `--seed 2` of the counter ECO's design left control
+  mutants 90 (result stage) and 91 (batch unit) alive. Neither can be seen
+  at the ports (record "Mutant draw with seed 2"), which a proof confirms
+  with the clock gates modelled as enables; the proof with the gates'
+  latches did not finish, and no test was added.
 
 ## Releases
 
