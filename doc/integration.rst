@@ -97,7 +97,7 @@ timing of two abutted instances checks them.
 Every instance has the same clock trees, so you can balance the sixteen
 core_clk pins, and the sixteen fabric_clk pins, as equal sinks.
 The delay inside then cancels on paths between neighbours.
-The table gives the trees of the released macro (run signoff-48ec0ff)
+The table gives the trees of the released macro (run signoff-b9b0ca4)
 with its SPEF and the 5% derate.
 Latest is the largest late arrival at a clock pin, which is the insertion
 delay, and skew is the spread of late arrivals over all clock pins, the
@@ -109,11 +109,11 @@ which the port budgets count.
 Corner  Clock       Latest    Skew     Mean
 ======  ==========  ========  =======  ========
 SS      core_clk    284.8 ps  54.9 ps  239.6 ps
-SS      fabric_clk  280.0 ps  16.4 ps  256.0 ps
+SS      fabric_clk  281.0 ps  16.9 ps  256.7 ps
 TT      core_clk                       178.9 ps
-TT      fabric_clk                     188.6 ps
+TT      fabric_clk                     189.1 ps
 FF      core_clk                       144.8 ps
-FF      fabric_clk                     149.4 ps
+FF      fabric_clk                     149.7 ps
 ======  ==========  ========  =======  ========
 
 The budget is 350 ps of insertion delay and 80 ps of skew for each clock
@@ -171,13 +171,13 @@ Connect every instance to the top's grid.
 The static IR drop budget is 3% of the supply on each rail.
 The macro takes 2.5% of it from its M9 pins down to the cells, and leaves
 0.5% to the top, from the chip's supply to the M9 pins.
-Run signoff-48ec0ff gave 0.90% on VDD and 1.06% on VSS in the macro.
+Run signoff-b9b0ca4 gave 0.90% on VDD and 1.06% on VSS in the macro.
 These figures count each of the six memories at 2 mW on top of its
 Liberty figure, and are estimates for that reason.
 
 In the sustained workload of Tifton-MODINV specification, Power, with two
-jobs in flight, one instance takes 27.95 mW at SS after its hold ECO (run
-signoff-48ec0ff), 19.1 mW of it in the six memories with the same 2 mW
+jobs in flight, one instance takes 27.95 mW at SS after its counter clear
+ECO (run signoff-b9b0ca4), 19.1 mW of it in the six memories with the same 2 mW
 each.
 Sixteen instances in that workload take about 447 mW.
 
@@ -230,7 +230,7 @@ through a lock-up latch inside the macro.
 The chain lengths come with the netlist of each run.
 
 =======  ========================================  ========
-Chain    Flops in run signoff-48ec0ff              Output
+Chain    Flops in run signoff-b9b0ca4              Output
 =======  ========================================  ========
 0        660 (91 on fabric_clk), 1 lock-up latch   true
 1 to 6   660 each                                  true
@@ -275,18 +275,19 @@ manifest.txt                          the run, the commit and the state of the
 
 The manifest names the database by its path in the checkout, so it is
 the same on every machine.
-In release 1.3 that is the hold ECO's result
-(build/flow/results/asap7/modinv/eco/6_final.odb).
-Since the counter clear ECO, make writes the views from that ECO's result
+In release 1.4 that is the counter clear ECO's result
 (build/flow/results/asap7/modinv/counter_eco/6_final.odb), which differs
-only in the register file's write decode and counters and has the same
-pins, outline and tree.
+from release 1.3's hold ECO result
+(build/flow/results/asap7/modinv/eco/6_final.odb) only in the register
+file's write decode and counters and has the same pins, outline and tree.
 Check each file against its SHA-256 before you read it.
 The SDC files also source the sign-off command's sdc.tcl from its
 installed path, so your timing run needs that file or the procedures that
 it defines.
-Release 1.3 is the folder of run signoff-48ec0ff; the record "Release
-1.3" in the repository's runs folder gives each file's size and SHA-256.
+Release 1.4 is the folder of run signoff-b9b0ca4; the record "Release
+1.4" in the repository's runs folder gives each file's size and SHA-256.
+The LEF is byte for byte release 1.3's, so a top built on release 1.3
+keeps its floorplan and pins.
 
 You must read both models of a corner, the late one for late paths and
 the early one for early paths::
@@ -299,7 +300,7 @@ write_timing_model builds each delay table from the latest arrival, and
 early paths inside the macro are faster than the early derate alone gives,
 because the kit's pin capacitances and slews are lower for them.
 The early model moves each table by the difference of the earliest and
-latest arrival without derates, 1.5 to 30.0 ps at SS (run signoff-48ec0ff).
+latest arrival without derates, 1.5 to 30.0 ps at SS (run signoff-b9b0ca4).
 One file cannot carry both tables, because OpenSTA times a second arc
 between the same pins with the first arc's tables.
 
@@ -311,7 +312,7 @@ setup and hold at scan_in, scan_en and test_mode, the clock to scan_out
 and the path from test_mode to scan_out.
 The Liberty check compares every arc, late and early, with flat timing of
 the same netlist, SPEF and SDC, and holds each to 10 ps or 3%.
-In the views of run signoff-48ec0ff, all 1,720 arcs passed at each corner,
+In the views of run signoff-b9b0ca4, all 1,720 arcs passed at each corner,
 and no arc differed by more than 4.2 ps.
 
 The Liberty models have these known limits:
@@ -319,7 +320,7 @@ The Liberty models have these known limits:
 - Sign-off of the pair reads one Liberty file for each corner and names
   the late model, so hold at the macro's outputs reads too well there, by
   up to the early model's largest move of a delay table: 30.0 ps at SS,
-  22.3 ps at TT and 18.1 ps at FF (run signoff-48ec0ff).
+  22.3 ps at TT and 18.1 ps at FF (run signoff-b9b0ca4).
   Flat timing of the pair shows the real figure.
 - Outputs that a tie cell drives (axi_bresp[0] and axi_rresp[0]) have a
   function of 0 in place of an arc.
@@ -334,8 +335,8 @@ Open items
   If the process monitor needs its supply from the mesh through a via
   stack, the macro must keep that spot free on M5 to M8, which it does not
   yet do.
-- Inside an instance, flat timing of two abutted macros keeps +17.5 ps of
-  hold at FF (run signoff-48ec0ff), 2.5 ps less than the macro alone.
+- Inside an instance, flat timing of two abutted macros keeps +17.3 ps of
+  hold at FF (run signoff-b9b0ca4), 2.7 ps less than the macro alone.
   A top with more load on the macros' clock pins than the pair should
   time the array flat at FF.
 - The sign-off command times the pair's ports from its clock ports, so at

@@ -479,6 +479,46 @@ The record of each run that decided something is beside this table.
      - 0
      - 41.5
      - Counter clear ECO
+   * - signoff-b9b0ca4
+     - b9b0ca4
+     - GDS, sign-off, release bars
+     - +28.9
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 7,097.4
+     - Release 1.4
+   * - signoff-b9b0ca4, ECO
+     - b9b0ca4
+     - hold ECO, sign-off, release bars
+     - +28.9
+     - 0
+     - +20.0
+     - -
+     - 0
+     - 7,098.0
+     - Release 1.4
+   * - signoff-b9b0ca4, counter ECO
+     - b9b0ca4
+     - counter ECO, sign-off, release bars
+     - +28.9
+     - 0
+     - +20.0
+     - -
+     - 0
+     - 7,100.5
+     - Release 1.4
+   * - signoff-b9b0ca4, pair
+     - b9b0ca4
+     - GDS, sign-off, release bars
+     - -134.3
+     - -654.1
+     - -211.9
+     - 0
+     - 0
+     - 41.5
+     - Release 1.4
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).
@@ -516,6 +556,9 @@ copied in, then ``make views pair-finish``, the counter ECO's whole
 ``signoff run`` (``make signoff-counter-run``), and ``make signoff-steps``
 with the pair's whole run and every own check. It is not a clean run and
 not a release.
+Run signoff-b9b0ca4 is ``make release`` in a clean clone, the release run
+of release 1.4; it repeated the databases of run signoff-409bec1 and of
+release 1.3 except the macro's global-route database.
 
 The layout pictures come from run signoff-c0374ca and are written by
 ``make pictures``: ``modinv-route.png`` is the flow's final routing image
@@ -628,3 +671,13 @@ markers in the default draw and the draws ``--seed 2`` to ``--seed 11`` at
 both levels. The release run signoff-48ec0ff, in a clean clone, repeated
 run signoff-c0374ca database for database except the global-route
 database (record "Release 1.3").
+
+Closed in release 1.4 (runs signoff-409bec1 and signoff-b9b0ca4): the
+counters JOBS_DONE and JOBS_FAILED are cleared by a write with wstrb 1111,
+made as an ECO on release 1.3's hold ECO result that adds 22 cells and
+moves none (record "Counter clear ECO"). The macro after that ECO gets
+SIGNOFF PASS, also under the release bars, with setup +28.9 ps at SS,
+hold +20.0 ps at FF, 27.95 mW, and 0 judged DRC markers in the default
+draw and the draws ``--seed 2`` to ``--seed 11``. The release run
+signoff-b9b0ca4, in a clean clone, repeated the databases of run
+signoff-409bec1 except the global-route database (record "Release 1.4").

@@ -157,7 +157,7 @@ Setup at SS, TT, FF                    +28.9, +314.5, +379.7   +28.9, +315.2, +3
 Hold at SS, TT, FF                     +36.1, +27.9, +20.0 ps  +36.1, +27.9, +20.0 ps
 Power at SS in the workload            27.95 mW                27.95 mW
 IR drop, VDD and VSS                   0.90%, 1.06%            0.90%, 1.06%
-Wire length                            257,392 um              257,761 um
+Wire length                            257,403 um              257,761 um
 Router violations, DRC markers         0, 0                    0, 0 (default draw,
                                                                ``--seed 2``,
                                                                ``--seed 3``)
@@ -215,6 +215,6 @@ Not run
 -------
 
 The whole runs of modinv and modinv_eco were not repeated here, because
-their databases keep release 1.3's SHA-256 (c3af3253... and 5aa62f31...),
-and ``make release`` from a clean clone, which release 1.4 needs, was not
-run.
+their databases keep release 1.3's SHA-256 (c3af3253... and 5aa62f31...).
+``make release`` from a clean clone ran afterwards as run signoff-b9b0ca4
+and repeated this ECO's database (record "Release 1.4").

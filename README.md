@@ -12,65 +12,64 @@ rows of eight.
 
 <img src="runs/modinv-route.png" width="320" alt="Routed macro: job queue north-west, result queue north-east, f and g memories west and d and e memories east of the multiply-add unit, ring pins on M6 west and east, keep-out south-east">
 
-Release 1.3, from commit 48ec0ff, gates each register-file memory's read
-and write clocks with the port's own enable, which brings the macro from
-47.6 to 27.95 mW in the sustained workload at SS. Its release run
-signoff-48ec0ff (`make release` in a clean clone with an empty build
-folder) signs the macro off as routed (`modinv`) and after its hold ECO
-(`modinv_eco`), under the release bars too, with the power goal met; the
-pair `modinv_pair` stays SIGNOFF OPEN on its two `tool:` rows, and is
-SIGNOFF FAIL on those two rows alone under the release bars.
-
-Since release 1.3, a write with wstrb 1111 to JOBS_DONE or JOBS_FAILED
+Release 1.4, from commit b9b0ca4, is release 1.3's macro with the
+counter clear ECO: a write with wstrb 1111 to JOBS_DONE or JOBS_FAILED
 clears the counter, made as an ECO on release 1.3's signed-off layout that
 adds 22 cells and moves none (`make counter-eco`, record "Counter clear
-ECO"). Run signoff-409bec1 signs the ECO's result off in the working
-build (`modinv_counter_eco`, SIGNOFF PASS, figures below the table). It
-is not yet a release: release 1.4 needs `make release` from a clean
-clone, and until then release 1.3 stays the hand-off.
+ECO"). Its release run signoff-b9b0ca4 (`make release` in a clean clone
+with an empty build folder) signs the macro off as routed (`modinv`),
+after its hold ECO (`modinv_eco`) and after its counter clear ECO
+(`modinv_counter_eco`), under the release bars too; the pair
+`modinv_pair` stays SIGNOFF OPEN on its two `tool:` rows, and is SIGNOFF
+FAIL on those two rows alone under the release bars. Release 1.3 gated
+each memory's clocks with the port's own enable, which brought the macro
+from 47.6 to 27.95 mW in the sustained workload at SS.
 
 ## Targets and results
 
-Figures come from run signoff-48ec0ff, the release run of commit 48ec0ff,
-unless the row names another run. Slacks are sign-off's, with extracted
-parasitics and 5% OCV. The record "Release 1.3" in runs/ gives that run's
-tool lines and hand-off folder, the record "Memory clock gates" the change
-and its figures before and after, and runs/README.rst every run and the
-history of closed items since release 1.0.
+Figures come from run signoff-b9b0ca4, the release run of commit
+b9b0ca4, and are those of the counter clear ECO's result unless the row
+says otherwise or names another run. Slacks are sign-off's, with
+extracted parasitics and 5% OCV. The record "Release 1.4" in runs/ gives
+that run's tool lines and hand-off folder, the record "Counter clear ECO"
+the change and its figures before and after, and runs/README.rst every
+run and the history of closed items since release 1.0.
 
 | Target | Specification | Measured | Check |
 | --- | --- | --- | --- |
-| Core clock at SS | 1,250 ps | setup +28.9 ps as routed and after the hold ECO (TT +314.8 and +314.5, FF +379.7) | sign-off slack |
+| Core clock at SS | 1,250 ps | setup +28.9 ps as routed and after each ECO (TT +315.2, FF +379.7) | sign-off slack |
 | Fabric clock | 2,500 ps, 2:1 with the core clock | inside the same analysis, no violation | sign-off slack |
-| Hold, SS and FF | 8 ps uncertainty | after the hold ECO +36.1 ps at SS and +20.0 ps at FF; as routed +23.8 and +12.2 ps (scan_in[7] into a result stage flop) | sign-off slack |
-| Hold ECO's margin | the ECO repairs hold to 20 ps, and a goal of the ECO's sign-off holds it there | +20.0 ps at FF (112 swaps, 6 delay cells) | sign-off goals |
-| Power at SS in the workload | at most 29.6 mW, the specification's derived 28.2 mW plus 5% | 27.96 mW as routed, 27.95 mW after the ECO (release 1.2: 47.6 mW); memories 19.1 mW with 2 mW each for IR | sign-off power and goals |
-| Memory clock gates | enables timed to the gate's clock | enables at least +618.6 ps setup at SS and +63.9 ps hold at FF; memory pins clocked at 263.6 to 284.9 ps at SS against a register mean of 259.2 ps (run signoff-c0374ca, whose ECO result has this run's SHA-256) | probe runs/probes/memory_gates.tcl |
+| Hold, SS and FF | 8 ps uncertainty | +36.1 ps at SS and +20.0 ps at FF after each ECO; as routed +23.8 and +12.2 ps (scan_in[7] into a result stage flop) | sign-off slack |
+| ECOs' hold margin | each ECO repairs hold to 20 ps, and a goal of its sign-off holds it there | +20.0 ps at FF after the hold ECO (112 swaps, 6 delay cells) and after the counter clear ECO (22 cells, 5 of them delay cells) | sign-off goals |
+| Counter clear ECO | cells added at most 22, none moved | 22 added, 0 moved, 0 removed, 55 nets routed again | sign-off goals and frozen |
+| Power at SS in the workload | at most 29.6 mW, the specification's derived 28.2 mW plus 5% | 27.95 mW after the counter clear ECO, 27.96 mW as routed (release 1.2: 47.6 mW); memories 19.1 mW with 2 mW each for IR | sign-off power and goals |
+| Memory clock gates | enables timed to the gate's clock | enables at least +618.6 ps setup at SS and +63.9 ps hold at FF; memory pins clocked at 263.6 to 284.9 ps at SS against a register mean of 259.2 ps (run signoff-c0374ca, whose hold ECO result has this run's SHA-256; the counter clear ECO changes no memory gate) | probe runs/probes/memory_gates.tcl |
 | Scan shift | 10 ns | setup +4,536.6 ps at SS; hold as in func | sign-off slack |
 | Throughput | one 384-bit inversion per 2,000 cycles | 1,258 cycles, two in flight | bench, run workload |
 | Constant time | run time independent of data | 2,488 cycles for every lone job | bench, run latency |
 | Flit crossing an idle instance | 3 cycles at most | 2 cycles | bench, run ring |
-| Cells | about 50,000 placed; synthesis cap 99,000 | 48,297 placed after the hold ECO (48,291 as routed); 43,071 synthesized (39,786 logic) | sign-off size |
+| Cells | about 50,000 placed; synthesis cap 99,000 | 48,319 placed after the counter clear ECO (48,297 after the hold ECO, 48,291 as routed); 43,071 synthesized (39,786 logic), the patched copy 42,801 | sign-off size |
 | Limb width | 24 to 48 after trial synthesis | 32 (record "Trial synthesis at four limb widths") | trial synthesis |
 | Utilization | 52% (within 2 points) | 52.6% routed, 48.3% placed | floorplan check |
 | Height to width | 1.25 | 1.249 (117.6 x 146.88 um, 17,273 um2) | floorplan check, sign-off goals |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; 21 VDD and 21 VSS M9 straps | floorplan check, sign-off routing |
 | SLVT share | 35% at most | 0% | clock check |
-| Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 284.8 ps (at a memory clock pin) and 54.9 ps, fabric_clk 280.0 ps and 16.4 ps | clock check |
+| Insertion delay and skew | 350 ps and 80 ps at SS | core_clk 284.8 ps (at a memory clock pin) and 54.9 ps, fabric_clk 281.0 ps and 16.9 ps | clock check |
 | Routing and layout | no DRC | 0 router violations, LVS clean, 0 judged DRC markers in the default draw of 36 of the macro's 180 windows (the pair: 0 in 80 of 400) | sign-off routing, drc, lvs |
-| DRC in other windows | no DRC | 0 judged markers in the draws `--seed 2` to `--seed 11` of the macro after its ECO and of the pair, run on the databases of run signoff-c0374ca, which are this run's; 134 of the macro's 180 windows and 304 of the pair's 400 lie in at least one draw | sign-off drc `--seed` |
+| DRC in other windows | no DRC | 0 judged markers in the draws `--seed 2` to `--seed 11` of the macro after its counter clear ECO and `--seed 2`, `--seed 3` of the pair, run on the databases of run signoff-409bec1, which are this run's; 134 of the macro's 180 windows lie in at least one draw (release 1.3's pair, whose database is this pair's: 304 of 400 in `--seed 2` to `--seed 11`) | sign-off drc `--seed` |
 | Static IR drop | 2.5% in the macro | 0.90% on VDD, 1.06% on VSS (estimate: memories at 2 mW each on top of their Liberty power) | sign-off ir, memory IR |
 | Memory supply stacks | four columns, none removed after routing | 484 stacks of 4 columns; every VDD bar 2, every VSS bar 1 | stack check |
 | Ring pins | east pin at the west partner's offset and layer | 148 pairs matched on M6, in the database and the LEF | pin check |
 | Scan | 8 chains, full scan | 8 chains, 5,279 flops, one lock-up latch; shift simulation passes | scan shift |
 | Reset | no control output and no clock gate enable unknown after reset | passes on the RTL and the final netlist | reset simulation |
 | Liberty against flat timing | 10 ps or 3% | all 1,720 arcs of each corner within tolerance at SS, TT and FF, late and early (worst -4.2 ps) | Liberty check |
-| Flat pair timing, 40 ps offsets | no violation at SS and FF | links: hold +221.4 ps at SS and +71.6 ps at FF; inside an instance hold +41.5 ps at SS and +17.5 ps at FF; the pair's ports from the registers' arrival: hold +54.3 ps at SS and +30.2 ps at FF | pair timing |
-| Coverage | 90% of lines and branches | 99.2% and 97.6% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | macro 29 of 30 and 17 of 20; pair 26 and 19 | sign-off mutants |
+| Flat pair timing, 40 ps offsets | no violation at SS and FF | links: hold +221.4 ps at SS and +71.6 ps at FF; inside an instance hold +41.5 ps at SS and +17.3 ps at FF; the pair's ports from the registers' arrival: hold +54.3 ps at SS and +30.3 ps at FF | pair timing |
+| Coverage | 90% of lines and branches | 99.2% and 97.6% (the patched copy; the released RTL alike) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | macro 29 of 30 and 17 of 20 (each configuration); pair 26 and 19 | sign-off mutants |
 
-The counter clear ECO's result in run signoff-409bec1, against release
-1.3's hold ECO result in run signoff-48ec0ff:
+The counter clear ECO's result, against release 1.3's hold ECO result
+(both from run signoff-b9b0ca4, whose hold ECO result is release 1.3's
+database):
 
 | Figure | Release 1.3 | Counter clear ECO |
 | --- | --- | --- |
@@ -79,8 +78,8 @@ The counter clear ECO's result in run signoff-409bec1, against release
 | Hold at FF, TT, SS | +20.0, +27.9, +36.1 ps | +20.0, +27.9, +36.1 ps |
 | Power at SS in the workload | 27.95 mW | 27.95 mW |
 | IR drop, VDD and VSS | 0.90%, 1.06% | 0.90%, 1.06% |
-| Wire length | 257,392 um | 257,761 um (55 nets routed again) |
-| DRC, default draw and `--seed 2`, `--seed 3` | 0 | 0 in each |
+| Wire length | 257,403 um | 257,761 um (55 nets routed again) |
+| DRC, default draw and `--seed 2` to `--seed 11` | 0 | 0 in each |
 | Liberty against flat timing, worst | -4.2 ps | -4.2 ps |
 | Flat pair timing, inside an instance, hold at FF | +17.5 ps | +17.3 ps (links +71.6 ps, ports +30.3 ps) |
 
@@ -92,7 +91,9 @@ Open with a row in `signoff/pending`, for the pair only:
   procedure at_mean_arrival of the sign-off command leaves out block
   masters when it looks for the mean register arrival, so every port
   budget of the pair counts from its clock ports while the macros' arcs
-  include their own trees. Hold at the pair's inputs reads -212.0 ps at SS and the scan outputs' setup -134.1 ps at SS (run signoff-48ec0ff, where the rows were tried again). Flat timing of the pair (`make
+  include their own trees. Hold at the pair's inputs reads -211.9 ps at
+  SS and the scan outputs' setup -134.3 ps at SS (run signoff-b9b0ca4,
+  where the rows were tried again). Flat timing of the pair (`make
   pair-timing`) stands in, times the ports from the instances' mean
   register arrival and passes.
 - parasitics (`tool:`): the 148 ring links join by abutment and have no
@@ -103,10 +104,12 @@ Other known limits:
 
 - sign-off's DRC judges 36 of the macro's 180 windows and 80 of the
   pair's 400 in each draw; the default draw and the draws `--seed 2` to
-  `--seed 11` of this layout judged 134 of the macro's windows and 304 of
-  the pair's, and each later draw added fewer new windows (3 or 4 at the
-  macro). The other 46 and 96 windows are not judged (the probe
-  runs/probes/drc_windows.py counts them);
+  `--seed 11` of the macro after its counter clear ECO judged 134 of its
+  windows, and each later draw added fewer new windows (3 or 4). The
+  other 46 are not judged (the probe runs/probes/drc_windows.py counts
+  them). The pair's draws of this layout (default, `--seed 2` and `--seed
+  3`) judged 148 of its 400 windows; the same pair database with release
+  1.3's macros was judged in 304;
 - electromigration is not checked, because ASAP7's technology LEF gives
   no current limits (design review row C5);
 - sign-off of the pair reads the late Liberty model alone, so it reads
@@ -125,13 +128,10 @@ Other known limits:
   enable logic in front of a gate is never observed by a capture (design
   review row E8);
 - inside an instance, flat timing of the pair keeps less hold at FF than
-  the macro alone (+17.5 ps against +20.0 ps, run signoff-48ec0ff), so a smaller hold figure of the macro
+  the macro alone (+17.3 ps against +20.0 ps, run signoff-b9b0ca4), so a smaller hold figure of the macro
   would not hold in the array;
 - the hold ECO's swaps change the cells' implant layers (LVT to RVT);
   sign-off's DRC judged them only in its drawn windows;
-- the counter clear ECO is signed off in run signoff-409bec1 in the
-  working build, not yet by `make release` from a clean clone, so release
-  1.4 is not cut and release 1.3 stays the hand-off;
 - the patched testbench finds the cycle in which a clear takes effect by
   moving a lone job cycle by cycle, and then predicts the mid-traffic
   counts from it; a fault that lost the commit at a clear in both
@@ -150,13 +150,15 @@ Other known limits:
 
 ## Releases
 
-Release 1.3 is the hand-off: commit 48ec0ff, built and judged by run
-signoff-48ec0ff (`make release` in a clean clone with an empty build
-folder; record "Release 1.3" in runs/, with its manifest). Its macro,
-with the memory clocks gated at 27.95 mW, is signed off as routed and
-after its hold ECO, also under the release bars (28 and 29 passed), and
-its pair is SIGNOFF FAIL under those bars on the two `tool:` rows alone.
-Release 1.2 (ungated memory clocks, 47.6 mW), 1.1 and 1.0 are kept in
+Release 1.4 is the hand-off: commit b9b0ca4, built and judged by run
+signoff-b9b0ca4 (`make release` in a clean clone with an empty build
+folder; record "Release 1.4" in runs/, with its manifest). Its macro is
+signed off as routed, after its hold ECO and after its counter clear ECO,
+also under the release bars (28, 29 and 29 passed), and its pair is SIGNOFF
+FAIL under those bars on the two `tool:` rows alone. The commits after
+b9b0ca4 change documents, records and probes, not what make builds.
+Release 1.3 (commit 48ec0ff, memory clocks gated, no counter clear),
+release 1.2 (ungated memory clocks, 47.6 mW), 1.1 and 1.0 are kept in
 runs/ as records.
 
 ## Tools
