@@ -3,21 +3,46 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 WORK_HOME := $(CURDIR)/build/flow
-RESULTS := $(WORK_HOME)/results/asap7/modinv/base
-# the hold ECO's variant, and the counter ECO's, which starts from it and
-# which the project's checks and the views take
-ECO_RESULTS := $(WORK_HOME)/results/asap7/modinv/eco
-FINAL_RESULTS := $(WORK_HOME)/results/asap7/modinv/counter_eco
-REPORTS := $(WORK_HOME)/reports/asap7/modinv/base
 
 # DFFHQx4 has no scan twin, so it is barred and flops map to DFFHQN. The
 # platform sets this list itself, so it goes on the command line.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# speed grades
+# GRADE=900 builds and checks the 900 MHz grade with flow/config_900.mk in
+# results/asap7/modinv_900, and its pair in build/pair-flow-900. The grade
+# has no counter ECO of its own, since its RTL is the patched copy, so its
+# hold ECO's result is the final one. SLVT is loaded for it and barred
+# everywhere but in timing repair after placement (flow/slvt_admit.tcl).
+GRADE ?=
+ifeq ($(GRADE),900)
+FLOW_CONFIG := flow/config_900.mk
+NICKNAME := modinv_900
+DONT_USE_CELLS += *_ASAP7_75t_SL
+FINAL_VARIANT := eco
+GRADE_SUFFIX := -900
+FUNC_SDC := constraints/modinv_900_func.sdc
+else ifeq ($(GRADE),)
+FLOW_CONFIG := flow/config.mk
+NICKNAME := modinv
+FINAL_VARIANT := counter_eco
+GRADE_SUFFIX :=
+FUNC_SDC := constraints/modinv_func.sdc
+else
+$(error GRADE is 900 or empty, not $(GRADE))
+endif
+
+RESULTS := $(WORK_HOME)/results/asap7/$(NICKNAME)/base
+# the hold ECO's variant, and the counter ECO's, which starts from it and
+# which the project's checks and the views take
+ECO_RESULTS := $(WORK_HOME)/results/asap7/$(NICKNAME)/eco
+FINAL_RESULTS := $(WORK_HOME)/results/asap7/$(NICKNAME)/$(FINAL_VARIANT)
+REPORTS := $(WORK_HOME)/reports/asap7/$(NICKNAME)/base
+
 # The flow's own makefile is not safe for parallel goals, so it runs alone
 # even when the test command runs its parts side by side.
 ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(WORK_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
@@ -29,7 +54,7 @@ ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-directory
 # the flow run side by side, after the patched copy that three of them read
 # has been made once.
 test: model-test counter-copy
-	$(MAKE) --no-print-directory -j4 --output-sync=target bench bench-counter pair-checks flow-check
+	$(MAKE) --no-print-directory -j6 --output-sync=target bench bench-counter bench-counter-fault pair-checks flow-check grade-early
 
 model-test:
 	python3 model/test_model.py
@@ -41,8 +66,32 @@ bench:
 bench-counter: counter-copy
 	signoff run signoff/modinv_counter_eco.toml --only lock,design,bench -j 4 --out build/signoff/counter-function
 
+# counter ECO fault
+# A copy of the patched copy loses the commit that meets a clear in both
+# counters, and its bench must fail and name the lost commit.
+COUNTER_FAULT_COPY := build/eco/counter_commit_lost
+COUNTER_FAULT_RUN := build/signoff/counter-fault
+COUNTER_FAULT_LOG := $(COUNTER_FAULT_RUN)/bench/run.test=counter_clear.log
+
+.PHONY: bench-counter-fault
+
+bench-counter-fault: counter-copy
+	rm -rf $(COUNTER_FAULT_COPY) && mkdir -p $(COUNTER_FAULT_COPY)
+	cp -r $(COUNTER_COPY)/rtl $(COUNTER_COPY)/tb $(COUNTER_FAULT_COPY)/
+	patch -p1 -d $(COUNTER_FAULT_COPY) --no-backup-if-mismatch < tests/faults/counter_commit_lost.patch
+	sed 's#build/eco/counter_clear/#$(COUNTER_FAULT_COPY)/#' designs/modinv_counter_eco.json > $(COUNTER_FAULT_COPY)/design.json
+	sed 's#^design = .*#design = "$(COUNTER_FAULT_COPY)/design.json"#' signoff/modinv_counter_eco.toml \
+	  > $(COUNTER_FAULT_COPY)/modinv_counter_fault.toml
+	@if signoff run $(COUNTER_FAULT_COPY)/modinv_counter_fault.toml --only design,bench -j 4 --out $(COUNTER_FAULT_RUN) \
+	  > $(COUNTER_FAULT_COPY)/signoff.log 2>&1; then \
+	  echo "fault commit lost: not caught"; exit 1; \
+	fi
+	@grep -q 'ERROR .* lost the commit at edge [0-9]*, the edge of its clear' $(COUNTER_FAULT_LOG) 2>/dev/null || \
+	  { echo "fault commit lost: the bench failed without naming the lost commit"; tail -n 3 $(COUNTER_FAULT_COPY)/signoff.log; exit 1; }
+	@echo "fault commit lost: caught, $$(grep -m1 'lost the commit at edge' $(COUNTER_FAULT_LOG))"
+
 pair-checks:
-	$(MAKE) --no-print-directory bench-pair pair-early
+	$(MAKE) --no-print-directory bench-pair pair-early grade-pair-early
 
 # The pair's instances run the counter ECO's patched RTL.
 bench-pair: counter-copy
@@ -56,6 +105,17 @@ pair-synth:
 pair-early: pair-synth
 	signoff run signoff/modinv_pair.toml --early build/pair/synth.v -D macro=blackbox --out build/signoff/pair-early
 
+# early checks of the 900 MHz grade, on its synthesized netlist
+.PHONY: grade-early grade-pair-early
+GRADE_SYNTH := $(WORK_HOME)/results/asap7/modinv_900/base/1_2_yosys.v
+
+grade-early: counter-copy
+	$(MAKE) --no-print-directory GRADE=900 synth
+	signoff run signoff/modinv_900.toml --early $(GRADE_SYNTH) --out build/signoff/modinv_900-early
+
+grade-pair-early: pair-synth
+	signoff run signoff/modinv_900_pair.toml --early build/pair/synth.v -D macro=blackbox --out build/signoff/modinv_900_pair-early
+
 flow-check: place
 	$(MAKE) --no-print-directory -j4 --output-sync=target check-floorplan check-floorplan-faults placed-checks early
 
@@ -68,8 +128,11 @@ synth:
 floorplan:
 	$(ORFS) floorplan
 
+# The flow's clock tree stage reads 3_place.odb, which it copies from before
+# timing repair, so the grade's repaired placement takes its place.
 place:
 	$(ORFS) place place_repair_timing
+	$(if $(GRADE),cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb)
 
 # The later stages each start from the database that the one before saved.
 cts:
@@ -156,11 +219,22 @@ COUNTER_SYNTH_INPUTS = cat $(COUNTER_COPY)/rtl/*.sv flow/config.mk flow/cells/mo
 
 .PHONY: counter-copy counter-synth counter-eco
 
+# The copy is patched in a fresh folder, and only the files whose content
+# differs replace those of the last copy, so that the 900 MHz grade's flow,
+# which goes by file dates, does not start again for a testbench change.
 counter-copy:
 	@if test "$$($(COUNTER_INPUTS))" != "$$(cat $(COUNTER_COPY)/inputs.sha256 2>/dev/null)"; then \
 	  echo "patching a copy of rtl/ and tb/ in $(COUNTER_COPY)"; \
-	  rm -rf $(COUNTER_COPY) && mkdir -p $(COUNTER_COPY) && cp -r rtl tb $(COUNTER_COPY)/ && \
-	  patch -p1 -d $(COUNTER_COPY) --no-backup-if-mismatch < eco/counter_clear.patch && \
+	  rm -rf $(COUNTER_COPY).new && mkdir -p $(COUNTER_COPY).new && cp -r rtl tb $(COUNTER_COPY).new/ && \
+	  patch -p1 -d $(COUNTER_COPY).new --no-backup-if-mismatch < eco/counter_clear.patch && \
+	  rm -f $(COUNTER_COPY)/inputs.sha256 && mkdir -p $(COUNTER_COPY) && \
+	  (cd $(COUNTER_COPY) && find . -type f | sed 's#^\./##' | while read -r file; do \
+	    test -e ../$(notdir $(COUNTER_COPY)).new/$$file || rm -f $$file; done) && \
+	  (cd $(COUNTER_COPY).new && find . -type f | sed 's#^\./##' | while read -r file; do \
+	    cmp -s $$file ../$(notdir $(COUNTER_COPY))/$$file || \
+	    { mkdir -p ../$(notdir $(COUNTER_COPY))/$$(dirname $$file) && cp $$file ../$(notdir $(COUNTER_COPY))/$$file && echo "  updated $$file"; }; \
+	  done) && \
+	  rm -rf $(COUNTER_COPY).new && \
 	  $(COUNTER_INPUTS) > $(COUNTER_COPY)/inputs.sha256; \
 	else \
 	  echo "$(COUNTER_COPY) is up to date"; \
@@ -205,12 +279,12 @@ place-report:
 	  $(REPORTS)/3_place_registers.txt $(REPORTS)/3_place_units.png
 
 check-floorplan:
-	PLACED_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk STAGE=placed \
+	PLACED_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=$(FLOW_CONFIG) STAGE=placed \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The routed macro is held to the utilization target itself.
 check-floorplan-routed:
-	PLACED_DB=$(FINAL_RESULTS)/6_final.odb FLOW_CONFIG=flow/config.mk STAGE=routed \
+	PLACED_DB=$(FINAL_RESULTS)/6_final.odb FLOW_CONFIG=$(FLOW_CONFIG) STAGE=routed \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Plant each fault in a copy of the placed database, and a routing layer
@@ -218,22 +292,22 @@ check-floorplan-routed:
 FLOORPLAN_FAULTS := pin macro wire chain cell flop outline strap memory_x
 
 check-floorplan-faults:
-	mkdir -p build/faults
+	mkdir -p build/faults$(GRADE_SUFFIX)
 	@for fault in $(FLOORPLAN_FAULTS); do \
-	  PLACED_DB=$(RESULTS)/3_place.odb FAULT=$$fault FAULTY_DB=build/faults/$$fault.odb \
-	    openroad -no_init -no_splash -exit tests/faults/floorplan.tcl > build/faults/$$fault.plant.log || exit 1; \
-	  if PLACED_DB=build/faults/$$fault.odb FLOW_CONFIG=flow/config.mk \
-	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/faults/$$fault.check.log; then \
+	  PLACED_DB=$(RESULTS)/3_place.odb FAULT=$$fault FAULTY_DB=build/faults$(GRADE_SUFFIX)/$$fault.odb \
+	    openroad -no_init -no_splash -exit tests/faults/floorplan.tcl > build/faults$(GRADE_SUFFIX)/$$fault.plant.log || exit 1; \
+	  if PLACED_DB=build/faults$(GRADE_SUFFIX)/$$fault.odb FLOW_CONFIG=$(FLOW_CONFIG) \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/faults$(GRADE_SUFFIX)/$$fault.check.log; then \
 	    echo "fault $$fault: not caught"; exit 1; \
 	  fi; \
-	  echo "fault $$fault: caught, $$(grep -m1 FAIL build/faults/$$fault.check.log)"; \
+	  echo "fault $$fault: caught, $$(grep -m1 FAIL build/faults$(GRADE_SUFFIX)/$$fault.check.log)"; \
 	done
-	sed 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M8/' flow/config.mk > build/faults/config.mk
-	@if PLACED_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=build/faults/config.mk \
-	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/faults/layer.check.log; then \
+	sed 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M8/' flow/config.mk > build/faults$(GRADE_SUFFIX)/config.mk
+	@if PLACED_DB=$(RESULTS)/3_place.odb FLOW_CONFIG=build/faults$(GRADE_SUFFIX)/config.mk \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/faults$(GRADE_SUFFIX)/layer.check.log; then \
 	  echo "fault layer: not caught"; exit 1; \
 	fi
-	@echo "fault layer: caught, $$(grep -m1 FAIL build/faults/layer.check.log)"
+	@echo "fault layer: caught, $$(grep -m1 FAIL build/faults$(GRADE_SUFFIX)/layer.check.log)"
 
 early:
 	signoff run signoff/modinv.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
@@ -247,7 +321,7 @@ clean-flow:
 # only when it exists.
 CHECK_DB ?= $(FINAL_RESULTS)/6_final.odb
 CHECK_SPEF ?= $(shell test $(CHECK_DB:.odb=.spef) -nt $(CHECK_DB) 2>/dev/null && echo $(CHECK_DB:.odb=.spef))
-CHECK_LEF ?= $(wildcard build/views/modinv.lef)
+CHECK_LEF ?= $(wildcard build/views$(GRADE_SUFFIX)/modinv.lef)
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: check-pins check-pins-faults check-clocks check-clocks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault
@@ -262,28 +336,28 @@ check-pins:
 PINS_FAULTS := offset width inset layer short
 
 check-pins-faults: check-pins
-	mkdir -p build/checks/faults
+	mkdir -p build/checks$(GRADE_SUFFIX)/faults
 	@for fault in $(PINS_FAULTS); do \
-	  PINS_DB=$(CHECK_DB) FAULT=$$fault FAULTY_DB=build/checks/faults/$$fault.odb \
-	    openroad -no_init -no_splash -exit tests/faults/pins.tcl > build/checks/faults/$$fault.plant.log || exit 1; \
-	  if PINS_DB=build/checks/faults/$$fault.odb \
-	    openroad -no_init -no_splash -exit scripts/check_pins.tcl > build/checks/faults/$$fault.check.log; then \
+	  PINS_DB=$(CHECK_DB) FAULT=$$fault FAULTY_DB=build/checks$(GRADE_SUFFIX)/faults/$$fault.odb \
+	    openroad -no_init -no_splash -exit tests/faults/pins.tcl > build/checks$(GRADE_SUFFIX)/faults/$$fault.plant.log || exit 1; \
+	  if PINS_DB=build/checks$(GRADE_SUFFIX)/faults/$$fault.odb \
+	    openroad -no_init -no_splash -exit scripts/check_pins.tcl > build/checks$(GRADE_SUFFIX)/faults/$$fault.check.log; then \
 	    echo "fault $$fault: not caught"; exit 1; \
 	  fi; \
-	  grep -q '^FAIL: ' build/checks/faults/$$fault.check.log || { echo "fault $$fault: the check stopped"; exit 1; }; \
-	  echo "fault $$fault: caught, $$(grep -m1 '^FAIL: ' build/checks/faults/$$fault.check.log)"; \
+	  grep -q '^FAIL: ' build/checks$(GRADE_SUFFIX)/faults/$$fault.check.log || { echo "fault $$fault: the check stopped"; exit 1; }; \
+	  echo "fault $$fault: caught, $$(grep -m1 '^FAIL: ' build/checks$(GRADE_SUFFIX)/faults/$$fault.check.log)"; \
 	done
-	PINS_DB=$(CHECK_DB) FAULT=lef FAULTY_LEF=build/checks/faults/lef.lef \
-	  openroad -no_init -no_splash -exit tests/faults/pins.tcl > build/checks/faults/lef.plant.log
-	@if PINS_DB=$(CHECK_DB) PINS_LEF=build/checks/faults/lef.lef \
-	  openroad -no_init -no_splash -exit scripts/check_pins.tcl > build/checks/faults/lef.check.log; then \
+	PINS_DB=$(CHECK_DB) FAULT=lef FAULTY_LEF=build/checks$(GRADE_SUFFIX)/faults/lef.lef \
+	  openroad -no_init -no_splash -exit tests/faults/pins.tcl > build/checks$(GRADE_SUFFIX)/faults/lef.plant.log
+	@if PINS_DB=$(CHECK_DB) PINS_LEF=build/checks$(GRADE_SUFFIX)/faults/lef.lef \
+	  openroad -no_init -no_splash -exit scripts/check_pins.tcl > build/checks$(GRADE_SUFFIX)/faults/lef.check.log; then \
 	  echo "fault lef: not caught"; exit 1; \
 	fi
-	@grep -q '^FAIL: LEF' build/checks/faults/lef.check.log || { echo "fault lef: the check stopped"; exit 1; }
-	@echo "fault lef: caught, $$(grep -m1 '^FAIL: ' build/checks/faults/lef.check.log)"
+	@grep -q '^FAIL: LEF' build/checks$(GRADE_SUFFIX)/faults/lef.check.log || { echo "fault lef: the check stopped"; exit 1; }
+	@echo "fault lef: caught, $$(grep -m1 '^FAIL: ' build/checks$(GRADE_SUFFIX)/faults/lef.check.log)"
 
 check-clocks:
-	CLOCKS_DB=$(CHECK_DB) CLOCKS_SPEF=$(CHECK_SPEF) FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(CHECK_PLATFORM) \
+	CLOCKS_DB=$(CHECK_DB) CLOCKS_SPEF=$(CHECK_SPEF) FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(CHECK_PLATFORM) \
 	  openroad -no_init -no_splash -exit scripts/check_clocks.tcl
 
 # The clean design may already miss a budget, so each fault must add a
@@ -291,29 +365,58 @@ check-clocks:
 # clean run keeps its extraction, which the faulty copies share, because
 # neither fault changes a net.
 CLOCKS_FAULTS := leaf:core_clk.skew slvt:SLVT.share
-CLOCKS_SPEF_FILE := $(or $(CHECK_SPEF),build/checks/faults/clean.spef)
+CLOCKS_SPEF_FILE := $(or $(CHECK_SPEF),build/checks$(GRADE_SUFFIX)/faults/clean.spef)
 
 check-clocks-fault:
-	mkdir -p build/checks/faults
-	rm -f build/checks/faults/clean.spef
-	-CLOCKS_DB=$(CHECK_DB) CLOCKS_SPEF=$(CHECK_SPEF) CLOCKS_SPEF_OUT=build/checks/faults/clean.spef \
-	  FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(CHECK_PLATFORM) \
-	  openroad -no_init -no_splash -exit scripts/check_clocks.tcl > build/checks/faults/clocks.clean.log
-	@grep -q '^Clock check: ' build/checks/faults/clocks.clean.log || { echo "clean run: the check stopped"; exit 1; }
+	mkdir -p build/checks$(GRADE_SUFFIX)/faults
+	rm -f build/checks$(GRADE_SUFFIX)/faults/clean.spef
+	-CLOCKS_DB=$(CHECK_DB) CLOCKS_SPEF=$(CHECK_SPEF) CLOCKS_SPEF_OUT=build/checks$(GRADE_SUFFIX)/faults/clean.spef \
+	  FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(CHECK_PLATFORM) \
+	  openroad -no_init -no_splash -exit scripts/check_clocks.tcl > build/checks$(GRADE_SUFFIX)/faults/clocks.clean.log
+	@grep -q '^Clock check: ' build/checks$(GRADE_SUFFIX)/faults/clocks.clean.log || { echo "clean run: the check stopped"; exit 1; }
 	@for item in $(CLOCKS_FAULTS); do \
 	  fault=$${item%%:*}; pattern="^FAIL: $${item#*:}"; \
-	  CLOCKS_DB=$(CHECK_DB) PLATFORM_DIR=$(CHECK_PLATFORM) FAULT=$$fault FAULTY_DB=build/checks/faults/$$fault.odb \
-	    openroad -no_init -no_splash -exit tests/faults/clocks.tcl > build/checks/faults/$$fault.plant.log || exit 1; \
+	  CLOCKS_DB=$(CHECK_DB) PLATFORM_DIR=$(CHECK_PLATFORM) FAULT=$$fault FAULTY_DB=build/checks$(GRADE_SUFFIX)/faults/$$fault.odb \
+	    openroad -no_init -no_splash -exit tests/faults/clocks.tcl > build/checks$(GRADE_SUFFIX)/faults/$$fault.plant.log || exit 1; \
 	  spef=$$(test -f $(CLOCKS_SPEF_FILE) && echo $(CLOCKS_SPEF_FILE)); \
-	  if CLOCKS_DB=build/checks/faults/$$fault.odb CLOCKS_SPEF=$$spef FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(CHECK_PLATFORM) \
-	    openroad -no_init -no_splash -exit scripts/check_clocks.tcl > build/checks/faults/$$fault.check.log; then \
+	  if CLOCKS_DB=build/checks$(GRADE_SUFFIX)/faults/$$fault.odb CLOCKS_SPEF=$$spef FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(CHECK_PLATFORM) \
+	    openroad -no_init -no_splash -exit scripts/check_clocks.tcl > build/checks$(GRADE_SUFFIX)/faults/$$fault.check.log; then \
 	    echo "fault $$fault: not caught"; exit 1; \
 	  fi; \
-	  if grep -q "$$pattern" build/checks/faults/clocks.clean.log || ! grep -q "$$pattern" build/checks/faults/$$fault.check.log; then \
+	  if grep -q "$$pattern" build/checks$(GRADE_SUFFIX)/faults/clocks.clean.log || ! grep -q "$$pattern" build/checks$(GRADE_SUFFIX)/faults/$$fault.check.log; then \
 	    echo "fault $$fault: not caught by its own failure"; exit 1; \
 	  fi; \
-	  echo "fault $$fault: caught, $$(grep -m1 "$$pattern" build/checks/faults/$$fault.check.log)"; \
+	  echo "fault $$fault: caught, $$(grep -m1 "$$pattern" build/checks$(GRADE_SUFFIX)/faults/$$fault.check.log)"; \
 	done
+
+# threshold voltage share
+# Every saved stage that changes cells is held to the 35% SLVT cap by count.
+# A copy of the final database with every second logic cell in SLVT must
+# then fail.
+VT_STAGES := $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb \
+	$(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb $(if $(GRADE),,$(FINAL_RESULTS)/6_final.odb)
+
+.PHONY: check-vt check-vt-fault
+
+check-vt:
+	mkdir -p build/checks$(GRADE_SUFFIX)
+	@for database in $(VT_STAGES); do \
+	  VT_DB=$$database openroad -no_init -no_splash -exit scripts/check_vt.tcl > build/checks$(GRADE_SUFFIX)/vt.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(FAIL|Error|VT share|[a-z_]+/[0-9])' build/checks$(GRADE_SUFFIX)/vt.log | paste -sd' '; \
+	  grep -q '^VT share: ' build/checks$(GRADE_SUFFIX)/vt.log && test $$status -eq 0 || exit 1; \
+	done
+
+check-vt-fault: check-vt
+	mkdir -p build/checks$(GRADE_SUFFIX)/faults
+	CLOCKS_DB=$(CHECK_DB) PLATFORM_DIR=$(CHECK_PLATFORM) FAULT=slvt FAULTY_DB=build/checks$(GRADE_SUFFIX)/faults/vt_slvt.odb \
+	  openroad -no_init -no_splash -exit tests/faults/clocks.tcl > build/checks$(GRADE_SUFFIX)/faults/vt_slvt.plant.log
+	@if VT_DB=build/checks$(GRADE_SUFFIX)/faults/vt_slvt.odb openroad -no_init -no_splash -exit scripts/check_vt.tcl \
+	  > build/checks$(GRADE_SUFFIX)/faults/vt_slvt.check.log 2>&1; then \
+	  echo "fault slvt: not caught"; exit 1; \
+	fi
+	@grep -q '^Error: VT share: SLVT' build/checks$(GRADE_SUFFIX)/faults/vt_slvt.check.log || { echo "fault slvt: the check stopped"; exit 1; }
+	@echo "fault slvt: caught, $$(grep -m1 '^Error: VT share' build/checks$(GRADE_SUFFIX)/faults/vt_slvt.check.log)"
 
 # memory supply stacks
 # The flow runs flow/memory_stacks.tcl after pdngen and again before it
@@ -326,7 +429,7 @@ check-clocks-fault:
 # master has no supply bars.
 STACKS_FAULTS := pad:partial bar:has_no_stack short:1_of_2_stacks stub:no_stack_under
 STACKS_STOPS := none:expected_6_memories nobar:has_no_M4_supply_bar
-STACKS_FAULT_DIR ?= build/checks/faults
+STACKS_FAULT_DIR ?= build/checks$(GRADE_SUFFIX)/faults
 STACKS_CHECK := openroad -no_init -no_splash -exit scripts/check_stacks.tcl
 
 .PHONY: check-stacks check-stacks-fault
@@ -356,7 +459,7 @@ check-stacks-fault: check-stacks
 
 # memory IR drop
 # IR_RUN is a sign-off run folder, whose ir item holds the solver's voltages.
-IR_RUN ?= build/signoff/modinv_counter_eco
+IR_RUN ?= build/signoff/$(NICKNAME)_$(FINAL_VARIANT)
 
 .PHONY: memory-ir
 memory-ir:
@@ -366,7 +469,7 @@ memory-ir:
 # The final netlist, after the counter ECO, is used once it exists, the
 # placed database before. The RTL run takes the patched copy.
 GATE_NETLIST ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.v) $(RESULTS)/3_place.odb)
-SCAN_BUILD := build/scan-sim
+SCAN_BUILD := build/scan-sim$(GRADE_SUFFIX)
 SCAN_FAULTS := swap break enable latch
 
 scan-shift:
@@ -418,10 +521,10 @@ reset-sim-fault:
 # Each corner's late and early Liberty are written in an openroad session
 # of its own.
 VIEWS_DB ?= $(FINAL_RESULTS)/6_final.odb
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= build/views$(GRADE_SUFFIX)
 VIEWS_ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/build/views \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+	WORK_HOME=$(CURDIR)/build/views$(GRADE_SUFFIX) \
 	NUM_CORES=2
 
 .PHONY: views check-liberty check-liberty-fault handoff
@@ -433,44 +536,72 @@ views:
 	done
 
 check-liberty:
-	$${PYTHON_EXE:-python3} scripts/check_liberty.py $(VIEWS_DIR) --work build/views/check
+	$${PYTHON_EXE:-python3} scripts/check_liberty.py $(VIEWS_DIR) --work build/views$(GRADE_SUFFIX)/check
 
 # Move one clock-to-output arc of the slow late model 50 ps later, and the
 # same arc of the slow early model 20 ps later; the check must fail on each.
 check-liberty-fault:
 	@for fault in "late --shift 50" "early --early --shift 20"; do \
 	  set -- $$fault; name=$$1; shift; \
-	  $${PYTHON_EXE:-python3} tests/faults/liberty.py $(VIEWS_DIR) build/views/fault/$$name "$$@" || exit 1; \
-	  if $${PYTHON_EXE:-python3} scripts/check_liberty.py build/views/fault/$$name --corners ss \
-	    --work build/views/fault/$$name/check > build/views/fault/$$name/check.log; then \
+	  $${PYTHON_EXE:-python3} tests/faults/liberty.py $(VIEWS_DIR) build/views$(GRADE_SUFFIX)/fault/$$name "$$@" || exit 1; \
+	  if $${PYTHON_EXE:-python3} scripts/check_liberty.py build/views$(GRADE_SUFFIX)/fault/$$name --corners ss \
+	    --work build/views$(GRADE_SUFFIX)/fault/$$name/check > build/views$(GRADE_SUFFIX)/fault/$$name/check.log; then \
 	    echo "fault liberty $$name: not caught"; exit 1; \
 	  fi; \
-	  echo "fault liberty $$name: caught, $$(grep -m1 FAIL build/views/fault/$$name/check.log)"; \
+	  echo "fault liberty $$name: caught, $$(grep -m1 FAIL build/views$(GRADE_SUFFIX)/fault/$$name/check.log)"; \
 	done
 
 # hand-off folder
 # RUN names the sign-off run that judged the database, for example
 # signoff-0b7adaa after the short commit hash.
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)
 handoff:
 	@test -n "$(RUN)" || { echo "FAIL: set RUN to the sign-off run's name"; exit 1; }
 	$${PYTHON_EXE:-python3} scripts/handoff.py --run $(RUN) --results $(FINAL_RESULTS) --views $(VIEWS_DIR) --out $(HANDOFF_DIR)
+
+# drop-in comparison
+# The grade's abstract must match release 1.4's in outline, every signal and
+# supply pin, and the metal obstructions that hold the keep-out. Each fault
+# in a copy of the grade's abstract must then fail it.
+REFERENCE_LEF := build/views/modinv.lef
+LEF_FAULTS := strap keepout pin
+
+.PHONY: lef-compare lef-compare-fault reference-1.4
+
+lef-compare:
+	$${PYTHON_EXE:-python3} scripts/compare_lef.py $(REFERENCE_LEF) $(VIEWS_DIR)/modinv.lef
+
+lef-compare-fault: lef-compare
+	mkdir -p $(VIEWS_DIR)/fault
+	@for fault in $(LEF_FAULTS); do \
+	  $${PYTHON_EXE:-python3} tests/faults/lef_compare.py $$fault $(VIEWS_DIR)/modinv.lef $(VIEWS_DIR)/fault/$$fault.lef || exit 1; \
+	  if $${PYTHON_EXE:-python3} scripts/compare_lef.py $(REFERENCE_LEF) $(VIEWS_DIR)/fault/$$fault.lef \
+	    > $(VIEWS_DIR)/fault/$$fault.log; then \
+	    echo "fault $$fault: not caught"; exit 1; \
+	  fi; \
+	  grep -q '^FAIL: ' $(VIEWS_DIR)/fault/$$fault.log || { echo "fault $$fault: the check stopped"; exit 1; }; \
+	  echo "fault $$fault: caught, $$(grep -m1 '^FAIL: ' $(VIEWS_DIR)/fault/$$fault.log | cut -c1-120)"; \
+	done
+
+# release 1.4's final database and views, which the grade is held to
+reference-1.4:
+	$(MAKE) --no-print-directory GRADE= finish eco counter-synth counter-eco views
 
 # flat timing of the pair
 # Each instance's clocks are moved 40 ps against the other's, at SS and FF.
 PAIR_FLAT_RESULTS := build/pair-flow/results/asap7/modinv_pair/base
 PAIR_FLAT := PAIR_NETLIST=$(PAIR_FLAT_RESULTS)/6_final.v PAIR_SPEF=$(PAIR_FLAT_RESULTS)/6_final.spef \
 	MACRO_NETLIST=$(VIEWS_DIR)/modinv.v MACRO_SPEF=$(VIEWS_DIR)/modinv.spef \
-	PAIR_SDC=constraints/modinv_func.sdc PLATFORM_DIR=$(CHECK_PLATFORM)
+	PAIR_SDC=$(FUNC_SDC) PLATFORM_DIR=$(CHECK_PLATFORM)
 
 .PHONY: pair-timing pair-timing-fault
 
 pair-timing:
-	mkdir -p build/pair-timing
+	mkdir -p build/pair-timing$(GRADE_SUFFIX)
 	@for corner in SS FF; do \
 	  $(PAIR_FLAT) CORNER=$$corner sta -no_init -no_splash -exit scripts/pair_flat_timing.tcl \
-	    > build/pair-timing/$$corner.log 2>&1; status=$$?; \
-	  grep -E '^(pass|PASS|FAIL|derate)' build/pair-timing/$$corner.log; \
+	    > build/pair-timing$(GRADE_SUFFIX)/$$corner.log 2>&1; status=$$?; \
+	  grep -E '^(pass|PASS|FAIL|derate)' build/pair-timing$(GRADE_SUFFIX)/$$corner.log; \
 	  test $$status -eq 0 || exit 1; \
 	done
 
@@ -479,21 +610,21 @@ pair-timing:
 # clock ports must break the hold of the pair's inputs.
 pair-timing-fault:
 	@for corner in SS FF; do \
-	  grep -q "^PASS flat pair timing at $$corner" build/pair-timing/$$corner.log 2>/dev/null || \
+	  grep -q "^PASS flat pair timing at $$corner" build/pair-timing$(GRADE_SUFFIX)/$$corner.log 2>/dev/null || \
 	    { echo "FAIL: the clean case has not passed at $$corner; run make pair-timing first"; exit 1; }; \
 	done
 	@if $(PAIR_FLAT) CORNER=FF OFFSET_PS=400 sta -no_init -no_splash -exit scripts/pair_flat_timing.tcl \
-	  > build/pair-timing/fault.log 2>&1; then \
+	  > build/pair-timing$(GRADE_SUFFIX)/fault.log 2>&1; then \
 	  echo "fault offset: not caught"; exit 1; \
 	fi
-	@grep -q '^FAIL .* late by 400' build/pair-timing/fault.log || { echo "fault offset: the check stopped"; exit 1; }
-	@echo "fault offset: caught, $$(grep -m1 '^FAIL .* late by 400' build/pair-timing/fault.log)"
+	@grep -q '^FAIL .* late by 400' build/pair-timing$(GRADE_SUFFIX)/fault.log || { echo "fault offset: the check stopped"; exit 1; }
+	@echo "fault offset: caught, $$(grep -m1 '^FAIL .* late by 400' build/pair-timing$(GRADE_SUFFIX)/fault.log)"
 	@if $(PAIR_FLAT) CORNER=SS PORT_REFERENCE=clock_port sta -no_init -no_splash -exit scripts/pair_flat_timing.tcl \
-	  > build/pair-timing/fault_reference.log 2>&1; then \
+	  > build/pair-timing$(GRADE_SUFFIX)/fault_reference.log 2>&1; then \
 	  echo "fault reference: not caught"; exit 1; \
 	fi
-	@grep -q '^FAIL ports with budgets from the clock ports' build/pair-timing/fault_reference.log || { echo "fault reference: the check stopped"; exit 1; }
-	@echo "fault reference: caught, $$(grep -m1 '^FAIL ports' build/pair-timing/fault_reference.log)"
+	@grep -q '^FAIL ports with budgets from the clock ports' build/pair-timing$(GRADE_SUFFIX)/fault_reference.log || { echo "fault reference: the check stopped"; exit 1; }
+	@echo "fault reference: caught, $$(grep -m1 '^FAIL ports' build/pair-timing$(GRADE_SUFFIX)/fault_reference.log)"
 
 # pair flow
 include flow/pair/flow.mk
@@ -504,43 +635,57 @@ include flow/pair/flow.mk
 # ECO and the pair's follow one another, since the pair's run reads the
 # ECO's, and the project's own checks run beside them. Every step runs, even after
 # one fails, and the summary lists each result.
+ifeq ($(GRADE),900)
+# The grade is held to release 1.4's outline, pins and abstract, so release
+# 1.4's final database and views are built in the same run.
+SIGNOFF_RUNS := signoff-900-run signoff-900-eco-run signoff-900-pair
+SIGNOFF_CHECKS := check-floorplan check-floorplan-routed check-pins-faults \
+	check-clocks check-clocks-fault check-stacks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
+	check-liberty check-liberty-fault lef-compare lef-compare-fault check-vt check-vt-fault pair-timing pair-timing-fault eco-fault handoff
+SIGNOFF_BUILD := finish eco views pair-finish reference-1.4
+RELEASE_LEVELS := modinv_900 modinv_900_eco modinv_900_pair
+else
 SIGNOFF_RUNS := signoff-modinv signoff-eco-run signoff-counter-run signoff-pair
 SIGNOFF_CHECKS := check-floorplan check-floorplan-routed check-pins-faults \
 	check-clocks check-clocks-fault check-stacks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
 	check-liberty check-liberty-fault pair-timing pair-timing-fault eco-fault handoff
+SIGNOFF_BUILD := finish eco counter-synth counter-eco views pair-finish
+RELEASE_LEVELS := modinv modinv_eco modinv_counter_eco modinv_pair
+endif
 SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 
 # The run is named after the commit, and the hand-off folder carries that
 # name in its manifest.
 RUN ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null)
 
-.PHONY: signoff signoff-steps signoff-modinv signoff-eco-run signoff-counter-run signoff-pair release
+.PHONY: signoff signoff-steps signoff-modinv signoff-eco-run signoff-counter-run signoff-pair release \
+	signoff-900-run signoff-900-eco-run signoff-900-pair reference-1.4
 
-signoff: finish eco counter-synth counter-eco views pair-finish
+signoff: $(SIGNOFF_BUILD)
 	@$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:
-	@mkdir -p build/signoff/steps
-	@rm -f build/signoff/steps/*.result
+	@mkdir -p build/signoff/steps$(GRADE_SUFFIX)
+	@rm -f build/signoff/steps$(GRADE_SUFFIX)/*.result
 	@run_steps() { \
 	  for step in "$$@"; do \
-	    if $(MAKE) --no-print-directory $$step RUN=$(RUN) > build/signoff/$$step.log 2>&1; then \
+	    if $(MAKE) --no-print-directory $$step RUN=$(RUN) > build/signoff/$$step$(GRADE_SUFFIX).log 2>&1; then \
 	      result=pass; \
 	    else \
 	      result=FAIL; \
 	    fi; \
-	    echo "$$result $$step: $$(tail -n 1 build/signoff/$$step.log)" | tee build/signoff/steps/$$step.result; \
+	    echo "$$result $$step: $$(tail -n 1 build/signoff/$$step$(GRADE_SUFFIX).log)" | tee build/signoff/steps$(GRADE_SUFFIX)/$$step.result; \
 	  done; \
 	}; \
 	run_steps $(SIGNOFF_RUNS) & \
 	run_steps $(SIGNOFF_CHECKS); \
 	wait
-	@: > build/signoff/summary.txt
+	@: > build/signoff/summary$(GRADE_SUFFIX).txt
 	@for step in $(SIGNOFF_STEPS); do \
-	  cat build/signoff/steps/$$step.result 2>/dev/null || echo "FAIL $$step: no result"; \
-	done >> build/signoff/summary.txt
-	@echo "Summary of $(RUN):"; cat build/signoff/summary.txt
-	@! grep -qv '^pass ' build/signoff/summary.txt
+	  cat build/signoff/steps$(GRADE_SUFFIX)/$$step.result 2>/dev/null || echo "FAIL $$step: no result"; \
+	done >> build/signoff/summary$(GRADE_SUFFIX).txt
+	@echo "Summary of $(RUN):"; cat build/signoff/summary$(GRADE_SUFFIX).txt
+	@! grep -qv '^pass ' build/signoff/summary$(GRADE_SUFFIX).txt
 
 # The whole runs write their figures to runs/signoff.csv, which is
 # committed after the run so that later runs are held to it.
@@ -556,20 +701,29 @@ signoff-counter-run:
 signoff-pair: counter-copy
 	signoff run signoff/modinv_pair.toml -j 8 --record --out build/signoff/modinv_pair
 
+signoff-900-run:
+	signoff run signoff/modinv_900.toml -j 8 --record --out build/signoff/modinv_900
+
+signoff-900-eco-run:
+	signoff run signoff/modinv_900_eco.toml -j 8 --record --out build/signoff/modinv_900_eco
+
+signoff-900-pair: counter-copy
+	signoff run signoff/modinv_900_pair.toml -j 8 --record --out build/signoff/modinv_900_pair
+
 # release
 # Both levels are judged against the release bars after make signoff, whose
 # hand-off folder is the release's. The release bars allow no open item, so
 # each level's verdict is recorded whether it passes or not.
 release:
 	-$(MAKE) --no-print-directory signoff
-	@for level in modinv modinv_eco modinv_counter_eco modinv_pair; do \
+	@for level in $(RELEASE_LEVELS); do \
 	  signoff run signoff/$$level.toml -j 4 --release --out build/signoff/release-$$level \
 	    > build/signoff/release-$$level.log 2>&1 & \
 	done; wait
-	@for level in modinv modinv_eco modinv_counter_eco modinv_pair; do \
-	  echo "release $$level: $$(tail -n 1 build/signoff/release-$$level.log)" | tee -a build/signoff/summary.txt; \
+	@for level in $(RELEASE_LEVELS); do \
+	  echo "release $$level: $$(tail -n 1 build/signoff/release-$$level.log)" | tee -a build/signoff/summary$(GRADE_SUFFIX).txt; \
 	done
-	@! grep -q '^release .*SIGNOFF \(FAIL\|OPEN\|ERROR\)' build/signoff/summary.txt
+	@! grep -q '^release .*SIGNOFF \(FAIL\|OPEN\|ERROR\)' build/signoff/summary$(GRADE_SUFFIX).txt
 
 # layout pictures
 # The pair is drawn with its signal layers M5 to M7, the cells' active
@@ -582,3 +736,4 @@ pictures:
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PAIR_RESULTS)/6_final.gds runs/modinv_pair-layout.png \
 	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --show '$(PAIR_PICTURE_LAYERS)' --width 1400
 	convert $(REPORTS)/final_routing.webp.png -resize 60% -colors 128 runs/modinv-route.png
+

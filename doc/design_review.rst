@@ -24,6 +24,9 @@ Power section, which read only the requirements and the changed
 specification.
 Rows F1 to F5 come from the review of the counter clear ECO, which read
 only the requirements and the changed specification and interface.
+Rows G1 to G4 come from the review of the 900 MHz speed grade in the plan,
+and rows G5 to G14 from the review of the grade's specification, which
+read only the requirements and the changed specification.
 
 .. list-table::
    :header-rows: 1
@@ -588,6 +591,127 @@ only the requirements and the changed specification and interface.
        structure differs. Sign-off's electrical check judges the AND2x6's
        load.
      - the change step's structure checks; sign-off electrical
+   * - G1
+     - The draft scaled the AXI4-Lite budget with the fabric period. A top
+       AXI path of 1,200 ps, legal beside release 1.4, plus the 1,073 ps
+       that the draft let the macro use and 38 ps of uncertainty is
+       2,311 ps against 2,222 ps, and the requirements give the top
+       1,250 ps.
+     - high
+     - The grade keeps 1,250 ps in and out for the top, which leaves the
+       macro 934 ps. The integration notes require fabric_clk at exactly
+       half of core_clk with aligned edges, because a 400 MHz fabric beside
+       a 900 MHz core puts edges 278 ps apart on paths timed as synchronous.
+       Reset and test pins keep half the period, since the top drives them
+       from the same clocks.
+     - sign-off slack of modinv_900 with the locked budgets; integration
+       notes
+   * - G2
+     - Ring budgets that each side meets need not close the link between
+       two instances. With 440 ps each side may use 633 ps at 900 MHz, and
+       600 + 600 + 38 + 40 = 1,278 ps misses 1,111 ps by 167 ps. Release
+       1.4's budgets have the same gap, found only by flat pair timing.
+     - medium
+     - The grade's ring maxima are 560 ps in and out, so they add up to
+       1,120 ps, at least 1,111 - 38 + 40 = 1,113 ps. The -40 ps input
+       minimum stays.
+     - sign-off of modinv_900's ring ports; flat pair timing of
+       modinv_900_pair at 900 MHz with the 40 ps offsets
+   * - G3
+     - The fixed outline leaves little area for the speed-up. Release 1.4
+       at 52.6% leaves about 231 um^2 (3.2% of standard-cell area) before
+       54%, so a new synthesis plus repair that adds 4% ends at 54.3%.
+     - medium
+     - Speed comes from Vt swaps on the same footprint and placement first,
+       then sizing. A synthesis at the grade's period is tried only with
+       its area checked against the headroom before placement. The cell
+       cap stays at twice the estimate.
+     - floorplan check (utilization) at placement and as routed
+   * - G4
+     - The drop-in check compared neither the keep-out nor the supply pins,
+       and the draft let the keep-out move on a congestion report.
+     - low
+     - The keep-out and the power grid are release 1.4's and never move.
+       The grade's LEF abstract is compared with release 1.4's in outline,
+       every signal and supply pin and the metal obstructions that hold the
+       keep-out.
+     - make lef-compare and its faults; floorplan check (keep-out);
+       sign-off's frozen check against release 1.4
+   * - G5
+     - Release 1.4's hold ECO swaps registers for slower twins of the same
+       footprint. A swap of the worst path's launch register would cost
+       about 29 ps of setup at 900 MHz, after every other repair.
+     - high
+     - The ECO takes back every swap that costs a corner's worst setup,
+       and its check step fails on a setup miss, as at 800 MHz. The
+       grade's DONT_USE_CELLS bar SLVT in the ECO.
+     - the ECO's check step; sign-off setup slack of modinv_900_eco
+   * - G6
+     - The power goal would test nothing if the workload ran at the
+       800 MHz clock, since the toggle rates would then be 800 MHz ones.
+     - medium
+     - The grade's design file gives core_clk 1.111 ns and fabric_clk
+       2.222 ns, and sign-off times the workload at those periods.
+     - power goal of modinv_900 and modinv_900_eco; the power check's
+       clock periods in its report
+   * - G7
+     - The section said that the grade is synthesized for a shorter clock
+       and also that a synthesis at the grade's period waits for an area
+       check, with no number for that check.
+     - medium
+     - The grade is synthesized with release 1.4's settings. A trial at
+       1,111 ps gave the same netlist, so no area check was needed, and
+       the specification says so.
+     - the grade's synthesis netlists (SHA-256); floorplan check
+   * - G8
+     - Either grade drops into the same slot, but the requirements ask for
+       identical instances, and a mixed seam is timed by neither pair.
+       Both grades' views also carry the cell name modinv.
+     - medium
+     - An array uses one grade for all sixteen instances, and the slot
+       compatibility serves a change of the whole array. The integration
+       notes say so.
+     - integration notes; make lef-compare
+   * - G9
+     - The link closes with 7 ps to spare only if each macro's port budget
+       counts from the mean clock arrival without derates.
+     - low
+     - The budgets count from the mean arrival that the constraints'
+       reference gives, as at 800 MHz. Flat pair timing at 900 MHz checks
+       the seam with both layouts.
+     - flat pair timing of modinv_900_pair
+   * - G10
+     - The SLVT rules gave no recovery margin, no list of stages and no
+       count for the 35% cap.
+     - low
+     - The specification gives the recovery margin, the one stage that
+       may add SLVT and the count (logic cells, without taps, fill and
+       decap).
+     - make check-vt at every saved stage; clock check (SLVT share)
+   * - G11
+     - The three attempts before the grade is missed were not defined,
+       and one could be skipped by its own gate.
+     - low
+     - Each attempt is a run to global route or further with its own
+       record, cause and fix.
+     - run records of the grade
+   * - G12
+     - The uncertainty was said to cover the top's tree offset, which the
+       budgets add on top of it.
+     - note
+     - The text says that 38 ps covers jitter and that the 40 ps offsets
+       are added to it.
+     - none; wording
+   * - G13
+     - The IR estimate scaled the fixed 12 mW of the memories too.
+     - note
+     - The estimate scales only the part that changes.
+     - IR check of modinv_900 and the pair
+   * - G14
+     - The array power included the 2 mW per memory of the IR analysis.
+     - note
+     - The specification gives the array power with and without it.
+     - none; documentation
 
 The first review also corrected the batch unit's throughput bound from 1,120 to
 1,190 cycles per inversion (35 batches of 34 cycles).

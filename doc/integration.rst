@@ -328,6 +328,47 @@ The Liberty models have these known limits:
   level above must count from the macro's internal mean arrival, not from
   its clock pins.
 
+900 MHz speed grade
+-------------------
+
+The 900 MHz grade (modinv_900) is the same macro, with the same function,
+registers and ports, built for core_clk at 1,111 ps.
+Its budgets are derived in Tifton-MODINV specification, 900 MHz speed
+grade.
+Every instance of an array must be of the same grade.
+
+Run fabric_clk at exactly half of core_clk, 450 MHz (2,222 ps) beside a
+900 MHz core, derived from the same source with rising edges aligned.
+A 400 MHz fabric beside a 900 MHz core is not supported.
+The macro times the paths between the two clocks as synchronous, and the
+fabric edge at 2,500 ps would fall 278 ps after the core edge at 2,222 ps
+that those paths are timed to.
+The 40 ps offsets under Clocks, the reset lengths in cycles and scan shift
+at 10 ns are the same as for release 1.4.
+
+============================  ======================  ======================
+Budget at the instance pins   800 MHz                 900 MHz
+============================  ======================  ======================
+Ring ports on core_clk        440 ps in and out       560 ps in and out
+AXI4-Lite on fabric_clk       1,250 ps in and out     1,250 ps in and out
+============================  ======================  ======================
+
+The ring budgets of the grade add up to more than one period less the
+uncertainty and the 40 ps offset, so two instances that meet them close
+the link between them.
+Your end stations must meet 560 ps at the instance pins, and your
+AXI4-Lite interconnect keeps its 1,250 ps.
+
+An array of either grade fits the same slot.
+The outline, pins, keep-out, supply pins and M9 straps are release 1.4's,
+so the floorplan, the ring abutment, the AXI4-Lite routing and the power
+grid of the top stay as they are when you change the whole array from one
+grade to the other.
+Only the views change.
+Both grades' views name the cell modinv, so a library holds one grade at
+a time, and a seam between instances of different grades is not timed by
+either pair level.
+
 Open items
 ----------
 

@@ -1254,3 +1254,340 @@ Each AND2x6 drives the 31 gates of its counter without a buffer, and
 sign-off's electrical check judges its slew, load and fanout.
 The sign-off goal on cells_added is these 22 cells.
 This is not a metal-only ECO, because release 1.3 holds no spare cells.
+
+900 MHz speed grade
+-------------------
+
+The 900 MHz grade is the same macro built again from synthesis for a
+shorter clock.
+Its function, RTL and testbench are release 1.4's, that is the released RTL
+with the counter clear patch applied to a copy (``make counter-copy``).
+The RTL does not change, so the divstep loop still runs one step a cycle, an
+inversion still takes 1,258 cycles and a flit still crosses an idle
+instance in two.
+The grade has two levels, modinv_900 for the macro and modinv_900_pair for
+two abutted instances of it, each with its own limits.
+Clock names, modes and port names are the 800 MHz macro's, and release 1.4
+stays the 800 MHz hand-off.
+
+==========  ======================  ======================  ===============
+Clock       Period at 800 MHz       Period at 900 MHz       Period in shift
+==========  ======================  ======================  ===============
+core_clk    1,250 ps                1,111 ps                10 ns
+fabric_clk  2,500 ps                2,222 ps                10 ns
+==========  ======================  ======================  ===============
+
+fabric_clk runs at exactly half of core_clk with rising edges aligned, as
+in release 1.4, so every other core_clk edge is a fabric_clk edge.
+Throughput rises by the clock ratio, 1,250 / 1,111 = 1.125.
+
+=======  ========  ====================  ==========================  ============================
+Grade    core_clk  Cycles per inversion  Inversions a second,        Inversions a second,
+                                         one instance                sixteen instances
+=======  ========  ====================  ==========================  ============================
+800 MHz  1,250 ps  1,258                 635,900                     10.17 million
+900 MHz  1,111 ps  1,258                 715,500                     11.45 million
+=======  ========  ====================  ==========================  ============================
+
+Budgets at 900 MHz
+~~~~~~~~~~~~~~~~~~
+
+The table gives the budgets that the two grades could differ in, and
+every item of Budgets that it leaves out is the same in both.
+
+================================  =========================  =====================================
+Item                              800 MHz                    900 MHz
+================================  =========================  =====================================
+Periods                           1,250 ps and 2,500 ps      1,111 ps and 2,222 ps
+Uncertainty                       38 ps setup, 8 ps hold     38 ps setup, 8 ps hold
+Between core_clk and fabric_clk   78 ps setup, 48 ps hold    78 ps setup, 48 ps hold
+Ring ports in func                440 ps in and out          560 ps in and out, minimum -40 ps
+                                                             at inputs and 0 ps at outputs
+Internal budget of a ring port    1,250 - 440 - 38 = 772 ps  1,111 - 560 - 38 = 513 ps
+AXI4-Lite ports in func           1,250 ps in and out        1,250 ps in and out
+Internal budget of an AXI port    2,500 - 1,250 - 38 =       2,222 - 1,250 - 38 = 934 ps
+                                  1,212 ps
+Resets and test pins in func      625 ps and 1,250 ps        555.5 ps (core_clk) and 1,111 ps
+                                                             (fabric_clk)
+Every port in shift               3,000 ps                   3,000 ps
+Insertion delay and skew          350 ps and 80 ps           350 ps and 80 ps
+Hold repair margin                20 ps at FF                20 ps at FF
+================================  =========================  =====================================
+
+The uncertainty stays at 38 ps for setup and 8 ps for hold, because it
+covers jitter, which does not shrink with the period.
+The 40 ps offsets of Clocks between the top's trees are added to it, as at
+800 MHz, so the 78 ps and 48 ps between the clocks also stay.
+
+The ring budgets are set so that the port budgets alone close the link
+between two instances.
+A flit leaves an output register of one instance and must reach an input
+register of the next within one period, less the setup uncertainty and
+the 40 ps by which the receiving clock can arrive early.
+Two instances that each use their whole internal budget therefore close
+the link only if the output and input maxima add up to at least
+1,111 - 38 + 40 = 1,113 ps.
+With 560 ps on each side they add up to 1,120 ps.
+Each side keeps 1,111 - 560 - 38 = 513 ps inside the macro, where the path
+from a port register to its pin takes about 100 ps.
+The 440 ps of release 1.4 leave a gap of 1,250 - 38 + 40 - 880 = 372 ps,
+which only the 10 um rule of Ring seam and flat pair timing close.
+The -40 ps minimum input delay covers a neighbour whose clock arrives
+40 ps early, as in Ring seam.
+
+AXI4-Lite keeps the 1,250 ps that the requirements give the top, so a top
+built for release 1.4 needs no repair of its AXI4-Lite paths.
+The macro gets the rest of the fabric period, 2,222 - 1,250 - 38 = 934 ps.
+Resets and test pins keep half of their clock's period.
+The insertion delay and skew targets stay, so that the top balances either
+grade on one tree.
+
+Area at 900 MHz
+~~~~~~~~~~~~~~~
+
+The grade has release 1.4's outline, pins, keep-out and power grid
+exactly, so that an instance of either grade drops into the same array
+slot and meets the same top-level routing and supply straps.
+The memories stay where Floorplan places them unless a report gives a
+reason to move them.
+Sign-off compares ports, pins, pin order and outline with release 1.4, and
+the grade's LEF abstract is compared with release 1.4's in every signal and
+supply pin and in the keep-out's obstruction.
+
+Utilization stays at 52% within 2 points when routed.
+The core less the keep-out is 16,514 um^2 (Floorplan), and release 1.4
+fills 52.6% of it, 8,686 um^2.
+Only about 230 um^2 (1.4 points) remain before 54%, which is 3.2% of the
+7,188 um^2 of standard cells and taps.
+Speed is therefore taken in this order:
+
+1. threshold voltage swaps on the same footprint, and placement,
+2. sizing,
+3. a synthesis at the grade's period, only if its area, checked before
+   placement, fits the headroom above.
+
+The grade is synthesized with release 1.4's settings (ABC's target of
+1,250 ps) and timed at 1,111 ps from the floorplan on.
+A synthesis with ABC's target at 1,111 ps gave the same netlist, cell for
+cell, with the same 7,476 um^2 of synthesized area, so step 3 gives nothing
+and needs no area check.
+Each attempt at the grade is a run to global route or further, with a run
+record that gives its cause, its fix, its worst setup slack at SS and its
+SLVT share.
+
+Threshold voltage at 900 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis and placement use LVT and RVT cells as at 800 MHz.
+SLVT cells are barred everywhere but in timing repair after placement,
+which may swap cells on failing paths to them.
+A leakage recovery follows that repair and returns to LVT every SLVT cell
+whose path keeps its margin without it.
+The SLVT share stays within 35% of the cells by count on the final
+netlist, and it is checked at every stage that changes cells.
+The count takes the logic cells, flip-flops and clock cells, and leaves
+out taps, fill and decap.
+Timing repair after placement is the one step that may add SLVT.
+The recovery after it keeps an SLVT cell only where its LVT twin would
+leave a pin of the cell below the placement's setup margin at SS
+(PLACE_SETUP_MARGIN, 0 ps unless the flow sets it), or lower its slack
+where it is already below, and it returns cells to LVT, never to RVT.
+Repair after the clock tree and after global route, and the hold ECO,
+swap only between LVT and RVT.
+
+The table compares the three threshold voltages of common cells in the
+installed SS Liberty (0.63 V, 100 C), at an input slew of 40 ps and a load
+of 4 fF, near the upper end of the logic stages of the worst path below,
+which mostly drive 0.5 to 3.5 fF at slews of 15 to 60 ps.
+Delay is the mean of rise and fall over every arc to the output, and
+leakage is the Liberty's state-independent value.
+NAND2xp5 and NAND2x1p5 are barred in the flow, and XNOR2x2 and MAJx2 are the cells of the
+MAU's adders.
+
+=======  =========  =========  =========  =============  ==============
+Cell     RVT delay  LVT delay  SLVT       LVT over RVT   SLVT over LVT
+                               delay
+=======  =========  =========  =========  =============  ==============
+INVx2    28.1 ps    21.8 ps    17.6 ps    0.775          0.808
+NAND2x1  41.5 ps    32.6 ps    26.7 ps    0.785          0.821
+BUFx2    46.7 ps    36.2 ps    29.5 ps    0.774          0.816
+XNOR2x2  60.6 ps    45.3 ps    36.5 ps    0.748          0.806
+MAJx2    56.6 ps    43.0 ps    35.0 ps    0.760          0.813
+SDFHx1   112.3 ps   83.5 ps    66.2 ps    0.743          0.792
+=======  =========  =========  =========  =============  ==============
+
+=======  ===========  ===========  ===========  =============  ==============
+Cell     RVT leakage  LVT leakage  SLVT         LVT over RVT   SLVT over LVT
+                                   leakage
+=======  ===========  ===========  ===========  =============  ==============
+INVx2    1.41 nW      9.66 nW      61.4 nW      6.83           6.35
+NAND2x1  1.02 nW      7.24 nW      46.3 nW      7.10           6.39
+BUFx2    1.89 nW      12.89 nW     82.1 nW      6.84           6.37
+XNOR2x2  3.28 nW      22.43 nW     143.3 nW     6.84           6.39
+MAJx2    2.69 nW      18.39 nW     117.5 nW     6.83           6.39
+SDFHx1   3.71 nW      25.34 nW     161.6 nW     6.82           6.38
+=======  ===========  ===========  ===========  =============  ==============
+
+The ratios move by less than 0.02 between 20 ps and 2 fF and 80 ps and
+8 fF.
+An RVT cell swapped to its LVT twin therefore loses 21% to 26% of its
+delay and leaks about 6.8 times as much.
+An LVT cell swapped to SLVT loses another 18% to 21% and leaks about
+6.4 times as much again, so an SLVT cell leaks about 44 times its RVT twin.
+
+The placed 800 MHz macro of run signoff-b9b0ca4 held about 7,100 LVT and
+35,200 RVT cells of 42,300, so most paths still have RVT cells to swap on
+the same footprint, and these swaps are the first source of speed.
+Its worst path at SS runs in the batch unit from g[0] to
+low_product_e[29] and kept +28.9 ps at 1,250 ps.
+At 1,111 ps it must lose another 139 - 28.9 = 110 ps, about 10% of its
+1,141 ps from clock pin to D pin.
+That path is already mostly LVT.
+Its six RVT cells take 385 ps, and swapping them to LVT recovers about
+23% of that, some 88 ps.
+Its 20 LVT stages, the launch flip-flop's included, take 756 ps, and SLVT
+on them recovers about 19%, some 144 ps.
+The path can thus close with Vt swaps alone, but only with SLVT on part of
+it, or with sizing of the two buffers that fan g[0] out to 51 and 10 loads
+(190 ps between them).
+The grade's own synthesis will move this path, so these figures show the
+size of the task, not its outcome.
+runs/probes/vt_leakage/vt_leakage.py prints the tables above.
+
+Power at 900 MHz
+~~~~~~~~~~~~~~~~
+
+The 800 MHz figures below are sign-off's measurement of release 1.4 in
+run signoff-b9b0ca4, at SS, 0.63 V and 100 C, in the workload of Power.
+Every 900 MHz figure is derived from them.
+The workload is the same at 900 MHz, 1,258 cycles per inversion, in
+cycles of 1,111 ps, so internal and switching power scale with the clock
+by 1.125.
+Leakage changes with the Vt mix, and the 2 mW that the IR analysis adds
+for each memory (12 mW in all) does not change.
+
+runs/probes/vt_leakage/vt_leakage.py counts the cells of a netlist by
+threshold voltage and sums their leakage from the SS Liberty files.
+On the final netlist of release 1.4 (the counter clear ECO's result) it
+gives 1.068 mW, 5.3% over sign-off's 1.014 mW.
+The six memories account for 0.773 mW of both, 128.9 uW each from their
+own Liberty.
+The standard cells give 0.295 mW against sign-off's 0.241 mW, because
+sign-off weights each state's leakage with the probability of its
+condition in the workload, and for most combinational cells these weights
+add up to well under one (XNOR2x2_ASAP7_75t_R, 1.76 nW against the
+Liberty's 3.28 nW).
+The script therefore also scales each cell type by its ratio of sign-off's
+figure to its own on that netlist (sign-off's instance power report), which
+by construction gives sign-off's 1.014 mW on release 1.4.
+The leakage below is the scaled figure, with the unscaled one beside it as
+an upper bound.
+
+For a netlist with a share s of its cells in SLVT and the rest in LVT, the
+leakage is::
+
+    P_leak = P_LVT x ((1 - s) + s x 6.38) + 0.773 mW
+
+where P_LVT is the leakage of its standard cells with all of them in LVT,
+and 6.38 is the ratio of the SLVT to the LVT leakage over all the cells of
+the netlist.
+On release 1.4's final netlist of 48,319 cells P_LVT is 0.566 mW scaled
+and 0.807 mW unscaled.
+Case c takes the SLVT cells as an even draw over the cell types.
+
+====================================  ===================  ============  ============
+Vt mix, on release 1.4's netlist      Cells                Leakage       Leakage
+                                                           (scaled)      (unscaled)
+====================================  ===================  ============  ============
+Case a, the 800 MHz mix               8,035 LVT and        1.014 mW      1.068 mW
+                                      40,284 RVT
+Case b, every RVT cell as LVT         48,319 LVT           1.340 mW      1.580 mW
+Case c, case b with 35% of the        31,407 LVT and       2.405 mW      3.099 mW
+cells in SLVT                         16,912 SLVT
+====================================  ===================  ============  ============
+
+=========================  ================  ===============  ===============  ===============
+Component                  800 MHz,          900 MHz, case a  900 MHz, case b  900 MHz, case c
+                           measured          derived          derived          derived
+=========================  ================  ===============  ===============  ===============
+Internal                   12.064 mW         13.573 mW        13.573 mW        13.573 mW
+Switching                  2.870 mW          3.229 mW         3.229 mW         3.229 mW
+Leakage                    1.014 mW          1.014 mW         1.340 mW         2.405 mW
+Memories for IR analysis   12.000 mW         12.000 mW        12.000 mW        12.000 mW
+Total                      27.948 mW         29.816 mW        30.142 mW        31.208 mW
+=========================  ================  ===============  ===============  ===============
+
+By group, sign-off gave 19.100 mW for the memories, their 12 mW for IR
+analysis included, 3.134 mW for the clock network, 2.971 mW for the
+sequential cells and 2.744 mW for the combinational cells.
+
+The expected workload power of the grade is case b, 30.14 mW, and the
+power goal is that figure plus 5%, rounded up, 31.7 mW.
+Case c at the SLVT cap stays within the goal with sign-off's weighting
+of leakage (31.2 mW), but not with the Liberty's unscaled figure
+(31.9 mW).
+Sixteen instances at case b take about 482 mW, against 447 mW at
+800 MHz, when the 12 mW that IR analysis adds for each macro's memories
+is counted.
+Without it they take about 290 mW at 900 MHz and 255 mW at 800 MHz.
+The repair buffers, the sizing and the new synthesis of the grade change
+internal and switching power by amounts that are not derived here.
+
+IR drop at 900 MHz
+~~~~~~~~~~~~~~~~~~
+
+IR analysis keeps 2 mW for each memory.
+The macro keeps 2.5% and the pair 0.5% of the 3% static drop, as in IR
+drop.
+The power grid is release 1.4's, so the drop rises roughly with the power.
+Run signoff-b9b0ca4 gave 0.90% on VDD and 1.06% on VSS.
+Scaled by 30.14 / 27.95 = 1.079 for case b, about 0.97% on VDD and
+1.14% on VSS are expected.
+The 12 mW of the memories do not change, so if the drop follows only the
+part that changes (18.14 / 15.95 = 1.138), it reaches 1.02% and 1.21%.
+Both are estimates, well under the 2.5% of the macro.
+
+Hold at 900 MHz
+~~~~~~~~~~~~~~~
+
+Hold does not depend on the period, but the faster cells of the grade make
+short paths faster at FF.
+The grade's hold ECO is the same stage as release 1.4's (Hold margin) and
+repairs every hold slack to at least 20 ps at FF.
+
+If 900 MHz is missed
+~~~~~~~~~~~~~~~~~~~~
+
+If three different, well-founded attempts miss 900 MHz, the miss is
+listed in signoff/pending with the best setup slack at SS and the path
+that limits it.
+The attempts take speed in the order given under Area at 900 MHz, and the
+record of each gives its worst setup slack, the limiting path and the SLVT
+share.
+ECOs, views and hand-off then go on from the best routed database of the
+grade, the README says that the grade is not signed off, and release 1.4
+stays the signed-off 800 MHz hand-off.
+The RTL change that the grade would need is named, and it is not made in
+this grade, because the locked RTL is the released design.
+
+The candidate is the divstep loop of the batch unit.
+Only delta, f and g decide the next divstep, while the matrix entries
+and the low products take the same decision (swap and the low bit of g)
+without feeding it back.
+Their updates can therefore trail the divstep by one cycle, from a
+registered copy of the decision, which takes the fan-out of g[0] and the
+late select out of the worst path.
+The matrix and the low products are then complete one cycle later, in
+cycle 3 of the slot's half frame, which costs one of these:
+
+- a half frame of 35 cycles, so that the batch unit has a third cycle for
+  the hand-over, which gives T = 72 x 35 + 31 = 2,551 cycles (Throughput
+  and limb width) and (35 + 2,551 + 3) / 2 = about 1,295 cycles per
+  inversion, 695,000 inversions a second at 900 MHz and 2.8% under the
+  grade's aim,
+- a second set of matrix and low-product registers for the hand-over,
+  about 200 flip-flops (73 um^2 of SDFHx1 alone) with their selects, which
+  would keep 1,258 cycles but take a third of the area headroom.
+
+Either one needs a new RTL release with its own testbench runs against
+the model and sign-off at both grades.

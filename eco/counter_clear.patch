@@ -92,14 +92,15 @@ diff -ru a/tb/README.rst b/tb/README.rst
         write waiting beside four back-to-back reads and a read beside four
         back-to-back writes, configuration writes after the enable is
         cleared in each phase of two jobs, then 400 cycles of test mode with
-@@ -121,19 +123,43 @@
+@@ -121,19 +123,64 @@
     * - workload
       - Twenty-two P-384 jobs back to back with two in flight and free rings,
         the activity used for power
 +   * - counter_clear
 +     - Partial and full writes to JOBS_DONE and JOBS_FAILED after finished
-+       jobs, a clear placed cycle by cycle across the commit of a lone result
-+       for each counter and each kind of result, a clear of each counter in
++       jobs, a read of JOBS_DONE placed cycle by cycle across the commit of a
++       lone result, a clear placed in the same way for each counter and each
++       kind of result, a clear of each counter in
 +       mid-traffic, clears with the enable clear while both slots finish and
 +       while jobs wait, a clear in the first fabric cycle after a core reset,
 +       after a fabric reset and after both, fabric resets in each phase of a
@@ -115,6 +116,8 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +high.
 +A full write to JOBS_DONE in test mode gets OKAY and restarts it from zero,
 +and it then advances in every cycle again.
++After test mode it must hold exactly the core cycles counted after the edge
++at which the clear is predicted to take effect, as described below.
 +Both resets afterwards restore the reset values and normal operation.
  NINV, the MODULUS registers, queued results and buffered flits are not
  defined in test mode and are not checked.
@@ -122,19 +125,37 @@ diff -ru a/tb/README.rst b/tb/README.rst
  made in a class method does not reach the design's latches through its
  combinational logic in a Verilator build.
  
-+The counter_clear run finds the commit cycle of a result from the ports
-+alone.
-+Writes start only on fabric edges, so the run moves a lone job one core cycle
-+at a time and has a clear accepted a set number of cycles before the job's
-+result header.
-+Clears accepted early enough read 1 and later ones read 0, and the lowest
-+offset that reads 1 is the clear that takes effect in the commit cycle.
-+That offset must be the same for both counters and for OK and failed
-+results, because a commit lost at a clear would look like a clear one cycle
-+later.
-+The clears in mid-traffic use the offset to count exactly the results that
-+follow them, which holds because their passing packets go on the job ring
-+alone.
++The counter_clear run predicts the core edge at which each clear takes
++effect.
++The slave accepts a write at a fabric edge, which is also a core edge because
++the clocks run 2:1 with their rising edges aligned, and the clear takes
++effect one core cycle later (Tifton-MODINV interface, Registers).
++A result committed at that edge or later must be counted after the clear, one
++committed earlier must be cleared, and no commit may be lost.
++
++The commit is not visible at the ports, so the run first finds it with reads
++of JOBS_DONE.
++Accesses start only on fabric edges, so the run moves a lone job one core
++cycle at a time and has the read accepted a set number of cycles before the
++job's result header.
++The bench takes a read to return the count from just before the edge at
++which a clear accepted with it would take effect, so the earliest read that
++sees the result was accepted at the commit's edge.
++The interface leaves open whether a read that meets a commit returns it, so
++this rule is the bench's own, and a design that samples a read in another
++cycle fails the run.
++Reads leave the counters alone, so a commit lost at a clear cannot move the
++edge that they find.
++
++The clears are then placed in the same way for both counters and both kinds
++of result, and each count is checked against the prediction.
++A clear that drops the commit at its own edge fails with ``lost the commit
++at edge N, the edge of its clear``.
++The offset at which a clear meets the commit must also be the same for both
++counters and for OK and failed results.
++The clears in mid-traffic use the predicted offset to count exactly the
++results that follow them, which holds because their passing packets go on
++the job ring alone.
 +
  The latency run prints ``FIGURE job_latency_cycles N``, the cycles from the
  tail flit entering at job_in to the result header leaving at res_out.
@@ -155,7 +176,23 @@ diff -ru a/tb/modinv_tb.sv b/tb/modinv_tb.sv
      end
    end
  
-@@ -726,14 +729,16 @@
+@@ -402,6 +405,15 @@
+       end
+     endtask
+ 
++    // The slave accepts an access at a fabric edge, which is also core edge
++    // accepted because the rising edges are aligned, and a clear takes effect
++    // one core cycle later. The bench takes a read accepted at the same edge
++    // to return the counts from just before that, so that a read and a clear
++    // split the commits between them.
++    static function longint effect_edge(longint accepted);
++      return accepted + 1;
++    endfunction
++
+     // every credit is back, the queues are empty and the counters agree
+     static task check_quiet();
+       logic [31:0] value;
+@@ -726,14 +738,16 @@
        end
        port.check_configuration();
  
@@ -176,7 +213,7 @@ diff -ru a/tb/modinv_tb.sv b/tb/modinv_tb.sv
  
        // partial strobes change nothing
        progress("write strobes other than 1111");
-@@ -858,20 +863,47 @@
+@@ -858,20 +872,47 @@
        port.set_control(1'b1, 4'd6);
        traffic.wait_drained(4000);
        check_quiet();
@@ -224,7 +261,7 @@ diff -ru a/tb/modinv_tb.sv b/tb/modinv_tb.sv
  
        progress("test mode with the instance idle");
        port.set_control(1'b0, 4'd6);
-@@ -890,9 +922,21 @@
+@@ -890,9 +931,21 @@
        port.read_model(CONTROL);
        port.write_expect(BATCHES, 32'h0000_0023, OKAY);
        port.read_model(BATCHES);
@@ -247,7 +284,7 @@ diff -ru a/tb/modinv_tb.sv b/tb/modinv_tb.sv
        wait_slots(20);
        port.axi_read(JOBS_DONE, second, resp);
        if (resp != OKAY || second - first < 20) begin
-@@ -904,11 +948,18 @@
+@@ -904,11 +957,22 @@
        test_mode_request = 1'b0;
        wait_slots(10);
  
@@ -265,11 +302,15 @@ diff -ru a/tb/modinv_tb.sv b/tb/modinv_tb.sv
 +        fail($sformatf("JOBS_DONE 0x%08h after test mode, expected %0d to %0d", value, test_mode_last - answered,
 +          test_mode_last - accepted));
 +      end
++      if (value != 32'(test_mode_last - effect_edge(accepted))) begin
++        fail($sformatf("JOBS_DONE %0d after test mode, but a clear at edge %0d leaves %0d", value, effect_edge(accepted),
++          test_mode_last - effect_edge(accepted)));
++      end
 +      progress($sformatf("JOBS_DONE advanced by %0d core cycles after its clear in test mode", value));
  
        // both resets bring back the reset values and normal operation
        progress("both resets after test mode");
-@@ -1389,6 +1440,377 @@
+@@ -1389,6 +1453,482 @@
        $display("FIGURE job_latency_cycles %0d", expected_latency);
      endtask
  
@@ -280,7 +321,11 @@ diff -ru a/tb/modinv_tb.sv b/tb/modinv_tb.sv
 +    // clear_reach cycles after the write is accepted, on a free result ring.
 +    static int     clear_reach = 0;
 +    static longint clear_accept_delay = 0;
++    static longint read_accept_delay = 0;
 +    static longint lone_header_delay = 0;
++
++    // A lone result commits at edge header - commit_lead on a free result ring.
++    static int     commit_lead = 0;
 +
 +    static function logic [383:0] operand_for(logic [1:0] status);
 +      if (status == STATUS_NO_INVERSE) begin
@@ -346,29 +391,115 @@ diff -ru a/tb/modinv_tb.sv b/tb/modinv_tb.sv
 +      finish_clear(JOBS_FAILED, access_id);
 +      clear_accept_delay = u_axi.accept_edge(access_id) - pushed;
 +
++      wait_even_slot();
++      pushed = cycle;
++      access_id = u_axi.queue_read(JOBS_DONE, 0);
++      port.axi_wait(access_id);
++      if (u_axi.response(access_id) != OKAY || u_axi.read_data(access_id) != port.jobs_done) begin
++        fail($sformatf("JOBS_DONE read 0x%08h response %0d, expected %0d", u_axi.read_data(access_id),
++          u_axi.response(access_id), port.jobs_done));
++      end
++      read_accept_delay = u_axi.accept_edge(access_id) - pushed;
++
 +      pushed = cycle;
 +      traffic.send_computed_job(0, P64, operand_for(STATUS_OK), 0);
 +      traffic.wait_drained(4000);
 +      lone_header_delay = traffic.header_slots[traffic.header_slots.size() - 1] - pushed;
 +      wait_slots(20);
-+      progress($sformatf("a write is accepted %0d cycles after it is queued, a lone job's header leaves %0d cycles after it",
-+        clear_accept_delay, lone_header_delay));
++      progress($sformatf("a write is accepted %0d cycles after it is queued, a read %0d, a lone job's header leaves %0d cycles after it",
++        clear_accept_delay, read_accept_delay, lone_header_delay));
++    endtask
++
++    // push a lone job so that an access queued on return is accepted offset cycles before its header
++    static task push_against(logic [1:0] status, int offset, longint accept_delay);
++      longint pushed;
++      @(negedge core_clk);
++      if ((cycle + lone_header_delay - offset - accept_delay) % 2 != 0) begin
++        @(negedge core_clk);
++      end
++      pushed = cycle;
++      traffic.send_computed_job(0, P64, operand_for(status), 0);
++      while (cycle < pushed + lone_header_delay - offset - accept_delay) begin
++        @(negedge core_clk);
++      end
++    endtask
++
++    // The ports do not show the commit, so reads of JOBS_DONE placed cycle by
++    // cycle against a lone result find it. Reads leave the counters alone,
++    // so a commit lost at a clear cannot move what they find.
++    static task locate_commit(int highest, int lowest);
++      int access_id;
++      bit seen [int];
++      string pattern;
++      logic [31:0] prior;
++      logic [31:0] value;
++      longint header;
++      longint placed;
++
++      progress($sformatf("read of JOBS_DONE swept from %0d to %0d cycles before the header of a lone result", highest, lowest));
++      commit_lead = highest + 1;
++      for (int offset = highest; offset >= lowest; offset--) begin
++        prior = port.jobs_done;
++        push_against(STATUS_OK, offset, read_accept_delay);
++        access_id = u_axi.queue_read(JOBS_DONE, 0);
++        port.axi_wait(access_id);
++        traffic.wait_drained(4000);
++        wait_slots(20);
++        header = traffic.header_slots[traffic.header_slots.size() - 1];
++        placed = header - u_axi.accept_edge(access_id);
++        if (placed != offset) begin
++          fatal($sformatf("read accepted %0d cycles before the result header, %0d wanted", placed, offset));
++        end
++
++        // the count without the result, or with it
++        value = u_axi.read_data(access_id);
++        if (u_axi.response(access_id) != OKAY || (value != prior && value != prior + 1)) begin
++          fail($sformatf("JOBS_DONE read 0x%08h response %0d %0d cycles before a header, with %0d results before it", value,
++            u_axi.response(access_id), offset, prior));
++        end
++        seen[offset] = value == prior + 1;
++        if (seen[offset] && commit_lead > highest) begin
++          commit_lead = offset;
++        end
++        port.read_model(JOBS_DONE);
++      end
++
++      // one step from 0 to 1 across the window
++      for (int offset = highest; offset >= lowest; offset--) begin
++        pattern = {pattern, seen[offset] ? "1" : "0"};
++      end
++      progress($sformatf("reads from %0d down to %0d cycles before the header saw the result: %s", highest, lowest, pattern));
++      for (int offset = highest; offset >= lowest; offset--) begin
++        if (seen[offset] != (offset <= commit_lead)) begin
++          fail($sformatf("read %0d cycles before the header %s the result, out of step with the read %0d cycles before", offset,
++            seen[offset] ? "saw" : "missed", commit_lead));
++        end
++      end
++      if (commit_lead >= highest) begin
++        fail($sformatf("the reads from %0d to %0d did not cross the commit", highest, lowest));
++      end
++      progress($sformatf("a lone result commits at edge header - %0d, so a clear accepted %0d cycles before the header meets it",
++        commit_lead, commit_lead + int'(effect_edge(0))));
 +    endtask
 +
 +    // Writes start only on fabric edges, so each point moves the lone job to
 +    // have the clear accepted exactly offset cycles before the result header.
 +    // The lowest offset that still reads 1 is the clear in the commit cycle,
-+    // and it must be the same for both counters and both kinds of result,
-+    // because a commit lost at the clear looks like a clear one cycle later.
++    // and it must be the same for both counters and both kinds of result.
++    // A commit lost at the clear looks like a clear one cycle later, so each
++    // count is also held to the clear's predicted edge and the commit's edge
++    // that the reads found.
 +    static task sweep_clear(logic [11:0] address, logic [1:0] status, int highest, int lowest, bit prime_each, output int reach);
 +      int access_id;
 +      int outcome [int];
 +      int expected_high;
++      int expected;
 +      string pattern;
 +      logic [31:0] value;
-+      longint pushed;
 +      longint header;
 +      longint placed;
++      longint clear_edge;
++      longint commit_edge;
 +      int resp;
 +
 +      progress($sformatf("clear of %s swept from %0d to %0d cycles before the header of a result with status %0d",
@@ -383,15 +514,7 @@ diff -ru a/tb/modinv_tb.sv b/tb/modinv_tb.sv
 +        end
 +
 +        // the lone job, pushed so that the write starts on a fabric edge
-+        @(negedge core_clk);
-+        if ((cycle + lone_header_delay - offset - clear_accept_delay) % 2 != 0) begin
-+          @(negedge core_clk);
-+        end
-+        pushed = cycle;
-+        traffic.send_computed_job(0, P64, operand_for(status), 0);
-+        while (cycle < pushed + lone_header_delay - offset - clear_accept_delay) begin
-+          @(negedge core_clk);
-+        end
++        push_against(status, offset, clear_accept_delay);
 +        start_clear(address, access_id);
 +        finish_clear(address, access_id);
 +        traffic.wait_drained(4000);
@@ -409,6 +532,22 @@ diff -ru a/tb/modinv_tb.sv b/tb/modinv_tb.sv
 +            register_name(address), value, resp, offset, status));
 +        end
 +        outcome[offset] = int'(value);
++
++        // the count that the clear's edge predicts
++        clear_edge = effect_edge(u_axi.accept_edge(access_id));
++        commit_edge = header - commit_lead;
++        expected = commit_edge >= clear_edge ? expected_high : 0;
++        if (expected_high == 1 && value < 32'(expected) && commit_edge == clear_edge) begin
++          fail($sformatf("%s lost the commit at edge %0d, the edge of its clear, and reads %0d", register_name(address),
++            commit_edge, value));
++        end else if (expected_high == 1 && value < 32'(expected)) begin
++          fail($sformatf("%s lost the commit at edge %0d, %0d cycles after its clear, and reads %0d", register_name(address),
++            commit_edge, commit_edge - clear_edge, value));
++        end else if (expected_high == 1 && value > 32'(expected)) begin
++          fail($sformatf("%s kept the commit at edge %0d, %0d cycles before its clear, and reads %0d", register_name(address),
++            commit_edge, clear_edge - commit_edge, value));
++        end
++
 +        if (address == JOBS_DONE) begin
 +          port.jobs_done = int'(value);
 +        end else begin
@@ -469,9 +608,16 @@ diff -ru a/tb/modinv_tb.sv b/tb/modinv_tb.sv
 +      port.read_model(JOBS_FAILED);
 +      lone_job(STATUS_OUT_OF_RANGE);
 +
-+      // a clear placed cycle by cycle across a commit
++      // the commit found by reads, then a clear placed cycle by cycle across it
 +      measure_clear_timing();
-+      sweep_clear(JOBS_DONE, STATUS_OK, 16, -8, 1'b0, clear_reach);
++      locate_commit(16, -8);
++
++      // a clear meets the commit when it takes effect at the commit's edge
++      clear_reach = commit_lead + int'(effect_edge(0));
++      sweep_clear(JOBS_DONE, STATUS_OK, 16, -8, 1'b0, reach);
++      if (reach != clear_reach) begin
++        fail($sformatf("a clear of JOBS_DONE meets the commit %0d cycles before the header, %0d predicted", reach, clear_reach));
++      end
 +      sweep_clear(JOBS_DONE, STATUS_NO_INVERSE, clear_reach + 4, clear_reach - 4, 1'b0, reach);
 +      if (reach != clear_reach) begin
 +        fail($sformatf("a failed result meets a clear of JOBS_DONE %0d cycles before its header, an OK one %0d", reach, clear_reach));
@@ -647,7 +793,7 @@ diff -ru a/tb/modinv_tb.sv b/tb/modinv_tb.sv
      // sustained P-384 stream with two inversions in flight
      static task test_workload();
        int jobs;
-@@ -1471,6 +1893,7 @@
+@@ -1471,6 +2011,7 @@
        "enable": Bench::test_enable();
        "latency": Bench::test_latency();
        "workload": Bench::test_workload();

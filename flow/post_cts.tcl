@@ -234,9 +234,17 @@ estimate_parasitics -placement
 # Free the delay cells for hold repair
 # The platform bars every *xp* cell, which takes the HB delay cells with it.
 # Without them, hold repair strings two or three BUFx2 on each short path.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
-repair_timing_helper
+# With MODINV_SETUP_FIRST set, setup is repaired before the delay cells are
+# freed, because sizing otherwise takes them for buffers on setup paths, and
+# only the LVT and RVT delay cells are freed.
+if {[env_var_equals MODINV_SETUP_FIRST 1]} {
+  repair_timing_helper -setup
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+  repair_timing_helper -hold
+} else {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

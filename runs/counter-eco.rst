@@ -211,6 +211,72 @@ hand-off folder (13 files and a manifest naming database b028f936...).
 The pair's whole run in that summary is its first attempt, which failed
 the levels check as described above; the row above is its run again.
 
+Clear timing in the testbench
+-----------------------------
+
+The counter_clear run found the cycle of a clear only by moving a lone job
+one core cycle at a time against it, and took the lowest offset that still
+read 1 as the clear in the commit cycle.
+A register file that drops the commit meeting a clear in both counters moves
+that offset from 5 to 6 cycles before the result header for JOBS_DONE and
+JOBS_FAILED alike, so the bench saw a later clear and passed.
+The bench from the committed patch passes on such a copy, with each sweep
+meeting the commit 6 cycles before the header.
+
+The run now predicts the edge of each clear from its handshake.
+The slave accepts the write at a fabric edge, which is also a core edge
+because the clocks run 2:1 with their rising edges aligned, and the clear
+takes effect one core cycle later (Tifton-MODINV interface, Registers).
+The commit is not visible at the ports, so reads of JOBS_DONE placed in the
+same way find it at the edge 4 cycles before the header.
+The bench takes a read to return the count from just before the edge at
+which a clear accepted with it would take effect, and a read leaves the
+counters alone, so a lost commit cannot move what the reads find.
+Each swept clear must then count a commit at its edge or later, clear an
+earlier one and lose none.
+The clears in mid-traffic use the predicted offset, and the registers run
+expects JOBS_DONE after test mode to hold exactly the cycles after the
+predicted edge.
+
+Only the testbench hunks of eco/counter_clear.patch changed.
+The 22 files of build/eco/counter_clear/rtl have the same SHA-256 before and
+after ``make counter-copy`` with the new patch, so the copy's netlists do not
+change.
+The fault tests/faults/counter_commit_lost.patch, applied to a copy of the
+patched copy, loads zero in place of the commit when either counter is
+cleared.
+The target bench-counter-fault makes that copy, runs its bench with
+``signoff run ... --only design,bench -j 4`` and fails unless the bench fails
+and names the lost commit.
+It was run from a copy of the Makefile that holds the target.
+
+=========================  ==============================  ==============================
+Testbench                  Patched copy                    Copy with the fault
+=========================  ==============================  ==============================
+Clear found by the sweep   PASS, 16 of 16 items, 27 s      PASS, 16 of 16 items, 26 s, the
+                                                           clear meets the commit 6
+                                                           cycles before the header
+Clear predicted            PASS, 16 of 16 items, 21 s      FAIL, 15 of 16 items, 21 s,
+                                                           counter_clear alone fails
+=========================  ==============================  ==============================
+
+``make bench-counter``::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  bench        16 of 16 items passed, 21 s
+  SIGNOFF PARTIAL modinv_counter_eco (not signed off): 2 passed; not applicable: lock; ...
+
+``make bench-counter-fault``::
+
+  FAIL  bench        15 of 16 items passed, 21 s
+          fail run/test=counter_clear: BENCH FAIL, after: ERROR cycle 25180 counter_clear: JOBS_DONE lost the commit at edge 25138, the edge of its clear, and reads 0
+  fault commit lost: caught, ERROR cycle 25180 counter_clear: JOBS_DONE lost the commit at edge 25138, the edge of its clear, and reads 0
+
+The faulted run also reports the lost commit for a failed result in each
+counter and the three sweeps that meet the commit at 6 cycles against the
+predicted 5, six errors in all.
+
 Not run
 -------
 
@@ -218,3 +284,7 @@ The whole runs of modinv and modinv_eco were not repeated here, because
 their databases keep release 1.3's SHA-256 (c3af3253... and 5aa62f31...).
 ``make release`` from a clean clone ran afterwards as run signoff-b9b0ca4
 and repeated this ECO's database (record "Release 1.4").
+
+The new testbench ran on the patched RTL alone.
+Its gate simulation on the ECO's netlist, coverage and mutants were not run,
+and neither was the pair's bench, whose files the patch leaves unchanged.

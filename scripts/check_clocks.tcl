@@ -203,14 +203,20 @@ if {$clock_slew_limit eq ""} {
 # Cells, taps and macros count, fill and decap do not. The plan's 52% is
 # taken over the core less the keep-out, and the standard cells alone are
 # also given over the core less the keep-out and the macros.
-set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+proc read_settings {path} {
+  set settings {}
+  set config [open $path]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*include\s+\S*?([\w.]+\.mk)\s*$} $line -> included]} {
+      set settings [dict merge $settings [read_settings [file join [file dirname $path] $included]]]
+    } elseif {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
+  return $settings
 }
-close $config
+set settings [read_settings $::env(FLOW_CONFIG)]
 if {![dict exists $settings KEEPOUT_SIZE]} {
   fail "$::env(FLOW_CONFIG) does not set KEEPOUT_SIZE"
   exit 1

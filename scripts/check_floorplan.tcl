@@ -20,15 +20,21 @@ proc pass {message} {
   puts "pass: $message"
 }
 
-# flow settings
-set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+# flow settings, with those of an included file first
+proc read_settings {path} {
+  set settings {}
+  set config [open $path]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*include\s+\S*?([\w.]+\.mk)\s*$} $line -> included]} {
+      set settings [dict merge $settings [read_settings [file join [file dirname $path] $included]]]
+    } elseif {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
+  return $settings
 }
-close $config
+set settings [read_settings $::env(FLOW_CONFIG)]
 foreach name {MAX_ROUTING_LAYER KEEPOUT_SIZE} {
   if {![dict exists $settings $name]} {
     fail "$::env(FLOW_CONFIG) does not set $name"

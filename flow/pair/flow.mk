@@ -1,10 +1,12 @@
 # Tifton-MODINV pair flow
 
-PAIR_WORK_HOME := $(CURDIR)/build/pair-flow
+PAIR_WORK_HOME := $(CURDIR)/build/pair-flow$(GRADE_SUFFIX)
 PAIR_RESULTS := $(PAIR_WORK_HOME)/results/asap7/modinv_pair/base
-PAIR_VIEWS ?= $(CURDIR)/build/views
-PAIR_MACRO_GDS ?= $(CURDIR)/build/flow/results/asap7/modinv/counter_eco/6_final.gds
+PAIR_VIEWS ?= $(CURDIR)/build/views$(GRADE_SUFFIX)
+PAIR_MACRO_GDS ?= $(FINAL_RESULTS)/6_final.gds
 PAIR_NETLIST := $(PAIR_WORK_HOME)/modinv_pair.v
+# The 900 MHz grade's pair takes its own constraints.
+PAIR_GRADE_SETTINGS := $(if $(GRADE),SDC_FILE=$(CURDIR)/flow/pair/modinv_$(GRADE)_pair.sdc)
 
 # The platform sets MAKE_TRACKS itself, so the pair's tracks go on the
 # command line.
@@ -16,7 +18,8 @@ PAIR_ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-dire
 	MAKE_TRACKS=$(CURDIR)/flow/pair/tracks.tcl \
 	MODINV_VIEWS=$(PAIR_VIEWS) \
 	MODINV_GDS=$(PAIR_MACRO_GDS) \
-	SYNTH_NETLIST_FILES=$(PAIR_NETLIST)
+	SYNTH_NETLIST_FILES=$(PAIR_NETLIST) \
+	$(PAIR_GRADE_SETTINGS)
 
 PAIR_VIEW_FILES := $(addprefix $(PAIR_VIEWS)/,modinv.lef modinv_ss.lib modinv_tt.lib modinv_ff.lib)
 PAIR_SETTINGS := $(addprefix flow/pair/,config.mk modinv_pair.sdc tracks.tcl macros.tcl pdn.tcl pins.tcl)

@@ -59,7 +59,9 @@ if {$fault eq "leaf"} {
 
 # move half the logic cells to SLVT
 if {$fault eq "slvt"} {
-  read_lef -library [file join $::env(PLATFORM_DIR) lef asap7sc7p5t_28_SL_1x_220121a.lef]
+  if {[$db findMaster INVx2_ASAP7_75t_SL] eq "NULL"} {
+    read_lef -library [file join $::env(PLATFORM_DIR) lef asap7sc7p5t_28_SL_1x_220121a.lef]
+  }
   set index 0
   set swapped 0
   foreach inst [$block getInsts] {

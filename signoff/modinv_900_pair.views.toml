@@ -1,0 +1,6 @@
+# The 900 MHz grade's hardened macro by the views of its routed run
+[[macro]]
+name = "modinv"
+lef = "$views/modinv.lef"
+gds = "build/flow/results/asap7/modinv_900/eco/6_final.gds"
+lib = { slow = "$views/modinv_ss.lib", typical = "$views/modinv_tt.lib", fast = "$views/modinv_ff.lib" }
