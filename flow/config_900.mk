@@ -23,5 +23,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/slvt_admit.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/slvt_recover.tcl
 
+# placement
+# Setup is repaired with 50 ps to spare, about what the 800 MHz macro lost
+# from placement to routing (+81.2 to +28.9 ps).
+export PLACE_SETUP_MARGIN = 50
+
 # clock tree
+# Setup is repaired before the delay cells are freed for hold repair.
 export MODINV_SETUP_FIRST = 1
