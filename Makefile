@@ -170,7 +170,7 @@ eco: finish
 # master of another footprint. Each fault must add a failure of its own: a
 # hold miss that the clean check does not show, more violations around the
 # rerouted nets than it counts, and a swap to another footprint.
-ECO_FAULTS := $(WORK_HOME)/results/asap7/modinv/eco-fault
+ECO_FAULTS := $(WORK_HOME)/results/asap7/$(NICKNAME)/eco-fault
 ECO_FAULT_CHECK := $(ORFS) FLOW_VARIANT=eco-fault run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STEP=check RUN_LOG_NAME_STEM=6_eco_check
 ECO_VIOLATIONS = sed -n 's/^ECO: layout checked in [0-9]* boxes, \([0-9]*\) violations.*/\1/p' $(1)
 
@@ -357,7 +357,7 @@ check-pins-faults: check-pins
 	@echo "fault lef: caught, $$(grep -m1 '^FAIL: ' build/checks$(GRADE_SUFFIX)/faults/lef.check.log)"
 
 check-clocks:
-	CLOCKS_DB=$(CHECK_DB) CLOCKS_SPEF=$(CHECK_SPEF) FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(CHECK_PLATFORM) \
+	CLOCKS_DB=$(CHECK_DB) CLOCKS_SPEF=$(CHECK_SPEF) CLOCKS_SDC=$(FUNC_SDC) FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(CHECK_PLATFORM) \
 	  openroad -no_init -no_splash -exit scripts/check_clocks.tcl
 
 # The clean design may already miss a budget, so each fault must add a
@@ -370,7 +370,7 @@ CLOCKS_SPEF_FILE := $(or $(CHECK_SPEF),build/checks$(GRADE_SUFFIX)/faults/clean.
 check-clocks-fault:
 	mkdir -p build/checks$(GRADE_SUFFIX)/faults
 	rm -f build/checks$(GRADE_SUFFIX)/faults/clean.spef
-	-CLOCKS_DB=$(CHECK_DB) CLOCKS_SPEF=$(CHECK_SPEF) CLOCKS_SPEF_OUT=build/checks$(GRADE_SUFFIX)/faults/clean.spef \
+	-CLOCKS_DB=$(CHECK_DB) CLOCKS_SPEF=$(CHECK_SPEF) CLOCKS_SDC=$(FUNC_SDC) CLOCKS_SPEF_OUT=build/checks$(GRADE_SUFFIX)/faults/clean.spef \
 	  FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(CHECK_PLATFORM) \
 	  openroad -no_init -no_splash -exit scripts/check_clocks.tcl > build/checks$(GRADE_SUFFIX)/faults/clocks.clean.log
 	@grep -q '^Clock check: ' build/checks$(GRADE_SUFFIX)/faults/clocks.clean.log || { echo "clean run: the check stopped"; exit 1; }
@@ -379,7 +379,7 @@ check-clocks-fault:
 	  CLOCKS_DB=$(CHECK_DB) PLATFORM_DIR=$(CHECK_PLATFORM) FAULT=$$fault FAULTY_DB=build/checks$(GRADE_SUFFIX)/faults/$$fault.odb \
 	    openroad -no_init -no_splash -exit tests/faults/clocks.tcl > build/checks$(GRADE_SUFFIX)/faults/$$fault.plant.log || exit 1; \
 	  spef=$$(test -f $(CLOCKS_SPEF_FILE) && echo $(CLOCKS_SPEF_FILE)); \
-	  if CLOCKS_DB=build/checks$(GRADE_SUFFIX)/faults/$$fault.odb CLOCKS_SPEF=$$spef FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(CHECK_PLATFORM) \
+	  if CLOCKS_DB=build/checks$(GRADE_SUFFIX)/faults/$$fault.odb CLOCKS_SPEF=$$spef CLOCKS_SDC=$(FUNC_SDC) FLOW_CONFIG=$(FLOW_CONFIG) PLATFORM_DIR=$(CHECK_PLATFORM) \
 	    openroad -no_init -no_splash -exit scripts/check_clocks.tcl > build/checks$(GRADE_SUFFIX)/faults/$$fault.check.log; then \
 	    echo "fault $$fault: not caught"; exit 1; \
 	  fi; \
@@ -531,7 +531,7 @@ VIEWS_ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-dir
 
 views:
 	@for step in layout ss tt ff; do \
-	  VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_STEP=$$step \
+	  VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_STEP=$$step $(if $(GRADE),MODINV_FUNC_SDC=$(CURDIR)/$(FUNC_SDC)) \
 	    $(VIEWS_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$step || exit 1; \
 	done
 
@@ -557,7 +557,7 @@ check-liberty-fault:
 HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)
 handoff:
 	@test -n "$(RUN)" || { echo "FAIL: set RUN to the sign-off run's name"; exit 1; }
-	$${PYTHON_EXE:-python3} scripts/handoff.py --run $(RUN) --results $(FINAL_RESULTS) --views $(VIEWS_DIR) --out $(HANDOFF_DIR)
+	$${PYTHON_EXE:-python3} scripts/handoff.py --run $(RUN) --results $(FINAL_RESULTS) --views $(VIEWS_DIR) --out $(HANDOFF_DIR) $(if $(GRADE),--prefix modinv_$(GRADE))
 
 # drop-in comparison
 # The grade's abstract must match release 1.4's in outline, every signal and
@@ -589,7 +589,7 @@ reference-1.4:
 
 # flat timing of the pair
 # Each instance's clocks are moved 40 ps against the other's, at SS and FF.
-PAIR_FLAT_RESULTS := build/pair-flow/results/asap7/modinv_pair/base
+PAIR_FLAT_RESULTS := build/pair-flow$(GRADE_SUFFIX)/results/asap7/modinv_pair/base
 PAIR_FLAT := PAIR_NETLIST=$(PAIR_FLAT_RESULTS)/6_final.v PAIR_SPEF=$(PAIR_FLAT_RESULTS)/6_final.spef \
 	MACRO_NETLIST=$(VIEWS_DIR)/modinv.v MACRO_SPEF=$(VIEWS_DIR)/modinv.spef \
 	PAIR_SDC=$(FUNC_SDC) PLATFORM_DIR=$(CHECK_PLATFORM)
@@ -733,7 +733,7 @@ PAIR_PICTURE_LAYERS := 11/0:\#d9d9d9,50/0:\#9ecae1,60/0:\#3182bd,70/0:\#e6550d,5
 
 .PHONY: pictures
 pictures:
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PAIR_RESULTS)/6_final.gds runs/modinv_pair-layout.png \
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PAIR_RESULTS)/6_final.gds runs/$(NICKNAME)_pair-layout.png \
 	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --show '$(PAIR_PICTURE_LAYERS)' --width 1400
-	convert $(REPORTS)/final_routing.webp.png -resize 60% -colors 128 runs/modinv-route.png
+	convert $(REPORTS)/final_routing.webp.png -resize 60% -colors 128 runs/$(NICKNAME)-route.png
 

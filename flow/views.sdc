@@ -7,4 +7,9 @@ set ::modinv_skip_driving_cell 1
 # arcs beside the functional ones.
 set ::modinv_test_pins_free 1
 
-source [file join [file dirname [file normalize [info script]]] .. constraints modinv_func.sdc]
+# The 900 MHz grade names its own functional constraints.
+if {[info exists ::env(MODINV_FUNC_SDC)]} {
+  source $::env(MODINV_FUNC_SDC)
+} else {
+  source [file join [file dirname [file normalize [info script]]] .. constraints modinv_func.sdc]
+}

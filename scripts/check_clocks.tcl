@@ -207,7 +207,7 @@ proc read_settings {path} {
   set settings {}
   set config [open $path]
   foreach line [split [read $config] "\n"] {
-    if {[regexp {^\s*include\s+\S*?([\w.]+\.mk)\s*$} $line -> included]} {
+    if {[regexp {^\s*include\s+.*?([\w.]+\.mk)\s*$} $line -> included]} {
       set settings [dict merge $settings [read_settings [file join [file dirname $path] $included]]]
     } elseif {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
       dict set settings $name $value

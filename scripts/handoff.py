@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--results", type=Path, required=True, help="folder with the 6_final files that sign-off judged")
     parser.add_argument("--views", type=Path, required=True, help="folder that make views wrote")
     parser.add_argument("--constraints", type=Path, default=Path("constraints"))
+    parser.add_argument("--prefix", default="modinv", help="name of the mode files, modinv_900 for the 900 MHz grade")
     parser.add_argument("--out", type=Path, default=Path("build/handoff"))
     options = parser.parse_args()
 
@@ -71,7 +72,8 @@ def main():
             files |= {name: options.views / name for name in (f"modinv_{corner}.lib", f"modinv_{corner}_early.lib")}
         files |= {"modinv.gds": options.results / "6_final.gds", "modinv.v": options.results / "6_final.v",
                   "modinv.spef": options.results / "6_final.spef"}
-        files |= {f"constraints/modinv_{mode}.sdc": options.constraints / f"modinv_{mode}.sdc" for mode in MODES}
+        files |= {f"constraints/{options.prefix}_{mode}.sdc": options.constraints / f"{options.prefix}_{mode}.sdc"
+                  for mode in MODES}
         files["constraints/modinv_common.sdc"] = options.constraints / "modinv_common.sdc"
         database = options.results / "6_final.odb"
         missing = [str(path) for path in [database, *files.values()] if not path.is_file()]
