@@ -1369,7 +1369,7 @@ Speed is therefore taken in this order:
 The grade is synthesized with release 1.4's settings (ABC's target of
 1,250 ps) and timed at 1,111 ps from the floorplan on.
 A synthesis with ABC's target at 1,111 ps gave the same netlist, cell for
-cell, with the same 7,476 um^2 of synthesized area, so step 3 gives nothing
+cell, with the same 6,009 um^2 of synthesized standard-cell area, so step 3 gives nothing
 and needs no area check.
 Each attempt at the grade is a run to global route or further, with a run
 record that gives its cause, its fix, its worst setup slack at SS and its

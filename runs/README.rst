@@ -519,6 +519,36 @@ The record of each run that decided something is beside this table.
      - 0
      - 41.5
      - Release 1.4
+   * - grade900-abc1111
+     - c150b04
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6,008.7
+     - 900 MHz speed grade
+   * - grade900-attempt1
+     - c150b04
+     - global route
+     - -115.4
+     - -
+     - +20.0
+     - 0
+     - -
+     - -
+     - 900 MHz speed grade
+   * - grade900-attempt2
+     - 81956db
+     - global route
+     - +0.9
+     - 0
+     - +20.0
+     - 0
+     - -
+     - -
+     - 900 MHz speed grade
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).

@@ -16,7 +16,8 @@ The grade is synthesized with release 1.4's settings, with SLVT loaded
 and barred.
 A trial with ABC's target at 1,111 ps instead of 1,250 ps (variant
 abc1111) gave the same netlist, with the same SHA-256 (05b92db1...) and
-the same 7,476.4 um^2 of synthesized area, so it gives no speed and was
+the same synthesized area (7,476.4 um^2 with the memories, 6,008.7 um^2
+of standard cells), so it gives no speed and was
 not placed.
 The grade's netlist differs from release 1.4's counter ECO synthesis only
 in net names, with the same area.

@@ -167,7 +167,9 @@ The project needs these installed tools:
 
 - `signoff`, the sign-off command, which judges the checks configured in
   `signoff/modinv.toml`, `signoff/modinv_eco.toml`,
-  `signoff/modinv_counter_eco.toml` and `signoff/modinv_pair.toml`; only
+  `signoff/modinv_counter_eco.toml` and `signoff/modinv_pair.toml`, and
+  for the 900 MHz grade `signoff/modinv_900.toml`,
+  `signoff/modinv_900_eco.toml` and `signoff/modinv_900_pair.toml`; only
   its SIGNOFF PASS is signed off;
 - OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`;
 - Yosys with the slang front end, OpenROAD and OpenSTA (`sta`);
@@ -180,11 +182,16 @@ The project needs these installed tools:
 The test command is `make test`. It runs the model's self-test, then side
 by side the function checks of `signoff run` (lock, design, bench,
 coverage, mutants), the counter ECO's lock, design and bench on its
-patched copy, the pair's bench and early run with the macro as a black
-box, and the flow through placement with the floorplan and scan check, the
-placed-layout checks and the early sign-off run. CI runs it (22.9 min in a
-clean clone of commit d8e90d2 with an empty HOME, beside sign-off runs on
-8 threads, and 20.4 min at commit 2702124 beside an ECO run).
+patched copy and the same bench on a copy that loses the commit at a
+clear (which must fail), the pair's bench and early run with the macro as
+a black box, the flow through placement with the floorplan and scan check,
+the placed-layout checks and the early sign-off run, and the 900 MHz
+grade's synthesis with the early sign-off runs of `modinv_900` (on its
+synthesized netlist) and `modinv_900_pair` (macro as a black box). CI
+runs it. In a clean clone of commit 81956db with an empty HOME it took
+23.8 min, run at low priority beside a detailed route on 8 threads; it
+took 22.9 min at commit d8e90d2 beside sign-off runs, and 13.7 min on
+CI's own machine at commit 79a1e80, before the grade's checks.
 
 | Command | What it does |
 | --- | --- |
@@ -196,6 +203,8 @@ clean clone of commit d8e90d2 with an empty HOME, beside sign-off runs on
 | `make views`, `make pair-finish` | the macro's hand-off views from the ECO's result (one corner a session); the pair to GDS from them |
 | `make signoff` | both levels to GDS with the hold ECO and the counter ECO, the whole `signoff run`s of the macro as routed, after each ECO and of the pair beside every own check with its planted faults, and the hand-off folder; results in `build/signoff/summary.txt` |
 | `make release` | `make signoff`, then `signoff run --release` on the macro, both ECOs and the pair |
+| `make GRADE=900 ...` | the same targets for the 900 MHz grade, with `flow/config_900.mk` into `results/asap7/modinv_900` (hold ECO as the final variant, no counter ECO) and its pair in `build/pair-flow-900`; `make GRADE=900 signoff` also builds release 1.4 (`make reference-1.4`), which the grade's frozen check and LEF comparison read |
+| `make lef-compare`, `make check-vt` | the grade's LEF abstract against release 1.4's (outline, every pin, metal obstructions); the SLVT share of every saved stage, at most 35% by count |
 
 Each own check has a target with `-fault` or `-faults` that plants its
 faults and fails if one is not caught. The hand-off folder
