@@ -255,8 +255,10 @@ if {$step eq "repair"} {
   # Repair hold at both corners
   # The platform bars the HB delay cells with every *xp* cell. They are
   # freed, as after the tree, so that each short path takes one cell.
+  # Only the LVT and RVT delay cells are freed, since the 900 MHz grade
+  # loads SLVT too and keeps it out of the ECO.
   set_dont_use $::env(DONT_USE_CELLS)
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
   global_route -start_incremental
 
   # Estimate the nets that repair changes without wire
@@ -290,7 +292,7 @@ if {$step eq "repair"} {
     if {![dict size $pins]} break
     foreach pin [dict keys $pins] {
       incr mended
-      insert_buffer -buffer_cell [get_lib_cells */HB1xp67_ASAP7_75t_R] -load_pins [get_pins $pin] \
+      insert_buffer -buffer_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0] -load_pins [get_pins $pin] \
         -buffer_name eco_hold$mended -net_name eco_hold_net$mended
       puts "ECO: delay cell eco_hold$mended in front of $pin"
     }
