@@ -31,3 +31,8 @@ export PLACE_SETUP_MARGIN = 50
 # clock tree
 # Setup is repaired before the delay cells are freed for hold repair.
 export MODINV_SETUP_FIRST = 1
+
+# hold ECO
+# The ECO also moves a register that the tree left on a branch net to a
+# leaf buffer's net (flow/eco.tcl).
+export ECO_CLOCK_REHANG = 1

@@ -245,6 +245,51 @@ if {$step eq "repair"} {
   }
   puts "ECO: [llength $swapped] registers swapped for their twins of higher threshold voltage"
 
+  # Hang registers on a branch net from the nearest leaf buffer
+  # Clock tree synthesis of the 900 MHz grade left one register on a branch
+  # net that feeds 14 leaf buffers, 40 um from its driver, and its clock pin
+  # slew reached 79.8 ps at TT against 60 ps. ECO_CLOCK_REHANG=1 moves every
+  # such register to the net of the nearest leaf buffer on the same branch,
+  # and both nets are routed again.
+  set rehung {}
+  if {[env_var_equals ECO_CLOCK_REHANG 1]} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set leaves {}
+      set registers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match BUF* [$master getName]]} {
+          lappend leaves $inst
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          lappend registers $inst
+        }
+      }
+      if {![llength $leaves] || ![llength $registers]} continue
+      foreach register $registers {
+        lassign [$register getLocation] x y
+        set best {}
+        foreach leaf $leaves {
+          lassign [$leaf getLocation] leaf_x leaf_y
+          set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $leaf]
+          }
+        }
+        set leaf_net [[[lindex $best 1] findITerm Y] getNet]
+        set clock_pin [$register findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $leaf_net
+        dict set rehung [$net getName] $net
+        dict set rehung [$leaf_net getName] $leaf_net
+        puts [format "ECO: %s moved from %s to %s, %.1f um from its leaf buffer" [$register getName] \
+          [$net getName] [$leaf_net getName] [expr {[lindex $best 0] / 1000.0}]]
+      }
+    }
+  }
+
   # Record every cell before repair
   remove_fillers
   set original {}
@@ -352,6 +397,9 @@ if {$step eq "repair"} {
         dict set touched [$net getName] $net
       }
     }
+  }
+  dict for {name net} $rehung {
+    dict set touched $name $net
   }
   set added_count [tcl::mathop::+ 0 {*}[dict values $added]]
   puts "ECO: $added_count cells added, $resized resized, $moved moved, [dict size $touched] nets to route again"
