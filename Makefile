@@ -153,11 +153,24 @@ finish: route
 # flow's report and GDS steps then finish. Each step is a session of its
 # own. The check step fails on a router violation, on a violation around a
 # rerouted net, or on a hold or setup miss.
-ECO_STEP_RUN := $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=$(RESULTS)
+# The 900 MHz grade's ECO runs twice. The first pass (variant eco_clock)
+# also moves a register off a branch net of the tree; the leaf net that
+# takes it is timed without wire in that pass, so the second pass repairs
+# hold again on the routed result.
+ECO_STEP_RUN := $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	ECO_SOURCE=$(if $(GRADE),$(WORK_HOME)/results/asap7/$(NICKNAME)/eco_clock,$(RESULTS)) $(if $(GRADE),ECO_CLOCK_REHANG=0)
+CLOCK_ECO_STEP_RUN := $(ORFS) FLOW_VARIANT=eco_clock run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=$(RESULTS)
 
-.PHONY: eco eco-fault
+.PHONY: eco eco-clock eco-fault
 
-eco: finish
+eco-clock: finish
+	$(CLOCK_ECO_STEP_RUN) ECO_STEP=repair RUN_LOG_NAME_STEM=6_eco_repair
+	$(CLOCK_ECO_STEP_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=6_eco_route
+	$(CLOCK_ECO_STEP_RUN) ECO_STEP=check RUN_LOG_NAME_STEM=6_eco_check
+	$(ORFS) FLOW_VARIANT=eco_clock do-6_report do-gds
+	cp $(WORK_HOME)/results/asap7/$(NICKNAME)/eco_clock/6_1_fill.sdc $(WORK_HOME)/results/asap7/$(NICKNAME)/eco_clock/6_final.sdc
+
+eco: $(if $(GRADE),eco-clock,finish)
 	$(ECO_STEP_RUN) ECO_STEP=repair RUN_LOG_NAME_STEM=6_eco_repair
 	$(ECO_STEP_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=6_eco_route
 	$(ECO_STEP_RUN) ECO_STEP=check RUN_LOG_NAME_STEM=6_eco_check

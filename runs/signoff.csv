@@ -13,6 +13,20 @@ modinv,setup_slack_ns,0.028884
 modinv,synth_cells,43071
 modinv,timed_endpoints,22580
 modinv,wire_length_um,257392
+modinv_900,bench_cycles_per_inversion,1258
+modinv_900,bench_job_latency_cycles,2488
+modinv_900,cell_area_um2,7114.82
+modinv_900,core_area_um2,16708.2
+modinv_900,die_area_um2,17273.1
+modinv_900,excepted_endpoints,0
+modinv_900,exceptions,2
+modinv_900,hold_slack_ns,0.014275
+modinv_900,period_ns,1.111
+modinv_900,power_mw,29.8336
+modinv_900,setup_slack_ns,0.004299
+modinv_900,synth_cells,42801
+modinv_900,timed_endpoints,22580
+modinv_900,wire_length_um,260232
 modinv_counter_eco,bench_cycles_per_inversion,1258
 modinv_counter_eco,bench_job_latency_cycles,2488
 modinv_counter_eco,cell_area_um2,7100.5
