@@ -86,6 +86,8 @@ A sender may drive valid high only while it holds a credit, and each flit
 sent uses one.
 A credit that reaches an instance's credit input can be spent on the flit
 that leaves in the cycle after the next.
+A credit that reaches an end station can be spent on the flit that leaves
+in the next cycle.
 A receiver returns one credit for each flit that leaves its input stage,
 whether the flit passes on or is ejected.
 The input buffer of every ring stop holds four flits, so a sender holds at
@@ -150,8 +152,8 @@ Job ring stop
 ~~~~~~~~~~~~~
 
 A job packet whose header names this instance (kind 01 and instance equal
-to CONTROL.INSTANCE_ID when the header reaches the front of the stop) is
-ejected into the job queue.
+to CONTROL.INSTANCE_ID in force in the cycle in which the header leaves
+the front of the stop) is ejected into the job queue.
 Every other packet is passed to the east output.
 The stop decides at the header, and the whole packet follows that
 decision.
@@ -190,8 +192,10 @@ for it.
 The engine works in half frames of 34 core_clk cycles, which the two
 slots own in turn, and a job starts only in the first cycle of its slot's
 half frame.
-A job that meets an idle engine starts at once, and one that arrives while
-the other slot is busy waits up to 67 cycles for its slot's half frame.
+A job that meets an idle engine starts at once.
+Which slot it takes is free.
+A job that arrives while the other slot is busy waits up to 67 cycles for
+its slot's half frame.
 Jobs start in the order in which they were ejected, and results are
 injected in the order in which their jobs started.
 
@@ -208,6 +212,7 @@ jobs in flight.
 Choose BATCHES for an n-bit modulus (n >= 46) as
 ceil(ceil((49 n + 57) / 17) / 32), which gives 35 for 384 bits and 24 for
 256 bits.
+A larger BATCHES, up to 63, gives the same result in more cycles.
 Write NINV as -p^-1 mod 2^32.
 The modulus must be odd, and its width must be at least 46 bits.
 For a modulus, NINV or BATCHES that breaks these rules the result is
@@ -266,7 +271,8 @@ Bits     STATUS field    Meaning
 [12:8]   jobs queued     whole job packets in the job queue, 0 to 18, where a job
                          leaves the count during its first half frame
 [20:16]  results queued  committed results whose last flit has not yet been sent,
-                         0 to 18
+                         0 to 19 (18 in the queue and one whose last flits wait
+                         in the ring stop)
 =======  ==============  ==========================================================
 
 STATUS.idle does not look at the queues.
@@ -322,9 +328,9 @@ Requests that meet
      - Whether that job starts is free.
        If it starts, it finishes.
    * - A change of INSTANCE_ID while job packets are on the ring
-     - Each header is compared with the INSTANCE_ID in force when it
-       reaches the front of the stop, so which of those packets are
-       ejected is free.
+     - Each header is compared with the INSTANCE_ID in force in the cycle
+       in which the header leaves the front of the stop, so which of those
+       packets are ejected is free.
        A result packet carries the INSTANCE_ID in force when its header
        left the stop.
    * - A job packet for this instance while the job queue holds 18 jobs
@@ -373,20 +379,23 @@ fabric_rst_n    4 fabric_clk cycles  the AXI slave                              
 ==============  ===================  ============================================  =================================
 
 During a core reset jobs in flight and queued results are lost.
-From the fifth cycle after core_rst_n is first sampled low until the
-initial credits, job_in_credit, res_in_credit, job_out_valid and
-res_out_valid stay low.
+Let E be the first rising edge of core_clk at which core_rst_n is sampled
+low.
+job_in_credit, res_in_credit, job_out_valid and res_out_valid are sampled
+low at every rising edge from E + 5 until the initial credits.
 A flit that arrives during a core reset is lost, which is why both ends of
 a link must share the reset.
 
 The register file is reached from the AXI slave through a request and
 acknowledge handshake, and it reports with a ready level whether it can
 take requests.
-That level falls in the cycle after core_rst_n is first sampled low, four
-cycles before the register file itself enters reset, and it rises only
-after the register file has left reset.
-While it is low, the slave holds awready, wready and arready low, so no
-access is accepted while the logic behind the port is in reset.
+That level falls in the cycle after edge E, four cycles before the
+register file itself enters reset, and it rises only after the register
+file has left reset.
+The slave samples the level at its fabric edges, so an access can still be
+accepted up to edge E + 2, and it gets SLVERR.
+No access is accepted into the logic behind the port while that logic is
+in reset.
 An access that the slave had already accepted gets SLVERR on B or R, and
 a read answered in this way returns zero.
 An access presented in the first fabric cycle after a core reset ends

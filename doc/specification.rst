@@ -588,9 +588,11 @@ The slave accepts a write only with its address and data together
 The register file also drives a level, hs_ready, to the slave.
 hs_ready falls with the core reset entry register and rises only after the
 register file has left reset.
-While hs_ready is low, the slave holds awready, wready and arready low,
-drops its request, and answers a transfer that it has already accepted with
-SLVERR.
+The slave samples hs_ready at its fabric edges, so an access can still be
+accepted up to edge E + 2, and it gets SLVERR (E is the first rising edge
+of core_clk at which core_rst_n is sampled low).
+While hs_ready is low, the slave drops its request and answers a transfer
+that it has already accepted with SLVERR.
 
 Resets
 ------
@@ -645,8 +647,8 @@ The register file enters reset four cycles after hs_ready falls.
 By then the slave has sampled hs_ready low at a fabric edge and lowered its
 ready outputs, so no access is accepted into logic in reset.
 The ring port registers take the reset from the third fan-out stage, one
-stage early, so that the ring valids and credits are low from the fifth
-cycle of a reset (Tifton-MODINV interface, Resets).
+stage early, so that the ring valids and credits are sampled low at every
+rising edge from E + 5 (Tifton-MODINV interface, Resets).
 The release follows the same pipeline.
 The ring stops grant their initial credits after edges R + 8 to R + 11,
 where R is the first edge at which core_rst_n is sampled high.
