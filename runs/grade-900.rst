@@ -124,3 +124,89 @@ Hold buffers of the tree stage      4,547         3,646
 Attempt 2's placement ran at 4 threads and its tree at 6, in a variant
 folder that became the grade's base folder; its global route ran again at
 8 threads after the move.
+
+Routing
+-------
+
+Attempt 2 was routed in detail on 8 threads in 90 min, with 0 router
+violations, and signed off as routed (``signoff run
+signoff/modinv_900.toml``, working build).
+
+==================================  ============  ===========================
+Figure, as routed                   800 MHz,      900 MHz
+                                    release 1.4
+==================================  ============  ===========================
+Setup at SS                         +28.9 ps      +4.3 ps (TT +241.1, FF +320.2)
+Hold at FF, before the hold ECO     +12.2 ps      +14.3 ps (TT +20.7, SS +31.5)
+Power at SS in the workload         27.96 mW      29.83 mW (goal 31.7 mW)
+Leakage                             1.01 mW       1.02 mW
+IR drop, worst net                  1.06%         1.12%
+Placed cells                        48,291        48,415
+Wire length                         257,403 um    260,232 um
+Utilization                         52.6%         52.1%
+SLVT cells                          0             0
+==================================  ============  ===========================
+
+The four worst setup paths at SS in sign-off's report::
+
+    u_axi_slave.request_address[2] to u_regs.u_failed_gate.u_icg      +4.3 ps
+    u_engine.u_batch_unit.delta[3] to matrix_r_high[30]                +16.1 ps
+    u_engine.u_mau.column_first to u_lane_a.column_high[2]             +18.4 ps
+    u_engine.u_mau.base_e_negative to u_lane_b.multiple_base[31]       +18.7 ps
+
+The worst is the write decode of a counter clear, from the AXI4-Lite
+request register on fabric_clk to the enable of JOBS_FAILED's clock gate
+on core_clk, which has one core cycle less 78 ps.
+The divstep loop follows at +16.1 ps.
+
+The run's verdict was SIGNOFF FAIL on one check, clocks::
+
+    fail slew/func/TT: 79.752 ps (at most 60), u_engine.u_sequencer.job_read_enable$_SDFF_PP0_/CLK; 1 of 5280 pins over
+
+Clock tree synthesis left that register on a branch net that also feeds
+14 leaf buffers, 40 um from the branch buffer, the one register of 5,279
+so placed (release 1.4 has none).
+The fix at the cause, a step after the tree that moves such registers to
+a leaf net, needs a new tree and route, which this session did not make,
+so the item stays open in signoff/pending for the routed database.
+The hold ECO moves the register instead.
+
+Hold ECO
+--------
+
+The ECO is release 1.4's stage with two changes for the grade: it frees
+only the LVT and RVT delay cells, and it runs in two passes.
+
+The first pass (variant eco_clock) swapped 117 launch registers to RVT
+(two swaps taken back for setup), moved job_read_enable to the net of
+leaf buffer clknet_leaf_28, 13.9 um away, added 6 HB4xp67 delay cells and
+routed 16 nets with 0 violations around them.
+Its check passed but noted fast hold at +18.8 ps, under the 20 ps
+margin, at u_job_stop.buffer_count[1], a register on that leaf net::
+
+    ECO: after, slow hold 41.79 setup 4.59, fast hold 18.82 setup 279.54 ps
+    ECO: note, fast hold 18.82 ps is below the margin of 20 ps
+
+The repair times every changed net without wire, which is safe for data
+nets but early for a clock net at the capture pin, so the extra sink and
+13.9 um of wire on the leaf net were not seen.
+The second pass (variant eco, the grade's final database) repairs hold
+again from the first pass's routed and extracted result.
+
+It swapped one more register and added no cell, and its check ended in
+``ECO: PASS`` with fast hold at +20.02 ps, slow hold at +41.79 ps and slow
+setup at +4.59 ps.
+
+What is not on record
+---------------------
+
+Sign-off of the ECO's result (modinv_900_eco) and of the pair
+(modinv_900_pair) ran in the same working build and wrote their figures
+to runs/signoff.csv (``--record``): hold +20.0 ps, setup +4.6 ps and
+29.82 mW after the ECO, and for the pair hold -224.5 ps and setup -165.3
+ps counted from the clock ports, the reference of its ``tool:`` rows.
+Their reports and verdicts, the project's own checks on the grade, the
+views and the hand-off folder were lost with that build before they were
+read, so none of them is claimed here.
+Release 1.5 was not built.
+

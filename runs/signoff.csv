@@ -27,6 +27,33 @@ modinv_900,setup_slack_ns,0.004299
 modinv_900,synth_cells,42801
 modinv_900,timed_endpoints,22580
 modinv_900,wire_length_um,260232
+modinv_900_eco,bench_cycles_per_inversion,1258
+modinv_900_eco,bench_job_latency_cycles,2488
+modinv_900_eco,cell_area_um2,7115.43
+modinv_900_eco,core_area_um2,16708.2
+modinv_900_eco,die_area_um2,17273.1
+modinv_900_eco,excepted_endpoints,0
+modinv_900_eco,exceptions,2
+modinv_900_eco,hold_slack_ns,0.02002
+modinv_900_eco,period_ns,1.111
+modinv_900_eco,power_mw,29.8249
+modinv_900_eco,setup_slack_ns,0.004589
+modinv_900_eco,synth_cells,42801
+modinv_900_eco,timed_endpoints,22580
+modinv_900_eco,wire_length_um,260240
+modinv_900_pair,bench_cycles_per_inversion,1258
+modinv_900_pair,cell_area_um2,41.4947
+modinv_900_pair,core_area_um2,36915.2
+modinv_900_pair,die_area_um2,37255.7
+modinv_900_pair,excepted_endpoints,0
+modinv_900_pair,exceptions,2
+modinv_900_pair,hold_slack_ns,-0.224461
+modinv_900_pair,period_ns,1.111
+modinv_900_pair,power_mw,59.7008
+modinv_900_pair,setup_slack_ns,-0.165299
+modinv_900_pair,synth_cells,0
+modinv_900_pair,timed_endpoints,1376
+modinv_900_pair,wire_length_um,3323.03
 modinv_counter_eco,bench_cycles_per_inversion,1258
 modinv_counter_eco,bench_job_latency_cycles,2488
 modinv_counter_eco,cell_area_um2,7100.5

@@ -25,6 +25,16 @@ FAIL on those two rows alone under the release bars. Release 1.3 gated
 each memory's clocks with the port's own enable, which brought the macro
 from 47.6 to 27.95 mW in the sustained workload at SS.
 
+A second speed grade of release 1.4's macro runs at 900 MHz
+(`modinv_900`, core_clk 1,111 ps and fabric_clk 2,222 ps), built again
+from synthesis into release 1.4's outline, pins, keep-out and power grid
+with `make GRADE=900`. It was routed and its hold ECO made in a working
+build, and it is not released: its routed database fails sign-off on one
+clock pin's slew, the verdict after its hold ECO is not on record, and
+release 1.5, its hand-off, has not been built in a clean clone (run record
+"900 MHz speed grade"). The grade carries release 1.4's RTL, without the
+AXI accept fix.
+
 ## Targets and results
 
 Figures come from run signoff-b9b0ca4, the release run of commit
