@@ -20,12 +20,14 @@ FLOW_CONFIG := flow/config_900.mk
 NICKNAME := modinv_900
 DONT_USE_CELLS += *_ASAP7_75t_SL
 FINAL_VARIANT := eco
+FINAL_COPY := build/eco/counter_clear
 GRADE_SUFFIX := -900
 FUNC_SDC := constraints/modinv_900_func.sdc
 else ifeq ($(GRADE),)
 FLOW_CONFIG := flow/config.mk
 NICKNAME := modinv
-FINAL_VARIANT := counter_eco
+FINAL_VARIANT := axi_eco
+FINAL_COPY := build/eco/axi_valid
 GRADE_SUFFIX :=
 FUNC_SDC := constraints/modinv_func.sdc
 else
@@ -33,8 +35,8 @@ $(error GRADE is 900 or empty, not $(GRADE))
 endif
 
 RESULTS := $(WORK_HOME)/results/asap7/$(NICKNAME)/base
-# the hold ECO's variant, and the counter ECO's, which starts from it and
-# which the project's checks and the views take
+# the hold ECO's variant, and the final one, which the project's checks and
+# the views take
 ECO_RESULTS := $(WORK_HOME)/results/asap7/$(NICKNAME)/eco
 FINAL_RESULTS := $(WORK_HOME)/results/asap7/$(NICKNAME)/$(FINAL_VARIANT)
 REPORTS := $(WORK_HOME)/reports/asap7/$(NICKNAME)/base
@@ -50,11 +52,12 @@ ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-directory
 .PHONY: cts grt route finish check-floorplan-routed check-floorplan-faults test model-test bench bench-counter bench-pair pair-checks pair-synth pair-early flow-check placed-checks synth floorplan place place-report check-floorplan early clean-flow
 
 # test command
-# The function checks of both macro configurations, the pair's checks and
-# the flow run side by side, after the patched copy that three of them read
-# has been made once.
-test: model-test counter-copy
-	$(MAKE) --no-print-directory -j6 --output-sync=target bench bench-counter bench-counter-fault pair-checks flow-check grade-early
+# The function checks of the macro's configurations, the pair's checks and
+# the flow run side by side, after the patched copies that they read have
+# been made once.
+test: model-test counter-copy axi-copy
+	$(MAKE) --no-print-directory -j6 --output-sync=target bench bench-counter bench-counter-fault bench-axi bench-axi-before \
+	  pair-checks flow-check grade-early
 
 model-test:
 	python3 model/test_model.py
@@ -90,11 +93,39 @@ bench-counter-fault: counter-copy
 	  { echo "fault commit lost: the bench failed without naming the lost commit"; tail -n 3 $(COUNTER_FAULT_COPY)/signoff.log; exit 1; }
 	@echo "fault commit lost: caught, $$(grep -m1 'lost the commit at edge' $(COUNTER_FAULT_LOG))"
 
+# the AXI accept ECO's patched copy of the RTL and testbench
+.PHONY: bench-axi bench-axi-before
+bench-axi: axi-copy
+	signoff run signoff/modinv_axi_eco.toml --only lock,design,bench -j 4 --out build/signoff/axi-function
+
+# The AXI accept run on the slave before the fix, as in the counter clear
+# copy, must fail the fabric reset run and name a register that a write
+# never presented changed.
+AXI_BEFORE_COPY := build/eco/axi_before
+AXI_BEFORE_RUN := build/signoff/axi-before
+AXI_BEFORE_LOG := $(AXI_BEFORE_RUN)/bench/run.test=fabric_reset.log
+
+bench-axi-before: axi-copy counter-copy
+	rm -rf $(AXI_BEFORE_COPY) && mkdir -p $(AXI_BEFORE_COPY)
+	cp -r $(AXI_COPY)/rtl $(AXI_COPY)/tb $(AXI_BEFORE_COPY)/
+	cp $(COUNTER_COPY)/rtl/modinv_axi_slave.sv $(AXI_BEFORE_COPY)/rtl/
+	python3 -c 'import json, sys; design = json.load(open("designs/modinv_axi_eco.json")); \
+	  design["bench"]["plusargs"] = ["+test=fabric_reset"]; \
+	  json.dump(design, sys.stdout, indent=2)' | sed 's#build/eco/axi_valid/#$(AXI_BEFORE_COPY)/#' > $(AXI_BEFORE_COPY)/design.json
+	sed 's#^design = .*#design = "$(AXI_BEFORE_COPY)/design.json"#' signoff/modinv_axi_eco.toml > $(AXI_BEFORE_COPY)/modinv_axi_before.toml
+	@if signoff run $(AXI_BEFORE_COPY)/modinv_axi_before.toml --only design,bench -j 4 --out $(AXI_BEFORE_RUN) \
+	  > $(AXI_BEFORE_COPY)/signoff.log 2>&1; then \
+	  echo "slave before the fix: not caught"; exit 1; \
+	fi
+	@grep -q 'ERROR .* fabric_reset: [A-Z_0-9]* reads 0x[0-9a-f]* .* cut at its accept edge' $(AXI_BEFORE_LOG) 2>/dev/null || \
+	  { echo "slave before the fix: the bench failed without naming a changed register"; tail -n 3 $(AXI_BEFORE_COPY)/signoff.log; exit 1; }
+	@echo "slave before the fix: caught, $$(grep -m1 'fabric_reset: [A-Z_0-9]* reads' $(AXI_BEFORE_LOG))"
+
 pair-checks:
 	$(MAKE) --no-print-directory bench-pair pair-early grade-pair-early
 
-# The pair's instances run the counter ECO's patched RTL.
-bench-pair: counter-copy
+# The pair's instances run the AXI accept ECO's patched RTL.
+bench-pair: axi-copy
 	signoff run signoff/modinv_pair.toml --only lock,design,bench -j 6 -D macro=blackbox --out build/signoff/pair-function
 
 # pair level
@@ -214,69 +245,106 @@ eco-fault:
 	fi
 	@echo "fault swap: caught, $$(grep -m1 '^ECO: swap fault' $(ECO_FAULTS)/swap.log)"
 
-# counter ECO
-# The patch in eco/ changes a copy of the released RTL and testbench, and
-# the copy is synthesized with the flow's own settings. The copy and its
-# netlist are made again only when the patch or the released sources differ
-# from those that made them.
+# logic ECOs
+# Each patch in eco/ changes a copy of the released RTL and testbench, and
+# each copy is synthesized with the flow's own settings. The counter clear
+# copy takes eco/counter_clear.patch, and the AXI accept copy takes that
+# patch and then eco/axi_valid.patch. A copy and its netlist are made again
+# only when its patches or the released sources differ from those that made
+# them.
 COUNTER_COPY := build/eco/counter_clear
+COUNTER_PATCHES := eco/counter_clear.patch
 COUNTER_SYNTH := $(WORK_HOME)/results/asap7/modinv/counter_synth
-COUNTER_RESULTS := $(FINAL_RESULTS)
-# The copy's sources are listed when the recipe runs, after the copy exists,
+COUNTER_RESULTS := $(WORK_HOME)/results/asap7/modinv/counter_eco
+AXI_COPY := build/eco/axi_valid
+AXI_PATCHES := eco/counter_clear.patch eco/axi_valid.patch
+AXI_SYNTH := $(WORK_HOME)/results/asap7/modinv/axi_synth
+AXI_RESULTS := $(WORK_HOME)/results/asap7/modinv/axi_eco
+# A copy's sources are listed when the recipe runs, after the copy exists,
 # in the order of VERILOG_FILES in flow/config.mk.
-COUNTER_SOURCES = $(CURDIR)/$(COUNTER_COPY)/rtl/modinv_pkg.sv \
-	$$(ls $(CURDIR)/$(COUNTER_COPY)/rtl/*.sv | LC_ALL=C sort | grep -v -e /modinv_pkg.sv -e /modinv_clock_gate.sv | tr "\n" " ") \
+COPY_SOURCES = $(CURDIR)/$(1)/rtl/modinv_pkg.sv \
+	$$(ls $(CURDIR)/$(1)/rtl/*.sv | LC_ALL=C sort | grep -v -e /modinv_pkg.sv -e /modinv_clock_gate.sv | tr "\n" " ") \
 	$(CURDIR)/flow/cells/modinv_clock_gate.v
-COUNTER_INPUTS = cat eco/counter_clear.patch rtl/*.sv tb/*.sv | sha256sum
-COUNTER_SYNTH_INPUTS = cat $(COUNTER_COPY)/rtl/*.sv flow/config.mk flow/cells/modinv_clock_gate.v | sha256sum
+COPY_INPUTS = cat $(1) rtl/*.sv tb/*.sv | sha256sum
+COPY_SYNTH_INPUTS = cat $(1)/rtl/*.sv flow/config.mk flow/cells/modinv_clock_gate.v | sha256sum
 
-.PHONY: counter-copy counter-synth counter-eco
+.PHONY: counter-copy counter-synth counter-eco axi-copy axi-synth axi-eco
 
-# The copy is patched in a fresh folder, and only the files whose content
-# differs replace those of the last copy, so that the 900 MHz grade's flow,
-# which goes by file dates, does not start again for a testbench change.
-counter-copy:
-	@if test "$$($(COUNTER_INPUTS))" != "$$(cat $(COUNTER_COPY)/inputs.sha256 2>/dev/null)"; then \
-	  echo "patching a copy of rtl/ and tb/ in $(COUNTER_COPY)"; \
-	  rm -rf $(COUNTER_COPY).new && mkdir -p $(COUNTER_COPY).new && cp -r rtl tb $(COUNTER_COPY).new/ && \
-	  patch -p1 -d $(COUNTER_COPY).new --no-backup-if-mismatch < eco/counter_clear.patch && \
-	  rm -f $(COUNTER_COPY)/inputs.sha256 && mkdir -p $(COUNTER_COPY) && \
-	  (cd $(COUNTER_COPY) && find . -type f | sed 's#^\./##' | while read -r file; do \
-	    test -e ../$(notdir $(COUNTER_COPY)).new/$$file || rm -f $$file; done) && \
-	  (cd $(COUNTER_COPY).new && find . -type f | sed 's#^\./##' | while read -r file; do \
-	    cmp -s $$file ../$(notdir $(COUNTER_COPY))/$$file || \
-	    { mkdir -p ../$(notdir $(COUNTER_COPY))/$$(dirname $$file) && cp $$file ../$(notdir $(COUNTER_COPY))/$$file && echo "  updated $$file"; }; \
+# Patch a copy in a fresh folder ($(1) copy, $(2) patches)
+# Only the files whose content differs replace those of the last copy, so
+# that the 900 MHz grade's flow, which goes by file dates, does not start
+# again for a testbench change.
+define patch_copy
+	@if test "$$($(call COPY_INPUTS,$(2)))" != "$$(cat $(1)/inputs.sha256 2>/dev/null)"; then \
+	  echo "patching a copy of rtl/ and tb/ in $(1)"; \
+	  rm -rf $(1).new && mkdir -p $(1).new && cp -r rtl tb $(1).new/ && \
+	  for patch in $(2); do \
+	    patch -p1 -d $(1).new --no-backup-if-mismatch < $$patch || exit 1; \
+	  done && \
+	  rm -f $(1)/inputs.sha256 && mkdir -p $(1) && \
+	  (cd $(1) && find . -type f | sed 's#^\./##' | while read -r file; do \
+	    test -e ../$(notdir $(1)).new/$$file || rm -f $$file; done) && \
+	  (cd $(1).new && find . -type f | sed 's#^\./##' | while read -r file; do \
+	    cmp -s $$file ../$(notdir $(1))/$$file || \
+	    { mkdir -p ../$(notdir $(1))/$$(dirname $$file) && cp $$file ../$(notdir $(1))/$$file && echo "  updated $$file"; }; \
 	  done) && \
-	  rm -rf $(COUNTER_COPY).new && \
-	  $(COUNTER_INPUTS) > $(COUNTER_COPY)/inputs.sha256; \
+	  rm -rf $(1).new && \
+	  $(call COPY_INPUTS,$(2)) > $(1)/inputs.sha256; \
 	else \
-	  echo "$(COUNTER_COPY) is up to date"; \
+	  echo "$(1) is up to date"; \
 	fi
+endef
+
+# Synthesize a copy in a variant of its own ($(1) copy, $(2) results, $(3) variant)
+define synth_copy
+	@if test "$$($(call COPY_SYNTH_INPUTS,$(1)))" != "$$(cat $(2)/inputs.sha256 2>/dev/null)" || \
+	  ! test -s $(2)/1_2_yosys.v; then \
+	  rm -rf $(2) && \
+	  $(ORFS) FLOW_VARIANT=$(3) VERILOG_FILES="$(call COPY_SOURCES,$(1))" synth && \
+	  $(call COPY_SYNTH_INPUTS,$(1)) > $(2)/inputs.sha256; \
+	else \
+	  echo "$(2)/1_2_yosys.v is up to date"; \
+	fi
+endef
+
+counter-copy:
+	$(call patch_copy,$(COUNTER_COPY),$(COUNTER_PATCHES))
+
+axi-copy:
+	$(call patch_copy,$(AXI_COPY),$(AXI_PATCHES))
 
 counter-synth: counter-copy
-	@if test "$$($(COUNTER_SYNTH_INPUTS))" != "$$(cat $(COUNTER_SYNTH)/inputs.sha256 2>/dev/null)" || \
-	  ! test -s $(COUNTER_SYNTH)/1_2_yosys.v; then \
-	  rm -rf $(COUNTER_SYNTH) && \
-	  $(ORFS) FLOW_VARIANT=counter_synth VERILOG_FILES="$(COUNTER_SOURCES)" synth && \
-	  $(COUNTER_SYNTH_INPUTS) > $(COUNTER_SYNTH)/inputs.sha256; \
-	else \
-	  echo "$(COUNTER_SYNTH)/1_2_yosys.v is up to date"; \
-	fi
+	$(call synth_copy,$(COUNTER_COPY),$(COUNTER_SYNTH),counter_synth)
+
+axi-synth: axi-copy
+	$(call synth_copy,$(AXI_COPY),$(AXI_SYNTH),axi_synth)
 
 # The counter ECO changes the hold ECO's result in steps, each an openroad
 # session of its own: the change adds and places the new cells, repairs
 # hold on the new paths and routes them globally, the hold ECO's route step
 # routes them, a mend step routes again at violations left around them, and
 # the hold ECO's check step finishes it. Make eco must have run first.
-COUNTER_STEP_RUN := $(ORFS) FLOW_VARIANT=counter_eco run ECO_SOURCE=$(ECO_RESULTS)
+COUNTER_STEP_RUN := $(ORFS) FLOW_VARIANT=counter_eco run ECO_SOURCE=$(ECO_RESULTS) ECO_CHANGE=$(CURDIR)/eco/counter_clear.tcl
 
 counter-eco:
-	$(COUNTER_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/counter_eco.tcl RUN_LOG_NAME_STEM=6_counter_change
+	$(COUNTER_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/logic_eco.tcl RUN_LOG_NAME_STEM=6_counter_change
 	$(COUNTER_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STEP=route RUN_LOG_NAME_STEM=6_counter_route
-	$(COUNTER_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/counter_eco.tcl ECO_STEP=mend RUN_LOG_NAME_STEM=6_counter_mend
+	$(COUNTER_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/logic_eco.tcl ECO_STEP=mend RUN_LOG_NAME_STEM=6_counter_mend
 	$(COUNTER_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STEP=check RUN_LOG_NAME_STEM=6_counter_check
 	$(ORFS) FLOW_VARIANT=counter_eco do-6_report do-gds
 	cp $(COUNTER_RESULTS)/6_1_fill.sdc $(COUNTER_RESULTS)/6_final.sdc
+
+# The AXI accept ECO changes the counter clear ECO's result in the same
+# steps. Make counter-eco must have run first.
+AXI_STEP_RUN := $(ORFS) FLOW_VARIANT=axi_eco run ECO_SOURCE=$(COUNTER_RESULTS) ECO_CHANGE=$(CURDIR)/eco/axi_valid.tcl
+
+axi-eco:
+	$(AXI_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/logic_eco.tcl RUN_LOG_NAME_STEM=6_axi_change
+	$(AXI_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STEP=route RUN_LOG_NAME_STEM=6_axi_route
+	$(AXI_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/logic_eco.tcl ECO_STEP=mend RUN_LOG_NAME_STEM=6_axi_mend
+	$(AXI_STEP_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STEP=check RUN_LOG_NAME_STEM=6_axi_check
+	$(ORFS) FLOW_VARIANT=axi_eco do-6_report do-gds
+	cp $(AXI_RESULTS)/6_1_fill.sdc $(AXI_RESULTS)/6_final.sdc
 
 # Sign off the ECO's result in a configuration of its own, with the
 # macro's limits and a [frozen] table against the routed macro
@@ -500,8 +568,8 @@ scan-shift-fault:
 	  echo "fault $$fault: caught, $$(grep -m1 -E '^chain .*(FAIL|reaches|ends|lock-up latch [^,]*$$)' $(SCAN_BUILD)/faults/scan_$$fault.log)"; \
 	done
 
-reset-sim: counter-copy
-	python3 scripts/reset_sim.py --rtl $(COUNTER_COPY)/rtl --build $(SCAN_BUILD) --tag reset_rtl
+reset-sim: $(if $(GRADE),counter-copy,axi-copy)
+	python3 scripts/reset_sim.py --rtl $(FINAL_COPY)/rtl --build $(SCAN_BUILD) --tag reset_rtl
 	python3 scripts/reset_sim.py --netlist $(GATE_NETLIST) --build $(SCAN_BUILD) --tag reset_netlist
 
 # Each copy loses the reset of axi_bvalid, and the run must name it. Then
@@ -658,12 +726,12 @@ SIGNOFF_CHECKS := check-floorplan check-floorplan-routed check-pins-faults \
 SIGNOFF_BUILD := finish eco views pair-finish reference-1.4
 RELEASE_LEVELS := modinv_900 modinv_900_eco modinv_900_pair
 else
-SIGNOFF_RUNS := signoff-modinv signoff-eco-run signoff-counter-run signoff-pair
+SIGNOFF_RUNS := signoff-modinv signoff-eco-run signoff-counter-run signoff-axi-run signoff-pair
 SIGNOFF_CHECKS := check-floorplan check-floorplan-routed check-pins-faults \
 	check-clocks check-clocks-fault check-stacks-fault scan-shift scan-shift-fault reset-sim reset-sim-fault \
 	check-liberty check-liberty-fault pair-timing pair-timing-fault eco-fault handoff
-SIGNOFF_BUILD := finish eco counter-synth counter-eco views pair-finish
-RELEASE_LEVELS := modinv modinv_eco modinv_counter_eco modinv_pair
+SIGNOFF_BUILD := finish eco counter-synth counter-eco axi-synth axi-eco views pair-finish
+RELEASE_LEVELS := modinv modinv_eco modinv_counter_eco modinv_axi_eco modinv_pair
 endif
 SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 
@@ -671,7 +739,7 @@ SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 # name in its manifest.
 RUN ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null)
 
-.PHONY: signoff signoff-steps signoff-modinv signoff-eco-run signoff-counter-run signoff-pair release \
+.PHONY: signoff signoff-steps signoff-modinv signoff-eco-run signoff-counter-run signoff-axi-run signoff-pair release \
 	signoff-900-run signoff-900-eco-run signoff-900-pair reference-1.4
 
 signoff: $(SIGNOFF_BUILD)
@@ -711,7 +779,10 @@ signoff-eco-run:
 signoff-counter-run:
 	signoff run signoff/modinv_counter_eco.toml -j 8 --record --out build/signoff/modinv_counter_eco
 
-signoff-pair: counter-copy
+signoff-axi-run:
+	signoff run signoff/modinv_axi_eco.toml -j 8 --record --out build/signoff/modinv_axi_eco
+
+signoff-pair: axi-copy
 	signoff run signoff/modinv_pair.toml -j 8 --record --out build/signoff/modinv_pair
 
 signoff-900-run:

@@ -230,6 +230,11 @@ It then raises awready and wready together for one fabric cycle, so a
 write is never half accepted.
 It takes a read when arvalid is high, and raises arready for one fabric
 cycle.
+A transfer takes place only at an edge at which its valids and readies
+are high together.
+An access whose valids fall while its readies are high, as they do when
+the master is reset with a fabric reset, is dropped with no effect and no
+response.
 The response follows once the register file has completed the access,
 with bvalid and bresp for a write, and with rvalid, rdata and rresp for a
 read.

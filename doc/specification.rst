@@ -1177,14 +1177,13 @@ Make target                   Result
                               patched there
 ``make counter-synth``        the copy synthesized with the flow's own settings, the netlist
                               that equivalence checks the ECO against
-``make counter-eco``          flow/counter_eco.tcl on the hold ECO's 6_final.odb, then the
-                              hold ECO's route step, a mend step of flow/counter_eco.tcl, the
-                              hold ECO's check step, report and GDS, in the results variant
-                              counter_eco
+``make counter-eco``          flow/logic_eco.tcl with the change eco/counter_clear.tcl on the
+                              hold ECO's 6_final.odb, then the hold ECO's route step, a mend
+                              step of flow/logic_eco.tcl, the hold ECO's check step, report
+                              and GDS, in the results variant counter_eco
 ============================  ================================================================
 
-The ECO's result is the hand-off, and the views, the project's checks and
-the pair all come from it.
+The AXI accept ECO starts from this result.
 Its own sign-off configuration holds it to the macro's limits and to the
 hold ECO's result, with ports, clock tree, placement, pins, pin order and
 outline frozen.

@@ -2,5 +2,5 @@
 [[macro]]
 name = "modinv"
 lef = "$views/modinv.lef"
-gds = "build/flow/results/asap7/modinv/counter_eco/6_final.gds"
+gds = "build/flow/results/asap7/modinv/axi_eco/6_final.gds"
 lib = { slow = "$views/modinv_ss.lib", typical = "$views/modinv_tt.lib", fast = "$views/modinv_ff.lib" }

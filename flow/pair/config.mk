@@ -12,7 +12,7 @@ export MODINV_CONSTRAINTS = $(PROJECT_DIR)/constraints
 # The views come from the macro's routed run. MODINV_VIEWS and MODINV_GDS can
 # name other copies on make's command line.
 export MODINV_VIEWS ?= $(PROJECT_DIR)/build/views
-export MODINV_GDS ?= $(PROJECT_DIR)/build/flow/results/asap7/modinv/counter_eco/6_final.gds
+export MODINV_GDS ?= $(PROJECT_DIR)/build/flow/results/asap7/modinv/axi_eco/6_final.gds
 export ADDITIONAL_LEFS = $(MODINV_VIEWS)/modinv.lef
 export ADDITIONAL_LIBS = $(MODINV_VIEWS)/modinv_ss.lib
 export ADDITIONAL_GDS = $(wildcard $(MODINV_GDS))
