@@ -1256,6 +1256,89 @@ sign-off's electrical check judges its slew, load and fanout.
 The sign-off goal on cells_added is these 22 cells.
 This is not a metal-only ECO, because release 1.3 holds no spare cells.
 
+AXI accept ECO
+--------------
+
+Release 1.4's slave raised its request in WRITE_ACCEPT and READ_ACCEPT
+whenever the register file was ready, without looking at the valids at
+that edge, and its request registers loaded the bus there.
+A master that is reset with the fabric reset drops its valids while the
+slave's readies are high, and the slave's own reset arrives two fabric
+edges after fabric_rst_n is first sampled low, so the slave performed
+whatever the bus held during the reset.
+The design now returns from either accept state to IDLE, with no request
+and no response, when the valids are low at its edge, and loads the
+request registers only at the handshake (Tifton-MODINV interface,
+AXI4-Lite).
+No register, port or pin is added.
+
+The change is an ECO on release 1.4's layout, the counter clear ECO's
+result, with no new synthesis, placement or clock tree.
+The RTL change and the matching testbench change are one patch,
+eco/axi_valid.patch, which applies after eco/counter_clear.patch.
+
+============================  ================================================================
+Make target                   Result
+============================  ================================================================
+``make axi-copy``             the released rtl/ and tb/ copied to build/eco/axi_valid and
+                              patched there with both patches
+``make axi-synth``            the copy synthesized with the flow's own settings, the netlist
+                              that equivalence checks the ECO against
+``make axi-eco``              flow/logic_eco.tcl with the change eco/axi_valid.tcl on the
+                              counter clear ECO's 6_final.odb, then the same route, mend and
+                              check steps, report and GDS, in the results variant axi_eco
+============================  ================================================================
+
+The ECO's result is the hand-off, and the views, the project's checks and
+the pair all come from it.
+Its own sign-off configuration holds it to the macro's limits and to the
+counter clear ECO's result, with ports, clock tree, placement, pins, pin
+order and outline frozen.
+
+Derivation
+~~~~~~~~~~
+
+The slave's state register keeps the RTL's binary code, so WRITE_ACCEPT
+is 001, READ_ACCEPT is 010 and IDLE, the reset value, is 000.
+A drop is an accept state whose valids are low, outside the fabric reset:
+
+  drop = !reset & ((WRITE_ACCEPT & !(awvalid & wvalid)) | (READ_ACCEPT & !arvalid))
+
+On a drop the three state bits, request, bvalid and rvalid load zero,
+bresp and rresp keep their values, and the request gate stays closed.
+Synthesis folded each register's reset and enable into the gate before its
+D pin, so the ECO gates the D pin's old net and keeps the reset's priority
+through the drop's reset term.
+The request gate's enable is the RTL's accept ORed with the reset, on the
+net u_axi_slave.u_request_gate.open_enable, and a drop excludes the reset,
+so an AND with the drop's complement gives the new accept or the reset.
+The valids are taken after the ports' input buffers, and the reset's
+complement is the QN output of u_fabric_reset.reset.
+
+=================================  ==========================================  =====
+Function                           New cells                                   Cells
+=================================  ==========================================  =====
+Drop                               INV of state[0]'s QN, NAND2 of awvalid and  6
+                                   wvalid, AND3 for WRITE_ACCEPT with a lost
+                                   write, NOR3 for READ_ACCEPT without
+                                   arvalid, OA211 of the two with state[2]'s
+                                   QN and the reset's complement, and an INV
+                                   for the drop's complement
+Next state                         AND2 of the old next state and the drop's   6
+                                   complement into the D pin of state[2:0],
+                                   request, axi_bvalid and axi_rvalid
+Response codes                     INV of the QN and AO22 (the register's own  4
+                                   value on a drop, else the old next state)
+                                   for axi_bresp[1] and axi_rresp[1]
+Request gate                       AND2 of the old enable and the drop's       1
+                                   complement
+=================================  ==========================================  =====
+
+The change step's hold repair found every endpoint at or above the 20 ps
+margin with every changed net timed without wire, so it added no delay
+cell.
+The sign-off goal on cells_added is these 17 cells.
+
 900 MHz speed grade
 -------------------
 

@@ -23,23 +23,29 @@ diff -ru a/rtl/modinv_axi_slave.sv b/rtl/modinv_axi_slave.sv
    assign answer = state == WAIT_ACKNOWLEDGE && (acknowledge || !ready);
  
    always_ff @(posedge clk) begin
-@@ -96,7 +102,9 @@
+@@ -96,7 +102,12 @@
          WRITE_ACCEPT: begin
            axi_awready <= 1'b0;
            axi_wready <= 1'b0;
 -          if (ready) begin
 +          if (!transfer) begin
++            request <= 1'b0;
++            axi_bvalid <= 1'b0;
++            axi_rvalid <= 1'b0;
 +            state <= IDLE;
 +          end else if (ready) begin
              request <= 1'b1;
              state <= WAIT_ACKNOWLEDGE;
            end else begin
-@@ -107,7 +115,9 @@
+@@ -107,7 +118,12 @@
          end
          READ_ACCEPT: begin
            axi_arready <= 1'b0;
 -          if (ready) begin
 +          if (!transfer) begin
++            request <= 1'b0;
++            axi_bvalid <= 1'b0;
++            axi_rvalid <= 1'b0;
 +            state <= IDLE;
 +          end else if (ready) begin
              request <= 1'b1;
