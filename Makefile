@@ -665,8 +665,10 @@ lef-compare-fault: lef-compare
 	done
 
 # release 1.4's final database and views, which the grade is held to
+# The views are written from the counter clear ECO's result, release 1.4's
+# final database, into the macro's views folder.
 reference-1.4:
-	$(MAKE) --no-print-directory GRADE= finish eco counter-synth counter-eco views
+	$(MAKE) --no-print-directory GRADE= FINAL_VARIANT=counter_eco finish eco counter-synth counter-eco views
 
 # flat timing of the pair
 # Each instance's clocks are moved 40 ps against the other's, at SS and FF.

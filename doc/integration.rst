@@ -275,11 +275,12 @@ manifest.txt                          the run, the commit and the state of the
 
 The manifest names the database by its path in the checkout, so it is
 the same on every machine.
-In release 1.4 that is the counter clear ECO's result
-(build/flow/results/asap7/modinv/counter_eco/6_final.odb), which differs
-from release 1.3's hold ECO result
-(build/flow/results/asap7/modinv/eco/6_final.odb) only in the register
-file's write decode and counters and has the same pins, outline and tree.
+That is the AXI accept ECO's result
+(build/flow/results/asap7/modinv/axi_eco/6_final.odb), which differs from
+release 1.4's, the counter clear ECO's result
+(build/flow/results/asap7/modinv/counter_eco/6_final.odb), only in the AXI
+slave's next state and request gate, and has the same pins, outline and
+tree.
 Check each file against its SHA-256 before you read it.
 The SDC files also source the sign-off command's sdc.tcl from its
 installed path, so your timing run needs that file or the procedures that

@@ -549,6 +549,56 @@ The record of each run that decided something is beside this table.
      - -
      - -
      - 900 MHz speed grade
+   * - signoff-41b59a5
+     - acdf0d4
+     - GDS, sign-off
+     - +28.9
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 7,097.4
+     - AXI accept ECO
+   * - signoff-41b59a5, ECO
+     - acdf0d4
+     - hold ECO, sign-off
+     - +28.9
+     - 0
+     - +20.0
+     - -
+     - 0
+     - 7,098.0
+     - AXI accept ECO
+   * - signoff-41b59a5, counter ECO
+     - acdf0d4
+     - counter ECO, sign-off
+     - +28.9
+     - 0
+     - +20.0
+     - -
+     - 0
+     - 7,100.5
+     - AXI accept ECO
+   * - signoff-41b59a5, AXI ECO
+     - 41b59a5
+     - AXI accept ECO, sign-off
+     - +28.9
+     - 0
+     - +20.0
+     - -
+     - 0
+     - 7,102.0
+     - AXI accept ECO
+   * - signoff-41b59a5, pair
+     - 41b59a5
+     - GDS, sign-off
+     - -134.3
+     - -654.7
+     - -211.9
+     - 0
+     - 0
+     - 41.5
+     - AXI accept ECO
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).
@@ -589,8 +639,18 @@ not a release.
 Run signoff-b9b0ca4 is ``make release`` in a clean clone, the release run
 of release 1.4; it repeated the databases of run signoff-409bec1 and of
 release 1.3 except the macro's global-route database.
+Run signoff-41b59a5 is the AXI accept ECO in a working build on a new
+machine, begun empty: ``make counter-copy eco`` on 8 threads at commit
+acdf0d4, then ``make counter-eco``, ``make axi-eco``, ``make views``
+and ``make pair-finish``, the whole runs of the macro as routed, after
+each ECO and of the pair, and every own check.
+Its routed, hold ECO and counter ECO databases have SHA-256s that differ
+from release 1.4's, while every figure of their sign-off equals release
+1.4's; the AXI ECO's run was made again at commit 41b59a5 after the patch
+changed (record "AXI accept ECO").
+It is not a clean run and not a release.
 
-The layout pictures come from run signoff-c0374ca and are written by
+The layout pictures come from run signoff-41b59a5 and are written by
 ``make pictures``: ``modinv-route.png`` is the flow's final routing image
 of the macro, scaled with ImageMagick (``convert IMAGE -resize 60%
 -colors 128``), and ``modinv_pair-layout.png`` draws the pair's GDS with

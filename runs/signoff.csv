@@ -54,6 +54,20 @@ modinv_900_pair,setup_slack_ns,-0.165299
 modinv_900_pair,synth_cells,0
 modinv_900_pair,timed_endpoints,1376
 modinv_900_pair,wire_length_um,3323.03
+modinv_axi_eco,bench_cycles_per_inversion,1258
+modinv_axi_eco,bench_job_latency_cycles,2488
+modinv_axi_eco,cell_area_um2,7102.02
+modinv_axi_eco,core_area_um2,16708.2
+modinv_axi_eco,die_area_um2,17273.1
+modinv_axi_eco,excepted_endpoints,0
+modinv_axi_eco,exceptions,2
+modinv_axi_eco,hold_slack_ns,0.020009
+modinv_axi_eco,period_ns,1.25
+modinv_axi_eco,power_mw,27.9482
+modinv_axi_eco,setup_slack_ns,0.028884
+modinv_axi_eco,synth_cells,42932
+modinv_axi_eco,timed_endpoints,22580
+modinv_axi_eco,wire_length_um,257841
 modinv_counter_eco,bench_cycles_per_inversion,1258
 modinv_counter_eco,bench_job_latency_cycles,2488
 modinv_counter_eco,cell_area_um2,7100.5
@@ -88,10 +102,10 @@ modinv_pair,core_area_um2,36915.2
 modinv_pair,die_area_um2,37255.7
 modinv_pair,excepted_endpoints,0
 modinv_pair,exceptions,2
-modinv_pair,hold_slack_ns,-0.21191
+modinv_pair,hold_slack_ns,-0.211932
 modinv_pair,period_ns,1.25
-modinv_pair,power_mw,55.9504
-modinv_pair,setup_slack_ns,-0.134275
+modinv_pair,power_mw,55.9505
+modinv_pair,setup_slack_ns,-0.134297
 modinv_pair,synth_cells,0
 modinv_pair,timed_endpoints,1376
 modinv_pair,wire_length_um,3323.03

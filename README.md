@@ -25,6 +25,23 @@ FAIL on those two rows alone under the release bars. Release 1.3 gated
 each memory's clocks with the port's own enable, which brought the macro
 from 47.6 to 27.95 mW in the sustained workload at SS.
 
+The current build adds the AXI accept ECO to release 1.4. The AXI slave
+no longer performs an access whose valids fell at its accept edge, as
+they do when the master is reset with the fabric reset; release 1.4 then
+performed whatever the bus held, so CONTROL, a MODULUS register or a
+counter could take a value that no write presented. The fix is made as an
+ECO on release 1.4's layout that adds 17 cells and moves none (`make
+axi-eco`, record "AXI accept ECO"), and `make` now builds its result as
+the macro's final database, which the views, the checks and the pair
+take. In run signoff-41b59a5, in a working build of
+commits acdf0d4 and 41b59a5 with the flow's 8 threads, the macro gets
+SIGNOFF PASS as routed (28 passed), after its hold ECO (29), after its
+counter clear ECO (29) and after its AXI accept ECO (`modinv_axi_eco`, 29
+passed, goals 7 of 7), and the first three give release 1.4's figures.
+The pair, rebuilt from the
+new views, stays SIGNOFF OPEN on its two `tool:` rows alone (hold -211.9
+ps at SS and scan output setup -134.3 ps, counted from the clock ports).
+
 A second speed grade of release 1.4's macro runs at 900 MHz
 (`modinv_900`, core_clk 1,111 ps and fabric_clk 2,222 ps), built again
 from synthesis into release 1.4's outline, pins, keep-out and power grid
@@ -37,6 +54,8 @@ AXI accept fix.
 
 ## Targets and results
 
+The AXI accept ECO's result keeps release 1.4's figures below except
+where the table after them says otherwise.
 Figures come from run signoff-b9b0ca4, the release run of commit
 b9b0ca4, and are those of the counter clear ECO's result unless the row
 says otherwise or names another run. Slacks are sign-off's, with
@@ -92,6 +111,26 @@ database):
 | DRC, default draw and `--seed 2` to `--seed 11` | 0 | 0 in each |
 | Liberty against flat timing, worst | -4.2 ps | -4.2 ps |
 | Flat pair timing, inside an instance, hold at FF | +17.5 ps | +17.3 ps (links +71.6 ps, ports +30.3 ps) |
+
+The AXI accept ECO's result against release 1.4's final database, both
+from run signoff-41b59a5 (record "AXI accept ECO"):
+
+| Figure | Release 1.4 | AXI accept ECO |
+| --- | --- | --- |
+| Cells placed | 48,319 | 48,336 (17 added, 0 moved, 0 removed, 47 nets routed again) |
+| Setup at SS, TT, FF | +28.9, +315.2, +379.7 ps | +28.9, +314.3, +379.0 ps |
+| Hold at FF, TT, SS | +20.0, +27.9, +36.1 ps | +20.0, +27.8, +36.1 ps |
+| Power at SS in the workload | 27.95 mW | 27.95 mW |
+| IR drop, worst rail | 1.06% | 1.06% |
+| Wire length | 257,761 um | 257,841 um |
+| Cell area | 7,100.5 um2 | 7,102.0 um2 |
+| Synthesized cells of the patched copy | 42,801 | 42,932 |
+| Coverage, lines and branches | 99.2%, 97.6% | 99.2%, 97.7% |
+| Mutants, all and control | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 (the same four survivors) |
+| DRC in the default draw, LVS | 0 judged markers, clean | 0 judged markers, clean |
+| LEF | release 1.3's | byte for byte release 1.4's |
+| Liberty against flat timing, worst | -4.2 ps | -4.2 ps, all 1,720 arcs of each corner within tolerance |
+| Clock check at SS, insertion and skew | core_clk 284.8 and 54.9 ps, fabric_clk 281.0 and 16.9 ps (run signoff-b9b0ca4) | core_clk 284.9 and 54.9 ps, fabric_clk 281.6 and 17.4 ps |
 
 ## Open items
 
@@ -152,6 +191,10 @@ Other known limits:
   two of its five delay cells (on the scan inputs of request_address[4]
   and [6]) may be more than the routed layout needs (design review row
   F3);
+- the fabric reset run's cuts at the accept edge always assert the reset
+  in the fabric cycle right after the readies rise, so a reset already
+  sampled at that edge is not covered, and a read cut is seen only
+  through rvalid, since a read changes no register;
 - a mutant draw with `--seed 2` of the counter ECO's design left control
   mutants 90 (result stage) and 91 (batch unit) alive. Neither can be seen
   at the ports (record "Mutant draw with seed 2"), which a proof confirms
@@ -166,7 +209,12 @@ folder; record "Release 1.4" in runs/, with its manifest). Its macro is
 signed off as routed, after its hold ECO and after its counter clear ECO,
 also under the release bars (28, 29 and 29 passed), and its pair is SIGNOFF
 FAIL under those bars on the two `tool:` rows alone. The commits after
-b9b0ca4 change documents, records and probes, not what make builds.
+b9b0ca4 add the 900 MHz grade's targets and, from commit acdf0d4, the AXI
+accept ECO on release 1.4's result, so `make signoff` and `make release`
+now build and judge that ECO's result; release 1.4's database is still
+built on the way (`make counter-eco`), with the same figures in run
+signoff-41b59a5. The AXI accept ECO's result has not been released: no
+`make release` has run on it in a clean clone.
 Release 1.3 (commit 48ec0ff, memory clocks gated, no counter clear),
 release 1.2 (ungated memory clocks, 47.6 mW), 1.1 and 1.0 are kept in
 runs/ as records.
@@ -177,7 +225,8 @@ The project needs these installed tools:
 
 - `signoff`, the sign-off command, which judges the checks configured in
   `signoff/modinv.toml`, `signoff/modinv_eco.toml`,
-  `signoff/modinv_counter_eco.toml` and `signoff/modinv_pair.toml`, and
+  `signoff/modinv_counter_eco.toml`, `signoff/modinv_axi_eco.toml` and
+  `signoff/modinv_pair.toml`, and
   for the 900 MHz grade `signoff/modinv_900.toml`,
   `signoff/modinv_900_eco.toml` and `signoff/modinv_900_pair.toml`; only
   its SIGNOFF PASS is signed off;
@@ -193,7 +242,9 @@ The test command is `make test`. It runs the model's self-test, then side
 by side the function checks of `signoff run` (lock, design, bench,
 coverage, mutants), the counter ECO's lock, design and bench on its
 patched copy and the same bench on a copy that loses the commit at a
-clear (which must fail), the pair's bench and early run with the macro as
+clear (which must fail), the AXI accept ECO's lock, design and bench on
+its patched copy and its fabric reset run with release 1.4's slave (which
+must fail), the pair's bench and early run with the macro as
 a black box, the flow through placement with the floorplan and scan check,
 the placed-layout checks and the early sign-off run, and the 900 MHz
 grade's synthesis with the early sign-off runs of `modinv_900` (on its
@@ -209,10 +260,12 @@ CI's own machine at commit 79a1e80, before the grade's checks.
 | `make place`, `make cts`, `make route`, `make finish` | the macro's flow stages, each saving its database under `build/flow` |
 | `make eco` | the hold ECO on the routed macro, as the variant `eco` |
 | `make counter-copy`, `make counter-synth` | the released RTL and testbench copied to `build/eco/counter_clear` and patched with `eco/counter_clear.patch`; the copy synthesized with the flow's settings |
-| `make counter-eco` | the counter clear ECO on the hold ECO's result, as the variant `counter_eco`, whose result the views, the checks and the pair take |
+| `make counter-eco` | the counter clear ECO on the hold ECO's result, as the variant `counter_eco` (release 1.4's final database) |
+| `make axi-copy`, `make axi-synth` | the released RTL and testbench copied to `build/eco/axi_valid` and patched with `eco/counter_clear.patch` and `eco/axi_valid.patch`; the copy synthesized with the flow's settings |
+| `make axi-eco` | the AXI accept ECO on the counter clear ECO's result, as the variant `axi_eco`, whose result the views, the checks and the pair take |
 | `make views`, `make pair-finish` | the macro's hand-off views from the ECO's result (one corner a session); the pair to GDS from them |
-| `make signoff` | both levels to GDS with the hold ECO and the counter ECO, the whole `signoff run`s of the macro as routed, after each ECO and of the pair beside every own check with its planted faults, and the hand-off folder; results in `build/signoff/summary.txt` |
-| `make release` | `make signoff`, then `signoff run --release` on the macro, both ECOs and the pair |
+| `make signoff` | both levels to GDS with the hold ECO, the counter ECO and the AXI accept ECO, the whole `signoff run`s of the macro as routed, after each ECO and of the pair beside every own check with its planted faults, and the hand-off folder; results in `build/signoff/summary.txt` |
+| `make release` | `make signoff`, then `signoff run --release` on the macro, its three ECOs and the pair |
 | `make GRADE=900 ...` | the same targets for the 900 MHz grade, with `flow/config_900.mk` into `results/asap7/modinv_900` (hold ECO as the final variant, no counter ECO) and its pair in `build/pair-flow-900`; `make GRADE=900 signoff` also builds release 1.4 (`make reference-1.4`), which the grade's frozen check and LEF comparison read |
 | `make lef-compare`, `make check-vt` | the grade's LEF abstract against release 1.4's (outline, every pin, metal obstructions); the SLVT share of every saved stage, at most 35% by count |
 
