@@ -287,6 +287,8 @@ installed path, so your timing run needs that file or the procedures that
 it defines.
 Release 1.4 is the folder of run signoff-b9b0ca4; the record "Release
 1.4" in the repository's runs folder gives each file's size and SHA-256.
+The folder with the AXI accept ECO is that of run signoff-41b59a5, whose
+record "AXI accept ECO" gives its manifest; it is not a release.
 The LEF is byte for byte release 1.3's, so a top built on release 1.3
 keeps its floorplan and pins.
 

@@ -147,3 +147,45 @@ Both columns come from run signoff-41b59a5, except the clock check of
 release 1.4, which is its release run signoff-b9b0ca4 (not run on the
 counter clear ECO's result here).
 The views' LEF is byte for byte release 1.4's (SHA-256 512b4930...).
+
+Own checks and hand-off
+-----------------------
+
+Every own check ran on the new result and passed, each with its planted
+faults caught: floorplan (placed and routed), pins with the LEF fault,
+clocks with the SLVT fault, stacks, scan shift, reset simulation on the
+patched copy's RTL and on the final netlist, Liberty against flat timing
+(1,720 arcs of each corner within tolerance, worst -4.2 ps), the hold
+ECO's faults and flat pair timing, whose reference fault was caught too::
+
+  pass ports with budgets from the registers' mean arrival: setup 129.2 hold 53.4
+  pass u_east late by 40.0 ps: links setup 603.7 hold 221.4, between registers setup 28.9 hold 41.5
+  PASS flat pair timing at SS
+  pass ports with budgets from the registers' mean arrival: setup 363.0 hold 30.3
+  pass u_east late by 40.0 ps: links setup 900.3 hold 71.6, between registers setup 572.9 hold 20.0
+  PASS flat pair timing at FF
+
+``make handoff RUN=signoff-41b59a5`` wrote the folder from the ECO's
+result::
+
+  run          signoff-41b59a5
+  commit       9c6d57b9734a215330c1d6688c2ce5868fb28836
+  tree         clean
+  database     b6ed5e6661e8ba8492517a28eeda222eea0eb6173da4374ac6f17a08e3841e19  build/flow/results/asap7/modinv/axi_eco/6_final.odb
+       71879  512b493074bcfbdca349ae55e58d4cd90c5e44fab63d1e01b5c7132a423d4242  modinv.lef
+      359055  98dff47e488b4a46b2b4cac8042062ecddd65b9c26e391c03fd81bea7b5c4f36  modinv_ss.lib
+    66765742  eb952c80e76677e86bb8b87d20a1e5435c342883cd6fd0bb736b79239eccb375  modinv.gds
+     5697588  6c20c6ef184cfe839b6beda663868452def4976c013ba3ec2f09b86b28a6e7ab  modinv.v
+
+What was not run
+----------------
+
+``make release`` has not run on this result in a clean clone, so it is
+not a release.
+Only sign-off's default DRC draw judged the new layout (36 of 180
+windows); the ``--seed`` draws of release 1.4 were not repeated.
+The routed, hold ECO and counter ECO databases of this build differ in
+SHA-256 from release 1.4's (9ad0de19..., 1db66fae... and 556eb67d...
+against c3af3253..., 5aa62f31... and b028f936...), though every figure
+of their sign-off is release 1.4's; the cause was not looked into.
+The 900 MHz grade still carries release 1.4's slave.

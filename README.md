@@ -131,6 +131,7 @@ from run signoff-41b59a5 (record "AXI accept ECO"):
 | LEF | release 1.3's | byte for byte release 1.4's |
 | Liberty against flat timing, worst | -4.2 ps | -4.2 ps, all 1,720 arcs of each corner within tolerance |
 | Clock check at SS, insertion and skew | core_clk 284.8 and 54.9 ps, fabric_clk 281.0 and 16.9 ps (run signoff-b9b0ca4) | core_clk 284.9 and 54.9 ps, fabric_clk 281.6 and 17.4 ps |
+| Flat pair timing at SS and FF, hold | inside an instance +41.5 and +17.3 ps, links +221.4 and +71.6 ps, ports +54.3 and +30.3 ps (run signoff-b9b0ca4) | inside an instance +41.5 and +20.0 ps, links +221.4 and +71.6 ps, ports +53.4 and +30.3 ps |
 
 ## Open items
 
@@ -176,9 +177,10 @@ Other known limits:
 - the test enable keeps every clock gate open in the capture cycle, so the
   enable logic in front of a gate is never observed by a capture (design
   review row E8);
-- inside an instance, flat timing of the pair keeps less hold at FF than
-  the macro alone (+17.3 ps against +20.0 ps, run signoff-b9b0ca4), so a smaller hold figure of the macro
-  would not hold in the array;
+- inside an instance, flat timing of release 1.4's pair kept less hold at
+  FF than the macro alone (+17.3 ps against +20.0 ps, run
+  signoff-b9b0ca4), so a smaller hold figure of the macro would not hold
+  in the array; in run signoff-41b59a5 both read +20.0 ps;
 - the hold ECO's swaps change the cells' implant layers (LVT to RVT);
   sign-off's DRC judged them only in its drawn windows;
 - the patched testbench finds the cycle in which a clear takes effect by
