@@ -251,8 +251,9 @@ a black box, the flow through placement with the floorplan and scan check,
 the placed-layout checks and the early sign-off run, and the 900 MHz
 grade's synthesis with the early sign-off runs of `modinv_900` (on its
 synthesized netlist) and `modinv_900_pair` (macro as a black box). CI
-runs it. In a clean clone of commit 81956db with an empty HOME it took
-23.8 min, run at low priority beside a detailed route on 8 threads; it
+runs it. In a clean clone of commit 9c6d57b with an empty HOME it took
+15.8 min, at low priority with no other run; in a clean clone of commit
+81956db it took 23.8 min beside a detailed route on 8 threads; it
 took 22.9 min at commit d8e90d2 beside sign-off runs, and 13.7 min on
 CI's own machine at commit 79a1e80, before the grade's checks.
 
