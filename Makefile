@@ -11,8 +11,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # speed grades
 # GRADE=900 builds and checks the 900 MHz grade with flow/config_900.mk in
 # results/asap7/modinv_900, and its pair in build/pair-flow-900. The grade
-# has no counter ECO of its own, since its RTL is the patched copy, so its
-# hold ECO's result is the final one. SLVT is loaded for it and barred
+# is synthesized from the AXI accept copy, which carries both patches, so it
+# has no logic ECO and its hold ECO's result is the final one. SLVT is loaded for it and barred
 # everywhere but in timing repair after placement (flow/slvt_admit.tcl).
 GRADE ?=
 ifeq ($(GRADE),900)
@@ -20,7 +20,7 @@ FLOW_CONFIG := flow/config_900.mk
 NICKNAME := modinv_900
 DONT_USE_CELLS += *_ASAP7_75t_SL
 FINAL_VARIANT := eco
-FINAL_COPY := build/eco/counter_clear
+FINAL_COPY := build/eco/axi_valid
 GRADE_SUFFIX := -900
 FUNC_SDC := constraints/modinv_900_func.sdc
 else ifeq ($(GRADE),)
@@ -57,7 +57,7 @@ ORFS := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -j1 --no-print-directory
 # been made once.
 test: model-test counter-copy axi-copy
 	$(MAKE) --no-print-directory -j6 --output-sync=target bench bench-counter bench-counter-fault bench-axi bench-axi-before \
-	  pair-checks flow-check grade-early
+	  bench-900 bench-900-before pair-checks flow-check grade-early
 
 model-test:
 	python3 model/test_model.py
@@ -100,26 +100,39 @@ bench-axi: axi-copy
 
 # The AXI accept run on the slave before the fix, as in the counter clear
 # copy, must fail the fabric reset run and name a register that a write
-# never presented changed.
+# never presented changed. Each grade runs it at its own clock periods
+# ($(1) design and sign-off configuration, $(2) copy, $(3) run folder).
 AXI_BEFORE_COPY := build/eco/axi_before
 AXI_BEFORE_RUN := build/signoff/axi-before
-AXI_BEFORE_LOG := $(AXI_BEFORE_RUN)/bench/run.test=fabric_reset.log
 
-bench-axi-before: axi-copy counter-copy
-	rm -rf $(AXI_BEFORE_COPY) && mkdir -p $(AXI_BEFORE_COPY)
-	cp -r $(AXI_COPY)/rtl $(AXI_COPY)/tb $(AXI_BEFORE_COPY)/
-	cp $(COUNTER_COPY)/rtl/modinv_axi_slave.sv $(AXI_BEFORE_COPY)/rtl/
-	python3 -c 'import json, sys; design = json.load(open("designs/modinv_axi_eco.json")); \
+define axi_before
+	rm -rf $(2) && mkdir -p $(2)
+	cp -r $(AXI_COPY)/rtl $(AXI_COPY)/tb $(2)/
+	cp $(COUNTER_COPY)/rtl/modinv_axi_slave.sv $(2)/rtl/
+	python3 -c 'import json, sys; design = json.load(open("designs/$(1).json")); \
 	  design["bench"]["plusargs"] = ["+test=fabric_reset"]; \
-	  json.dump(design, sys.stdout, indent=2)' | sed 's#build/eco/axi_valid/#$(AXI_BEFORE_COPY)/#' > $(AXI_BEFORE_COPY)/design.json
-	sed 's#^design = .*#design = "$(AXI_BEFORE_COPY)/design.json"#' signoff/modinv_axi_eco.toml > $(AXI_BEFORE_COPY)/modinv_axi_before.toml
-	@if signoff run $(AXI_BEFORE_COPY)/modinv_axi_before.toml --only design,bench -j 4 --out $(AXI_BEFORE_RUN) \
-	  > $(AXI_BEFORE_COPY)/signoff.log 2>&1; then \
+	  json.dump(design, sys.stdout, indent=2)' | sed 's#build/eco/axi_valid/#$(2)/#' > $(2)/design.json
+	sed 's#^design = .*#design = "$(2)/design.json"#' signoff/$(1).toml > $(2)/$(1)_before.toml
+	@if signoff run $(2)/$(1)_before.toml --only design,bench -j 4 --out $(3) \
+	  > $(2)/signoff.log 2>&1; then \
 	  echo "slave before the fix: not caught"; exit 1; \
 	fi
-	@grep -q 'ERROR .* fabric_reset: [A-Z_0-9]* reads 0x[0-9a-f]* .* cut at its accept edge' $(AXI_BEFORE_LOG) 2>/dev/null || \
-	  { echo "slave before the fix: the bench failed without naming a changed register"; tail -n 3 $(AXI_BEFORE_COPY)/signoff.log; exit 1; }
-	@echo "slave before the fix: caught, $$(grep -m1 'fabric_reset: [A-Z_0-9]* reads' $(AXI_BEFORE_LOG))"
+	@grep -q 'ERROR .* fabric_reset: [A-Z_0-9]* reads 0x[0-9a-f]* .* cut at its accept edge' $(3)/bench/run.test=fabric_reset.log 2>/dev/null || \
+	  { echo "slave before the fix: the bench failed without naming a changed register"; tail -n 3 $(2)/signoff.log; exit 1; }
+	@echo "slave before the fix: caught, $$(grep -m1 'fabric_reset: [A-Z_0-9]* reads' $(3)/bench/run.test=fabric_reset.log)"
+endef
+
+bench-axi-before: axi-copy counter-copy
+	$(call axi_before,modinv_axi_eco,$(AXI_BEFORE_COPY),$(AXI_BEFORE_RUN))
+
+# the 900 MHz grade's bench, on the same copy at the grade's clock periods,
+# and its AXI accept run on the slave before the fix
+.PHONY: bench-900 bench-900-before
+bench-900: axi-copy
+	signoff run signoff/modinv_900.toml --only lock,design,bench -j 4 --out build/signoff/900-function
+
+bench-900-before: axi-copy counter-copy
+	$(call axi_before,modinv_900,build/eco/axi_before_900,build/signoff/900-before)
 
 pair-checks:
 	$(MAKE) --no-print-directory bench-pair pair-early grade-pair-early
@@ -140,7 +153,7 @@ pair-early: pair-synth
 .PHONY: grade-early grade-pair-early
 GRADE_SYNTH := $(WORK_HOME)/results/asap7/modinv_900/base/1_2_yosys.v
 
-grade-early: counter-copy
+grade-early: axi-copy
 	$(MAKE) --no-print-directory GRADE=900 synth
 	signoff run signoff/modinv_900.toml --early $(GRADE_SYNTH) --out build/signoff/modinv_900-early
 
@@ -568,7 +581,7 @@ scan-shift-fault:
 	  echo "fault $$fault: caught, $$(grep -m1 -E '^chain .*(FAIL|reaches|ends|lock-up latch [^,]*$$)' $(SCAN_BUILD)/faults/scan_$$fault.log)"; \
 	done
 
-reset-sim: $(if $(GRADE),counter-copy,axi-copy)
+reset-sim: axi-copy
 	python3 scripts/reset_sim.py --rtl $(FINAL_COPY)/rtl --build $(SCAN_BUILD) --tag reset_rtl
 	python3 scripts/reset_sim.py --netlist $(GATE_NETLIST) --build $(SCAN_BUILD) --tag reset_netlist
 
@@ -793,7 +806,7 @@ signoff-900-run:
 signoff-900-eco-run:
 	signoff run signoff/modinv_900_eco.toml -j 8 --record --out build/signoff/modinv_900_eco
 
-signoff-900-pair: counter-copy
+signoff-900-pair: axi-copy
 	signoff run signoff/modinv_900_pair.toml -j 8 --record --out build/signoff/modinv_900_pair
 
 # release

@@ -1,28 +1,28 @@
 {
   "top": "modinv",
   "files": [
-    "build/eco/counter_clear/rtl/modinv_pkg.sv",
-    "build/eco/counter_clear/rtl/modinv.sv",
-    "build/eco/counter_clear/rtl/modinv_axi_slave.sv",
-    "build/eco/counter_clear/rtl/modinv_batch_unit.sv",
-    "build/eco/counter_clear/rtl/modinv_booth_encoder.sv",
-    "build/eco/counter_clear/rtl/modinv_booth_rows.sv",
-    "build/eco/counter_clear/rtl/modinv_clock_gate.sv",
-    "build/eco/counter_clear/rtl/modinv_core_reset.sv",
-    "build/eco/counter_clear/rtl/modinv_csa_tree.sv",
-    "build/eco/counter_clear/rtl/modinv_engine.sv",
-    "build/eco/counter_clear/rtl/modinv_fabric_reset.sv",
-    "build/eco/counter_clear/rtl/modinv_job_queue.sv",
-    "build/eco/counter_clear/rtl/modinv_mau.sv",
-    "build/eco/counter_clear/rtl/modinv_mau_lane.sv",
-    "build/eco/counter_clear/rtl/modinv_regs.sv",
-    "build/eco/counter_clear/rtl/modinv_reset_entry.sv",
-    "build/eco/counter_clear/rtl/modinv_result_queue.sv",
-    "build/eco/counter_clear/rtl/modinv_result_stage.sv",
-    "build/eco/counter_clear/rtl/modinv_ring_stop.sv",
-    "build/eco/counter_clear/rtl/modinv_sequencer.sv",
-    "build/eco/counter_clear/rtl/modinv_sram_128x64.sv",
-    "build/eco/counter_clear/rtl/modinv_sram_64x64.sv"
+    "build/eco/axi_valid/rtl/modinv_pkg.sv",
+    "build/eco/axi_valid/rtl/modinv.sv",
+    "build/eco/axi_valid/rtl/modinv_axi_slave.sv",
+    "build/eco/axi_valid/rtl/modinv_batch_unit.sv",
+    "build/eco/axi_valid/rtl/modinv_booth_encoder.sv",
+    "build/eco/axi_valid/rtl/modinv_booth_rows.sv",
+    "build/eco/axi_valid/rtl/modinv_clock_gate.sv",
+    "build/eco/axi_valid/rtl/modinv_core_reset.sv",
+    "build/eco/axi_valid/rtl/modinv_csa_tree.sv",
+    "build/eco/axi_valid/rtl/modinv_engine.sv",
+    "build/eco/axi_valid/rtl/modinv_fabric_reset.sv",
+    "build/eco/axi_valid/rtl/modinv_job_queue.sv",
+    "build/eco/axi_valid/rtl/modinv_mau.sv",
+    "build/eco/axi_valid/rtl/modinv_mau_lane.sv",
+    "build/eco/axi_valid/rtl/modinv_regs.sv",
+    "build/eco/axi_valid/rtl/modinv_reset_entry.sv",
+    "build/eco/axi_valid/rtl/modinv_result_queue.sv",
+    "build/eco/axi_valid/rtl/modinv_result_stage.sv",
+    "build/eco/axi_valid/rtl/modinv_ring_stop.sv",
+    "build/eco/axi_valid/rtl/modinv_sequencer.sv",
+    "build/eco/axi_valid/rtl/modinv_sram_128x64.sv",
+    "build/eco/axi_valid/rtl/modinv_sram_64x64.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,11 +52,11 @@
   "bench": {
     "top": "modinv_tb",
     "files": [
-      "build/eco/counter_clear/tb/modinv_tb_pkg.sv",
-      "build/eco/counter_clear/tb/modinv_tb_axi_master.sv",
-      "build/eco/counter_clear/tb/modinv_tb_ring_sink.sv",
-      "build/eco/counter_clear/tb/modinv_tb_ring_source.sv",
-      "build/eco/counter_clear/tb/modinv_tb.sv"
+      "build/eco/axi_valid/tb/modinv_tb_pkg.sv",
+      "build/eco/axi_valid/tb/modinv_tb_axi_master.sv",
+      "build/eco/axi_valid/tb/modinv_tb_ring_sink.sv",
+      "build/eco/axi_valid/tb/modinv_tb_ring_source.sv",
+      "build/eco/axi_valid/tb/modinv_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -7,9 +7,9 @@ export MODINV_SDC = $(FLOW_DIR)/modinv_900.sdc
 export SDC_FILE = $(MODINV_SDC)
 
 # sources
-# The released RTL with the counter clear patch, as make counter-copy
-# writes it, so that the grade's design is release 1.4's.
-export MODINV_COPY = $(PROJECT_DIR)/build/eco/counter_clear
+# The released RTL with the counter clear and AXI accept patches, as make
+# axi-copy writes it, so that both grades have one RTL.
+export MODINV_COPY = $(PROJECT_DIR)/build/eco/axi_valid
 export VERILOG_FILES = $(MODINV_COPY)/rtl/modinv_pkg.sv \
                        $(filter-out %/modinv_pkg.sv %/modinv_clock_gate.sv,$(sort $(wildcard $(MODINV_COPY)/rtl/*.sv))) \
                        $(FLOW_DIR)/cells/modinv_clock_gate.v
