@@ -1344,9 +1344,11 @@ The sign-off goal on cells_added is these 17 cells.
 
 The 900 MHz grade is the same macro built again from synthesis for a
 shorter clock.
-Its function, RTL and testbench are release 1.4's, that is the released RTL
-with the counter clear patch applied to a copy (``make counter-copy``).
-The RTL does not change, so the divstep loop still runs one step a cycle, an
+Its function, RTL and testbench are those of the 800 MHz macro's final
+database: the released RTL with the counter clear and AXI accept patches
+applied to a copy (``make axi-copy``), which the grade synthesizes, so it
+needs no logic ECO of its own.
+The RTL is the same for both grades, so the divstep loop still runs one step a cycle, an
 inversion still takes 1,258 cycles and a flit still crosses an idle
 instance in two.
 The grade has two levels, modinv_900 for the macro and modinv_900_pair for
@@ -1452,9 +1454,10 @@ Speed is therefore taken in this order:
 
 The grade is synthesized with release 1.4's settings (ABC's target of
 1,250 ps) and timed at 1,111 ps from the floorplan on.
-A synthesis with ABC's target at 1,111 ps gave the same netlist, cell for
-cell, with the same 6,009 um^2 of synthesized standard-cell area, so step 3 gives nothing
-and needs no area check.
+On the counter clear copy, a synthesis with ABC's target at 1,111 ps gave
+the same netlist, cell for cell, with the same 6,009 um^2 of synthesized
+standard-cell area, so step 3 gave nothing and needed no area check; that
+trial was not made again on the copy with both patches.
 Each attempt at the grade is a run to global route or further, with a run
 record that gives its cause, its fix, its worst setup slack at SS and its
 SLVT share.
