@@ -200,9 +200,11 @@ finish: route
 # The 900 MHz grade's ECO runs twice. The first pass (variant eco_clock)
 # also moves a register off a branch net of the tree; the leaf net that
 # takes it is timed without wire in that pass, so the second pass repairs
-# hold again on the routed result.
+# hold again on the routed result. The second pass repairs to 21 ps, since
+# sign-off read one hold path at FF 0.35 ps under the ECO's own timing, and
+# the goal of the grade's sign-off after the ECO is 20 ps.
 ECO_STEP_RUN := $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	ECO_SOURCE=$(if $(GRADE),$(WORK_HOME)/results/asap7/$(NICKNAME)/eco_clock,$(RESULTS)) $(if $(GRADE),ECO_CLOCK_REHANG=0)
+	ECO_SOURCE=$(if $(GRADE),$(WORK_HOME)/results/asap7/$(NICKNAME)/eco_clock,$(RESULTS)) $(if $(GRADE),ECO_CLOCK_REHANG=0 ECO_HOLD_MARGIN=21)
 CLOCK_ECO_STEP_RUN := $(ORFS) FLOW_VARIANT=eco_clock run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_SOURCE=$(RESULTS)
 
 .PHONY: eco eco-clock eco-fault
