@@ -1539,10 +1539,12 @@ it, or with sizing of the two buffers that fan g[0] out to 51 and 10 loads
 (190 ps between them).
 The grade's own synthesis will move this path, so these figures show the
 size of the task, not its outcome.
-In the grade's placement the loop arrived 53 ps earlier than in release
-1.4's, and the repair with its 50 ps margin needed no SLVT cell in the
-end: it swapped 39 cells to SLVT, and the recovery returned all 39 to LVT
-with the margin kept (record "900 MHz speed grade" in runs/).
+In the grade's placement of the counter clear copy the loop arrived 53 ps
+earlier than in release 1.4's.
+In the placement of the present grade, from the copy with both patches,
+the repair with its 50 ps margin swapped 19 cells to SLVT, and the
+recovery returned 18 of them to LVT with the margin kept, so one SLVT cell
+stays (record "900 MHz speed grade" in runs/).
 runs/probes/vt_leakage/vt_leakage.py prints the tables above.
 
 Power at 900 MHz

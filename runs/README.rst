@@ -599,6 +599,36 @@ The record of each run that decided something is beside this table.
      - 0
      - 41.5
      - AXI accept ECO
+   * - grade900-axi
+     - 089d498
+     - global route
+     - -2.2
+     - -2.7
+     - +20.0
+     - 0
+     - -
+     - -
+     - 900 MHz speed grade
+   * - signoff-36d0779, grade
+     - ae05375
+     - GDS, sign-off
+     - +4.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 7,157.2
+     - 900 MHz speed grade
+   * - signoff-36d0779, grade ECO
+     - 36d0779
+     - hold ECO, sign-off
+     - +4.0
+     - 0
+     - +21.0
+     - -
+     - 0
+     - 7,157.8
+     - 900 MHz speed grade
 
 .. [#] Runs cts-designed-7 and -8 were made with the flow files that commit
    a20ec86 holds (run 7) or with one of its two changes left out (run 8).

@@ -188,4 +188,6 @@ The routed, hold ECO and counter ECO databases of this build differ in
 SHA-256 from release 1.4's (9ad0de19..., 1db66fae... and 556eb67d...
 against c3af3253..., 5aa62f31... and b028f936...), though every figure
 of their sign-off is release 1.4's; the cause was not looked into.
-The 900 MHz grade still carries release 1.4's slave.
+The 900 MHz grade still carried release 1.4's slave at this run; from
+commit 089d498 it is built from the same copy (record "900 MHz speed
+grade").

@@ -1,13 +1,18 @@
 900 MHz speed grade
 ===================
 
-The 900 MHz grade (modinv_900) is release 1.4's design, the released RTL
-with the counter clear patch, built again from synthesis with
+The 900 MHz grade (modinv_900) is built again from synthesis with
 ``flow/config_900.mk`` at core_clk 1,111 ps and fabric_clk 2,222 ps, on
 release 1.4's floorplan, pins, keep-out and power grid.
 ``make GRADE=900`` runs every flow stage and check of the grade into
 results/asap7/modinv_900.
-The runs below were made in the working build on 2026-12-29.
+
+The sections from Synthesis to What is not on record are the runs of
+2026-12-29, made in the working build on the copy with the counter clear
+patch alone (release 1.4's RTL), whose AXI slave still performed an
+access cut at its accept edge. Their database is replaced by the run of
+the section Run from the AXI accept copy (2026-12-30), which is the
+grade's present result.
 
 Synthesis
 ---------
@@ -210,3 +215,132 @@ views and the hand-off folder were lost with that build before they were
 read, so none of them is claimed here.
 Release 1.5 was not built.
 
+
+Run from the AXI accept copy
+----------------------------
+
+On 2026-12-30 the grade was built again from synthesis, in the working
+build on 8 threads (commit 089d498; the hold ECO's second pass at commit
+36d0779), from the copy with both patches
+(``make axi-copy``), so that the grade's slave drops an access whose
+valids fall at its accept edge, as the 800 MHz macro's does.
+The settings are attempt 2's.
+
+Bench: ``make bench-900`` passes all 16 runs at 1,111 ps, the fabric
+reset run with its 9 cuts at the accept edge among them.
+``make bench-900-before``, the same run on the slave of the counter clear
+copy at the grade's periods, fails with 15 errors, the first::
+
+    ERROR cycle 8134 fabric_reset: CONTROL reads 0x00000000 with response 0
+    after a write of CONTROL 0x000000d1 cut at its accept edge with CONTROL
+    0x00000000 on the bus, expected 0x000000d1
+
+==========================================  ==============  ===============
+Stage, worst setup at SS                    Attempt 2       This run
+                                            (counter clear  (AXI accept
+                                            copy)           copy)
+==========================================  ==============  ===============
+Synthesized area with the memories          7,476.4 um^2    7,493.8 um^2
+Repair after placement, SLVT swaps          39, all back    19, 18 back
+                                            to LVT          to LVT, 1 kept
+After the tree's setup repair               +2.7 ps         +1.8 ps
+Hold buffers of the tree stage              3,646           1,920
+After global route and its repair           +0.9 ps         -2.2 ps (TNS
+                                                            -2.7 ps), no
+                                                            overflow
+Detailed route                              90 min          85 min, 0
+                                                            violations
+==========================================  ==============  ===============
+
+Global route was 2.2 ps short on base_e_negative to
+u_lane_b.multiple_base[33] in the multiply-add unit, and detailed routing
+was started on it, since the previous run gained 3.4 ps from global route
+to sign-off.
+It gained 6.2 ps.
+
+Sign-off as routed (``make GRADE=900 signoff-900-run``, run
+signoff-36d0779, made on commit ae05375, which differs only in the second
+ECO pass's margin): SIGNOFF PASS, 29 passed.
+Its first run, before the clock slew row was taken out of signoff/pending,
+failed only on that row ("nothing fails under the pending row
+modinv_900:clocks:slew/*: remove the row"): the new tree leaves no
+register on a branch net, every clock pin keeps its slew limit, and the
+hold ECO's first pass moved no register.
+
+==================================  ===============  ======================
+Figure, as routed                   Attempt 2        This run
+==================================  ===============  ======================
+Setup at SS                         +4.3 ps          +4.0 ps (TT +233.0, FF
+                                                     +313.9)
+Hold at FF, TT, SS                  +14.3, +20.7,    +10.1, +12.3, +15.6 ps
+                                    +31.5 ps
+Power at SS in the workload         29.83 mW         29.98 mW (goal 31.7)
+IR drop, worst net                  1.12%            1.12% (VSS)
+Placed cells                        48,415           48,765
+Wire length                         260,232 um       269,799 um
+Utilization                         52.1%            52.4%
+Clock check                         one pin's slew   pass
+                                    over the limit
+DRC, default draw                   0                0 judged markers
+Coverage, mutants                   --               99.2% of lines;
+                                                     29 of 30, 17 of 20
+==================================  ===============  ======================
+
+The worst setup paths at SS::
+
+    u_engine.u_mau.base_e_negative to u_lane_b.multiple_base[33]       +4.0 ps
+    u_engine.u_mau.base_e_negative to u_lane_b.multiple_base[32]       +6.5 ps
+    u_engine.u_sequencer.load_matrix to u_mau.u_lane_gate.u_icg        +8.1 ps
+    u_engine.u_batch_unit.delta[11] to matrix_q[31]                    +10.5 ps
+
+The counter clear decode from request_address, attempt 2's worst path,
+is no longer among them.
+
+Hold ECO
+~~~~~~~~
+
+The first pass swapped 102 launch registers to RVT (one swap taken back
+for setup), added 4 HB4xp67 delay cells, routed 8 nets with 0 violations
+and moved no register; its check ended in ``ECO: PASS`` with fast hold at
++20.00 ps.
+The second pass, at the same 20 ps margin, found nothing to repair.
+Sign-off of that result (modinv_900_eco) then failed one goal alone::
+
+    fail hold_slack_ns: 0.019646 (at least 0.02)
+
+on u_lane_b.middle_rows[206] to u_lane_b.partial_sum[3] at FF, 0.35 ps
+under the ECO's own timing, with many paths at +20.0 ps.
+The second pass now repairs to 21 ps (``ECO_HOLD_MARGIN=21`` in the
+Makefile for the grade).
+It swapped 226 more registers to RVT, added 2 HB4xp67 cells, routed 4
+nets with 0 violations, and its check ended in ``ECO: PASS``::
+
+    ECO: after, slow hold 46.79 setup 3.97, fast hold 21.01 setup 289.11 ps
+
+Sign-off after the hold ECO (``make GRADE=900 signoff-900-eco-run``, run
+signoff-36d0779): SIGNOFF PASS, 29 passed, every goal met.
+
+==================================  ==========================================
+Figure, after the hold ECO          This run
+==================================  ==========================================
+Setup at SS, TT, FF                 +4.0, +233.1, +313.9 ps
+Hold at FF, TT, SS                  +21.0, +31.8, +46.8 ps (goal 20 ps)
+Power at SS in the workload         29.96 mW (goal 31.7 mW)
+IR drop, VDD and VSS                0.95%, 1.12%
+Placed cells                        48,771
+Cell area                           7,157.8 um^2
+Wire length                         269,802 um
+SLVT cells                          1 of 48,771 (check-vt)
+DRC, default draw; LVS              0 judged markers (36 of 180 windows); clean
+Frozen against release 1.4          ports, pins, pin order, outline kept
+Coverage                            99.2% of lines, 97.7% of branches
+Mutants                             29 of 30, 17 of 20 in control
+==================================  ==========================================
+
+Own checks on the ECO's result (``make GRADE=900`` steps, same build),
+each with its planted faults caught: floorplan placed and routed, pins,
+clocks (core_clk insertion 304.7 ps and skew 68.0 ps, fabric_clk 253.2 ps
+and 3.9 ps, against 350 and 80 ps), supply stacks, scan shift, reset
+simulation on the copy's RTL and the final netlist, the threshold voltage
+share, and the Liberty views against flat timing (1,720 arcs a corner, 0
+beyond the tolerance, worst -1.5 ps).

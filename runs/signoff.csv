@@ -15,32 +15,32 @@ modinv,timed_endpoints,22580
 modinv,wire_length_um,257392
 modinv_900,bench_cycles_per_inversion,1258
 modinv_900,bench_job_latency_cycles,2488
-modinv_900,cell_area_um2,7114.82
+modinv_900,cell_area_um2,7157.18
 modinv_900,core_area_um2,16708.2
 modinv_900,die_area_um2,17273.1
 modinv_900,excepted_endpoints,0
 modinv_900,exceptions,2
-modinv_900,hold_slack_ns,0.014275
+modinv_900,hold_slack_ns,0.010137
 modinv_900,period_ns,1.111
-modinv_900,power_mw,29.8336
-modinv_900,setup_slack_ns,0.004299
-modinv_900,synth_cells,42801
+modinv_900,power_mw,29.9785
+modinv_900,setup_slack_ns,0.003962
+modinv_900,synth_cells,42932
 modinv_900,timed_endpoints,22580
-modinv_900,wire_length_um,260232
+modinv_900,wire_length_um,269799
 modinv_900_eco,bench_cycles_per_inversion,1258
 modinv_900_eco,bench_job_latency_cycles,2488
-modinv_900_eco,cell_area_um2,7115.43
+modinv_900_eco,cell_area_um2,7157.79
 modinv_900_eco,core_area_um2,16708.2
 modinv_900_eco,die_area_um2,17273.1
 modinv_900_eco,excepted_endpoints,0
 modinv_900_eco,exceptions,2
-modinv_900_eco,hold_slack_ns,0.02002
+modinv_900_eco,hold_slack_ns,0.021008
 modinv_900_eco,period_ns,1.111
-modinv_900_eco,power_mw,29.8249
-modinv_900_eco,setup_slack_ns,0.004589
-modinv_900_eco,synth_cells,42801
+modinv_900_eco,power_mw,29.9555
+modinv_900_eco,setup_slack_ns,0.003974
+modinv_900_eco,synth_cells,42932
 modinv_900_eco,timed_endpoints,22580
-modinv_900_eco,wire_length_um,260240
+modinv_900_eco,wire_length_um,269802
 modinv_900_pair,bench_cycles_per_inversion,1258
 modinv_900_pair,cell_area_um2,41.4947
 modinv_900_pair,core_area_um2,36915.2

@@ -42,15 +42,19 @@ The pair, rebuilt from the
 new views, stays SIGNOFF OPEN on its two `tool:` rows alone (hold -211.9
 ps at SS and scan output setup -134.3 ps, counted from the clock ports).
 
-A second speed grade of release 1.4's macro runs at 900 MHz
-(`modinv_900`, core_clk 1,111 ps and fabric_clk 2,222 ps), built again
-from synthesis into release 1.4's outline, pins, keep-out and power grid
-with `make GRADE=900`. It was routed and its hold ECO made in a working
-build, and it is not released: its routed database fails sign-off on one
-clock pin's slew, the verdict after its hold ECO is not on record, and
-release 1.5, its hand-off, has not been built in a clean clone (run record
-"900 MHz speed grade"). The grade carries release 1.4's RTL, without the
-AXI accept fix.
+A second speed grade runs at 900 MHz (`modinv_900`, core_clk 1,111 ps
+and fabric_clk 2,222 ps). It has the 800 MHz macro's final RTL, the
+released RTL with the counter clear and AXI accept patches (`make
+axi-copy`), synthesized and laid out again into release 1.4's outline,
+pins, keep-out and power grid with `make GRADE=900`, so it needs no logic
+ECO. In run signoff-36d0779, in a working build on 8 threads, the grade
+gets SIGNOFF PASS as routed (29 passed; setup +4.0 ps at SS, 29.98 mW);
+after its hold ECO (`modinv_900_eco`) it gets SIGNOFF PASS (29 passed,
+goals met: setup +4.0 ps at SS, hold +21.0 ps at FF, 29.96 mW against a
+goal of 31.7 mW, IR drop 1.12%, 48,771 cells placed, DRC 0 judged markers
+in the default draw, LVS clean).
+The grade is not released: release 1.5, its hand-off, has not been built
+in a clean clone (run record "900 MHz speed grade").
 
 ## Targets and results
 
@@ -197,6 +201,11 @@ Other known limits:
   in the fabric cycle right after the readies rise, so a reset already
   sampled at that edge is not covered, and a read cut is seen only
   through rvalid, since a read changes no register;
+- the 900 MHz grade: release 1.5, its hand-off, has not been built in a
+  clean clone; sign-off's DRC judged its layout in the default draw alone;
+  the second pass of its hold ECO repairs to 21 ps because sign-off read
+  one hold path 0.35 ps under the ECO's own timing, and the cause of that
+  difference was not looked into; GRADE_PAIR_LINE
 - a mutant draw with `--seed 2` of the counter ECO's design left control
   mutants 90 (result stage) and 91 (batch unit) alive. Neither can be seen
   at the ports (record "Mutant draw with seed 2"), which a proof confirms
@@ -248,11 +257,15 @@ clear (which must fail), the AXI accept ECO's lock, design and bench on
 its patched copy and its fabric reset run with release 1.4's slave (which
 must fail), the pair's bench and early run with the macro as
 a black box, the flow through placement with the floorplan and scan check,
-the placed-layout checks and the early sign-off run, and the 900 MHz
-grade's synthesis with the early sign-off runs of `modinv_900` (on its
-synthesized netlist) and `modinv_900_pair` (macro as a black box). CI
-runs it. In a clean clone of commit 9c6d57b with an empty HOME it took
-15.8 min, at low priority with no other run; in a clean clone of commit
+the placed-layout checks and the early sign-off run, the 900 MHz grade's
+bench on the same copy at its clock periods and its fabric reset run with
+release 1.4's slave (which must fail), and the 900 MHz grade's synthesis
+with the early sign-off runs of `modinv_900` (on its synthesized netlist)
+and `modinv_900_pair` (macro as a black box). CI
+runs it. In a clean clone of commit 089d498 with an empty HOME it took
+19.2 min (.ci/run, exit status 0), at low priority beside a detailed
+route on 8 threads; at commit 9c6d57b, before the grade's bench, 15.8 min
+with no other run; in a clean clone of commit
 81956db it took 23.8 min beside a detailed route on 8 threads; it
 took 22.9 min at commit d8e90d2 beside sign-off runs, and 13.7 min on
 CI's own machine at commit 79a1e80, before the grade's checks.
@@ -269,7 +282,8 @@ CI's own machine at commit 79a1e80, before the grade's checks.
 | `make views`, `make pair-finish` | the macro's hand-off views from the ECO's result (one corner a session); the pair to GDS from them |
 | `make signoff` | both levels to GDS with the hold ECO, the counter ECO and the AXI accept ECO, the whole `signoff run`s of the macro as routed, after each ECO and of the pair beside every own check with its planted faults, and the hand-off folder; results in `build/signoff/summary.txt` |
 | `make release` | `make signoff`, then `signoff run --release` on the macro, its three ECOs and the pair |
-| `make GRADE=900 ...` | the same targets for the 900 MHz grade, with `flow/config_900.mk` into `results/asap7/modinv_900` (hold ECO as the final variant, no counter ECO) and its pair in `build/pair-flow-900`; `make GRADE=900 signoff` also builds release 1.4 (`make reference-1.4`), which the grade's frozen check and LEF comparison read |
+| `make bench-900`, `make bench-900-before` | the 900 MHz grade's lock, design and bench on the AXI accept copy; its fabric reset run on the slave before the fix, which must fail |
+| `make GRADE=900 ...` | the same targets for the 900 MHz grade, with `flow/config_900.mk` from the AXI accept copy into `results/asap7/modinv_900` (hold ECO in two passes as the final variant, no logic ECO) and its pair in `build/pair-flow-900`; `make GRADE=900 signoff` also builds release 1.4 (`make reference-1.4`), which the grade's frozen check and LEF comparison read |
 | `make lef-compare`, `make check-vt` | the grade's LEF abstract against release 1.4's (outline, every pin, metal obstructions); the SLVT share of every saved stage, at most 35% by count |
 
 Each own check has a target with `-fault` or `-faults` that plants its
