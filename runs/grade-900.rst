@@ -344,3 +344,42 @@ and 3.9 ps, against 350 and 80 ps), supply stacks, scan shift, reset
 simulation on the copy's RTL and the final netlist, the threshold voltage
 share, and the Liberty views against flat timing (1,720 arcs a corner, 0
 beyond the tolerance, worst -1.5 ps).
+The hand-off folder (``make GRADE=900 handoff``) was written to
+build/handoff-900 with 13 files and its manifest; the ECO check's planted
+faults (hold, short, swap) were each caught.
+
+Pair
+~~~~
+
+The grade's pair was built again from the new views (``make GRADE=900
+pair-finish``) and signed off (``make GRADE=900 signoff-900-pair``, run
+signoff-36d0779): SIGNOFF FAIL, 26 passed, failed parasitics and slack.
+Both are the causes of the ``tool:`` rows of modinv_pair: the 148 links
+join by abutment with no wire, and the port budgets count from the clock
+ports (hold -197.9 ps at SS on east_axi_wdata[8] into u_east, scan_out
+setup -234.3 ps at SS and -28.7 ps at TT).
+Rows of the same reasons were added to signoff/pending for
+modinv_900_pair after the run.
+
+Flat timing of the grade's pair (``make GRADE=900 pair-timing``) at SS,
+with each instance's clocks 40 ps late in turn::
+
+    FAIL ports with budgets from the registers' mean arrival: setup -0.7 hold 79.9
+    pass none late by 40.0 ps: links setup 557.8 hold 245.5, between registers setup 6.9 hold 46.8
+    pass u_west late by 40.0 ps: links setup 517.8 hold 212.3, between registers setup 6.9 hold 46.8
+    pass u_east late by 40.0 ps: links setup 556.2 hold 205.5, between registers setup 6.9 hold 46.8
+
+The port miss is setup from the pair's input scan_in[14] into
+u_east/u_engine.u_mau.u_lane_b.middle_rows[413].
+The check stops at the first corner that fails, so FF was not run, and
+the fault runs of the check did not run either.
+The grade's pair is not signed off; the cause of the miss (the scan
+input's budget against the grade's shorter period inside the macro) was
+not looked into.
+
+What is not on record
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 was not built. Only sign-off's default DRC draw judged the new
+layout. The cause of the 0.35 ps between the ECO's hold timing and
+sign-off's was not looked into.

@@ -47,10 +47,10 @@ modinv_900_pair,core_area_um2,36915.2
 modinv_900_pair,die_area_um2,37255.7
 modinv_900_pair,excepted_endpoints,0
 modinv_900_pair,exceptions,2
-modinv_900_pair,hold_slack_ns,-0.224461
+modinv_900_pair,hold_slack_ns,-0.197848
 modinv_900_pair,period_ns,1.111
-modinv_900_pair,power_mw,59.7008
-modinv_900_pair,setup_slack_ns,-0.165299
+modinv_900_pair,power_mw,59.9591
+modinv_900_pair,setup_slack_ns,-0.234303
 modinv_900_pair,synth_cells,0
 modinv_900_pair,timed_endpoints,1376
 modinv_900_pair,wire_length_um,3323.03

@@ -53,8 +53,10 @@ after its hold ECO (`modinv_900_eco`) it gets SIGNOFF PASS (29 passed,
 goals met: setup +4.0 ps at SS, hold +21.0 ps at FF, 29.96 mW against a
 goal of 31.7 mW, IR drop 1.12%, 48,771 cells placed, DRC 0 judged markers
 in the default draw, LVS clean).
-The grade is not released: release 1.5, its hand-off, has not been built
-in a clean clone (run record "900 MHz speed grade").
+Its pair is not signed off: flat timing of the pair misses setup by 0.7
+ps at SS on a scan input (Open items). The grade is not released:
+release 1.5, its hand-off, has not been built in a clean clone (run
+record "900 MHz speed grade").
 
 ## Targets and results
 
@@ -205,7 +207,16 @@ Other known limits:
   clean clone; sign-off's DRC judged its layout in the default draw alone;
   the second pass of its hold ECO repairs to 21 ps because sign-off read
   one hold path 0.35 ps under the ECO's own timing, and the cause of that
-  difference was not looked into; GRADE_PAIR_LINE
+  difference was not looked into; the grade's pair `modinv_900_pair`, rebuilt from the new
+  views, is SIGNOFF FAIL in run signoff-36d0779 on the two items that are
+  `tool:` rows for `modinv_pair` (hold -197.9 ps and scan output setup
+  -234.3 ps at SS, counted from the clock ports), which now have rows in
+  `signoff/pending` too; its verdict with those rows was not on record at
+  this commit, and flat timing of the grade's pair misses setup by 0.7 ps
+  at SS from the pair's input scan_in[14] into u_east (budgets from the
+  instances' mean register arrival), while its links keep +205.5 ps of
+  hold and its registers +46.8 ps, so the grade's pair is not signed off
+  and its FF case was not run
 - a mutant draw with `--seed 2` of the counter ECO's design left control
   mutants 90 (result stage) and 91 (batch unit) alive. Neither can be seen
   at the ports (record "Mutant draw with seed 2"), which a proof confirms
