@@ -373,9 +373,8 @@ The port miss is setup from the pair's input scan_in[14] into
 u_east/u_engine.u_mau.u_lane_b.middle_rows[413].
 The check stops at the first corner that fails, so FF was not run, and
 the fault runs of the check did not run either.
-The grade's pair is not signed off; the cause of the miss (the scan
-input's budget against the grade's shorter period inside the macro) was
-not looked into.
+The grade's pair is not signed off; the cause of the miss was not looked
+into.
 
 What is not on record
 ~~~~~~~~~~~~~~~~~~~~~
